@@ -1,0 +1,316 @@
+Grouper-RFI interface
+=====================
+
+This document gives everything that is seen at the ports and registers of the
+top level, ``grouper``, and of the IF partition, ``canceller``. The behaviour
+behind it (arithmetic, pipeline and states) is in the plan, Grouper-RFI
+specification. Where two requests can meet on one register, address or memory,
+the outcome is given here.
+
+Conventions
+-----------
+
+All ``clk`` ports are sampled and driven on the rising edge of ``clk``, the
+control port on the rising edge of ``pclk``, and the TAP as IEEE 1149.1 says
+(inputs on the rising edge of ``tck``, ``jtag_tdo`` on the falling edge).
+Resets are active low and asserted asynchronously. Bit 0 is the least
+significant bit. Numbers in the ``0x`` form are hexadecimal.
+
+Top-level ports
+---------------
+
+=====================  =====  ======  ==========================================================
+Port                   Width  Dir     Function
+=====================  =====  ======  ==========================================================
+``clk``                1      in      core clock, 137.5 MHz
+``rst_n``              1      in      core reset
+``bin_valid``          4      in      bit ``i``: IF ``i`` bin present
+``bin_first``          4      in      bit ``i``: IF ``i`` bin is bin 0 of a spectrum
+``bin_main_re``        48     in      IF ``i`` main-feed real part in bits 12i+11 to 12i, signed
+``bin_main_im``        48     in      main-feed imaginary part, same layout
+``bin_ref_re``         48     in      reference-feed real part, same layout
+``bin_ref_im``         48     in      reference-feed imaginary part, same layout
+``clean_valid``        4      out     bit ``i``: cleaned bin of IF ``i`` present
+``clean_first``        4      out     bit ``i``: cleaned bin is bin 0
+``clean_re``           64     out     IF ``i`` cleaned real part in bits 16i+15 to 16i, signed
+``clean_im``           64     out     cleaned imaginary part, same layout
+``pclk``               1      in      control-port clock, 50 MHz
+``prst_n``             1      in      control-port reset
+``ctl_req``            1      in      request, four-phase
+``ctl_write``          1      in      1 for a write, 0 for a read
+``ctl_addr``           12     in      word address
+``ctl_wdata``          32     in      write data
+``ctl_ack``            1      out     acknowledge
+``ctl_rdata``          32     out     read data, valid while ``ctl_ack`` is high
+``ctl_err``            1      out     error, valid while ``ctl_ack`` is high
+``tck``                1      in      TAP clock, 20 MHz
+``trst_n``             1      in      TAP reset
+``jtag_tms``           1      in      TAP mode select
+``jtag_tdi``           1      in      TAP data in
+``jtag_tdo``           1      out     TAP data out
+``test_mode``          1      in      1 in scan shift and capture
+``scan_en``            1      in      1 in scan shift
+``scan_in``            32     in      scan chain inputs
+``scan_out``           32     out     scan chain outputs
+=====================  =====  ======  ==========================================================
+
+``jtag_tdo`` is always driven, since the block's ports are not chip pins. It
+carries the selected register's serial output in Shift-IR and Shift-DR and is
+0 in every other TAP state.
+
+Bin stream
+----------
+
+Each IF delivers one bin per clock while ``bin_valid[i]`` is high. The bins of
+a spectrum arrive in order, bin 0 first, with ``bin_first[i]`` high on bin 0
+only. ``bin_first[i]`` is ignored while ``bin_valid[i]`` is low. Cycles with
+``bin_valid[i]`` low (gaps) may fall anywhere. The four IFs are independent, and
+the block works on each at any phase against the others.
+
+A bin taken at the top's inputs on edge ``t`` leaves on the ``clean_*`` ports
+after edge ``t + 7`` (latency 7 cycles) when ``clean_valid[i]`` is high.
+``clean_first[i]`` marks the output bin 0. The cleaned value is
+``16·(M − W·R)`` rounded and saturated to 16 bits (format S11.4), as the plan
+defines. Gaps at the input give gaps at the output in the same cycles.
+
+``clean_valid[i]`` stays low for every bin taken while IF ``i`` is unlocked
+(after reset, after a clear and after BIST, until the next ``bin_first``), and
+while BIST runs.
+
+A stream is well formed when every spectrum holds exactly 256 valid bins and
+each starts with ``first``. Two framing faults are detected and set the IF's
+sticky bit in ``FRAME_ERR``:
+
+- A ``first`` on a bin other than the 257th: the bin counter restarts at 0 with
+  that bin.
+- A valid bin after bin 255 without ``first``: the bin is taken as bin 0 of a
+  new spectrum, and ``clean_first`` stays low on it.
+
+Control port
+------------
+
+The port is a four-phase request/acknowledge port on ``pclk``. The host sets
+``ctl_addr``, ``ctl_write`` and ``ctl_wdata`` and raises ``ctl_req``, and holds
+all four stable until it sees ``ctl_ack`` high. The block then has ``ctl_rdata``
+and ``ctl_err`` valid while ``ctl_ack`` is high. The host lowers ``ctl_req``,
+and the block lowers ``ctl_ack`` in response. The host must not raise
+``ctl_req`` again before it sees ``ctl_ack`` low. The number of cycles from
+request to acknowledge is not fixed (at least 4 ``pclk`` cycles, typically 6 to 8).
+For a write, ``ctl_rdata`` is 0.
+
+Each request is carried out exactly once:
+
+- While ``rst_n`` is asserted, and until the core has left reset, no request is
+  acknowledged. A request that is pending when ``rst_n`` is asserted, or raised
+  during it, is carried out after the core leaves reset and is then
+  acknowledged. A register write of such a request lands in the reset state.
+- After ``prst_n``, the port first waits for ``ctl_req`` to be seen low. A request
+  level still high from before the reset is never taken as a new request, and a
+  request that was pending when ``prst_n`` was asserted is dropped; it may or may
+  not have been carried out.
+
+Register map
+------------
+
+Addresses are 12-bit word addresses. Registers lie below 0x400, and the residual
+memories of the four IFs at ``0x400 + 256·i + k`` for IF ``i`` and bin ``k``.
+Bits that a register does not define read as 0, and writes to them are ignored.
+
+=========  ==============  ======  ============  ==============================================================
+Address    Name            Access  Reset         Fields
+=========  ==============  ======  ============  ==============================================================
+0x000      ``ID``          R       0x47524601    block identifier
+0x001      ``CTRL``        RW      0x0000000F    [3:0] ``adapt`` of IF 0 to 3, [7:4] ``freeze`` of IF 0 to 3
+0x002      ``CLEAR``       W       (reads 0)     [3:0] writing 1 clears IF ``i``
+0x003      ``SHIFT``       RW      0x00004444    [4i+3:4i] forgetting shift ``a`` of IF ``i``, 0 to 10
+0x004      ``FRAME_ERR``   R       0x00000000    [3:0] sticky framing error of IF ``i``
+0x005      ``INT_COUNT``   RW      0x00000001    [15:0] spectra per integration, 1 to 65535
+0x006      ``INT_SHIFT``   RW      0x00000000    [4:0] right shift of the squared bin, 0 to 31
+0x007      ``INT_START``   W       (reads 0)     [3:0] writing 1 starts an integration of IF ``i``
+0x008      ``INT_STATUS``  R       0x00000000    [3:0] ``busy``, [7:4] ``done``, [11:8] ``aborted``, bit ``i`` for IF ``i``
+=========  ==============  ======  ============  ==============================================================
+
+Register rules:
+
+- A write to ``SHIFT`` stores a field above 10 as 10, so writing 0xF reads back
+  0xA. A write to ``INT_COUNT`` stores 0 as 1.
+- ``CTRL`` and ``SHIFT`` are taken by each partition at its next bin 0, so a
+  change in mid-spectrum acts from the next spectrum on.
+- ``INT_COUNT`` and ``INT_SHIFT`` are copied by an integrator when it is started,
+  so a later write acts from the next integration on.
+- A ``CLEAR`` write unlocks the IF (see the plan, Unlocked and clearing states)
+  and clears its ``FRAME_ERR`` bit. A framing error can't be set in the cycle of
+  the clear, because no framing is checked while the IF is unlocked.
+- An ``INT_START`` write arms the integrator of each IF whose bit is 1: ``busy``
+  rises and ``done`` and ``aborted`` fall, even when it was running, in which
+  case the running integration is dropped and starts again. Start wins over a
+  ``done`` that the hardware sets in the same cycle.
+- A BIST start ends every integration: ``busy`` falls and ``aborted`` rises for
+  each IF that was busy.
+- A write to a read-only register (``ID``, ``FRAME_ERR``, ``INT_STATUS``) changes
+  nothing and returns ``ctl_err`` = 1. Reads of ``CLEAR`` and ``INT_START`` return
+  0 with ``ctl_err`` = 0.
+- An address from 0x009 to 0x3FF or from 0x800 to 0xFFF returns ``ctl_err`` = 1
+  and ``ctl_rdata`` = 0, and a write there changes nothing.
+
+Residual memories
+-----------------
+
+Word ``k`` of IF ``i`` holds the integrated residual power of bin ``k`` as a
+32-bit unsigned number. A read returns it, and a write stores ``ctl_wdata``.
+
+- While IF ``i``'s integrator is busy (armed or running), an access to its
+  words is refused: ``ctl_err`` = 1, ``ctl_rdata`` = 0, and nothing is written.
+  Accesses to the words of other IFs are served.
+- While BIST runs, every residual-memory access is refused in the same way.
+  Register accesses are served during BIST.
+- The memories are not reset. Their contents after power-up or BIST are
+  undefined until an integration or a write has stored them.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 for its 16-state controller, with a 4-bit
+instruction register whose Capture-IR value is 0b0001. Test-Logic-Reset, reached
+by ``trst_n`` or by five ``tck`` cycles with ``jtag_tms`` high, selects BYPASS.
+The block has no boundary-scan register, so EXTEST, SAMPLE/PRELOAD and every
+other unassigned code select BYPASS.
+
+=======  ================  =========  ====================================================================
+Code     Instruction       DR length  Function
+=======  ================  =========  ====================================================================
+0x8      ``BIST_CTRL``     20         macro mask; Capture-DR loads the mask last written, Update-DR starts BIST
+0x9      ``BIST_STATUS``   40         [19:0] ``done`` and [39:20] ``fail`` of each macro, captured at Capture-DR
+0xF      ``BYPASS``        1          bypass register, captures 0
+others   ``BYPASS``        1          as 0xF
+=======  ================  =========  ====================================================================
+
+Data registers shift from ``jtag_tdi`` into the most significant bit towards
+bit 0, and bit 0 leaves first on ``jtag_tdo``.
+
+Macro index ``m`` in both registers:
+
+======  =============================================
+``m``   Macro
+======  =============================================
+4i      IF ``i`` reference power ``P`` (``u_if<i>.u_mem_power``)
+4i+1    IF ``i`` correlation real part (``u_mem_corr_re``)
+4i+2    IF ``i`` correlation imaginary part (``u_mem_corr_im``)
+4i+3    IF ``i`` weight ``W`` (``u_mem_weight``)
+16+i    residual memory of IF ``i`` (``u_mem_resid<i>``)
+======  =============================================
+
+BIST protocol:
+
+1. Load ``BIST_CTRL`` (IR 0x8) and shift the 20-bit mask. Each Update-DR in
+   ``BIST_CTRL`` stores the mask and starts one BIST run of the macros whose bit
+   is 1. The run begins in the core a few ``clk`` cycles later.
+2. Load ``BIST_STATUS`` (IR 0x9) and shift 40 bits, repeating until the ``done``
+   bits of the selected macros read 1. Until the run has finished, Capture-DR
+   loads 0 into all 40 bits. After it, ``done[m]`` is 1 for each macro that ran,
+   and ``fail[m]`` is 1 for each that gave a wrong read on either port.
+3. A start while a run is in progress is ignored. A start with an empty mask
+   clears the status and runs nothing; it finishes at once with every ``done``
+   bit 0.
+
+A run takes 5,120 March cycles and about 40 more for its entry and exit (see the
+plan, BIST). The whole sequence above, with the TAP at 20 MHz, takes well under
+50,000 ``clk`` cycles. During a run every partition stops its stream, holds
+``clean_valid`` low and is unlocked afterwards, and every integration ends.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through synchronizers in
+each level and domain that uses it. In ``test_mode`` the synchronizers are
+bypassed and the pins act directly.
+
+==========  ===============  ==============================================================================
+Reset       Minimum length   Effect of this reset alone
+==========  ===============  ==============================================================================
+``rst_n``   100 ns           The core (partitions, integrators, register file, BIST) returns to reset. Every
+                             IF is unlocked, BIST stops, the register file takes its reset values. The
+                             control port holds a pending request until the core is out of reset, then
+                             carries it out. The TAP keeps its state, and a BIST start not yet taken is lost.
+``prst_n``  40 ns            The control-port front end returns to idle and waits for ``ctl_req`` low. The
+                             core is unaffected; an access already taken by the core completes in the core.
+``trst_n``  100 ns           The TAP goes to Test-Logic-Reset with BYPASS and an empty mask. A run in
+                             progress goes on, and its status stays readable afterwards. A start not yet
+                             taken by the core is lost, and no start is seen at release.
+==========  ===============  ==============================================================================
+
+The minimum length covers two cycles of the slowest clock of every domain that
+the reset reaches: the ``tck`` domain for ``rst_n`` and ``trst_n``, and the
+``pclk`` domain for ``prst_n``. No port takes a transfer while the logic behind
+it is in reset: no bin is accepted and no control-port or TAP transfer is
+acknowledged or started. The first access after a reset ends may come in the
+first cycle after the release.
+
+Test ports
+----------
+
+==============  ======  ===================================================================
+Mode            Pins    Use
+==============  ======  ===================================================================
+functional      ``test_mode`` 0, ``scan_en`` 0    normal operation
+scan shift      ``test_mode`` 1, ``scan_en`` 1    32 chains shift at 25 MHz, every clock from the tester
+scan capture    ``test_mode`` 1, ``scan_en`` 0    one at-speed launch and capture pulse pair
+==============  ======  ===================================================================
+
+``scan_en`` must settle for at least two shift periods (80 ns) before the
+launch pulse. The scan chain definition is handed over with the layout.
+
+IF partition ports
+------------------
+
+The partition ``canceller`` is instantiated as ``u_if0`` to ``u_if3``, with every
+port driven from or into a register of the top, except the clock, the reset and
+the test pins.
+
+======================  =====  ===  ====================================================================
+Port                    Width  Dir  Function
+======================  =====  ===  ====================================================================
+``clk``                 1      in   core clock
+``rst_n``               1      in   core reset, synchronized inside
+``in_valid``            1      in   bin present
+``in_first``            1      in   bin 0
+``in_main_re``          12     in   main-feed real part
+``in_main_im``          12     in   main-feed imaginary part
+``in_ref_re``           12     in   reference real part
+``in_ref_im``           12     in   reference imaginary part
+``out_valid``           1      out  cleaned bin present, 5 cycles after its input edge
+``out_first``           1      out  cleaned bin 0
+``out_re``              16     out  cleaned real part, S11.4
+``out_im``              16     out  cleaned imaginary part, S11.4
+``cfg_shift``           4      in   forgetting shift, taken at bin 0 (the top stores at most 10)
+``cfg_adapt``           1      in   adaptation on, taken at bin 0
+``cfg_freeze``          1      in   weight frozen, taken at bin 0
+``cfg_clear``           1      in   one-cycle clear pulse
+``stat_frame_err``      1      out  sticky framing error, cleared by ``cfg_clear`` and reset
+``bist_en``             4      in   BIST mode of each macro, bit ``j`` for macro ``4i+j``
+``bist_cmd``            12     in   BIST command: {op[1:0], port_b, data, address[7:0]}
+``bist_fail``           4      out  sticky fail bit of each macro's collar
+``test_mode``           1      in   reset bypass
+``scan_en``             1      in   scan shift, also the clock gates' test enable
+``scan_in``             8      in   partition scan segment inputs
+``scan_out``            8      out  partition scan segment outputs
+======================  =====  ===  ====================================================================
+
+``cfg_clear`` high at a clock edge makes the bin taken at that same edge the
+first bin seen in the unlocked state. ``cfg_shift``, ``cfg_adapt`` and
+``cfg_freeze`` are sampled at the edge that takes bin 0.
+
+BIST commands (``op``): 00 idle, 01 write the data bit to all 32 bits of the
+address on the selected port, 10 read the address on the selected port and
+compare every bit with the data bit, 11 clear the fail bit. A command at the
+partition's pins on edge ``e`` reaches the macro at edge ``e + 2``, and a read's
+compare sets the fail bit at edge ``e + 4``. ``bist_fail[j]`` follows one edge
+later. A macro takes commands only while its ``bist_en`` bit has been high for
+at least 3 cycles, and the controller keeps the command bus idle during that
+time.
+
+When any ``bist_en`` bit rises, the partition stops its functional memory
+accesses at once, unlocks, and raises the macros' ``BIST_EN`` pins one cycle
+later, so that no access falls in the cycle before or after a change of
+``BIST_EN``. When the last bit falls, ``BIST_EN`` falls one cycle later and
+functional accesses resume a cycle after that.

@@ -1,0 +1,406 @@
+Grouper-RFI specification
+=========================
+
+Grouper-RFI removes radio interference from four IF channels of a VLBI back
+end. For every bin of every IF it estimates the complex weight ``W`` that maps
+the reference-antenna bin ``R`` onto the main-feed bin ``M``, and sends
+``M − W·R`` on to the synthesis filter bank. The block is built in IHP SG13G2
+at 137.5 MHz as a top level, ``grouper``, that holds four identical hardened
+IF partitions, ``canceller`` (``u_if0`` to ``u_if3``). The ports and registers
+are given in Grouper-RFI interface.
+
+Levels and clocks
+-----------------
+
+==========  =============  ====================  ====================================================
+Level       Module         Instances             Contents
+==========  =============  ====================  ====================================================
+partition   ``canceller``  ``u_if0`` to ``u_if3``  bin counter, cleaning path, update path, 4 memories with BIST collars
+top         ``grouper``    one                   input and output registers, integrators, 4 residual memories, register file, control port, BIST controller, TAP
+==========  =============  ====================  ====================================================
+
+==========  ======  ===========  ==================================================================
+Clock       Port    Frequency    Domain
+==========  ======  ===========  ==================================================================
+``clk``     clk     137.5 MHz    partitions, input and output registers, integrators, register file, BIST controller, core side of the control port
+``pclk``    pclk    50 MHz       control-port front end
+``tck``     tck     20 MHz       TAP controller and its registers
+==========  ======  ===========  ==================================================================
+
+The three clocks are mutually asynchronous. Only the crossings listed under
+Clock-domain crossings join them.
+
+=========  =============  ===========  ==============================================
+Mode       ``test_mode``  ``scan_en``  Clocks
+=========  =============  ===========  ==============================================
+func       0              0            ``clk`` 7.2727 ns, ``pclk`` 20 ns, ``tck`` 50 ns
+shift      1              1            all three 40 ns
+capture    1              0            as in func
+bist       0              0            as in func, macros on their BIST ports
+=========  =============  ===========  ==============================================
+
+Number formats
+--------------
+
+=========  ======  ======================================================================
+Quantity   Format  Held as
+=========  ======  ======================================================================
+``M``, ``R``  S11.0  12-bit two's complement, real and imaginary parts
+``C``      S25.7   32-bit signed word, value ``C_word / 2^7``, in ``u_mem_corr_re`` and ``u_mem_corr_im``
+``P``      U24.8   32-bit unsigned word, value ``P_word / 2^8``, in ``u_mem_power``
+``W``      S3.12   16-bit signed real part in bits 15:0 and imaginary part in bits 31:16 of ``u_mem_weight``, value ``W_word / 2^12``
+clean      S11.4   16-bit signed, value ``out / 2^4``
+residual   U32     32-bit unsigned sum of shifted squared clean words
+=========  ======  ======================================================================
+
+In the formulas below every quantity is the integer held in hardware, ``>>`` is
+an arithmetic shift right (rounding towards minus infinity), and ``sat16(v)``
+limits ``v`` to the range −32768 to 32767.
+
+Cleaning
+--------
+
+For a bin with main part ``Mr``, ``Mi``, reference ``Rr``, ``Ri`` and the weight
+word ``Wr``, ``Wi`` read from the memory:
+
+.. code-block:: text
+
+   Er = Mr·4096 − (Wr·Rr − Wi·Ri)
+   Ei = Mi·4096 − (Wr·Ri + Wi·Rr)
+   out_re = sat16((Er + 128) >> 8)
+   out_im = sat16((Ei + 128) >> 8)
+
+The weight is the one that the memory holds when the bin reads it, which in a
+well-formed stream is the one written during the previous spectrum. The weight
+is forced to 0 in the clearing spectrum.
+
+Update
+------
+
+The forgetting shift ``a`` (0 to 10) is the IF's ``cfg_shift`` taken at bin 0.
+With ``rnd(v) = v`` for ``a = 0`` and ``rnd(v) = (v + 2^(a−1)) >> a`` otherwise:
+
+.. code-block:: text
+
+   Xr = Mr·Rr + Mi·Ri            (25 bits signed)
+   Xi = Mi·Rr − Mr·Ri
+   Q  = Rr·Rr + Ri·Ri            (24 bits unsigned)
+   Cr' = Cr + rnd(Xr·128 − Cr)
+   Ci' = Ci + rnd(Xi·128 − Ci)
+   P'  = P  + rnd(Q·256 − P)
+
+``rnd(v)`` lies between 0 and ``v``, so the new values lie between the old ones
+and the new targets and always fit their words. A shift above 10 would stall
+updates smaller than one stored LSB, so the top stores at most 10.
+
+The weight is ``W = C'/P'``, which in the stored units is
+``W_word = 2^13·C'_word / P'_word``, formed through a normalized reciprocal of
+``P'``:
+
+.. code-block:: text
+
+   if P' = 0: Wr' = Wi' = 0
+   lz   = leading zeros of P' in 32 bits             (0 to 31)
+   mant = ((P' << lz) mod 2^32) >> 16                (32768 to 65535)
+   idx  = (mant >> 9) mod 64                          (6 bits after the leading one)
+   y0   = (floor(2^24 / (129 + 2·idx)) + 1) >> 1      (seed table, 64 entries)
+   e    = (2^32 − mant·y0) >> 16                      (Newton-Raphson error term)
+   y1   = (y0·e) >> 15                                (reciprocal, 16 bits unsigned)
+   sh   = 34 − lz                                     (3 to 34)
+   Wr'  = sat16((Cr'·y1 + 2^(sh−1)) >> sh)
+   Wi'  = sat16((Ci'·y1 + 2^(sh−1)) >> sh)
+
+``y0`` approximates ``2^16/m`` at the centre of each of the 64 intervals of
+``m = mant/2^15``, and one Newton-Raphson step leaves a relative error below
+2^−13. ``y1`` never exceeds 65535 (the reference model checks every mantissa).
+The products ``Cr'·y1`` and ``Ci'·y1`` are 32 by 16 bits and are split in the
+RTL into two 16-by-16 halves, so that no pipeline stage holds more than one
+multiplier level.
+
+Which bins update
+-----------------
+
+The spectrum number ``n`` is 0 for the clearing spectrum and rises by one at
+every later bin 0. The settings of a spectrum are sampled at its bin 0.
+
+- ``UPDATE_II`` = 1: every bin is updated in every spectrum.
+- ``UPDATE_II`` = 2: bin ``k`` is updated in spectrum ``n`` only when ``k`` and ``n``
+  have the same parity, so each bin adapts every second spectrum. Cleaning stays
+  at one bin per clock.
+- ``adapt`` = 0: no memory is written, and cleaning goes on with the stored
+  weights.
+- ``freeze`` = 1: ``C`` and ``P`` go on adapting, and ``W`` is not written.
+- In the clearing spectrum all three memories are written with 0 at every bin,
+  whatever the settings.
+
+A bin that is not updated writes nothing.
+
+Partition pipeline
+------------------
+
+Edges are counted from ``E0``, the edge at which the partition's input register
+takes the bin. The bin counter, the state and the settings are registered at the
+same edge.
+
+======  ===============================================================  =================================================
+Edge    Cleaning path                                                     Update path
+======  ===============================================================  =================================================
+E0      input register, bin index ``k``                                   input register
+E1      port A reads ``W``, ``C`` and ``P`` at ``k``                    products ``Mr·Rr``, ``Mi·Ri``, ``Mi·Rr``, ``Mr·Ri``, ``Rr²``, ``Ri²``
+E2      read-data register                                                ``X``, ``Q``, read data ``C`` and ``P``
+E3      ``Wr·Rr``, ``Wi·Ri``, ``Wr·Ri``, ``Wi·Rr``                     differences ``X·128 − C``, ``Q·256 − P``
+E4      sums, and ``M·4096`` minus the sums                              rounded shifts
+E5      output register (rounded, saturated)                              ``C'``, ``P'`` registered
+E6                                                                        port B writes ``C'`` and ``P'``; normalization
+E7..E13                                                                   seed, two Newton-Raphson multiplies, ``C'·y1`` in halves, sum, shift and saturation
+E14                                                                       port B writes ``W'``
+======  ===============================================================  =================================================
+
+The port-B write of a bin's ``C'`` and ``P'`` is issued ``CP_WRITE_LATENCY`` = 5
+edges after its port-A read, and that of ``W'`` ``WEIGHT_WRITE_LATENCY`` = 13
+edges after it (both in ``grouper_pkg``). The pipeline never stalls: gaps in the
+stream are empty pipeline slots, and the latencies hold in cycles whatever the
+gaps. At ``UPDATE_II`` = 2 the update hardware takes a bin every second cycle. In
+even spectra a bin enters the update path one cycle after its read, which keeps
+entries two cycles apart across the end of an odd spectrum (bin 255 and the next
+bin 0 are then two cycles apart), and its writes are issued one edge later than
+the latencies above. If a malformed stream still brings two entries one cycle
+apart, the later entry is not updated.
+
+A port-B write whose address equals port A's read address in the same cycle is
+dropped, on each memory separately. In a well-formed stream that never happens,
+since a bin is read again only 256 or more cycles after its previous read. With a
+``first`` early by exactly the write latency it can, and the dropped write is
+then lost, which the framing error flags. A read in the cycles between a bin's
+read and its write returns the value from before the update.
+
+Unlocked and clearing states
+----------------------------
+
+=============  =====================================================================================
+State          Behaviour
+=============  =====================================================================================
+unlocked       bins are not accepted: ``out_valid`` stays low, nothing is written, no framing is checked
+clearing       from a ``first`` on: all 256 bins are accepted and cleaned with ``W`` = 0, and ``C``, ``P`` and ``W`` are written with 0
+running        normal cleaning and update
+=============  =====================================================================================
+
+Reset, ``cfg_clear`` and the end of a BIST run put the partition in the unlocked
+state. A valid ``first`` in the unlocked state starts the clearing spectrum at
+that bin. A ``first`` inside the clearing spectrum sets the framing error and
+starts it again. After bin 255 of the clearing spectrum the partition runs. No
+memory word that was never written can then reach an output or a later update.
+
+Framing is checked in the clearing and running states. The framing error is a
+sticky bit in the partition, cleared by ``cfg_clear`` and by reset.
+
+Top-level path
+--------------
+
+The top registers each IF's inputs at the west edge (one cycle) and the
+partition's outputs at the east edge (one cycle), so a bin leaves the block 7
+cycles after it enters, against the limit of 8. The output register holds
+``clean_valid`` low while BIST runs.
+
+Integrators
+-----------
+
+Each IF has an integrator on its cleaned stream, after the top's output
+register. For every valid cleaned bin it forms ``s = (re² + im²) >> INT_SHIFT``
+in a dedicated squarer (``re² + im²`` fits in 32 bits) and stores into word
+``k`` of its residual memory either ``s`` (write mode) or
+``min(word + s, 2^32 − 1)`` (add mode).
+
+===========  ============================================================================================
+State        Behaviour
+===========  ============================================================================================
+idle         nothing is written; the control port may read and write the memory
+armed        after ``INT_START``; waits for a cleaned bin 0
+running      spectra 1 to ``INT_COUNT``; spectrum 1 in write mode, the rest in add mode
+done         as idle, with ``done`` set once the last word is written
+===========  ============================================================================================
+
+A spectrum boundary is a valid bin with ``clean_first`` high, or the valid bin
+that follows bin 255 (the wrapped bin of a missing ``first``). At each boundary in
+the running state:
+
+- if the spectrum just ended was complete (256 bins) and was the last, the
+  integration is done, and the bin at the boundary is not integrated;
+- if it was complete and not the last, the next spectrum starts in add mode;
+- if it was incomplete (an early ``first``, or a gap left by a clear or a BIST
+  run), the integration starts again at this bin 0, in write mode, with its
+  spectrum count back at 1.
+
+So no integration ever depends on memory contents from before its own first
+complete spectrum. The memory read of add mode is issued in the cycle the bin
+arrives, and the write follows a fixed number of cycles later; since a bin is
+read again only after 256 or more cycles, no read meets a pending write.
+
+Register file and control port
+------------------------------
+
+The register file and all partition settings lie in the ``clk`` domain. The
+front end on ``pclk`` keeps a pending flag for each request. It sends the
+request to the core by toggling ``req_toggle``, which the core takes through a
+two-flop synchronizer, with the address, direction and data held stable as
+qualified signals. The core carries out the access, holds the read data and
+error, and toggles ``done_toggle``, which the front end takes through its own
+synchronizer before it raises ``ctl_ack``.
+
+Both ends of each toggle crossing are reset, asynchronously, whenever either
+domain's reset is asserted, and each end is released in its own clock. No reset
+of one side alone can therefore create an edge that the other side takes as a
+request or a completion. The front end's pending flag is reset by ``prst_n``
+only: it survives ``rst_n`` and sends its request again once the core has left
+reset. The TAP's BIST start crosses in the same way, as a toggle reset by
+``rst_n`` or ``trst_n``.
+
+Front-end states (``pclk``):
+
+==============  ======================================================
+State           Leaves for
+==============  ======================================================
+``WAIT_IDLE``   ``IDLE`` when ``ctl_req`` is low (reset state)
+``IDLE``        ``SEND`` when ``ctl_req`` is high
+``SEND``        ``WAIT_DONE`` once the core side is out of reset and the toggle is sent
+``WAIT_DONE``   ``ACK`` when the completion toggle arrives; ``SEND`` if the core is reset
+``ACK``         ``WAIT_IDLE`` (``ctl_ack`` low) when ``ctl_req`` falls
+==============  ======================================================
+
+BIST
+----
+
+The BIST controller in the top runs March C− on port A and then on port B of
+every selected macro, all in parallel, through the macros' BIST ports at
+137.5 MHz:
+
+.. code-block:: text
+
+   ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0)
+
+Each operation takes one cycle, so a port takes 10 × 256 = 2,560 cycles and a run
+5,120. The ports are tested one after the other because the macro has no
+conflict handling between them. The data background is solid (all 32 bits equal
+to the March value), with every bit of the bit mask enabled.
+
+A collar beside each macro, in the same level, registers the controller's
+broadcast command, drives the macro's BIST pins, registers the read data and
+compares it, and keeps a sticky fail bit. A partition therefore sees a 12-bit
+command bus and 4 enables in, and 4 fail bits out.
+
+Controller states (``clk``):
+
+==============  ============================================================================
+State           Action
+==============  ============================================================================
+``IDLE``        waits for a start; keeps the status of the last run
+``HOLD``        ends the integrations and stops the stream's memory accesses
+``ENABLE``      raises ``bist_en`` of the selected macros, clears their fail bits, waits 4 cycles
+``MARCH``       runs the six March elements on port A, then on port B
+``DRAIN``       waits 8 cycles, so the last compare is at least 4 cycles old
+``DISABLE``     lowers ``bist_en``, waits 4 cycles for the access gap and the unlock
+``FINISH``      captures the fail bits, sets ``done`` and the finished flag, returns to ``IDLE``
+==============  ============================================================================
+
+``done`` and the fail bits cross to ``tck`` as qualified data: the TAP captures
+them only while its synchronized copy of the finished flag is high, and the flag
+rises at least 4 ``clk`` cycles after the last compare. A start clears the
+finished flag first.
+
+TAP controller
+--------------
+
+The TAP controller has the 16 states of IEEE 1149.1 with their 32 transitions
+(each state on ``jtag_tms`` 0 and 1). Its instruction and data registers are
+given in Grouper-RFI interface, TAP. The TAP's registers stay out of the scan
+chains, so that it keeps control of the block during scan.
+
+Clock-domain crossings
+----------------------
+
+=========================  ===========  ===========  =========================================
+Signal                     From         To           Scheme
+=========================  ===========  ===========  =========================================
+``req_toggle``             ``pclk``     ``clk``      two-flop synchronizer
+address, direction, data   ``pclk``     ``clk``      qualified by ``req_toggle``
+``done_toggle``            ``clk``      ``pclk``     two-flop synchronizer
+read data, error           ``clk``      ``pclk``     qualified by ``done_toggle``
+BIST start toggle          ``tck``      ``clk``      two-flop synchronizer
+BIST mask                  ``tck``      ``clk``      qualified by the start toggle
+finished flag              ``clk``      ``tck``      two-flop synchronizer
+``done`` and ``fail`` bits ``clk``      ``tck``      qualified by the finished flag
+``rst_n``, ``prst_n``, ``trst_n``  pins  each domain  reset synchronizer, asynchronous assertion
+=========================  ===========  ===========  =========================================
+
+The core reset is synchronized inside each partition, so the long top-level
+route of ``rst_n`` carries no timed release.
+
+Resets
+------
+
+Each reset's effect alone and its minimum length are given in Grouper-RFI
+interface, Resets. The minimum lengths come from the reset synchronizers: each
+crossing's reset reaches the slowest clock's synchronizer asynchronously, and
+two cycles of that clock (``tck``, 50 ns) release it cleanly, so ``rst_n`` and
+``trst_n`` need 100 ns and ``prst_n`` 40 ns. Every pipeline and state machine is
+cleared by the asynchronous assertion itself.
+
+Test
+----
+
+Scan flops (``sg13g2_sdfrbpq_1``) replace the flops of the ``clk`` and ``pclk``
+domains after the floorplan. The TAP's registers stay out of the chains. There
+are 32 chains. Chain ``i`` runs from ``scan_in[i]`` through a first top segment,
+then segment ``i mod 8`` of partition ``i/8``, then a second top segment, to
+``scan_out[i]``. Each partition stitches 8 segments of equal length, and the top
+splits its own flops into 64 equal segments. A lockup latch
+(``sg13g2_dllrq_1``) ends every segment that leaves a level, and stands wherever
+a chain changes clock domain or makes a hop longer than 150 um. Every chain ends
+on a rising-edge top flop beside its ``scan_out`` pin.
+
+Clock gates (``sg13g2_slgcp_1``) have their test enable on ``scan_en``, so every
+flop shifts. In ``test_mode`` the synchronized resets are bypassed by their raw
+pins. ``scan_en`` is held by case analysis in each mode, so the protocol gives it
+two shift periods to settle before the launch pulse, and it has its own buffer
+tree.
+
+Floorplan
+---------
+
+The die is a 1.3:1 rectangle of about 3,340 by 2,570 um, fixed at RTL freeze
+from the measured partition area.
+
+=============  ==========================================  ============================================
+Region         Place (um)                                  Contents
+=============  ==========================================  ============================================
+west margin    x 0 to 150                                  bin pins, input registers, the ``clk`` trunk
+partitions     x 150 to 3,020, rows of 515 from y 340,      ``u_if0`` at the south to ``u_if3`` at the north, all R0
+               40 um channels
+east strip     x 3,040 to 3,340                            output registers, squarers, settings, BIST and scan routes
+keep-out       x 3,040 to 3,340, y 2,270 to 2,570          nothing on any layer (process monitor)
+north margin   y 2,520 to 2,570                            north supply buses
+south strip    y 0 to 300                                  residual memories in a row at its top, pins south; TAP, control port, register file, BIST controller, integrators below
+=============  ==========================================  ============================================
+
+A partition is about 2,870 by 515 um. Its four memories (702.83 by 136.97 um
+each) sit in one row along its north edge, R0 with their pins facing south,
+10 um apart, west to east: power, correlation real, correlation imaginary,
+weight. The logic band below them carries the data from west to east. The
+read-data registers sit at the memories' pins, because the read access at the
+slow corner takes 5.3 ns of the 7.27 ns period. The update chain flows east
+toward the weight memory, and the cleaning path ends at the east edge, where
+every output pin lies in the lowest 180 um, below the keep-out's reach at
+``u_if3``.
+
+Sizes and margins
+-----------------
+
+The partition outline comes from the area at 52% utilization. The plan's
+estimate is 2,400 scan flops at 63.5 um2 and 15,600 other cells at about 11 um2,
+plus 17% for the clock tree and repair, which is about 381,000 um2 of cells, and
+the four memories' 385,000 um2. At 52% that needs about 1,470,000 um2, which is
+2,870 by 515 um. These figures are restated from the measured area at RTL freeze.
+
+The IR-drop limit of 2% per rail at 1.25 times the heavier workload is 1.6% at
+that workload's power, shared as 1.0% for the top and 0.6% for a partition,
+because the drops of the levels add.
