@@ -210,8 +210,14 @@ BIST protocol:
    loads 0 into all 40 bits. After it, ``done[m]`` is 1 for each macro that ran,
    and ``fail[m]`` is 1 for each that gave a wrong read on either port.
 3. A start while a run is in progress is ignored. A start with an empty mask
-   clears the status and runs nothing; it finishes at once with every ``done``
-   bit 0.
+   clears the status and runs nothing, and it finishes at once with every
+   ``done`` bit 0. Like any start, it ends every integration, but it does not
+   stop the stream. The status changes at least 32 ``clk`` cycles after a start,
+   so the TAP's synchronized finished flag has fallen first.
+4. The mask is emptied by ``trst_n`` only, not when Test-Logic-Reset is reached
+   through ``jtag_tms``.
+5. A BIST start and an ``INT_START`` write in the same cycle leave the integrator
+   armed.
 
 A run takes 5,120 March cycles and about 40 more for its entry and exit (see the
 plan, BIST). The whole sequence above, with the TAP at 20 MHz, takes well under
@@ -238,6 +244,11 @@ Reset       Minimum length   Effect of this reset alone
                              progress goes on, and its status stays readable afterwards. A start not yet
                              taken by the core is lost, and no start is seen at release.
 ==========  ===============  ==============================================================================
+
+After a reset pin rises, its domain takes its first transfer at the third
+rising edge of its clock: a bin at the third ``clk`` edge, and a ``jtag_tms``
+value at the third ``tck`` edge (the TAP stays in Test-Logic-Reset until then).
+A control-port request raised at or after the release of ``prst_n`` is served.
 
 The minimum length covers two cycles of the slowest clock of every domain that
 the reset reaches: the ``tck`` domain for ``rst_n`` and ``trst_n``, and the

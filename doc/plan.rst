@@ -194,6 +194,21 @@ memory word that was never written can then reach an output or a later update.
 Framing is checked in the clearing and running states. The framing error is a
 sticky bit in the partition, cleared by ``cfg_clear`` and by reset.
 
+The state applies to each bin as it is taken. Bins taken before a ``cfg_clear``
+edge complete their output and their writes. Bins taken before the first
+registered ``bist_en`` leave the partition normally, up to 4 cycles later, but
+their pending writes are stopped by the access gap. At ``UPDATE_II`` = 2 every
+bin of the clearing spectrum (spectrum 0, even) is written one edge later, at 6
+and 14 edges after its read. Clearing writes do not use the update hardware, so
+clearing bin 255 and the first update of spectrum 1 may enter one cycle apart,
+and both are written.
+
+The end of a BIST run unlocks every partition, whether or not its macros were
+selected: the top sends a one-cycle ``cfg_clear`` to each partition when the run
+lowers ``bist_en``. ``FRAME_ERR`` is a sticky copy in the top of the partitions'
+bits, cleared only by a ``CLEAR`` write, so the end of a run leaves it
+unchanged.
+
 Top-level path
 --------------
 
@@ -221,11 +236,10 @@ done         as idle, with ``done`` set once the last word is written
 ===========  ============================================================================================
 
 A spectrum boundary is a valid bin with ``clean_first`` high, or the valid bin
-that follows bin 255 (the wrapped bin of a missing ``first``). At each boundary in
-the running state:
+that follows bin 255 (the wrapped bin of a missing ``first``). ``done`` is set
+once bin 255 of the last spectrum has been written, so the last spectrum need
+not be followed by more bins. At each boundary in the running state:
 
-- if the spectrum just ended was complete (256 bins) and was the last, the
-  integration is done, and the bin at the boundary is not integrated;
 - if it was complete and not the last, the next spectrum starts in add mode;
 - if it was incomplete (an early ``first``, or a gap left by a clear or a BIST
   run), the integration starts again at this bin 0, in write mode, with its
