@@ -1,0 +1,141 @@
+# Flow tools
+
+GATESYN := gatesyn
+LAYPNR  := /usr/local/bin/laypnr
+EQCHECK := eqcheck
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM         ?= RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Views for synthesis, reports and checks: the cells first, since the first
+# library sets the units, and the memories last
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+TECH_LEF  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
+
+# Flops stay single-output with a reset, so that each has a scan form, and
+# latches and clock gates come only from the sources.
+SYNTH_DONT_USE := sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl* \
+    sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp
+SYNTH_THREADS := 6
+
+STAGE_KEY := $(PYTHON) scripts/stage_key.py
+
+# synthesize(prefix): netlist, inner stages for the equivalence check, reports
+define synthesize
+	@echo "synthesis: $($(1)_TOP)"
+	@mkdir -p $($(1)_BUILD)/synth
+	@SYNTH_TOP='$($(1)_TOP)' \
+	SYNTH_RTL='$(abspath $($(1)_RTL))' \
+	SYNTH_SDC='$(abspath $($(1)_SDC))' \
+	SYNTH_SDC_DIRS='$(abspath $(dir $($(1)_SDC))) /opt/signoff' \
+	SYNTH_LIBS='$(SLOW_LIBS) $($(1)_SYNTH_LIBS)' \
+	SYNTH_TECH_LEF='$(TECH_LEF)' \
+	SYNTH_LEFS='$(CELL_LEFS) $($(1)_SYNTH_LEFS)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_KEEP_MODULES='$($(1)_KEEP_MODULES)' \
+	SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_NETLIST=$($(1)_BUILD)/synth/$($(1)_TOP).v \
+	SYNTH_STAGES=$($(1)_BUILD)/synth/stages \
+	SYNTH_REPORTS=$($(1)_BUILD)/synth/reports \
+	$(GATESYN) tools/synth.tcl > $($(1)_BUILD)/synth/synth.log 2>&1 \
+	    || { tail -30 $($(1)_BUILD)/synth/synth.log; exit 1; }
+	@grep -h "FLOW-040\|FLOW-042\|FLOW-046" $($(1)_BUILD)/synth/synth.log || true
+	@head -4 $($(1)_BUILD)/synth/reports/synth_results.txt
+endef
+
+# orfs(prefix, steps, log): run steps of the ORFS flow on laypnr
+define orfs
+	@echo "layout: $(2)"
+	@mkdir -p $($(1)_BUILD)/logs
+	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(abspath $($(1)_CONFIG)) $($(1)_ORFS_ARGS) \
+	    OPENROAD_EXE=$(LAYPNR) $(2) > $($(1)_BUILD)/logs/$(3).log 2>&1 \
+	    || { tail -30 $($(1)_BUILD)/logs/$(3).log; exit 1; }
+	@grep -h "Elapsed time" $($(1)_BUILD)/logs/$(3).log | awk '{split($$3, t, ":"); s += t[1] * 60 + t[2]} END {printf "layout: %.1f s\n", s}'
+endef
+
+# orfs_vars(prefix, names, file): the values that the flow gives to names
+define orfs_vars
+	@mkdir -p $(dir $(3))
+	@$(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(abspath $($(1)_CONFIG)) $($(1)_ORFS_ARGS) \
+	    OPENROAD_EXE=$(LAYPNR) $(addprefix print-,$(2)) > $(3)
+endef
+
+# save_stage(prefix, stage): DEF and netlist beside the stage's ODB
+define save_stage
+	@echo "save: $(2).def and $(2).v"
+	@STAGE_ODB=$($(1)_RESULTS)/$(2).odb STAGE_DEF=$($(1)_RESULTS)/$(2).def \
+	STAGE_NETLIST=$($(1)_RESULTS)/$(2).v \
+	$(LAYPNR) -exit -no_init flow/scripts/save_stage.tcl > $($(1)_RESULTS)/$(2).save.log 2>&1 \
+	    || { tail -20 $($(1)_RESULTS)/$(2).save.log; exit 1; }
+endef
+
+# report_stage(prefix, stage): timing at both corners, cells and utilization
+define report_stage
+	@mkdir -p $($(1)_BUILD)/reports
+	@echo "report: $(2)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$($(1)_BUILD)/reports REPORT_STAGE=$(2) \
+	STAGE_ODB=$($(1)_RESULTS)/$(2).odb REPORT_SDC=$(abspath $($(1)_SDC)) \
+	REPORT_SLOW_LIBS='$(SLOW_LIBS) $($(1)_SYNTH_LIBS)' REPORT_FAST_LIBS='$(FAST_LIBS) $($(1)_FAST_LIBS)' \
+	$(LAYPNR) -exit -no_init flow/scripts/report_stage.tcl > $($(1)_BUILD)/reports/$(2).log 2>&1 \
+	    || { tail -20 $($(1)_BUILD)/reports/$(2).log; exit 1; }
+	@cat $($(1)_BUILD)/reports/$(2).figures
+endef
+
+# check_placed(prefix, stage, grid_only): the gate on a placed database
+define check_placed
+	@mkdir -p $($(1)_BUILD)/reports
+	@PLATFORM_DIR=$(PLATFORM_DIR) GATE_ODB=$($(1)_RESULTS)/$(2).odb GATE_SDC=$(abspath $($(1)_SDC)) \
+	GATE_LIBS='$(SLOW_LIBS) $($(1)_SYNTH_LIBS)' GATE_GRID_ONLY=$(3) \
+	$(LAYPNR) -exit -no_init scripts/check_placed.tcl > $($(1)_BUILD)/reports/$(2).gate.log 2>&1; \
+	    status=$$?; grep "check_placed\|^    " $($(1)_BUILD)/reports/$(2).gate.log; exit $$status
+endef
+
+# equivalence(prefix, stage): prove the stage's netlist equal to the sources.
+# eqcheck refuses paths through links and inputs in its working folder, so
+# it runs in the real folder with its inputs in in/ below it.
+define equivalence
+	@rm -rf $($(1)_BUILD)/equivalence/$(2)
+	@mkdir -p $($(1)_BUILD)/equivalence/$(2)/in
+	@echo "equivalence: $(2) against the sources"
+	@cd $$(realpath $($(1)_BUILD)/equivalence/$(2)) && \
+	    cp $(SLOW_LIBS) $(abspath $($(1)_SYNTH_LIBS)) in/ && \
+	    cp -r $(abspath $($(1)_BUILD))/synth/stages in/stages && \
+	    $(GATESYN) ref --top $($(1)_TOP) $(foreach lib,$(SLOW_LIBS) $($(1)_SYNTH_LIBS),--lib in/$(notdir $(lib))) \
+	        $(addprefix --remove-port ,$($(1)_SCAN_OUTPUTS)) --findings in/ref.findings \
+	        -o in/ref.v $(abspath $($(1)_RTL)) > ref.log 2>&1 || { tail ref.log; exit 1; }
+	@STAGE_ODB=$($(1)_RESULTS)/$(2).odb STAGE_NETLIST=$$(realpath $($(1)_BUILD)/equivalence/$(2))/in/net.v \
+	REMOVE_PORTS='$(addsuffix *,$($(1)_SCAN_OUTPUTS))' \
+	$(LAYPNR) -exit -no_init flow/scripts/write_netlist.tcl > $($(1)_BUILD)/equivalence/$(2)/netlist.log 2>&1 \
+	    || { tail $($(1)_BUILD)/equivalence/$(2)/netlist.log; exit 1; }
+	@cd $$(realpath $($(1)_BUILD)/equivalence/$(2)) && for job in $(abspath $($(1)_EQUIVALENCE_JOBS)); do \
+	    $(EQCHECK) --config $$job > $$(basename $$job .yaml).out 2>&1; status=$$?; \
+	    grep "Verdict" $$(basename $$job .yaml).out || tail -5 $$(basename $$job .yaml).out; \
+	    if [ $$status -ne 0 ]; then echo "eqcheck: $$(basename $$job) exit $$status"; exit 1; fi; \
+	done
+endef
+
+# write_views(prefix, stage, corner): abstract and one corner's timing
+# model, from a session with only that corner loaded
+define write_views
+	@mkdir -p $($(1)_BUILD)/views
+	@echo "views: $(3) corner"
+	@PLATFORM_DIR=$(PLATFORM_DIR) STAGE_ODB=$($(1)_RESULTS)/$(2).odb VIEW_SDC=$(abspath $($(1)_VIEW_SDC)) \
+	VIEW_CORNER=$(3) VIEW_LIBS='$(if $(filter slow,$(3)),$(SLOW_LIBS),$(FAST_LIBS))' \
+	VIEW_DIR=$($(1)_BUILD)/views VIEW_NAME=$($(1)_TOP) \
+	$(LAYPNR) -exit -no_init flow/scripts/write_views.tcl > $($(1)_BUILD)/views/$(3).log 2>&1 \
+	    || { tail -20 $($(1)_BUILD)/views/$(3).log; exit 1; }
+endef
+
+# Stop at once when one of the flow's tools is missing
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "tools: $$tool not found"; exit 1; }; \
+	done
+	@echo "tools: gatesyn, laypnr, poppy and eqcheck found"
