@@ -1,0 +1,66 @@
+# Stage timing and area report
+
+set out     $::env(REPORT_DIR)
+set stage   $::env(REPORT_STAGE)
+file mkdir $out
+
+# Load both corners, the slow one first
+define_corners slow fast
+foreach lib $::env(REPORT_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(REPORT_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(STAGE_ODB)
+read_sdc $::env(REPORT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Report the worst paths and the constraints' gaps
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+    -fields {fanout capacitance slew} -digits 3 > $out/$stage.setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 > $out/$stage.hold.rpt
+report_failing_paths -format tsv -max_count 50 -scene slow -file $out/$stage.failing.tsv
+check_setup -verbose > $out/$stage.check_setup.rpt
+
+# Count cells and area, fill and decap aside
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getType] eq "BLOCK"} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match sg13g2_sdf* $name] || [string match sg13g2_df* $name]} {
+            incr flops
+        }
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+# Write the figures
+set figures [open $out/$stage.figures w]
+puts $figures "stage $stage"
+puts $figures "setup_wns_ns [format %.3f [worst_slack -max]]"
+puts $figures "setup_tns_ns [format %.3f [total_negative_slack -max]]"
+puts $figures "hold_wns_ns [format %.3f [worst_slack -min]]"
+puts $figures "cells $cells"
+puts $figures "flops $flops"
+puts $figures "cell_area_um2 [format %.0f $cell_area]"
+puts $figures "macro_area_um2 [format %.0f $macro_area]"
+puts $figures "core_area_um2 [format %.0f $core_area]"
+puts $figures "utilization_pct [format %.1f $utilization]"
+close $figures
+puts "report_stage: [exec cat $out/$stage.figures]"
