@@ -28,7 +28,9 @@ Clock       Port    Frequency    Domain
 ==========  ======  ===========  ==================================================================
 
 The three clocks are mutually asynchronous. Only the crossings listed under
-Clock-domain crossings join them.
+Clock-domain crossings join them. In the bist mode the constraints equal those
+of func, because the memories' Liberty times their BIST pins against their own
+clock pins in every mode and gives ``BIST_EN`` no arc.
 
 =========  =============  ===========  ==============================================
 Mode       ``test_mode``  ``scan_en``  Clocks

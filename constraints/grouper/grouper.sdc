@@ -1,0 +1,118 @@
+# Top-level constraints
+
+# Clocks
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name pclk -period $control_period [get_ports pclk]
+create_clock -name tck -period $tap_period [get_ports tck]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -setup $control_setup_uncertainty [get_clocks pclk]
+set_clock_uncertainty -setup $tap_setup_uncertainty [get_clocks tck]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk tck}]
+
+# Propagate the clocks again when the flow reads this file after the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test pins
+if {$constraint_mode ne "flow"} {
+    # Hold the test pins at the mode's values: test_mode selects the raw resets
+    # over their synchronizers, and scan_en opens every clock gate for the shift.
+    set_case_analysis $test_mode_value [get_ports test_mode]
+    set_case_analysis $scan_en_value [get_ports scan_en]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Loads and drivers at the pins
+set_load 0.020 [all_outputs]
+if {![info exists ::timing_views] || !$::timing_views} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set control_clock [at_mean_arrival pclk]
+set tap_clock [at_mean_arrival tck]
+
+# In scan shift every port has 40% of its clock's period
+if {$constraint_mode eq "shift"} {
+    set bin_budget [expr {0.4 * $core_period}]
+    set clean_budget [expr {0.4 * $core_period}]
+    set control_budget [expr {0.4 * $control_period}]
+} else {
+    set bin_budget 2.9
+    set clean_budget 3.3
+    set control_budget 9.0
+}
+
+# Bin stream in
+set_input_delay {*}$core_clock -max $bin_budget [get_ports bin_*]
+set_input_delay {*}$core_clock -min 0.0 [get_ports bin_*]
+
+# Cleaned bins out
+set_output_delay {*}$core_clock -max $clean_budget [get_ports clean_*]
+set_output_delay {*}$core_clock -min 0.0 [get_ports clean_*]
+
+# Control port
+set_input_delay {*}$control_clock -max $control_budget [get_ports {ctl_req ctl_write ctl_addr* ctl_wdata*}]
+set_input_delay {*}$control_clock -min 0.0 [get_ports {ctl_req ctl_write ctl_addr* ctl_wdata*}]
+set_output_delay {*}$control_clock -max $control_budget [get_ports {ctl_ack ctl_rdata* ctl_err}]
+set_output_delay {*}$control_clock -min 0.0 [get_ports {ctl_ack ctl_rdata* ctl_err}]
+
+# TAP
+set_input_delay {*}$tap_clock -max [expr {0.4 * $tap_period}] [get_ports {jtag_tms jtag_tdi}]
+set_input_delay {*}$tap_clock -min 0.0 [get_ports {jtag_tms jtag_tdi}]
+set_output_delay {*}$tap_clock -max [expr {0.4 * $tap_period}] [get_ports jtag_tdo]
+set_output_delay {*}$tap_clock -min 0.0 [get_ports jtag_tdo]
+
+# Scan chains
+set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_clock -max [expr {0.4 * $core_period}] [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
+
+# Test pins in the flow
+if {$constraint_mode eq "flow"} {
+    set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] [get_ports {test_mode scan_en}]
+    set_input_delay {*}$core_clock -min 0.0 [get_ports {test_mode scan_en}]
+}
+
+# Resets
+# Each reset is asserted asynchronously and released through a synchronizer in
+# every domain that it reaches, or directly by the tester in test_mode. Bound
+# each route to one core period, and time no removal.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n prst_n trst_n}]
+set_false_path -hold -from [get_ports {rst_n prst_n trst_n}]
+
+# Control port crossings
+# Each signal between the clocks passes a two-flop synchronizer, or is held
+# stable until the synchronized toggle beside it has crossed. Bound each path
+# to one core period, since the synchronized toggle takes no less, and time no hold
+# between clocks of no fixed phase. The bounds end on the receiving flops' D
+# pins, so the scan hops between the domains stay timed as they are.
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_ctl_frontend.req_toggle*] -to [get_pins u_ctl_core.u_req_sync.meta*/D]
+set_false_path -hold -from [get_cells u_ctl_frontend.req_toggle*] -to [get_pins u_ctl_core.u_req_sync.meta*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_ctl_frontend.hold_*] -to [get_pins u_ctl_core.access_*/D]
+set_false_path -hold -from [get_cells u_ctl_frontend.hold_*] -to [get_pins u_ctl_core.access_*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_ctl_core.done_toggle*] -to [get_pins u_ctl_frontend.u_done_sync.meta*/D]
+set_false_path -hold -from [get_cells u_ctl_core.done_toggle*] -to [get_pins u_ctl_frontend.u_done_sync.meta*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_ctl_core.reply_rdata* u_ctl_core.reply_err*}] -to [get_pins {u_ctl_frontend.ctl_rdata*/D u_ctl_frontend.ctl_err*/D}]
+set_false_path -hold -from [get_cells {u_ctl_core.reply_rdata* u_ctl_core.reply_err*}] -to [get_pins {u_ctl_frontend.ctl_rdata*/D u_ctl_frontend.ctl_err*/D}]
+
+# TAP crossings
+# The BIST start toggle and the finished flag pass two-flop synchronizers. The
+# mask is held from the toggle on, and the controller reads it only at the
+# synchronized start. The status bits settle four core cycles before the
+# finished flag rises. Bound and cut them as at the control port. The TAP
+# stays out of the scan chains, so no scan hop starts or ends in tck and the
+# bounds may end on the whole far clock.
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_tap.start_toggle* u_tap.mask*}] -to [get_clocks clk]
+set_false_path -hold -from [get_cells {u_tap.start_toggle* u_tap.mask*}] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_bist.finished* u_bist.status*}] -to [get_clocks tck]
+set_false_path -hold -from [get_cells {u_bist.finished* u_bist.status*}] -to [get_clocks tck]

@@ -1,0 +1,114 @@
+Grouper-RFI design review
+=========================
+
+The plan was reviewed twice before design work, by reading and small
+calculations only, each case worked step by step through the plan. The first
+round gave R1 to R16, the second R17 to R19. Every fix is in the
+specification (Grouper-RFI specification and Grouper-RFI interface). The last
+column names the testbench run, sign-off check or project script that covers
+the case, and its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Chains ended on a partition's lockup latch, so ``scan_out`` launched on the falling edge and shift setup failed on all 32 chains.
+     - Each chain is a top segment, a partition segment and a second top segment, and ends on a rising-edge top flop beside its ``scan_out`` pin. Every hop over 150 um starts at a lockup latch.
+     - shift-mode setup in sign-off at both levels; scan shift simulation of all 32 chains; chain and connection-length script (all after stitching)
+   * - R2
+     - serious
+     - ``rst_n`` released in mid-spectrum let bins after the release leave with weights that were never written, raised a false framing error and cut the clearing spectrum short.
+     - The partition is unlocked after reset, clear and BIST until the next ``first``, with no output, no writes and no framing check. The clearing spectrum starts at that bin 0 and restarts on a ``first`` inside it.
+     - bench runs ``reset_core`` (release at a random bin, access in the first cycle after) and ``stream``; four-state simulation; sign-off gate simulation from random starts and all ones
+   * - R3
+     - serious
+     - A second integration returned the sum of both in every word, and the first after reset added into unknown contents.
+     - The first spectrum of each integration writes instead of adding.
+     - bench run ``integrate`` (two integrations back to back against the model, every residual word read)
+   * - R4
+     - serious
+     - A request still high after ``rst_n`` alone was done twice, and a ``BIST_CTRL`` start left at 1 restarted BIST after any ``rst_n``.
+     - Pending flag per request, crossed as a toggle. The BIST start is an Update-DR pulse crossed as a toggle. See also R17.
+     - bench runs ``reset_ctl`` and ``reset_tap`` (each reset alone in each cycle of a transfer, each transfer counted)
+   * - R5
+     - serious
+     - BIST started while the stream accessed both ports, against the datasheet's idle-cycle rule, and afterwards the memories held March data that stalled the weights and entered a running integration.
+     - The stream's accesses stop for one cycle on each side of the change of ``BIST_EN``, ``clean_valid`` is held low, integrations end, and every partition is unlocked after BIST.
+     - bench run ``bist_clean`` (BIST in mid-stream, then convergence), with the SRAM model's assertion on the idle cycles
+   * - R6
+     - serious
+     - With a truncating shift up to 15, a reference under 11 LSB never raised ``P`` from 0 and the weight stayed 0.
+     - ``C`` is S25.7 and ``P`` U24.8, the shift rounds to nearest, and the top stores ``cfg_shift`` above 10 as 10.
+     - model self-test and bench run ``workload`` with weak-reference cases at shifts 0 and 10; bench run ``regs`` (write 15, read 10)
+   * - R7
+     - serious
+     - A horizontal TopMetal2 grid fed only at the north and south edges left only TopMetal1 beside the partitions as vertical metal, and the drop reached 1.5% at ``u_if2``.
+     - North-south TopMetal2 straps over the partitions' TopMetal1 pin columns, ending on north and south buses, about 150 um of strap width per rail.
+     - sign-off ``ir`` at the top with the six taps per rail as sources and at each partition (with the layout work)
+   * - R8
+     - serious
+     - A 2,870 by 465 um partition gave 57 to 59% utilization after scan, tree and repair.
+     - Partition about 2,870 by 515 um and die about 3,340 by 2,570 um, restated at RTL freeze from the measured area.
+     - utilization in the floorplan check script at each level
+   * - R9
+     - minor
+     - Done and fail crossed apart, so a late fail could be read as done without fail.
+     - Done rises at least 4 cycles after the last compare, and the fail bits cross as data qualified by the synchronized finished flag.
+     - bench run ``bist_fault`` (fault in the last March element, read through the TAP)
+   * - R10
+     - minor
+     - Both ports of a macro could be driven from one address at once.
+     - Port A is tested, then port B.
+     - bench runs ``bist_fault`` and ``bist_clean``; BIST run on the final netlist (with the layout work)
+   * - R11
+     - minor
+     - Counting from the first to the last output bin gave more than 4.0 cleaned bins per cycle.
+     - The window is whole output spectra at 256 cycles each, with the four IFs in step.
+     - bench run ``workload`` and the locked goal on ``bench_clean_bins_per_cycle``
+   * - R12
+     - minor
+     - ``scan_en`` is held by case analysis in every mode, so its fall before the launch is never timed.
+     - The test protocol gives ``scan_en`` two shift periods to settle, and ``scan_en`` gets a buffer tree.
+     - sign-off electrical check on the ``scan_en`` tree and the capture test in the scan simulation (with the layout work)
+   * - R13
+     - minor
+     - Top segments through the west margin's input registers and the east strip's output groups cross gaps of 177 to 325 um.
+     - A hop over 150 um starts at a lockup latch, and placement keeps each group together.
+     - chain and connection-length script on the routed database (with the layout work)
+   * - R14
+     - minor
+     - Without a full-adder cell, eight 16 by 16 multipliers would take most of the top's cell budget.
+     - The integrators use dedicated squarers, and the top's estimate is restated after the first synthesis.
+     - cell count at the first synthesis in the run records
+   * - R15
+     - minor
+     - TopMetal2 over the whole die would enter the keep-out.
+     - Straps and taps stop outside the keep-out.
+     - floorplan check script
+   * - R16
+     - minor, not taken
+     - Choosing ``UPDATE_II`` by the count nearest 18,000 could pick 2 where 1 fits.
+     - None. Both values are synthesized and counted, and the one nearest the planned 18,000 cells is kept.
+     - cell counts at the first synthesis at both values, in the run records
+   * - R17
+     - serious
+     - Toggles reset to 0 in one domain only. After one transfer both toggles are 1; ``rst_n`` before the core takes the next request drops the completion toggle to 0, which the front end reads as a completion, and the write is lost. A ``trst_n`` or ``rst_n`` after a BIST run makes the start toggle and its copy disagree and starts a test.
+     - Both ends of each toggle crossing are reset asynchronously when either domain's reset is asserted, and each is released in its own clock. The pending flag survives ``rst_n`` and resends its request.
+     - bench runs ``reset_ctl`` and ``reset_tap`` (each reset in each cycle of a transfer, each transfer done exactly once, no false BIST start)
+   * - R18
+     - serious
+     - A clear at bin 100 of an integration's first spectrum left words 100 to 255 unwritten, and the second spectrum added into the sums of an earlier integration without any error.
+     - A spectrum boundary that ends an incomplete spectrum restarts the integration at that bin 0, in write mode, with its spectrum count back at 1.
+     - bench run ``integrate`` (clear during the first spectrum) and the model
+   * - R19
+     - serious
+     - At ``UPDATE_II`` = 2, bin 255 of an odd spectrum and bin 0 of the next even spectrum reached the shared update hardware one cycle apart, so one of them lost its update once every two spectra.
+     - In even spectra a bin enters the update path one cycle after its read, so entries stay two cycles apart. If a malformed stream still brings two entries one cycle apart, the later one is not updated.
+     - model at ``UPDATE_II`` = 2; testbench runs against an ``UPDATE_II`` = 2 build (see the run records)

@@ -1,0 +1,109 @@
+# Top-level sign-off
+include = "signoff/grouper.limits.toml"
+design = "design.json"
+
+[vars]
+build = "build/grouper"
+results = "build/grouper/orfs/results/ihp-sg13g2/grouper/base"
+block = "build/canceller/orfs/results/ihp-sg13g2/canceller/base"
+views = "build/canceller/views"
+
+[files]
+synth = "$build/synth/grouper.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/grouper/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grouper/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/grouper/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/grouper/bist.sdc"]
+
+# Memories and the hardened partitions
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/grouper_tb_pkg.sv", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "canceller"
+lef = "$views/canceller.lef"
+gds = "$block/6_final.gds"
+lib = { slow = "$views/canceller_slow.lib", typical = "$views/canceller_typ.lib", fast = "$views/canceller_fast.lib" }
+
+# Control port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl_frontend.req_toggle"]
+reason = "the request toggle, taken by the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl_frontend.hold_write", "u_ctl_frontend.hold_addr", "u_ctl_frontend.hold_wdata"]
+reason = "direction, address and data are held from the toggle until the core's synchronized request takes them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl_core.done_toggle"]
+reason = "the completion toggle, taken by the front end through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl_core.reply_rdata", "u_ctl_core.reply_err"]
+reason = "read data and error are held from the completion toggle until the front end's synchronized completion takes them"
+
+# TAP crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_toggle"]
+reason = "the BIST start toggle from Update-DR, taken by the controller through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.mask"]
+reason = "the macro mask is held from the start toggle until the controller's synchronized start takes it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.finished"]
+reason = "the finished flag, taken by the TAP through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.status"]
+reason = "done and fail bits settle at least four cycles before the finished flag rises, and Capture-DR takes them only while its synchronized copy is high"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "prst_n", "trst_n"]
+modes = ["shift", "capture"]
+reason = "in test_mode each reset pin bypasses its synchronizers, and the tester holds it steady around every clock pulse"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "prst_n", "trst_n"]
+modes = ["func", "bist"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in every domain that it reaches"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops, stitches the top's segments to the scan ports and the partitions, and adds lockup latches"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches end every scan segment that leaves the top, and stand at each change of clock domain and each long hop"
