@@ -6,3 +6,11 @@ canceller_place_ii1,2026-12-23,uncommitted,canceller,global placement,0.108,0.00
 canceller_place_ii1,2026-12-23,uncommitted,canceller,detailed placement,0.130,0.000,-0.601,,,22000,715507,49.4
 canceller_place_ii2,2026-12-23,uncommitted,canceller,detailed placement,0.042,0.000,-0.597,,,18759,678575,46.8
 canceller_gate_bad_inputs,2026-12-23,uncommitted,canceller,global placement (bad inputs),,,,,,,,
+grouper_synth_first,2026-12-23,uncommitted,grouper,synthesis,-5.892,-291.904,,,,13925,615745,
+grouper_floorplan_first,2026-12-23,uncommitted,grouper,floorplan (check failed),,,,,,,,
+grouper_place_bin_fences,2026-12-23,uncommitted,grouper,detailed placement,-6.033,-780.678,-0.729,,,17283,676719,77.1
+grouper_place_module_fences,2026-12-23,uncommitted,grouper,detailed placement,-7.521,-2615.194,-0.735,,,18431,692047,77.3
+grouper_place_channels,2026-12-23,uncommitted,grouper,global placement,-6.196,-939.352,-0.680,0.0934,,18338,683472,77.2
+grouper_place_channels,2026-12-23,uncommitted,grouper,detailed placement,-7.102,-771.957,-0.680,,,16921,673773,77.1
+grouper_place_control_fence,2026-12-23,uncommitted,grouper,global placement,-5.392,-740.062,-0.703,0.0955,,18364,683583,77.2
+grouper_place_control_fence,2026-12-23,uncommitted,grouper,detailed placement,-5.562,-760.665,-0.701,,,16991,674170,77.1

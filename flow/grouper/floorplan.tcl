@@ -1,0 +1,318 @@
+# Top floorplan
+
+# The flow may source this file inside a procedure: share what the
+# procedures below read.
+global block dbu core site_width row_height
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Snap to the placement grid, counted from the core's corner
+proc on_site {x {mode round}} {
+  set origin [$::core xMin]
+  set sites [::tcl::mathfunc::$mode [expr {double($x - $origin) / $::site_width}]]
+  return [expr {$origin + $::site_width * int($sites)}]
+}
+
+proc on_row {y {mode round}} {
+  set origin [$::core yMin]
+  set rows [::tcl::mathfunc::$mode [expr {double($y - $origin) / $::row_height}]]
+  return [expr {$origin + $::row_height * int($rows)}]
+}
+
+# Find the macros
+set partitions {}
+set memories {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "BLOCK"} {
+    continue
+  }
+  if {[regexp {^u_if([0-9]+)$} [$inst getName] -> index]} {
+    lappend partitions [list $index $inst]
+  } elseif {[regexp {^RM_IHPSG13_2P_} [$master getName]] && [regexp {u_mem_resid([0-9]+)} [$inst getName] -> index]} {
+    lappend memories [list $index $inst]
+  } else {
+    utl::error FLW 901 "Macro [$inst getName] ([$master getName]) has no place in the top floorplan."
+  }
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] {lindex $entry 1}]
+set memories [lmap entry [lsort -integer -index 0 $memories] {lindex $entry 1}]
+if {[llength $partitions] != 4 || [llength $memories] != 4} {
+  utl::error FLW 902 "Expected 4 partitions and 4 residual memories, found [llength $partitions] and [llength $memories]."
+}
+
+# Stack the partitions
+# They share one west edge at the end of the west margin. The lowest one
+# starts on the row nearest 340 um, above the south strip and its channel,
+# and each channel is the widest within 40 um that leaves the next partition
+# on a row.
+set west_margin [um 150]
+set first_row [um 340]
+set channel [um 40]
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width [$partition_master getWidth]
+set partition_height [$partition_master getHeight]
+set partition_x [on_site $west_margin]
+set y [on_row $first_row]
+foreach inst $partitions {
+  $inst setOrient R0
+  $inst setLocation $partition_x $y
+  $inst setPlacementStatus FIRM
+  puts "Floorplan: [$inst getName] at ([microns $partition_x], [microns $y]) R0"
+  set y [on_row [expr {$y + $partition_height + $channel}] floor]
+}
+set partition_right [expr {$partition_x + $partition_width}]
+set partition_top [[[lindex $partitions end] getBBox] yMax]
+
+# Line up the residual memories
+# The row spans the partitions' width at the top of the south strip, pins
+# facing south (R0), with equal gaps.
+set south_strip [um 300]
+set memory_master [[lindex $memories 0] getMaster]
+set memory_width [$memory_master getWidth]
+set memory_height [$memory_master getHeight]
+set memory_y [on_row [expr {$south_strip - $memory_height}] floor]
+set memory_gap [expr {($partition_width - 4 * $memory_width) / 3}]
+set index 0
+foreach inst $memories {
+  set x [on_site [expr {$partition_x + $index * ($memory_width + $memory_gap)}]]
+  $inst setOrient R0
+  $inst setLocation $x $memory_y
+  $inst setPlacementStatus FIRM
+  puts "Floorplan: [$inst getName] at ([microns $x], [microns $memory_y]) R0"
+  incr index
+}
+
+# Keep a few microns free round each macro
+set halo [um 2]
+foreach inst [concat $partitions $memories] {
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# Block the process monitor's keep-out on every layer
+set keepout [um 300]
+set keepout_x [expr {[$die xMax] - $keepout}]
+set keepout_y [expr {[$die yMax] - $keepout}]
+odb::dbBlockage_create $block $keepout_x $keepout_y [$die xMax] [$die yMax]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    odb::dbObstruction_create $block $layer $keepout_x $keepout_y [$die xMax] [$die yMax]
+  }
+}
+puts "Floorplan: keep-out ([microns $keepout_x], [microns $keepout_y]) to die corner, all layers"
+
+# Keep cells out of the north margin, which holds the supply buses
+set north_margin [list $partition_x [expr {$partition_top + $halo}] $keepout_x [$die yMax]]
+odb::dbBlockage_create $block {*}$north_margin
+
+# Cut the rows under both blockages, so that no filler lands there either
+proc cut_rows_under {box} {
+  lassign $box x0 y0 x1 y1
+  foreach row [$::block getRows] {
+    set bbox [$row getBBox]
+    if {[$bbox yMax] <= $y0 || [$bbox yMin] >= $y1 || [$bbox xMax] <= $x0 || [$bbox xMin] >= $x1} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set left [$bbox xMin]
+    set right [$bbox xMax]
+    set y [$bbox yMin]
+    set width [$site getWidth]
+    odb::dbRow_destroy $row
+    set sites [expr {($x0 - $left) / $width}]
+    if {$sites > 0} {
+      odb::dbRow_create $::block ${name}_west $site $left $y $orient HORIZONTAL $sites $width
+    }
+    set start [expr {$left + $width * int(ceil(double($x1 - $left) / $width))}]
+    set sites [expr {($right - $start) / $width}]
+    if {$sites > 0} {
+      odb::dbRow_create $::block ${name}_east $site $start $y $orient HORIZONTAL $sites $width
+    }
+  }
+}
+cut_rows_under [list $keepout_x $keepout_y [$die xMax] [$die yMax]]
+cut_rows_under $north_margin
+
+# Leave the narrow gaps between the memories without rows, which no strap
+# of the grid would reach
+for {set index 1} {$index < [llength $memories]} {incr index} {
+  set west [[lindex $memories [expr {$index - 1}]] getBBox]
+  set east [[lindex $memories $index] getBBox]
+  set gap [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+  odb::dbBlockage_create $block {*}$gap
+  cut_rows_under $gap
+}
+
+# Fence the bin registers
+# Input registers sit in the west margin beside their partition's in_ pins,
+# and output registers in the east strip beside its out_ pins. The fences
+# leave the outer part of the west margin to the clk trunk and the port
+# buffers, and the east strip's far side to the squarers and to the
+# settings, BIST and scan routes.
+proc pin_span {inst pattern} {
+  set low {}
+  set high {}
+  foreach iterm [$inst getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {$low eq "" || [$box yMin] < $low} {
+      set low [$box yMin]
+    }
+    if {$high eq "" || [$box yMax] > $high} {
+      set high [$box yMax]
+    }
+  }
+  return [list $low $high]
+}
+
+proc is_flop {inst} {
+  return [regexp {^sg13g2_s?dfrbpq?_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+# Registers that drive a pin through at most a few buffers
+proc driving_registers {inst pattern} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
+      set driver [$net getFirstDriverInst]
+      if {$driver eq "NULL"} {
+        break
+      }
+      if {[is_flop $driver]} {
+        lappend found $driver
+        break
+      }
+      if {![is_buffer $driver]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Registers that a pin drives through at most a few gates
+proc loading_registers {inst pattern} {
+  set found {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set depth 0} {[llength $nets] > 0 && $depth < 3} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set cell [$load getInst]
+        if {[is_flop $cell]} {
+          lappend found $cell
+        } elseif {[$cell getFirstOutput] ne "NULL" && [[$cell getMaster] getType] eq "CORE"} {
+          lappend next [[$cell getFirstOutput] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $found]
+}
+
+proc fence {name box cells} {
+  if {[llength $cells] == 0} {
+    utl::error FLW 903 "Fence $name would hold no cells."
+  }
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach cell $cells {
+    $group addInst $cell
+  }
+  puts "Floorplan: fence $name ([join [lmap value $box {microns $value}] {, }]) holds [llength $cells] registers"
+}
+
+set fence_margin [um 20]
+set trunk_lane [um 50]
+set east_strip [expr {[$die xMax] - $keepout}]
+set index 0
+foreach inst $partitions {
+  lassign [pin_span $inst in_*] low high
+  fence input_registers$index \
+    [list [on_site [expr {[$core xMin] + $trunk_lane}]] [on_row [expr {$low - $fence_margin}]] \
+       [on_site [expr {$partition_x - $halo}] floor] [on_row [expr {$high + $fence_margin}]]] \
+    [driving_registers $inst in_*]
+
+  lassign [pin_span $inst out_*] low high
+  set top [expr {min($high + $fence_margin, $keepout_y - $fence_margin)}]
+  set bottom [on_row [expr {$low - $fence_margin}]]
+  if {$index == 0} {
+    set lowest_output $bottom
+  }
+  fence output_registers$index \
+    [list [on_site [expr {$partition_right + $halo}] ceil] $bottom \
+       [on_site [expr {$east_strip + $keepout / 2}]] [on_row $top floor]] \
+    [loading_registers $inst out_*]
+  incr index
+}
+
+# Fence the control registers at the east end of the south strip
+# The TAP, the control port, the register file and the BIST controller sit
+# where the settings and BIST routes turn north. A fence can take only the
+# registers, which synthesis names by their module's path, and their logic
+# follows them. The integrators stay unfenced for that reason: their logic
+# spans from the squarers in the east strip to their memories.
+set control {}
+foreach inst [$block getInsts] {
+  foreach pattern {u_tap.* u_ctl_frontend.* u_ctl_core.* u_reg_file.* u_bist.* u_bist_resid.* u_reset_*} {
+    if {[string match $pattern [$inst getName]] && [is_flop $inst]} {
+      lappend control $inst
+    }
+  }
+}
+fence control [list [on_site [expr {$partition_right + $halo}] ceil] [$core yMin] [$core xMax] \
+  [on_row [expr {$lowest_output - $fence_margin}] floor]] $control
+
+# Keep the logic out of the channels
+# Soft blockages over the channels between the partitions and above the
+# memory row keep the global placer's logic in the strips and margins that
+# the architecture gives it, and leave the channels to buffers.
+set lower_edge [expr {$memory_y + $memory_height + $halo}]
+foreach inst $partitions {
+  set box [$inst getBBox]
+  set channel [odb::dbBlockage_create $block $partition_x $lower_edge $partition_right [expr {[$box yMin] - $halo}]]
+  $channel setSoft
+  set lower_edge [expr {[$box yMax] + $halo}]
+}
+puts "Floorplan: soft blockages over [llength $partitions] channels"

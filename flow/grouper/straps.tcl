@@ -1,0 +1,240 @@
+# TopMetal2 straps, buses and taps
+
+# The flow sources this file inside a procedure: share what the procedures
+# below read.
+global block dbu top_metal1 top_metal2 top_via2 cut_size cut_spacing enclosure
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set top_metal1 [$tech findLayer TopMetal1]
+set top_metal2 [$tech findLayer TopMetal2]
+set top_via2 [$tech findLayer TopVia2]
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc microns {value} {
+  return [format %.2f [expr {double($value) / $::dbu}]]
+}
+
+set spacing [um 5.0]
+set rail_width [um 150]
+set keepout [um 300]
+set keepout_x [expr {[$die xMax] - $keepout}]
+set keepout_y [expr {[$die yMax] - $keepout}]
+
+# Collect the TopMetal1 shapes of each rail
+# They are the grid's own straps and the partitions' supply pins.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_if[0-9]+$} [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK"} {
+    lappend partitions $inst
+  }
+}
+set partition_top 0
+foreach inst $partitions {
+  set partition_top [expr {max($partition_top, [[$inst getBBox] yMax])}]
+}
+foreach rail {VDD VSS} {
+  set lower($rail) {}
+  set net [$block findNet $rail]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $top_metal1} {
+        lappend lower($rail) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set columns($rail) [lsort -unique -integer -index 0 [lmap box $lower($rail) {list [lindex $box 0] [lindex $box 2]}]]
+  set pin_columns($rail) {}
+  foreach inst $partitions {
+    lassign [$inst getLocation] x y
+    foreach pin [[[$inst findITerm $rail] getMTerm] getMPins] {
+      foreach geometry [$pin getGeometry] {
+        if {[$geometry getTechLayer] eq $top_metal1} {
+          set box [list [expr {$x + [$geometry xMin]}] [expr {$y + [$geometry yMin]}] \
+            [expr {$x + [$geometry xMax]}] [expr {$y + [$geometry yMax]}]]
+          lappend lower($rail) $box
+          lappend pin_columns($rail) [list [lindex $box 0] [lindex $box 2]]
+        }
+      }
+    }
+  }
+  set pin_columns($rail) [lsort -unique -integer -index 0 $pin_columns($rail)]
+}
+
+# Size the buses
+# North, from the die edge in: VDD, then VSS. South: VSS, then VDD. The VDD
+# straps stop under the north VSS bus and the VSS straps above the south
+# VDD bus. The north margin sets the width of all four.
+set halo [um 2.0]
+set landing [um 4.0]
+set jumper_bottom [expr {$partition_top + $halo}]
+set landing_top [expr {$jumper_bottom + $landing}]
+set north_inner_bottom [expr {$landing_top + $spacing}]
+set bus_width [expr {(([$core yMax] - $north_inner_bottom - $spacing) / 2 / 10) * 10}]
+set bus(VSS,north) [list [$core xMin] $north_inner_bottom [expr {$keepout_x - $spacing}] [expr {$north_inner_bottom + $bus_width}]]
+set bus(VDD,north) [list [$core xMin] [expr {[$core yMax] - $bus_width}] [expr {$keepout_x - $spacing}] [$core yMax]]
+set bus(VSS,south) [list [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $bus_width}]]
+set bus(VDD,south) [list [$core xMin] [expr {[$core yMin] + $bus_width + $spacing}] [$core xMax] [expr {[$core yMin] + 2 * $bus_width + $spacing}]]
+puts "Straps: buses [microns $bus_width] um wide"
+
+# Size the straps
+# Over a partition column, the rail's TopMetal2 width is shared out over its
+# columns, limited by the gap to the neighbouring TopMetal1 strap. Over the
+# top's narrower straps, TopMetal2 takes their width.
+set column_count [llength $pin_columns(VDD)]
+set all_columns [lsort -integer -index 0 [concat $columns(VDD) $columns(VSS)]]
+set gaps {}
+for {set index 1} {$index < [llength $all_columns]} {incr index} {
+  lappend gaps [expr {[lindex $all_columns $index 0] - [lindex $all_columns [expr {$index - 1}] 1]}]
+}
+set column_width [expr {[lindex $pin_columns(VDD) 0 1] - [lindex $pin_columns(VDD) 0 0]}]
+set gap [tcl::mathfunc::min {*}$gaps]
+set strap_width [expr {min($rail_width / $column_count, $column_width + $gap - $spacing)}]
+set strap_width [expr {max($column_width, ($strap_width / 10) * 10)}]
+puts "Straps: $column_count partition columns a rail, their straps [microns $strap_width] um wide"
+
+set strap_bottom(VDD) [lindex $bus(VDD,south) 1]
+set strap_bottom(VSS) [expr {[lindex $bus(VDD,south) 3] + $spacing}]
+set strap_top(VSS) [lindex $bus(VSS,north) 3]
+set strap_top(VDD) $landing_top
+
+# Draw the buses and straps
+# The grid builder lays straps only in a layer's preferred direction, and
+# TopMetal2 runs east-west, so the north-south straps are special wires of
+# their own. Each stands over one TopMetal1 column of its rail. Where a strap
+# would meet the other rail's bus first, it stops short and its column
+# carries it under that bus.
+foreach rail {VDD VSS} {
+  set net [$block findNet $rail]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set wires($rail) $swire
+  set upper($rail) [list $bus($rail,north) $bus($rail,south)]
+  foreach side {north south} {
+    odb::dbSBox_create $swire $top_metal2 {*}$bus($rail,$side) STRIPE
+  }
+  foreach column $columns($rail) {
+    lassign $column left right
+    set width [expr {$column in $pin_columns($rail) ? $strap_width : $right - $left}]
+    set middle [expr {($left + $right) / 2}]
+    set strap_left [expr {$middle - $width / 2}]
+    set strap_right [expr {$strap_left + $width}]
+    set top $strap_top($rail)
+    if {$strap_right > $keepout_x - $spacing} {
+      set top [expr {$keepout_y - $spacing}]
+    }
+    set box [list $strap_left $strap_bottom($rail) $strap_right $top]
+    odb::dbSBox_create $swire $top_metal2 {*}$box STRIPE
+    lappend upper($rail) $box
+  }
+}
+
+# Carry the VDD columns under the north VSS bus
+# The grid builder leaves no TopMetal1 in the north margin, which has no
+# rows, so each VDD column gets its own piece from its strap's end to the
+# outer bus.
+set jumpers 0
+foreach column $columns(VDD) {
+  lassign $column left right
+  if {$right > [lindex $bus(VDD,north) 2]} {
+    continue
+  }
+  set box [list $left $jumper_bottom $right [lindex $bus(VDD,north) 3]]
+  odb::dbSBox_create $wires(VDD) $top_metal1 {*}$box STRIPE
+  lappend lower(VDD) $box
+  incr jumpers
+}
+puts "Straps: $jumpers TopMetal1 pieces under the north VSS bus"
+
+# Join TopMetal2 to TopMetal1 wherever one rail overlaps itself
+set cut_size [um 0.9]
+set cut_spacing [um 1.06]
+set enclosure [um 0.5]
+proc via_array {rows columns} {
+  set name "grouper_topvia2_${rows}x${columns}"
+  set via [$::block findVia $name]
+  if {$via ne "NULL"} {
+    return $via
+  }
+  set via [odb::dbVia_create $::block $name]
+  set params [odb::dbViaParams]
+  $params setBottomLayer $::top_metal1
+  $params setCutLayer $::top_via2
+  $params setTopLayer $::top_metal2
+  $params setXCutSize $::cut_size
+  $params setYCutSize $::cut_size
+  $params setXCutSpacing $::cut_spacing
+  $params setYCutSpacing $::cut_spacing
+  foreach enclosure {setXBottomEnclosure setYBottomEnclosure setXTopEnclosure setYTopEnclosure} {
+    $params $enclosure $::enclosure
+  }
+  $params setNumCutRows $rows
+  $params setNumCutCols $columns
+  $via setViaParams $params
+  return $via
+}
+
+set step [expr {$cut_size + $cut_spacing}]
+set arrays 0
+foreach rail {VDD VSS} {
+  foreach high $upper($rail) {
+    lassign $high hx0 hy0 hx1 hy1
+    foreach low $lower($rail) {
+      lassign $low lx0 ly0 lx1 ly1
+      set x0 [expr {max($hx0, $lx0)}]
+      set y0 [expr {max($hy0, $ly0)}]
+      set x1 [expr {min($hx1, $lx1)}]
+      set y1 [expr {min($hy1, $ly1)}]
+      set cut_columns [expr {($x1 - $x0 - 2 * $enclosure + $cut_spacing) / $step}]
+      set cut_rows [expr {($y1 - $y0 - 2 * $enclosure + $cut_spacing) / $step}]
+      if {$cut_columns < 1 || $cut_rows < 1} {
+        continue
+      }
+      set x [expr {(($x0 + $x1) / 2 / 5) * 5}]
+      set y [expr {(($y0 + $y1) / 2 / 5) * 5}]
+      odb::dbSBox_create $wires($rail) [via_array $cut_rows $cut_columns] $x $y STRIPE
+      incr arrays
+    }
+  }
+}
+puts "Straps: $arrays via arrays between TopMetal1 and TopMetal2"
+
+# Mark the chip grid's taps
+# Three a rail on each edge, at the middle and a sixth of the bus from each
+# end, as supply pins on the buses. They are the sources of the IR-drop
+# analysis.
+set sources {}
+foreach rail {VDD VSS} {
+  set net [$block findNet $rail]
+  set bterm [$block findBTerm $rail]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $rail]
+  }
+  $bterm setSigType [expr {$rail eq "VDD" ? "POWER" : "GROUND"}]
+  $bterm setIoType INOUT
+  $bterm setSpecial
+  set points {}
+  foreach side {north south} {
+    lassign $bus($rail,$side) x0 y0 x1 y1
+    foreach share {1 3 5} {
+      set x [expr {$x0 + ($x1 - $x0) * $share / 6}]
+      set y [expr {($y0 + $y1) / 2}]
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $top_metal2 [expr {$x - $bus_width / 2}] $y0 [expr {$x + $bus_width / 2}] $y1
+      $pin setPlacementStatus FIRM
+      lappend points "\[\"TopMetal2\", [microns $x], [microns $y]\]"
+    }
+  }
+  lappend sources "sources.$rail = \[[join $points {, }]\]"
+  puts "Straps: $rail taps [join $points { }]"
+}
+
+set file [open $::env(RESULTS_DIR)/power_sources.toml w]
+puts $file "# Written by flow/grouper/straps.tcl: the chip grid's taps on the TopMetal2"
+puts $file "# buses of grouper, for the \[power\] table of its sign-off configuration."
+puts $file [join $sources "\n"]
+close $file

@@ -1,0 +1,1235 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a placed level."""
+
+import argparse
+import os
+import re
+import sys
+
+# Floorplan of the specification, in um
+WEST_MARGIN = 150.0
+FIRST_ROW = 340.0
+CHANNEL = 40.0
+SOUTH_STRIP = 300.0
+KEEPOUT = 300.0
+ASPECT = 1.3
+OUTPUT_BAND = 180.0
+MEMORY_GAP = 10.0
+PARTITION_SOUTH_PINS_REACH = 300.0
+UTILIZATION_GOAL = 52.0
+
+# Scan targets
+CHAINS = {"grouper": 32, "canceller": 8}
+BALANCE = 0.02
+HOP_LIMIT = 150.0
+
+# Layers
+SIGNAL_LAYERS = {
+    "grouper": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"],
+    "canceller": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"],
+}
+SUPPLY_LAYERS = {
+    "grouper": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"],
+    "canceller": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"],
+}
+MAX_LAYER = {"grouper": "TopMetal1", "canceller": "Metal5"}
+
+MEMORY_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+PARTITION_MEMORIES = ["u_mem_power", "u_mem_corr_re", "u_mem_corr_im", "u_mem_weight"]
+SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
+LOCKUP_LATCH = re.compile(r"^sg13g2_dllrq_\d+$")
+PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate\w*|inv)_\d+$|^sg13g2_dlygate\w+$")
+FILL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
+
+TOP_SOUTH_PORTS = re.compile(
+    r"^(rst_n|prst_n|trst_n|pclk|tck|test_mode|scan_en|jtag_\w+|ctl_[a-z]+(\[\d+\])?|scan_in\[\d+\]|scan_out\[\d+\])$")
+PARTITION_SOUTH_PORTS = re.compile(
+    r"^(rst_n|cfg_\w+(\[\d+\])?|stat_frame_err|bist_\w+(\[\d+\])?|test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# LEF
+
+class Macro:
+    def __init__(self, name):
+        self.name = name
+        self.cls = ""
+        self.width = 0.0
+        self.height = 0.0
+        self.pins = {}        # pin -> list of (layer, x0, y0, x1, y1)
+        self.directions = {}
+        self.uses = {}
+        self.obstruction_layers = set()
+
+
+def read_lef(paths):
+    """Macros and the technology's layers of the given LEF files."""
+    macros = {}
+    layers = []
+    for path in paths:
+        print(f"check_floorplan: reading {path}")
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+        macro = None
+        pin = None
+        layer = None
+        in_obs = False
+        index = 0
+        while index < len(lines):
+            words = lines[index].replace(";", " ; ").split()
+            index += 1
+            if not words:
+                continue
+            key = words[0]
+            if key in ("PROPERTYDEFINITIONS", "UNITS", "SITE", "VIA", "VIARULE", "SPACING", "NONDEFAULTRULE") and macro is None:
+                end = ["END", words[1] if key in ("SITE", "VIA", "VIARULE", "NONDEFAULTRULE") else key]
+                while index < len(lines) and lines[index].split()[:2] != end:
+                    index += 1
+                index += 1
+                continue
+            if key == "LAYER" and macro is None and len(words) >= 2 and words[1] != ";":
+                name = words[1]
+                kind = ""
+                while index < len(lines):
+                    inner = lines[index].split()
+                    index += 1
+                    if inner[:1] == ["TYPE"]:
+                        kind = inner[1]
+                    if inner[:1] == ["END"] and inner[1:2] == [name]:
+                        break
+                layers.append((name, kind))
+            elif key == "MACRO":
+                macro = Macro(words[1])
+                macros[macro.name] = macro
+            elif macro is None:
+                continue
+            elif key == "CLASS" and pin is None and not in_obs:
+                macro.cls = words[1]
+            elif key == "SIZE":
+                macro.width = float(words[1])
+                macro.height = float(words[3])
+            elif key == "PIN":
+                pin = words[1]
+                macro.pins[pin] = []
+            elif key == "DIRECTION" and pin is not None:
+                macro.directions[pin] = words[1]
+            elif key == "USE" and pin is not None:
+                macro.uses[pin] = words[1]
+            elif key == "OBS":
+                in_obs = True
+            elif key == "LAYER":
+                layer = words[1]
+                if in_obs:
+                    macro.obstruction_layers.add(layer)
+            elif key == "RECT" and pin is not None and not in_obs:
+                values = [float(word) for word in words[1:5] if word != "MASK"]
+                macro.pins[pin].append((layer,) + tuple(values[:4]))
+            elif key == "END" and len(words) > 1 and words[1] == macro.name:
+                macro = None
+                pin = None
+                in_obs = False
+            elif key == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif key == "END" and len(words) == 1 and in_obs:
+                in_obs = False
+    return macros, layers
+
+
+# DEF
+
+class Component:
+    def __init__(self, name, master, status, x, y, orient):
+        self.name = name
+        self.master = master
+        self.status = status
+        self.x = x
+        self.y = y
+        self.orient = orient
+
+
+class Design:
+    def __init__(self):
+        self.name = ""
+        self.dbu = 1000.0
+        self.die = None
+        self.rows = []            # (x0, y0, x1, y1)
+        self.components = {}
+        self.pins = {}            # name -> dict(net, direction, use, special, shapes [(layer, x0, y0, x1, y1)])
+        self.blockages = []       # (layer or PLACEMENT, x0, y0, x1, y1)
+        self.special = {}         # net -> dict(use, shapes [(layer, x0, y0, x1, y1)])
+        self.nets = {}            # net -> dict(connections [(inst, pin)], layers set, points [(layer, x, y)])
+        self.vias = {}            # via -> list of (layer, x0, y0, x1, y1)
+        self.regions = {}
+
+
+def numbers(tokens):
+    return [float(token) for token in tokens]
+
+
+def read_def(path, macros):
+    print(f"check_floorplan: reading {path}")
+    design = Design()
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        index += 1
+        words = line.split()
+        if not words:
+            continue
+        key = words[0]
+        if key == "DESIGN":
+            design.name = words[1]
+        elif key == "UNITS":
+            design.dbu = float(words[3])
+        elif key == "DIEAREA":
+            values = numbers(re.findall(r"-?\d+", line))
+            design.die = tuple(value / design.dbu for value in values[:4])
+        elif key == "ROW":
+            x, y = float(words[3]), float(words[4])
+            count_x, count_y = int(words[7]), int(words[9])
+            step = float(words[11])
+            site = 0.48 * design.dbu if step == 0 else step
+            height = 3.78 * design.dbu
+            design.rows.append((x / design.dbu, y / design.dbu, (x + count_x * site) / design.dbu,
+                                (y + count_y * height) / design.dbu))
+        elif key in ("VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS", "REGIONS"):
+            index = read_section(key, lines, index, design)
+    return design
+
+
+def read_section(key, lines, index, design):
+    buffer = []
+    while index < len(lines):
+        line = lines[index]
+        index += 1
+        if line.startswith("END " + key):
+            break
+        buffer.append(line.strip())
+        if not line.rstrip().endswith(";"):
+            continue
+        text = " ".join(buffer)
+        buffer = []
+        if not text.startswith("- "):
+            continue
+        parse_statement(key, text, design)
+    return index
+
+
+def parse_statement(key, text, design):
+    dbu = design.dbu
+    tokens = text.split()
+    if key == "VIAS":
+        name = tokens[1]
+        shapes = []
+        for match in re.finditer(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+            layer = match.group(1)
+            values = [float(value) / dbu for value in match.groups()[1:]]
+            shapes.append((layer,) + tuple(values))
+        rule = re.search(r"\+ CUTSIZE (\d+) (\d+).*\+ LAYERS (\S+) (\S+) (\S+).*\+ CUTSPACING (\d+) (\d+)"
+                         r".*\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)", text)
+        if rule:
+            cut_x, cut_y = float(rule.group(1)), float(rule.group(2))
+            rows, columns = 1, 1
+            rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", text)
+            if rowcol:
+                rows, columns = int(rowcol.group(1)), int(rowcol.group(2))
+            space_x, space_y = float(rule.group(6)), float(rule.group(7))
+            width = columns * cut_x + (columns - 1) * space_x
+            height = rows * cut_y + (rows - 1) * space_y
+            bottom = (width / 2 + float(rule.group(8)), height / 2 + float(rule.group(9)))
+            top = (width / 2 + float(rule.group(10)), height / 2 + float(rule.group(11)))
+            shapes.append((rule.group(3), -bottom[0] / dbu, -bottom[1] / dbu, bottom[0] / dbu, bottom[1] / dbu))
+            shapes.append((rule.group(4), -width / 2 / dbu, -height / 2 / dbu, width / 2 / dbu, height / 2 / dbu))
+            shapes.append((rule.group(5), -top[0] / dbu, -top[1] / dbu, top[0] / dbu, top[1] / dbu))
+        design.vias[name] = shapes
+    elif key == "COMPONENTS":
+        name = unescape(tokens[1])
+        master = tokens[2]
+        placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
+        if placed:
+            design.components[name] = Component(name, master, placed.group(1), float(placed.group(2)) / dbu,
+                                                float(placed.group(3)) / dbu, placed.group(4))
+        else:
+            design.components[name] = Component(name, master, "UNPLACED", None, None, None)
+    elif key == "PINS":
+        name = unescape(tokens[1])
+        pin = {"net": None, "direction": None, "use": "SIGNAL", "special": "+ SPECIAL" in text, "shapes": []}
+        net = re.search(r"\+ NET (\S+)", text)
+        pin["net"] = unescape(net.group(1)) if net else name
+        direction = re.search(r"\+ DIRECTION (\S+)", text)
+        pin["direction"] = direction.group(1) if direction else None
+        use = re.search(r"\+ USE (\S+)", text)
+        if use:
+            pin["use"] = use.group(1)
+        # Each port is a LAYER box followed by its placement
+        for match in re.finditer(r"\+ LAYER (\S+) (?:MASK \d+ )?(?:SPACING \d+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)"
+                                 r"(?:.*?)\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text):
+            layer = match.group(1)
+            x0, y0, x1, y1, px, py = (float(value) / dbu for value in match.groups()[1:7])
+            orient = match.group(8)
+            if orient in ("N", "S", "FN", "FS"):
+                box = (px + x0, py + y0, px + x1, py + y1) if orient in ("N", "FN") else (px - x1, py - y1, px - x0, py - y0)
+            else:
+                box = (px - y1, py + x0, px - y0, py + x1) if orient == "W" else (px + y0, py - x1, px + y1, py - x0)
+            pin["shapes"].append((layer,) + tuple(min(a, b) for a, b in zip(box[:2], box[2:]))
+                                 + tuple(max(a, b) for a, b in zip(box[:2], box[2:])))
+        design.pins[name] = pin
+    elif key == "BLOCKAGES":
+        layer = re.search(r"- LAYER (\S+)", text)
+        kind = layer.group(1) if layer else ("PLACEMENT" if "PLACEMENT" in text else "OTHER")
+        for match in re.finditer(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+            design.blockages.append((kind,) + tuple(float(value) / dbu for value in match.groups()))
+    elif key == "REGIONS":
+        boxes = [tuple(float(v) / dbu for v in match.groups())
+                 for match in re.finditer(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)]
+        design.regions[unescape(tokens[1])] = boxes
+    elif key == "SPECIALNETS":
+        name = unescape(tokens[1])
+        use = re.search(r"\+ USE (\S+)", text)
+        net = {"use": use.group(1) if use else "SIGNAL", "shapes": []}
+        for segment in re.split(r"\+ ROUTED | NEW |\+ FIXED |\+ COVER ", text)[1:]:
+            words = segment.split()
+            if len(words) < 2:
+                continue
+            layer = words[0]
+            width = float(words[1]) / dbu if re.match(r"^\d+$", words[1]) else 0.0
+            points = []
+            last = [None, None]
+            for match in re.finditer(r"\( (\S+) (\S+)(?: \S+)? \)", segment):
+                x = last[0] if match.group(1) == "*" else float(match.group(1)) / dbu
+                y = last[1] if match.group(2) == "*" else float(match.group(2)) / dbu
+                last = [x, y]
+                points.append((x, y))
+            tail = segment.split(")")[-1].split()
+            via = tail[0] if tail and tail[0] in design.vias else None
+            for first, second in zip(points, points[1:]):
+                half = width / 2
+                x0, x1 = sorted((first[0], second[0]))
+                y0, y1 = sorted((first[1], second[1]))
+                if y0 == y1:
+                    net["shapes"].append((layer, x0, y0 - half, x1, y1 + half))
+                else:
+                    net["shapes"].append((layer, x0 - half, y0, x1 + half, y1))
+            if via and points:
+                x, y = points[-1]
+                for via_layer, vx0, vy0, vx1, vy1 in design.vias[via]:
+                    net["shapes"].append((via_layer, x + vx0, y + vy0, x + vx1, y + vy1))
+            rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", segment)
+            if rect:
+                net["shapes"].append((layer,) + tuple(float(v) / dbu for v in rect.groups()))
+        design.special[name] = net
+    elif key == "NETS":
+        name = unescape(tokens[1])
+        head = text.split("+")[0]
+        connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+        net = {"connections": connections, "layers": set(), "points": []}
+        routed = text.split("+ ROUTED", 1)
+        if len(routed) > 1:
+            for segment in re.split(r" NEW ", routed[1]):
+                words = segment.split()
+                if not words:
+                    continue
+                layer = words[0]
+                net["layers"].add(layer)
+                last = [None, None]
+                for match in re.finditer(r"\( (\S+) (\S+)(?: \S+)? \)", segment):
+                    x = last[0] if match.group(1) == "*" else float(match.group(1)) / dbu
+                    y = last[1] if match.group(2) == "*" else float(match.group(2)) / dbu
+                    last = [x, y]
+                    net["points"].append((layer, x, y))
+        design.nets[name] = net
+
+
+# Geometry
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def covers(box, other):
+    return box[0] <= other[0] and box[1] <= other[1] and box[2] >= other[2] and box[3] >= other[3]
+
+
+def footprint(component, macros):
+    macro = macros.get(component.master)
+    if macro is None or component.x is None:
+        return None
+    width, height = macro.width, macro.height
+    if component.orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (component.x, component.y, component.x + width, component.y + height)
+
+
+def pin_point(pin):
+    if not pin["shapes"]:
+        return None
+    layer, x0, y0, x1, y1 = pin["shapes"][0]
+    return ((x0 + x1) / 2, (y0 + y1) / 2, layer)
+
+
+def edge_of(point, die, tolerance=1.0):
+    x, y = point[0], point[1]
+    if abs(x - die[0]) <= tolerance:
+        return "west"
+    if abs(x - die[2]) <= tolerance:
+        return "east"
+    if abs(y - die[1]) <= tolerance:
+        return "south"
+    if abs(y - die[3]) <= tolerance:
+        return "north"
+    return "inside"
+
+
+def on_grid(value, step, tolerance=0.001):
+    return abs(value / step - round(value / step)) * step <= tolerance
+
+
+# Checks
+
+class Report:
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
+        self.results = []
+
+    def result(self, check, ok, lines):
+        key = f"check_floorplan/{self.level}/{check}"
+        if ok:
+            verdict = "PASS"
+        elif key in self.pending:
+            verdict = f"FAIL (pending: {self.pending[key]})"
+        else:
+            verdict = "FAIL"
+        print(f"check_floorplan: {key} {verdict}")
+        for line in lines:
+            print(f"    {line}")
+        self.results.append((key, ok, key in self.pending))
+
+    def failed(self):
+        return [key for key, ok, pending in self.results if not ok and not pending]
+
+
+def cell_area(design, macros):
+    cells = 0
+    area = 0.0
+    macro_area = 0.0
+    unknown = set()
+    for component in design.components.values():
+        macro = macros.get(component.master)
+        if macro is None:
+            unknown.add(component.master)
+            continue
+        if FILL.match(component.master):
+            continue
+        if macro.cls == "BLOCK":
+            macro_area += macro.width * macro.height
+        else:
+            cells += 1
+            area += macro.width * macro.height
+    return cells, area, macro_area, unknown
+
+
+def core_box(design, settings):
+    if "CORE_AREA" in settings:
+        values = [float(value) for value in settings["CORE_AREA"].split()]
+        return tuple(values[:4])
+    if not design.rows:
+        return None
+    return (min(row[0] for row in design.rows), min(row[1] for row in design.rows),
+            max(row[2] for row in design.rows), max(row[3] for row in design.rows))
+
+
+def check_utilization(report, design, macros, settings, partitions):
+    lines = []
+    ok = True
+    core = core_box(design, settings)
+    if core is None:
+        report.result("utilization", False, ["no core area: neither CORE_AREA nor rows"])
+        return
+    cells, area, macro_area, unknown = cell_area(design, macros)
+    if unknown:
+        ok = False
+        lines.append(f"masters without a LEF view: {' '.join(sorted(unknown)[:8])}")
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    lines.append(f"{design.name}: {cells} cells, {area:.0f} um2 of cells and {macro_area:.0f} um2 of macros "
+                 f"over a core of {core_area:.0f} um2: {100 * (area + macro_area) / core_area:.1f}%")
+    if report.level == "grouper":
+        own = core_area - macro_area
+        lines.append(f"{design.name}: its own cells over the core outside the macros: {100 * area / own:.1f}%")
+    else:
+        lines.append(f"goal after routing: {UTILIZATION_GOAL:.0f}% (cells and macros over the core)")
+    for name, figure in partitions:
+        lines.append(f"{name}: {figure:.1f}% (goal after routing {UTILIZATION_GOAL:.0f}%)")
+    report.result("utilization", ok, lines)
+
+
+def check_die(report, design):
+    lines = []
+    ok = True
+    die = design.die
+    width, height = die[2] - die[0], die[3] - die[1]
+    lines.append(f"die {width:.2f} x {height:.2f} um, ratio {width / height:.3f}")
+    if not (on_grid(width, 0.48) and on_grid(height, 3.78)):
+        ok = False
+        lines.append("die is not a whole number of sites (0.48 um) by rows (3.78 um)")
+    if report.level == "grouper" and abs(width / height - ASPECT) > 0.01:
+        ok = False
+        lines.append(f"ratio is not {ASPECT}:1")
+    report.result("die", ok, lines)
+
+
+def partition_instances(design, macros):
+    found = {}
+    for component in design.components.values():
+        match = re.match(r"^u_if(\d+)$", component.name)
+        macro = macros.get(component.master)
+        if match and macro is not None and macro.cls == "BLOCK":
+            found[int(match.group(1))] = component
+    return [found[index] for index in sorted(found)]
+
+
+def memory_instances(design):
+    return [component for component in design.components.values() if component.master == MEMORY_MASTER]
+
+
+def check_macros_top(report, design, macros):
+    lines = []
+    ok = True
+    partitions = partition_instances(design, macros)
+    if len(partitions) != 4:
+        report.result("macros", False, [f"found {len(partitions)} partitions u_if0 to u_if3, expected 4"])
+        return
+    previous_top = None
+    for index, component in enumerate(partitions):
+        box = footprint(component, macros)
+        lines.append(f"u_if{index}: ({box[0]:.2f}, {box[1]:.2f}) {component.orient} {component.status}")
+        if component.orient != "N":
+            ok = False
+            lines.append(f"u_if{index} is {component.orient}, not R0")
+        if abs(box[0] - WEST_MARGIN) > 0.48:
+            ok = False
+            lines.append(f"u_if{index} starts at x {box[0]:.2f}, not at the west margin's {WEST_MARGIN:.0f}")
+        if previous_top is None:
+            if abs(box[1] - FIRST_ROW) > 3.78:
+                ok = False
+                lines.append(f"u_if0 starts at y {box[1]:.2f}, not in the first row at {FIRST_ROW:.0f}")
+        else:
+            channel = box[1] - previous_top
+            lines.append(f"channel below u_if{index}: {channel:.2f} um")
+            if channel < 0 or channel > CHANNEL + 0.001:
+                ok = False
+                lines.append(f"channel of {channel:.2f} um is over {CHANNEL:.0f} um or negative")
+        if component.status not in ("FIXED", "COVER"):
+            lines.append(f"u_if{index} is {component.status}")
+        previous_top = box[3]
+    memories = memory_instances(design)
+    residuals = sorted((component for component in memories if re.match(r"^u_mem_resid\d", component.name)),
+                       key=lambda component: component.name)
+    if len(residuals) != 4 or len(memories) != 4:
+        ok = False
+        lines.append(f"found {len(residuals)} residual memories of {len(memories)} memories, expected 4 of 4")
+    for component in residuals:
+        box = footprint(component, macros)
+        lines.append(f"{component.name}: ({box[0]:.2f}, {box[1]:.2f}) {component.orient}, top at {box[3]:.2f}")
+        if component.orient != "N":
+            ok = False
+            lines.append(f"{component.name} is {component.orient}, not R0 with its pins facing south")
+        if box[3] > SOUTH_STRIP or box[3] < SOUTH_STRIP - 3.78:
+            ok = False
+            lines.append(f"{component.name} top at {box[3]:.2f} is not at the top of the south strip ({SOUTH_STRIP:.0f})")
+    others = [component.name for component in design.components.values()
+              if macros.get(component.master) is not None and macros[component.master].cls == "BLOCK"
+              and component not in partitions and component not in memories]
+    if others:
+        ok = False
+        lines.append(f"macros with no place in the floorplan: {' '.join(others[:8])}")
+    report.result("macros", ok, lines)
+
+
+def check_macros_partition(report, design, macros, settings):
+    lines = []
+    ok = True
+    core = core_box(design, settings)
+    memories = sorted(memory_instances(design), key=lambda component: component.x if component.x is not None else 0)
+    if len(memories) != 4:
+        report.result("macros", False, [f"found {len(memories)} memories, expected 4"])
+        return
+    tops = set()
+    for position, component in enumerate(memories):
+        box = footprint(component, macros)
+        expected = PARTITION_MEMORIES[position]
+        lines.append(f"{component.name}: ({box[0]:.2f}, {box[1]:.2f}) {component.orient}, top at {box[3]:.2f}")
+        if not component.name.startswith(expected):
+            ok = False
+            lines.append(f"place {position + 1} from the west holds {component.name}, expected {expected}")
+        if component.orient != "N":
+            ok = False
+            lines.append(f"{component.name} is {component.orient}, not R0 with its pins facing south")
+        if core is not None and (box[3] > core[3] + 0.001 or box[3] < core[3] - 3.78):
+            ok = False
+            lines.append(f"{component.name} top at {box[3]:.2f} is not along the core's north edge at {core[3]:.2f}")
+        tops.add(round(box[3], 3))
+        if position > 0:
+            gap = box[0] - footprint(memories[position - 1], macros)[2]
+            if abs(gap - MEMORY_GAP) > 0.5:
+                ok = False
+                lines.append(f"gap of {gap:.2f} um west of {component.name}, expected {MEMORY_GAP:.0f}")
+    if len(tops) != 1:
+        ok = False
+        lines.append("memories are not in one row")
+    report.result("macros", ok, lines)
+
+
+def check_pins_top(report, design, macros):
+    lines = []
+    ok = True
+    die = design.die
+    partitions = partition_instances(design, macros)
+    spans = [footprint(component, macros) for component in partitions]
+    keepout_bottom = die[3] - KEEPOUT
+    counts = {}
+    for name, pin in sorted(design.pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        point = pin_point(pin)
+        if point is None:
+            ok = False
+            lines.append(f"{name} is not placed")
+            continue
+        edge = edge_of(point, die)
+        rule = None
+        bus = re.match(r"^(bin_main_re|bin_main_im|bin_ref_re|bin_ref_im|bin_valid|bin_first|"
+                       r"clean_re|clean_im|clean_valid|clean_first)\[(\d+)\]$", name)
+        if name == "clk":
+            rule = "west"
+            if abs(point[1] - (die[1] + die[3]) / 2) > 0.05 * (die[3] - die[1]):
+                ok = False
+                lines.append(f"clk at y {point[1]:.2f} is not in the middle of the west edge")
+        elif bus:
+            base, bit = bus.group(1), int(bus.group(2))
+            width = 12 if base.startswith("bin_m") or base.startswith("bin_r") else 16 if base in ("clean_re", "clean_im") else 1
+            interface = bit // width
+            rule = "west" if base.startswith("bin_") else "east"
+            if interface < len(spans):
+                span = spans[interface]
+                if not span[1] <= point[1] <= span[3]:
+                    ok = False
+                    lines.append(f"{name} at y {point[1]:.2f} is not beside u_if{interface} ({span[1]:.2f} to {span[3]:.2f})")
+            if rule == "east" and point[1] >= keepout_bottom:
+                ok = False
+                lines.append(f"{name} at y {point[1]:.2f} is not below the keep-out")
+        elif TOP_SOUTH_PORTS.match(name):
+            rule = "south"
+        else:
+            ok = False
+            lines.append(f"{name} has no side in the floorplan")
+            continue
+        counts[rule] = counts.get(rule, 0) + 1
+        if edge != rule:
+            ok = False
+            lines.append(f"{name} is on the {edge} side, not the {rule}")
+    lines.insert(0, "signal pins by side: " + ", ".join(f"{side} {count}" for side, count in sorted(counts.items())))
+    report.result("pins", ok, lines)
+
+
+def check_pins_partition(report, design, macros, name="pins", pins=None, die=None, memory_bottom=None):
+    """Sides of the partition's pins, from its DEF or from its abstract."""
+    lines = []
+    ok = True
+    if pins is None:
+        die = design.die
+        pins = {}
+        for pin_name, pin in design.pins.items():
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            point = pin_point(pin)
+            pins[pin_name] = point
+        memories = memory_instances(design)
+        if memories:
+            memory_bottom = min(footprint(component, macros)[1] for component in memories)
+    counts = {}
+    for pin_name, point in sorted(pins.items()):
+        if point is None:
+            ok = False
+            lines.append(f"{pin_name} is not placed")
+            continue
+        edge = edge_of(point, die)
+        if pin_name == "clk":
+            rule = "west"
+            if abs(point[1] - (die[1] + die[3]) / 2) > 0.05 * (die[3] - die[1]):
+                ok = False
+                lines.append(f"clk at y {point[1]:.2f} is not in the middle of the west edge")
+        elif pin_name.startswith("in_"):
+            rule = "west"
+            if memory_bottom is not None and point[1] > memory_bottom:
+                ok = False
+                lines.append(f"{pin_name} at y {point[1]:.2f} is above the logic band (memories from {memory_bottom:.2f})")
+        elif pin_name.startswith("out_"):
+            rule = "east"
+            if point[1] - die[1] > OUTPUT_BAND:
+                ok = False
+                lines.append(f"{pin_name} at y {point[1]:.2f} is above the lowest {OUTPUT_BAND:.0f} um")
+        elif PARTITION_SOUTH_PORTS.match(pin_name):
+            rule = "south"
+            if die[2] - point[0] > PARTITION_SOUTH_PINS_REACH:
+                ok = False
+                lines.append(f"{pin_name} at x {point[0]:.2f} is not at the east end of the south edge")
+        else:
+            ok = False
+            lines.append(f"{pin_name} has no side in the floorplan")
+            continue
+        counts[rule] = counts.get(rule, 0) + 1
+        if edge != rule:
+            ok = False
+            lines.append(f"{pin_name} is on the {edge} side, not the {rule}")
+    lines.insert(0, "signal pins by side: " + ", ".join(f"{side} {count}" for side, count in sorted(counts.items())))
+    report.result(name, ok, lines)
+
+
+def check_abstract_pins(report, macros):
+    macro = macros.get("canceller")
+    if macro is None:
+        report.result("partition_pins", False, ["no LEF view of canceller given"])
+        return
+    pins = {}
+    for pin, shapes in macro.pins.items():
+        if macro.uses.get(pin) in ("POWER", "GROUND"):
+            continue
+        if not shapes:
+            pins[pin] = None
+            continue
+        layer, x0, y0, x1, y1 = shapes[0]
+        pins[pin] = ((x0 + x1) / 2, (y0 + y1) / 2, layer)
+    memory_bottom = macro.height - macros[MEMORY_MASTER].height if MEMORY_MASTER in macros else None
+    check_pins_partition(report, None, macros, "partition_pins", pins, (0.0, 0.0, macro.width, macro.height),
+                         memory_bottom)
+
+
+def check_keepout(report, design, macros, layers):
+    die = design.die
+    keepout = (die[2] - KEEPOUT, die[3] - KEEPOUT, die[2], die[3])
+    lines = [f"keep-out ({keepout[0]:.2f}, {keepout[1]:.2f}) to ({keepout[2]:.2f}, {keepout[3]:.2f})"]
+    ok = True
+    inside = [component.name for component in design.components.values()
+              if footprint(component, macros) is not None and overlaps(footprint(component, macros), keepout)]
+    if inside:
+        ok = False
+        lines.append(f"{len(inside)} instances in it, such as {' '.join(inside[:5])}")
+    rows = [row for row in design.rows if overlaps(row, keepout)]
+    if rows:
+        ok = False
+        lines.append(f"{len(rows)} rows reach into it")
+    for name, pin in design.pins.items():
+        for shape in pin["shapes"]:
+            if overlaps(shape[1:], keepout):
+                ok = False
+                lines.append(f"pin {name} lies in it")
+    for name, net in design.special.items():
+        shapes = [shape for shape in net["shapes"] if overlaps(shape[1:], keepout)]
+        if shapes:
+            ok = False
+            lines.append(f"{len(shapes)} shapes of {name} in it, such as {shapes[0][0]} at "
+                         f"({shapes[0][1]:.2f}, {shapes[0][2]:.2f})")
+    wired = [name for name, net in design.nets.items()
+             if any(keepout[0] <= x <= keepout[2] and keepout[1] <= y <= keepout[3] for layer, x, y in net["points"])]
+    if wired:
+        ok = False
+        lines.append(f"{len(wired)} nets routed through it, such as {' '.join(wired[:5])}")
+    blocked = {kind for kind, *box in design.blockages if covers(box, keepout)}
+    missing = [name for name, kind in layers if kind in ("ROUTING", "CUT") and name not in blocked]
+    if "PLACEMENT" not in blocked:
+        missing.insert(0, "placement")
+    if missing:
+        ok = False
+        lines.append(f"not blocked on: {' '.join(missing)}")
+    else:
+        lines.append(f"blocked for placement and on all {len([1 for _, kind in layers if kind in ('ROUTING', 'CUT')])} routing and cut layers")
+    report.result("keepout", ok, lines)
+
+
+def check_grid_top(report, design, macros):
+    lines = []
+    ok = True
+    die = design.die
+    keepout = (die[2] - KEEPOUT, die[3] - KEEPOUT, die[2], die[3])
+    middle = (die[1] + die[3]) / 2
+    for rail in ("VDD", "VSS"):
+        taps = [shape for name, pin in design.pins.items() if pin["net"] == rail for shape in pin["shapes"]]
+        north = [shape for shape in taps if (shape[2] + shape[4]) / 2 > middle]
+        south = [shape for shape in taps if (shape[2] + shape[4]) / 2 <= middle]
+        lines.append(f"{rail}: {len(north)} taps on the north edge, {len(south)} on the south, on "
+                     f"{' '.join(sorted({shape[0] for shape in taps})) or 'no layer'}")
+        if len(north) != 3 or len(south) != 3:
+            ok = False
+            lines.append(f"{rail} needs three taps on each of the north and south edges")
+        if any(shape[0] != "TopMetal2" for shape in taps):
+            ok = False
+            lines.append(f"{rail} has taps off TopMetal2")
+        if any(overlaps(shape[1:], keepout) for shape in taps):
+            ok = False
+            lines.append(f"{rail} has a tap in the keep-out")
+    # Every partition supply column needs a TopMetal2 strap of its rail above it
+    missing = 0
+    columns = 0
+    for component in partition_instances(design, macros):
+        macro = macros[component.master]
+        for rail in ("VDD", "VSS"):
+            straps = [shape for shape in design.special.get(rail, {"shapes": []})["shapes"] if shape[0] == "TopMetal2"]
+            for layer, x0, y0, x1, y1 in macro.pins.get(rail, []):
+                if layer != "TopMetal1":
+                    continue
+                columns += 1
+                column = (component.x + x0, component.y + y0, component.x + x1, component.y + y1)
+                covered = sum(max(0.0, min(strap[4], column[3]) - max(strap[2], column[1]))
+                              for strap in straps if strap[1] <= column[0] + 0.005 and strap[3] >= column[2] - 0.005)
+                if covered < 0.9 * (column[3] - column[1]):
+                    missing += 1
+    lines.append(f"{columns - missing} of {columns} partition supply columns under a TopMetal2 strap of their rail")
+    if columns == 0 or missing:
+        ok = False
+    report.result("grid", ok, lines)
+
+
+def check_layers(report, design, macros, settings):
+    lines = []
+    ok = True
+    level = report.level
+    if "MAX_ROUTING_LAYER" not in settings:
+        ok = False
+        lines.append("the flow's MAX_ROUTING_LAYER is not given (--vars)")
+    elif settings["MAX_ROUTING_LAYER"] != MAX_LAYER[level]:
+        ok = False
+        lines.append(f"MAX_ROUTING_LAYER is {settings['MAX_ROUTING_LAYER']}, not {MAX_LAYER[level]}")
+    else:
+        lines.append(f"MAX_ROUTING_LAYER {settings['MAX_ROUTING_LAYER']}")
+    used = {}
+    for name, net in design.nets.items():
+        for layer in net["layers"]:
+            used.setdefault(layer, 0)
+            used[layer] += 1
+    wrong = {layer: count for layer, count in used.items() if layer not in SIGNAL_LAYERS[level]}
+    if wrong:
+        ok = False
+        lines.append("signal wires on " + ", ".join(f"{layer} ({count} nets)" for layer, count in sorted(wrong.items())))
+    lines.append("signal wiring on " + (", ".join(sorted(used)) if used else "no layer yet (not routed)"))
+    for name, pin in design.pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for shape in pin["shapes"]:
+            if shape[0] not in SIGNAL_LAYERS[level]:
+                ok = False
+                lines.append(f"pin {name} on {shape[0]}")
+    for name, net in design.special.items():
+        layers = {shape[0] for shape in net["shapes"]}
+        if net["use"] not in ("POWER", "GROUND"):
+            top = [layer for layer in layers if layer not in SIGNAL_LAYERS[level]]
+            if top:
+                ok = False
+                lines.append(f"special net {name} ({net['use']}) on {' '.join(sorted(top))}")
+        else:
+            extra = [layer for layer in layers if layer not in SUPPLY_LAYERS[level] and not layer.startswith("Via")
+                     and not layer.startswith("TopVia") and layer != "Cont"]
+            if extra:
+                ok = False
+                lines.append(f"supply net {name} on {' '.join(sorted(extra))}")
+    if level == "grouper":
+        macro = macros.get("canceller")
+        if macro is not None:
+            above = sorted(layer for layer in macro.obstruction_layers | {shape[0] for shapes in macro.pins.values()
+                                                                          for shape in shapes}
+                           if layer not in SUPPLY_LAYERS["canceller"])
+            if above:
+                ok = False
+                lines.append(f"the partition's abstract reaches {' '.join(above)}")
+            else:
+                lines.append("the partition's abstract stays on Metal1 to TopMetal1")
+    report.result("layers", ok, lines)
+
+
+def center(component, macros):
+    box = footprint(component, macros)
+    if box is None:
+        return None
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+class Chains:
+    """Scan elements of a level and the way from each to the next."""
+
+    def __init__(self, design, macros):
+        self.design = design
+        self.macros = macros
+        self.drivers = {}
+        self.pin_net = {}
+        for name, net in design.nets.items():
+            for inst, pin in net["connections"]:
+                self.pin_net[(inst, pin)] = name
+                if inst == "PIN":
+                    if design.pins.get(pin, {}).get("direction") == "INPUT":
+                        self.drivers[name] = ("PIN", pin)
+                    continue
+                component = design.components.get(inst)
+                macro = macros.get(component.master) if component else None
+                if macro is not None and macro.directions.get(pin) == "OUTPUT":
+                    self.drivers[name] = (inst, pin)
+
+    def source(self, inst, pin):
+        """The element that drives a pin, through buffers and delay cells."""
+        net = self.pin_net.get((inst, pin))
+        for _ in range(16):
+            if net is None or net not in self.drivers:
+                return None
+            driver = self.drivers[net]
+            if driver[0] == "PIN":
+                return driver
+            component = self.design.components[driver[0]]
+            if not PASS_THROUGH.match(component.master):
+                return driver
+            net = self.pin_net.get((driver[0], "A"))
+        return None
+
+    def loads(self):
+        """Chain inputs: scan data of scan flops, data of lockup latches, scan
+        inputs of partitions and the level's scan outputs, by their source."""
+        followers = {}
+        unstitched = 0
+        flops = 0
+        for component in self.design.components.values():
+            macro = self.macros.get(component.master)
+            if SCAN_FLOP.match(component.master):
+                flops += 1
+                if self.pin_net.get((component.name, "SCD")) == self.pin_net.get((component.name, "D")):
+                    unstitched += 1
+                    continue
+                entry = (component.name, "SCD")
+            elif LOCKUP_LATCH.match(component.master):
+                entry = (component.name, "D")
+            elif macro is not None and macro.cls == "BLOCK":
+                for pin in macro.pins:
+                    if pin.startswith("scan_in["):
+                        source = self.source(component.name, pin)
+                        if source is not None:
+                            followers.setdefault(source, []).append((component.name, pin))
+                continue
+            else:
+                continue
+            source = self.source(*entry)
+            if source is not None:
+                followers.setdefault(source, []).append(entry)
+        for name, pin in self.design.pins.items():
+            if name.startswith("scan_out["):
+                source = self.source("PIN", name)
+                if source is not None:
+                    followers.setdefault(source, []).append(("PIN", name))
+        return followers, flops, unstitched
+
+    def location(self, inst, pin):
+        if inst == "PIN":
+            point = pin_point(self.design.pins[pin])
+            return point[:2] if point else None
+        component = self.design.components[inst]
+        macro = self.macros.get(component.master)
+        if macro is not None and macro.cls == "BLOCK" and macro.pins.get(pin):
+            layer, x0, y0, x1, y1 = macro.pins[pin][0]
+            return (component.x + (x0 + x1) / 2, component.y + (y0 + y1) / 2)
+        return center(component, self.macros)
+
+    def walk(self, start, end_port, segments, level):
+        """Length of the chain from a scan input port, and its long hops.
+
+        A segment that leaves its level ends at a lockup latch, and a chain of
+        the top ends at a flop beside its scan output."""
+        followers, flops, unstitched = self.loads()
+        length = 0
+        hops = []
+        current = ("PIN", start)
+        where = self.location(*current)
+        visited = set()
+        while True:
+            nexts = followers.get(current, [])
+            if not nexts:
+                return length, hops, f"ends at {current[0]} {current[1]} with no next element"
+            inst, pin = nexts[0]
+            if (inst, pin) in visited:
+                return length, hops, f"loops at {inst}"
+            visited.add((inst, pin))
+            here = self.location(inst, pin)
+            from_latch = current[0] != "PIN" and (
+                LOCKUP_LATCH.match(self.design.components[current[0]].master)
+                or current[1].startswith("scan_out["))
+            if where is not None and here is not None:
+                hop = abs(here[0] - where[0]) + abs(here[1] - where[1])
+                if hop > HOP_LIMIT and not from_latch:
+                    hops.append((current[0] if current[0] != "PIN" else current[1], inst, hop))
+            leaves = inst == "PIN" and level == "canceller" or pin.startswith("scan_in[")
+            if leaves and not from_latch:
+                return length, hops, f"leaves its level at {inst} {pin} from {current[0]}, not from a lockup latch"
+            if inst == "PIN" and level == "grouper" and (current[0] == "PIN" or from_latch):
+                return length, hops, f"ends at {end_port} from {current[0]}, not from a flop"
+            if inst == "PIN":
+                if pin != end_port:
+                    return length, hops, f"reaches {pin}, not {end_port}"
+                return length, hops, None
+            component = self.design.components[inst]
+            if pin.startswith("scan_in["):
+                index = int(pin[len("scan_in["):-1])
+                if index not in segments:
+                    return length, hops, f"enters {inst} {pin}, whose segment length is not known (--partition-def)"
+                length += segments[index]
+                current = (inst, f"scan_out[{index}]")
+                where = self.location(*current)
+                continue
+            if SCAN_FLOP.match(component.master):
+                length += 1
+            current = (inst, "Q")
+            where = here
+
+
+def partition_segments(design, macros):
+    chains = Chains(design, macros)
+    segments = {}
+    for index in range(CHAINS["canceller"]):
+        length, hops, problem = chains.walk(f"scan_in[{index}]", f"scan_out[{index}]", {}, "canceller")
+        if problem is None:
+            segments[index] = length
+    return segments
+
+
+def check_scan(report, design, macros, segments):
+    level = report.level
+    chains = Chains(design, macros)
+    followers, flops, unstitched = chains.loads()
+    if flops == 0:
+        report.result("scan", False, ["no scan flops yet: not stitched yet: FAIL/NOT RUN"])
+        return
+    if unstitched > 0.1 * flops:
+        report.result("scan", False, [f"{unstitched} of {flops} scan flops take their scan data from their own data "
+                                      "input: not stitched yet: FAIL/NOT RUN"])
+        return
+    lines = []
+    ok = True
+    lengths = []
+    long_hops = []
+    for index in range(CHAINS[level]):
+        length, hops, problem = chains.walk(f"scan_in[{index}]", f"scan_out[{index}]", segments, level)
+        if problem is not None:
+            ok = False
+            lines.append(f"chain {index} {problem}")
+        lengths.append(length)
+        long_hops += [(index,) + hop for hop in hops]
+    mean = sum(lengths) / len(lengths)
+    spread = max(abs(length - mean) for length in lengths) / mean if mean else 1.0
+    lines.insert(0, f"{CHAINS[level]} chains, {min(lengths)} to {max(lengths)} flops, mean {mean:.1f}, "
+                    f"largest departure {100 * spread:.2f}% (limit {100 * BALANCE:.0f}%)")
+    if spread > BALANCE:
+        ok = False
+    lines.append(f"{len(long_hops)} connections over {HOP_LIMIT:.0f} um that start at no lockup latch")
+    for chain, start, end, hop in long_hops[:10]:
+        lines.append(f"chain {chain}: {start} to {end}, {hop:.1f} um")
+    if long_hops:
+        ok = False
+    report.result("scan", ok, lines)
+
+
+# Runs
+
+def read_settings(paths):
+    settings = {}
+    for path in paths:
+        print(f"check_floorplan: reading {path}")
+        with open(path) as handle:
+            for line in handle:
+                if ":" in line:
+                    name, value = line.split(":", 1)
+                    settings[name.strip()] = value.strip()
+    return settings
+
+
+def read_pending(path):
+    pending = {}
+    if path and os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                words = line.split(None, 1)
+                if words and not line.startswith("#") and ":" not in words[0]:
+                    pending[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return pending
+
+
+def run_checks(level, design, macros, layers, settings, pending, partition_design=None, partition_settings=None):
+    report = Report(level, pending)
+    partitions = []
+    if partition_design is not None:
+        core = core_box(partition_design, partition_settings or {})
+        cells, area, macro_area, unknown = cell_area(partition_design, macros)
+        figure = 100 * (area + macro_area) / ((core[2] - core[0]) * (core[3] - core[1]))
+        partitions = [(f"canceller ({len(partition_instances(design, macros))} alike)", figure)]
+    check_utilization(report, design, macros, settings, partitions)
+    check_die(report, design)
+    if level == "grouper":
+        check_macros_top(report, design, macros)
+        check_pins_top(report, design, macros)
+        check_abstract_pins(report, macros)
+        check_keepout(report, design, macros, layers)
+        check_grid_top(report, design, macros)
+    else:
+        check_macros_partition(report, design, macros, settings)
+        check_pins_partition(report, design, macros)
+    check_layers(report, design, macros, settings)
+    segments = partition_segments(partition_design, macros) if partition_design is not None else {}
+    check_scan(report, design, macros, segments)
+    return report
+
+
+def self_test(level, design, macros, layers, settings):
+    """Faulty copies of the design, each of which a check must catch."""
+    import copy
+    faults = []
+    if level == "grouper":
+        def flip(copy_design):
+            copy_design.components["u_if2"].orient = "FS"
+        def move_pin(copy_design):
+            pin = copy_design.pins["bin_main_re[0]"]
+            layer, x0, y0, x1, y1 = pin["shapes"][0]
+            die = copy_design.die
+            pin["shapes"][0] = (layer, die[2] - (x1 - x0), y0, die[2], y1)
+        def intrude(copy_design):
+            die = copy_design.die
+            name = next(name for name, component in copy_design.components.items()
+                        if macros.get(component.master) is not None and macros[component.master].cls == "CORE")
+            copy_design.components[name].x = die[2] - 100.0
+            copy_design.components[name].y = die[3] - 100.0
+        faults = [("u_if2 flipped to MX", flip, "macros"), ("bin_main_re[0] moved to the east edge", move_pin, "pins"),
+                  ("a cell moved into the keep-out", intrude, "keepout")]
+    else:
+        def flip(copy_design):
+            memory = sorted(memory_instances(copy_design), key=lambda component: component.x)[1]
+            memory.orient = "FS"
+        def move_pin(copy_design):
+            pin = copy_design.pins["out_re[0]"]
+            layer, x0, y0, x1, y1 = pin["shapes"][0]
+            pin["shapes"][0] = (layer, x0, y0 + 300.0, x1, y1 + 300.0)
+        faults = [("second memory flipped to MX", flip, "macros"), ("out_re[0] moved 300 um north", move_pin, "pins")]
+    caught = 0
+    for label, mutate, check in faults:
+        faulty = copy.deepcopy(design)
+        mutate(faulty)
+        print(f"check_floorplan: self-test with {label}")
+        report = run_checks(level, faulty, macros, layers, settings, {})
+        failed = [key for key, ok, pending in report.results if not ok]
+        expected = f"check_floorplan/{level}/{check}"
+        if expected in failed:
+            caught += 1
+            print(f"check_floorplan: self-test caught {label} in {check}")
+        else:
+            print(f"check_floorplan: self-test MISSED {label}: {check} passed")
+    print(f"check_floorplan: self-test caught {caught} of {len(faults)} faults")
+    return caught == len(faults)
+
+
+def synthetic_chains(macros, lengths, far=None):
+    """A partition-sized design of stitched chains: scan_in, flops 10 um apart,
+    a lockup latch, scan_out."""
+    design = Design()
+    design.name = "chains"
+    design.die = (0.0, 0.0, 2870.4, 514.08)
+    for index, length in enumerate(lengths):
+        y = 20.0 + 20.0 * index
+        design.pins[f"scan_in[{index}]"] = {"net": f"in{index}", "direction": "INPUT", "use": "SIGNAL",
+                                            "special": False, "shapes": [("Metal3", 0.0, y, 0.5, y + 0.2)]}
+        design.pins[f"scan_out[{index}]"] = {"net": f"out{index}", "direction": "OUTPUT", "use": "SIGNAL",
+                                             "special": False, "shapes": [("Metal3", 2869.9, y, 2870.4, y + 0.2)]}
+        previous = ("PIN", f"scan_in[{index}]")
+        for position in range(length):
+            name = f"chain{index}_flop{position}"
+            x = 10.0 + 10.0 * position
+            if far == (index, position):
+                x += 400.0
+            design.components[name] = Component(name, "sg13g2_sdfrbpq_1", "PLACED", x, y, "N")
+            design.nets[f"{name}_d"] = {"connections": [(name, "D")], "layers": set(), "points": []}
+            design.nets[f"{name}_scan"] = {"connections": [previous, (name, "SCD")], "layers": set(), "points": []}
+            previous = (name, "Q")
+        latch = f"chain{index}_lockup"
+        design.components[latch] = Component(latch, "sg13g2_dllrq_1", "PLACED", 10.0 + 10.0 * length, y, "N")
+        design.nets[f"{latch}_d"] = {"connections": [previous, (latch, "D")], "layers": set(), "points": []}
+        design.nets[f"out{index}"] = {"connections": [(latch, "Q"), ("PIN", f"scan_out[{index}]")],
+                                      "layers": set(), "points": []}
+    return design
+
+
+def scan_self_test(macros):
+    """The scan check on stitched chains made up for the purpose."""
+    cases = [("balanced chains", [10] * 8, None, True),
+             ("one chain a flop short", [10] * 7 + [9], None, False),
+             ("a flop 400 um off its chain", [10] * 8, (3, 4), False)]
+    good = 0
+    for label, lengths, far, expected in cases:
+        print(f"check_floorplan: self-test of the scan check with {label}")
+        report = Report("canceller", {})
+        check_scan(report, synthetic_chains(macros, lengths, far), macros, {})
+        ok = report.results[0][1]
+        if ok == expected:
+            good += 1
+        else:
+            print(f"check_floorplan: self-test MISSED: {label} gave {'PASS' if ok else 'FAIL'}")
+    print(f"check_floorplan: self-test of the scan check right in {good} of {len(cases)} cases")
+    return good == len(cases)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--level", choices=sorted(CHAINS), required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF of the level")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEF views beyond the kit's (the partition's abstract)")
+    parser.add_argument("--vars", nargs="*", default=[], help="the flow's settings as 'NAME: value' lines")
+    parser.add_argument("--partition-def", help="the partition's DEF, for its utilization at the top")
+    parser.add_argument("--partition-vars", nargs="*", default=[], help="the partition flow's settings")
+    parser.add_argument("--pending", default="signoff/pending", help="open items, by key")
+    parser.add_argument("--self-test", action="store_true", help="also check faulty copies of the DEF")
+    args = parser.parse_args()
+
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
+    sram = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef",
+                        MEMORY_MASTER + ".lef")
+    lefs = [os.path.join(platform, "sg13g2_tech.lef"), os.path.join(platform, "sg13g2_stdcell.lef"), sram] + args.lef
+    for path in [args.def_file] + lefs + args.vars:
+        if not os.path.exists(path):
+            print(f"check_floorplan: {path} is missing: FAIL")
+            return 1
+    macros, layers = read_lef(lefs)
+    settings = read_settings(args.vars)
+    design = read_def(args.def_file, macros)
+    partition_design = None
+    partition_settings = read_settings(args.partition_vars)
+    if args.partition_def:
+        if not os.path.exists(args.partition_def):
+            print(f"check_floorplan: {args.partition_def} is missing: FAIL")
+            return 1
+        partition_design = read_def(args.partition_def, macros)
+    report = run_checks(args.level, design, macros, layers, settings, read_pending(args.pending),
+                        partition_design, partition_settings)
+    failed = report.failed()
+    pending = [key for key, ok, listed in report.results if not ok and listed]
+    status = 0
+    if failed:
+        print(f"check_floorplan: FAIL ({len(failed)} of {len(report.results)} checks: {' '.join(failed)})")
+        status = 1
+    elif pending:
+        print(f"check_floorplan: OPEN ({len(pending)} of {len(report.results)} checks failed and pending: {' '.join(pending)})")
+    else:
+        print(f"check_floorplan: PASS ({len(report.results)} checks)")
+    if args.self_test:
+        if not self_test(args.level, design, macros, layers, settings):
+            status = 1
+        if not scan_self_test(macros):
+            status = 1
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
