@@ -135,7 +135,9 @@ Register rules:
 - A write to ``SHIFT`` stores a field above 10 as 10, so writing 0xF reads back
   0xA. A write to ``INT_COUNT`` stores 0 as 1.
 - ``CTRL`` and ``SHIFT`` are taken by each partition at its next bin 0, so a
-  change in mid-spectrum acts from the next spectrum on.
+  change in mid-spectrum acts from the next spectrum on. A write of ``CTRL``,
+  ``SHIFT``, ``CLEAR`` or ``INT_START`` has reached the partitions and
+  integrators at most 8 ``clk`` cycles after ``ctl_ack`` rises.
 - ``INT_COUNT`` and ``INT_SHIFT`` are copied by an integrator when it is started,
   so a later write acts from the next integration on.
 - A ``CLEAR`` write unlocks the IF (see the plan, Unlocked and clearing states)
@@ -204,7 +206,9 @@ BIST protocol:
 
 1. Load ``BIST_CTRL`` (IR 0x8) and shift the 20-bit mask. Each Update-DR in
    ``BIST_CTRL`` stores the mask and starts one BIST run of the macros whose bit
-   is 1. The run begins in the core a few ``clk`` cycles later.
+   is 1. The run begins in the core a few ``clk`` cycles later, and the stream
+   is held (``clean_valid`` low) from at most 20 ``clk`` cycles after the
+   Update-DR.
 2. Load ``BIST_STATUS`` (IR 0x9) and shift 40 bits, repeating until the ``done``
    bits of the selected macros read 1. Until the run has finished, Capture-DR
    loads 0 into all 40 bits. After it, ``done[m]`` is 1 for each macro that ran,
@@ -324,4 +328,8 @@ When any ``bist_en`` bit rises, the partition stops its functional memory
 accesses at once, unlocks, and raises the macros' ``BIST_EN`` pins one cycle
 later, so that no access falls in the cycle before or after a change of
 ``BIST_EN``. When the last bit falls, ``BIST_EN`` falls one cycle later and
-functional accesses resume a cycle after that.
+functional accesses resume a cycle after that. At the macro this means that
+``MEN`` and ``BIST_MEN`` are low at the last rising edge that samples the old
+``BIST_EN`` level and at the first edge that samples the new one. An
+asynchronous ``rst_n`` during a run is the exception, since it drops ``BIST_EN``
+at once, and the memories are undefined after it.

@@ -169,11 +169,13 @@ bin 0 are then two cycles apart), and its writes are issued one edge later than
 the latencies above. If a malformed stream still brings two entries one cycle
 apart, the later entry is not updated.
 
-A port-B write whose address equals port A's read address in the same cycle is
-dropped, on each memory separately. In a well-formed stream that never happens,
-since a bin is read again only 256 or more cycles after its previous read. With a
-``first`` early by exactly the write latency it can, and the dropped write is
-then lost, which the framing error flags. A read in the cycles between a bin's
+Port A reads ``W``, ``C`` and ``P`` at the address of every bin that the
+partition takes, in the clearing spectrum too. A port-B write whose address
+equals port A's read address in the same cycle is dropped, on each memory
+separately. In a well-formed stream that never happens, since a bin is read
+again only 256 or more cycles after its previous read. With a ``first`` early by
+exactly the write latency it can, and the dropped write is then lost, which the
+framing error flags. A read in the cycles between a bin's
 read and its write returns the value from before the update.
 
 Unlocked and clearing states
@@ -232,7 +234,7 @@ in a dedicated squarer (``re² + im²`` fits in 32 bits) and stores into word
 State        Behaviour
 ===========  ============================================================================================
 idle         nothing is written; the control port may read and write the memory
-armed        after ``INT_START``; waits for a cleaned bin 0
+armed        after ``INT_START``; waits for a cleaned bin with ``clean_first`` high
 running      spectra 1 to ``INT_COUNT``; spectrum 1 in write mode, the rest in add mode
 done         as idle, with ``done`` set once the last word is written
 ===========  ============================================================================================
