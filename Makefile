@@ -20,8 +20,23 @@ include flow/canceller/canceller.mk
 # gate on it, and the equivalence of its netlist with the sources
 ci-flow: ci-flow-canceller
 
-# Everything CI runs; other includes add their own parts
-ci: tools-present ci-flow
+# Sign-off checks that need only the sources, each run in its own folder
+SIGNOFF_OUT = $(BUILD)/signoff
+.PHONY: ci-function ci-early ci-floorplan
+ci-function:
+	signoff run signoff/canceller.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_canceller_function
+	signoff run signoff/grouper.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_grouper_function
+
+# Constraints and taps of each level on its placed layout
+ci-early: ci-flow place-grouper
+	signoff run signoff/canceller.toml --early $(CANCELLER_RESULTS)/3_3_place_gp.def --out $(SIGNOFF_OUT)/ci_canceller_early
+	signoff run signoff/grouper.toml --early $(GROUPER_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/ci_grouper_early
+
+# Floorplan and scan targets of both levels
+ci-floorplan: check-floorplan-canceller check-floorplan-grouper
+
+# Everything CI runs
+ci: tools-present ci-function ci-flow ci-early ci-floorplan
 
 # Each level adds its own clean target
 clean:

@@ -13,6 +13,12 @@ synth = "$build/synth/grouper.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
+# Supply taps of the chip grid: three per rail on the north bus and three on
+# the south bus, outside the keep-out, as flow/grouper/straps.tcl lays them
+[power]
+sources.VDD = [["TopMetal2", 509.81, 2556.45], ["TopMetal2", 1519.82, 2556.45], ["TopMetal2", 2529.83, 2556.45], ["TopMetal2", 559.84, 39.30], ["TopMetal2", 1669.92, 39.30], ["TopMetal2", 2780.00, 39.30]]
+sources.VSS = [["TopMetal2", 509.81, 2531.09], ["TopMetal2", 1519.82, 2531.09], ["TopMetal2", 2529.83, 2531.09], ["TopMetal2", 559.84, 13.96], ["TopMetal2", 1669.92, 13.96], ["TopMetal2", 2780.00, 13.96]]
+
 # Modes
 [[mode]]
 name = "func"
