@@ -105,15 +105,45 @@ module grouper
   logic [47:0] in_ref_re;
   logic [47:0] in_ref_im;
 
+  logic [3:0] in_rst_n;
+  logic [3:0] out_rst_n;
+
+  // Give the input and output registers of each IF a reset synchronizer of
+  // their own. They lie at the west and east edges, up to 5 mm from the
+  // south strip, too far for one synchronized release within a core cycle.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_edge_reset
+    reset_sync u_reset_in (
+      .clk       (clk),
+      .rst_n_in  (rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (in_rst_n[lane])
+    );
+
+    reset_sync u_reset_out (
+      .clk       (clk),
+      .rst_n_in  (rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (out_rst_n[lane])
+    );
+  end
+
   // input registers at the west edge
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      in_valid <= 4'd0;
-      in_first <= 4'd0;
-    end else begin
-      in_valid <= bin_valid;
-      in_first <= bin_first & bin_valid;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_input
+    logic valid_q;
+    logic first_q;
+
+    always_ff @(posedge clk or negedge in_rst_n[lane]) begin
+      if (!in_rst_n[lane]) begin
+        valid_q <= 1'b0;
+        first_q <= 1'b0;
+      end else begin
+        valid_q <= bin_valid[lane];
+        first_q <= bin_first[lane] & bin_valid[lane];
+      end
     end
+
+    assign in_valid[lane] = valid_q;
+    assign in_first[lane] = first_q;
   end
 
   always_ff @(posedge clk) begin
@@ -247,14 +277,22 @@ module grouper
   logic bist_running;
 
   // output registers at the east edge, silent while BIST runs
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      clean_valid <= 4'd0;
-      clean_first <= 4'd0;
-    end else begin
-      clean_valid <= bist_running ? 4'd0 : out_valid;
-      clean_first <= bist_running ? 4'd0 : out_first & out_valid;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_output
+    logic valid_q;
+    logic first_q;
+
+    always_ff @(posedge clk or negedge out_rst_n[lane]) begin
+      if (!out_rst_n[lane]) begin
+        valid_q <= 1'b0;
+        first_q <= 1'b0;
+      end else begin
+        valid_q <= bist_running ? 1'b0 : out_valid[lane];
+        first_q <= bist_running ? 1'b0 : out_first[lane] & out_valid[lane];
+      end
     end
+
+    assign clean_valid[lane] = valid_q;
+    assign clean_first[lane] = first_q;
   end
 
   always_ff @(posedge clk) begin

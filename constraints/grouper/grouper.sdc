@@ -82,11 +82,12 @@ if {$constraint_mode eq "flow"} {
     set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] [get_ports {test_mode scan_en}]
     set_input_delay {*}$core_clock -min 0.0 [get_ports {test_mode scan_en}]
 
-    # The flow leaves the test pins free on clk so that the shift paths of clk
-    # get hold repair. Their paths into pclk and tck registers would be timed
-    # as if those clocks were in phase with clk, so cut them here. The pins are
-    # static in every mode, and the sign-off modes hold them by case analysis.
-    set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks {pclk tck}]
+    # The flow leaves the test pins free so that both the functional and the
+    # shift paths of every scan flop are timed and repaired. The pins are
+    # static in every mode and the sign-off modes hold them by case analysis,
+    # so paths from the pins themselves are cut here, in the flow only. Their
+    # buffer trees are still built to the slew and fanout limits.
+    set_false_path -from [get_ports {test_mode scan_en}]
 }
 
 # Resets

@@ -263,6 +263,17 @@ proc fence {name box cells} {
   puts "Floorplan: fence $name ([join [lmap value $box {microns $value}] {, }]) holds [llength $cells] registers"
 }
 
+# Flops whose instance names start with a prefix
+proc named_flops {prefix} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string first $prefix [$inst getName]] == 0 && [is_flop $inst]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
 set fence_margin [um 20]
 set trunk_lane [um 50]
 set east_strip [expr {[$die xMax] - $keepout}]
@@ -272,7 +283,7 @@ foreach inst $partitions {
   fence input_registers$index \
     [list [on_site [expr {[$core xMin] + $trunk_lane}]] [on_row [expr {$low - $fence_margin}]] \
        [on_site [expr {$partition_x - $halo}] floor] [on_row [expr {$high + $fence_margin}]]] \
-    [driving_registers $inst in_*]
+    [concat [driving_registers $inst in_*] [named_flops "g_edge_reset\[$index\].u_reset_in."]]
 
   lassign [pin_span $inst out_*] low high
   set top [expr {min($high + $fence_margin, $keepout_y - $fence_margin)}]
@@ -283,7 +294,7 @@ foreach inst $partitions {
   fence output_registers$index \
     [list [on_site [expr {$partition_right + $halo}] ceil] $bottom \
        [on_site [expr {$east_strip + $keepout / 2}]] [on_row $top floor]] \
-    [loading_registers $inst out_*]
+    [concat [loading_registers $inst out_*] [named_flops "g_edge_reset\[$index\].u_reset_out."]]
   incr index
 }
 
@@ -292,10 +303,12 @@ foreach inst $partitions {
 # where the settings and BIST routes turn north. A fence can take only the
 # registers, which synthesis names by their module's path, and their logic
 # follows them. The integrators stay unfenced for that reason: their logic
-# spans from the squarers in the east strip to their memories.
+# spans from the squarers in the east strip to their memories. The residual
+# memories' BIST gate stays unfenced too, since each of its enables drives one
+# memory's enable pins across the south strip.
 set control {}
 foreach inst [$block getInsts] {
-  foreach pattern {u_tap.* u_ctl_frontend.* u_ctl_core.* u_reg_file.* u_bist.* u_bist_resid.* u_reset_*} {
+  foreach pattern {u_tap.* u_ctl_frontend.* u_ctl_core.* u_reg_file.* u_bist.* u_reset_*} {
     if {[string match $pattern [$inst getName]] && [is_flop $inst]} {
       lappend control $inst
     }

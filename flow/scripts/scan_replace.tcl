@@ -38,7 +38,8 @@ foreach clock $scan_clocks {
 set flops [lsort -unique $flops]
 
 # Rebuild each flop as a scan flop. Until the chains are stitched, the scan
-# data pin reads the flop's own data net, so shift mode only holds it.
+# data pin reads the flop's own output, so that shift mode holds it and no
+# path between clocks enters through a scan pin.
 foreach name $flops {
     set inst [$block findInst $name]
     set nets {}
@@ -52,7 +53,9 @@ foreach name $flops {
             [$scan_inst findITerm $pin] connect $net
         }
     }
-    if {[dict get $nets D] ne "NULL"} {
+    if {[dict get $nets Q] ne "NULL"} {
+        [$scan_inst findITerm SCD] connect [dict get $nets Q]
+    } elseif {[dict get $nets D] ne "NULL"} {
         [$scan_inst findITerm SCD] connect [dict get $nets D]
     }
     [$scan_inst findITerm SCE] connect $enable_net
