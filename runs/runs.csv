@@ -14,3 +14,4 @@ grouper_place_channels,2026-12-23,uncommitted,grouper,global placement,-6.196,-9
 grouper_place_channels,2026-12-23,uncommitted,grouper,detailed placement,-7.102,-771.957,-0.680,,,16921,673773,77.1
 grouper_place_control_fence,2026-12-23,uncommitted,grouper,global placement,-5.392,-740.062,-0.703,0.0955,,18364,683583,77.2
 grouper_place_control_fence,2026-12-23,uncommitted,grouper,detailed placement,-5.562,-760.665,-0.701,,,16991,674170,77.1
+grouper_place_edge_resets,2026-12-24,bc26614,grouper,detailed placement,0.579,0.000,-0.602,,,16854,287400,77.0
