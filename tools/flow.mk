@@ -2,6 +2,7 @@
 
 GATESYN := gatesyn
 LAYPNR  := /usr/local/bin/laypnr
+LAYPNR_THREADS := 8
 EQCHECK := eqcheck
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -12,6 +13,7 @@ SRAM         ?= RM_IHPSG13_2P_256x32_c2_bm_bist
 # library sets the units, and the memories last
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+TYP_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 TECH_LEF  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
 
@@ -58,12 +60,14 @@ define orfs
 	@grep -h "Elapsed time" $($(1)_BUILD)/logs/$(3).log | awk '{split($$3, t, ":"); s += t[1] * 60 + t[2]} END {printf "layout: %.1f s\n", s}'
 endef
 
-# orfs_vars(prefix, names, file): the values that the flow gives to names
+# orfs_vars(prefix, names, file): the values that the flow gives to names.
+# The file is replaced in one step, so that a second make reading the key
+# at the same time never sees it half written and rebuilds.
 define orfs_vars
 	@mkdir -p $(dir $(3))
 	@$(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(abspath $($(1)_CONFIG)) $($(1)_ORFS_ARGS) \
-	    OPENROAD_EXE=$(LAYPNR) $(addprefix print-,$(2)) > $(3)
+	    OPENROAD_EXE=$(LAYPNR) $(addprefix print-,$(2)) > $(3).$$$$ && mv $(3).$$$$ $(3)
 endef
 
 # save_stage(prefix, stage): DEF and netlist beside the stage's ODB
@@ -71,20 +75,57 @@ define save_stage
 	@echo "save: $(2).def and $(2).v"
 	@STAGE_ODB=$($(1)_RESULTS)/$(2).odb STAGE_DEF=$($(1)_RESULTS)/$(2).def \
 	STAGE_NETLIST=$($(1)_RESULTS)/$(2).v \
-	$(LAYPNR) -exit -no_init flow/scripts/save_stage.tcl > $($(1)_RESULTS)/$(2).save.log 2>&1 \
+	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/save_stage.tcl > $($(1)_RESULTS)/$(2).save.log 2>&1 \
 	    || { tail -20 $($(1)_RESULTS)/$(2).save.log; exit 1; }
 endef
 
-# report_stage(prefix, stage): timing at both corners, cells and utilization
+# report_stage(prefix, stage[, parasitics, clock tree, spef]): timing at both
+# corners, cells and utilization. Parasitics are placement (the default),
+# global_routing or spef; a clock tree of 1 has the constraints propagate it.
 define report_stage
 	@mkdir -p $($(1)_BUILD)/reports
 	@echo "report: $(2)"
 	@PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$($(1)_BUILD)/reports REPORT_STAGE=$(2) \
 	STAGE_ODB=$($(1)_RESULTS)/$(2).odb REPORT_SDC=$(abspath $($(1)_SDC)) \
+	REPORT_PARASITICS=$(3) REPORT_CLOCK_TREE=$(if $(4),$(4),0) REPORT_SPEF=$(5) \
 	REPORT_SLOW_LIBS='$(SLOW_LIBS) $($(1)_SYNTH_LIBS)' REPORT_FAST_LIBS='$(FAST_LIBS) $($(1)_FAST_LIBS)' \
-	$(LAYPNR) -exit -no_init flow/scripts/report_stage.tcl > $($(1)_BUILD)/reports/$(2).log 2>&1 \
+	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/report_stage.tcl > $($(1)_BUILD)/reports/$(2).log 2>&1 \
 	    || { tail -20 $($(1)_BUILD)/reports/$(2).log; exit 1; }
 	@cat $($(1)_BUILD)/reports/$(2).figures
+endef
+
+# report_clocks(prefix, stage, parasitics[, spef]): clock latency, spread and
+# slew at each corner, each corner in a session of its own
+define report_clocks
+	@for corner in slow typ fast; do \
+	    case $$corner in slow) libs='$(SLOW_LIBS) $($(1)_SYNTH_LIBS)';; typ) libs='$(TYP_LIBS) $($(1)_TYP_LIBS)';; \
+	        fast) libs='$(FAST_LIBS) $($(1)_FAST_LIBS)';; esac; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$($(1)_BUILD)/reports REPORT_STAGE=$(2) REPORT_CORNER=$$corner \
+	    STAGE_ODB=$($(1)_RESULTS)/$(2).odb REPORT_SDC=$(abspath $($(1)_SDC)) REPORT_LIBS="$$libs" \
+	    REPORT_PARASITICS=$(3) REPORT_SPEF=$(4) \
+	    $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/report_clocks.tcl > $($(1)_BUILD)/reports/$(2).clocks_$$corner.log 2>&1 \
+	        || { tail -20 $($(1)_BUILD)/reports/$(2).clocks_$$corner.log; exit 1; }; \
+	    grep -h "^corner\|latency_spread\|latency_mean\|memory_pin\|slew_max" $($(1)_BUILD)/reports/$(2).clocks_$$corner.figures; \
+	done
+endef
+
+# report_ir(prefix, stage, spef): static drop of VDD and VSS at the typical corner
+define report_ir
+	@PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$($(1)_BUILD)/reports REPORT_STAGE=$(2) \
+	STAGE_ODB=$($(1)_RESULTS)/$(2).odb REPORT_SDC=$(abspath $($(1)_SDC)) REPORT_SPEF=$(3) \
+	REPORT_LIBS='$(TYP_LIBS) $($(1)_TYP_LIBS)' REPORT_NETS='VDD 1.2 VSS 0.0' \
+	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/report_ir.tcl > $($(1)_BUILD)/reports/$(2).ir.log 2>&1 \
+	    || { tail -20 $($(1)_BUILD)/reports/$(2).ir.log; exit 1; }
+	@sed 's/^/ir: /' $($(1)_BUILD)/reports/$(2).ir.figures
+endef
+
+# write_scan_chains(prefix, stage, file): the chains as the database holds them
+define write_scan_chains
+	@mkdir -p $(dir $(3))
+	@STAGE_ODB=$($(1)_RESULTS)/$(2).odb SCAN_CHAINS_FILE=$(3) SCAN_DESIGN=$($(1)_TOP) SCAN_ENABLE=$($(1)_SCAN_ENABLE) \
+	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/write_scan_chains.tcl > $(3).log 2>&1 \
+	    || { tail -20 $(3).log; exit 1; }
+	@grep "^write_scan_chains" $(3).log
 endef
 
 # check_placed(prefix, stage, grid_only): the gate on a placed database
@@ -92,7 +133,7 @@ define check_placed
 	@mkdir -p $($(1)_BUILD)/reports
 	@PLATFORM_DIR=$(PLATFORM_DIR) GATE_ODB=$($(1)_RESULTS)/$(2).odb GATE_SDC=$(abspath $($(1)_SDC)) \
 	GATE_LIBS='$(SLOW_LIBS) $($(1)_SYNTH_LIBS)' GATE_GRID_ONLY=$(3) \
-	$(LAYPNR) -exit -no_init scripts/check_placed.tcl > $($(1)_BUILD)/reports/$(2).gate.log 2>&1; \
+	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) scripts/check_placed.tcl > $($(1)_BUILD)/reports/$(2).gate.log 2>&1; \
 	    status=$$?; grep "check_placed\|^    " $($(1)_BUILD)/reports/$(2).gate.log; exit $$status
 endef
 
@@ -110,8 +151,8 @@ define equivalence
 	        $(addprefix --remove-port ,$($(1)_SCAN_OUTPUTS)) --findings in/ref.findings \
 	        -o in/ref.v $(abspath $($(1)_RTL)) > ref.log 2>&1 || { tail ref.log; exit 1; }
 	@STAGE_ODB=$($(1)_RESULTS)/$(2).odb STAGE_NETLIST=$$(realpath $($(1)_BUILD)/equivalence/$(2))/in/net.v \
-	REMOVE_PORTS='$(addsuffix *,$($(1)_SCAN_OUTPUTS))' \
-	$(LAYPNR) -exit -no_init flow/scripts/write_netlist.tcl > $($(1)_BUILD)/equivalence/$(2)/netlist.log 2>&1 \
+	REMOVE_PORTS='$(addsuffix *,$($(1)_SCAN_OUTPUTS))' BYPASS_LATCHES='$($(1)_SCAN_LOCKUPS)' \
+	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/write_netlist.tcl > $($(1)_BUILD)/equivalence/$(2)/netlist.log 2>&1 \
 	    || { tail $($(1)_BUILD)/equivalence/$(2)/netlist.log; exit 1; }
 	@cd $$(realpath $($(1)_BUILD)/equivalence/$(2)) && for job in $(abspath $($(1)_EQUIVALENCE_JOBS)); do \
 	    $(EQCHECK) --config $$job > $$(basename $$job .yaml).out 2>&1; status=$$?; \
@@ -120,15 +161,15 @@ define equivalence
 	done
 endef
 
-# write_views(prefix, stage, corner): abstract and one corner's timing
-# model, from a session with only that corner loaded
+# write_views(prefix, stage, corner[, spef]): abstract and one corner's
+# timing model, from a session with only that corner loaded
 define write_views
 	@mkdir -p $($(1)_BUILD)/views
 	@echo "views: $(3) corner"
 	@PLATFORM_DIR=$(PLATFORM_DIR) STAGE_ODB=$($(1)_RESULTS)/$(2).odb VIEW_SDC=$(abspath $($(1)_VIEW_SDC)) \
-	VIEW_CORNER=$(3) VIEW_LIBS='$(if $(filter slow,$(3)),$(SLOW_LIBS),$(FAST_LIBS))' \
-	VIEW_DIR=$($(1)_BUILD)/views VIEW_NAME=$($(1)_TOP) \
-	$(LAYPNR) -exit -no_init flow/scripts/write_views.tcl > $($(1)_BUILD)/views/$(3).log 2>&1 \
+	VIEW_CORNER=$(3) VIEW_LIBS='$(if $(filter slow,$(3)),$(SLOW_LIBS),$(if $(filter typ,$(3)),$(TYP_LIBS),$(FAST_LIBS)))' \
+	VIEW_DIR=$($(1)_BUILD)/views VIEW_NAME=$($(1)_TOP) VIEW_SPEF=$(4) \
+	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/write_views.tcl > $($(1)_BUILD)/views/$(3).log 2>&1 \
 	    || { tail -20 $($(1)_BUILD)/views/$(3).log; exit 1; }
 endef
 
