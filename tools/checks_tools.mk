@@ -1,0 +1,29 @@
+# Tools of the project's own checks
+
+# Simulation runs in Poppy, four-state from X. Netlists take the kit's cell
+# models with their timing off, and the memory's behavioural model.
+CHECKS_SIM      := poppy sim --threads 3
+CHECKS_KIT_REF  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_CELL_MODELS := $(CHECKS_KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(CHECKS_KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECKS_SRAM_MODELS := $(CHECKS_KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(CHECKS_KIT_REF)/sg13g2_sram/verilog/$(SRAM).v
+
+# Timing and power sessions run in laypnr
+CHECKS_TIMER := $(LAYPNR) -exit -no_init
+
+# checks_simulate(sources, top, log, plusargs[, defines]): one run, with its
+# file list beside the log
+define checks_simulate
+	@mkdir -p $(dir $(3)) $(CHECKS_BUILD)/sim_cache
+	@printf '%s\n' --timescale 1ns/1ps -nospecify -DFUNCTIONAL $(addprefix -D,$(5)) $(1) > $(basename $(3)).f
+	@$(CHECKS_SIM) -f $(basename $(3)).f --top $(2) --cache $(CHECKS_BUILD)/sim_cache --seed 1 $(4) \
+	    > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# checks_session(script, log, settings): one timing or power session, with
+# its inputs in the environment
+define checks_session
+	@mkdir -p $(dir $(2))
+	@env $(3) $(CHECKS_TIMER) $(1) > $(2) 2>&1 || { grep -v "STA-16[45][0-9]" $(2) | tail -20; exit 1; }
+endef
