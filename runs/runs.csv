@@ -15,3 +15,13 @@ grouper_place_channels,2026-12-23,uncommitted,grouper,detailed placement,-7.102,
 grouper_place_control_fence,2026-12-23,uncommitted,grouper,global placement,-5.392,-740.062,-0.703,0.0955,,18364,683583,77.2
 grouper_place_control_fence,2026-12-23,uncommitted,grouper,detailed placement,-5.562,-760.665,-0.701,,,16991,674170,77.1
 grouper_place_edge_resets,2026-12-24,bc26614,grouper,detailed placement,0.579,0.000,-0.602,,,16854,287400,77.0
+canceller_route_a,2026-12-23,uncommitted,canceller,detailed routing,-0.029,-0.029,0.046,2,0,23365,732884,50.6
+canceller_route_a,2026-12-23,uncommitted,canceller,sign-off timing and layout,-0.067,-0.067,0.038,,0,23365,732884,
+canceller_route_b,2026-12-23,uncommitted,canceller,detailed routing,0.075,0.000,0.065,,0,23086,729304,50.3
+canceller_route_b,2026-12-23,uncommitted,canceller,sign-off timing and layout,0.044,0.000,0.059,,0,23086,729304,
+canceller_route_c,2026-12-24,uncommitted,canceller,detailed routing,0.010,0.000,0.080,3,0,23061,728065,50.2
+canceller_route_c,2026-12-24,uncommitted,canceller,sign-off (whole),0.013,0.000,0.068,,0,23061,728065,
+canceller_route_d,2026-12-24,uncommitted,canceller,detailed routing,0.073,0.000,0.055,2,0,,,
+canceller_route_d,2026-12-24,uncommitted,canceller,sign-off timing and layout,-0.016,-0.066,0.061,,0,,,
+canceller_route_e,2026-12-24,uncommitted,canceller,detailed routing,0.158,0.000,0.047,1,0,23193,729270,50.3
+canceller_signoff_first,2026-12-24,uncommitted,canceller,sign-off (whole),0.108,0.000,0.051,,0,23193,729270,

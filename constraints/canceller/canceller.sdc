@@ -67,13 +67,6 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
 if {$constraint_mode eq "flow"} {
     set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] [get_ports {test_mode scan_en}]
     set_input_delay {*}$core_clock -min 0.0 [get_ports {test_mode scan_en}]
-
-    # The flow leaves the test pins free so that both the functional and the
-    # shift paths of every scan flop are timed and repaired. The pins are
-    # static in every mode and the sign-off modes hold them by case analysis,
-    # so paths from the pins themselves are cut here, in the flow only. Their
-    # buffer trees are still built to the slew and fanout limits.
-    set_false_path -from [get_ports {test_mode scan_en}]
 }
 
 # Core reset

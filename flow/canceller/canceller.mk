@@ -8,6 +8,8 @@ CANCELLER_CONFIG  := flow/canceller/config.mk
 CANCELLER_RESULTS  = $(CANCELLER_BUILD)/orfs/results/ihp-sg13g2/canceller/base
 CANCELLER_ORFS_ARGS = CANCELLER_BUILD=$(abspath $(CANCELLER_BUILD)) CANCELLER_SDC=$(abspath $(CANCELLER_SDC))
 CANCELLER_SCAN_OUTPUTS := scan_out
+CANCELLER_SCAN_ENABLE := scan_en
+CANCELLER_SCAN_LOCKUPS := scan_lockup_*
 CANCELLER_EQUIVALENCE_JOBS := tools/equivalence_canceller.yaml tools/equivalence_canceller_test.yaml
 CANCELLER_VIEW_SDC ?= $(CANCELLER_SDC)
 
@@ -20,23 +22,40 @@ CANCELLER_COMMON_VARS := PLATFORM DESIGN_NAME SDC_FILE NUM_CORES OPENROAD_EXE PN
 CANCELLER_FLOORPLAN_VARS := $(CANCELLER_COMMON_VARS) SYNTH_NETLIST_FILES DIE_AREA CORE_AREA \
     MAKE_TRACKS FASTROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V \
     IO_CONSTRAINTS MACRO_PLACEMENT_TCL MACRO_PLACE_HALO TAPCELL_TCL PDN_TCL \
+    PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET \
     POST_FLOORPLAN_TCL SCAN_CELL SCAN_CLOCKS SCAN_ENABLE_PORT PLACE_DENSITY \
     REMOVE_ABC_BUFFERS SETUP_SLACK_MARGIN TIE_SEPARATION
 CANCELLER_GLOBAL_PLACE_VARS := $(CANCELLER_COMMON_VARS) PLACE_DENSITY GPL_TIMING_DRIVEN \
     GPL_ROUTABILITY_DRIVEN POST_GLOBAL_PLACE_TCL SCAN_STITCH_TCL PLACE_PINS_ARGS \
     DONT_BUFFER_PORTS GLOBAL_PLACEMENT_ARGS CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
 CANCELLER_DETAIL_PLACE_VARS := $(CANCELLER_COMMON_VARS) CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
-    DETAIL_PLACEMENT_ARGS TNS_END_PERCENT EARLY_SIZING_CAP_RATIO
+    DETAIL_PLACEMENT_ARGS TNS_END_PERCENT EARLY_SIZING_CAP_RATIO CAP_MARGIN SLEW_MARGIN
+CANCELLER_CTS_VARS := $(CANCELLER_COMMON_VARS) CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
+    CTS_SKEW_LIMIT PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL REPAIR_SDC HOLD_SLACK_MARGIN \
+    SETUP_SLACK_MARGIN TNS_END_PERCENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT SCAN_IN_PORT SCAN_HEAD_CLOCK_CELL
+CANCELLER_GLOBAL_ROUTE_VARS := $(CANCELLER_COMMON_VARS) FASTROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+    GLOBAL_ROUTE_ARGS PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR \
+    MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT CAP_MARGIN SLEW_MARGIN
+CANCELLER_DETAIL_ROUTE_VARS := $(CANCELLER_COMMON_VARS) DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION \
+    MAX_REPAIR_ANTENNAS_ITER_DRT OR_SEED FILL_CELLS
+CANCELLER_FINAL_VARS := $(CANCELLER_COMMON_VARS) RCX_RULES PWR_NETS_VOLTAGES GND_NETS_VOLTAGES \
+    GDS_FILES ADDITIONAL_GDS KLAYOUT_TECH_FILE
 
 CB := $(CANCELLER_BUILD)
 
 .PHONY: synth-canceller floorplan-canceller global-place-canceller place-canceller \
-    check-canceller equivalence-canceller views-canceller ci-flow-canceller clean-canceller
+    cts-canceller global-route-canceller route-canceller gds-canceller signoff-canceller \
+    picture-canceller check-canceller equivalence-canceller views-canceller ci-flow-canceller \
+    clean-canceller
 
 synth-canceller: $(CB)/synth.done
 floorplan-canceller: $(CB)/floorplan.done
 global-place-canceller: $(CB)/global_place.done
 place-canceller: $(CB)/detail_place.done
+cts-canceller: $(CB)/cts.done
+global-route-canceller: $(CB)/global_route.done
+route-canceller: $(CB)/detail_route.done
+gds-canceller: $(CB)/gds.done
 
 # Synthesis
 $(CB)/keys/synth.key: FORCE
@@ -84,23 +103,94 @@ $(CB)/detail_place.done: $(CB)/keys/detail_place.key
 	$(call report_stage,CANCELLER,3_place)
 	@touch $@
 
+# Clock tree and the repair behind it
+$(CB)/keys/cts.key: $(CB)/detail_place.done FORCE
+	$(call orfs_vars,CANCELLER,$(CANCELLER_CTS_VARS),$(CB)/keys/cts.vars)
+	@$(STAGE_KEY) $@ --files $(CANCELLER_RESULTS)/3_place.odb $(CANCELLER_SDC_FILES) --vars $(CB)/keys/cts.vars
+
+$(CB)/cts.done: $(CB)/keys/cts.key
+	@rm -f $@
+	$(call orfs,CANCELLER,do-4_1_cts do-4_cts,cts)
+	$(call save_stage,CANCELLER,4_cts)
+	$(call report_stage,CANCELLER,4_cts,placement,1)
+	$(call report_clocks,CANCELLER,4_cts,placement)
+	@touch $@
+
+# Global routing, with repair and antenna diodes on its parasitics. Judge
+# congestion and timing here before detailed routing.
+$(CB)/keys/global_route.key: $(CB)/cts.done FORCE
+	$(call orfs_vars,CANCELLER,$(CANCELLER_GLOBAL_ROUTE_VARS),$(CB)/keys/global_route.vars)
+	@$(STAGE_KEY) $@ --files $(CANCELLER_RESULTS)/4_cts.odb --vars $(CB)/keys/global_route.vars
+
+$(CB)/global_route.done: $(CB)/keys/global_route.key
+	@rm -f $@
+	$(call orfs,CANCELLER,do-5_1_grt,global_route)
+	@grep -h "GRT-9010\|GRT-0018" $(CB)/logs/global_route.log | tail -3 || true
+	$(call report_stage,CANCELLER,5_1_grt,global_routing,1)
+	@touch $@
+
+# Detailed routing and fill
+$(CB)/keys/detail_route.key: $(CB)/global_route.done FORCE
+	$(call orfs_vars,CANCELLER,$(CANCELLER_DETAIL_ROUTE_VARS),$(CB)/keys/detail_route.vars)
+	@$(STAGE_KEY) $@ --files $(CANCELLER_RESULTS)/5_1_grt.odb --vars $(CB)/keys/detail_route.vars
+
+$(CB)/detail_route.done: $(CB)/keys/detail_route.key
+	@rm -f $@
+	$(call orfs,CANCELLER,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,detail_route)
+	@grep -h "Number of violations\|DRT-0199" $(CB)/logs/detail_route.log | tail -2 || true
+	@touch $@
+
+# Final database with extracted parasitics, then the GDS
+$(CB)/keys/final.key: $(CB)/detail_route.done FORCE
+	$(call orfs_vars,CANCELLER,$(CANCELLER_FINAL_VARS),$(CB)/keys/final.vars)
+	@$(STAGE_KEY) $@ --files $(CANCELLER_RESULTS)/5_route.odb --vars $(CB)/keys/final.vars
+
+$(CB)/gds.done: $(CB)/keys/final.key
+	@rm -f $@
+	$(call orfs,CANCELLER,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,final)
+	$(call orfs,CANCELLER,do-gds,gds)
+	$(call report_stage,CANCELLER,6_final,spef,1,$(CANCELLER_RESULTS)/6_final.spef)
+	$(call report_clocks,CANCELLER,6_final,spef,$(CANCELLER_RESULTS)/6_final.spef)
+	$(call report_ir,CANCELLER,6_final,$(CANCELLER_RESULTS)/6_final.spef)
+	$(call write_scan_chains,CANCELLER,6_final,$(CB)/handoff/canceller_scan_chains.txt)
+	@ls -l $(CANCELLER_RESULTS)/6_final.gds $(CANCELLER_RESULTS)/6_final.def
+	@touch $@
+
+# Sign-off of the routed partition, every check. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv.
+signoff-canceller: $(CB)/gds.done
+	signoff run signoff/canceller.toml --out $(BUILD)/signoff/canceller -j 8 $(SIGNOFF_ARGS)
+
+# Layout picture for the run records, cut to 64 colours to stay small
+picture-canceller: $(CB)/gds.done
+	@mkdir -p $(CB)/reports
+	@PICTURE_DEF=$(CANCELLER_RESULTS)/6_final.def PICTURE_PNG=$(CB)/reports/canceller_layout.png \
+	PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS)' QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init flow/scripts/save_picture.tcl > $(CB)/reports/picture.log 2>&1 \
+	    || { tail -20 $(CB)/reports/picture.log; exit 1; }
+	@convert $(CB)/reports/canceller_layout.png -colors 64 PNG8:runs/canceller_layout.png
+	@echo "picture: runs/canceller_layout.png"
+
 # Gate on the placed partition
 check-canceller: $(CB)/detail_place.done
 	$(call check_placed,CANCELLER,3_place,0)
 
-# Equivalence of the last netlist with the sources
-equivalence-canceller: $(CB)/detail_place.done
-	$(call equivalence,CANCELLER,3_place)
+# Equivalence of the routed netlist with the sources
+equivalence-canceller: $(CB)/gds.done
+	$(call equivalence,CANCELLER,6_final)
 
-# Abstract and timing views for the top, one session per corner
-views-canceller: $(CB)/detail_place.done
-	$(call write_views,CANCELLER,3_place,fast)
-	$(call write_views,CANCELLER,3_place,slow)
+# Abstract and timing views of the routed partition for the top, one
+# session per corner
+views-canceller: $(CB)/gds.done
+	$(call write_views,CANCELLER,6_final,fast,$(CANCELLER_RESULTS)/6_final.spef)
+	$(call write_views,CANCELLER,6_final,typ,$(CANCELLER_RESULTS)/6_final.spef)
+	$(call write_views,CANCELLER,6_final,slow,$(CANCELLER_RESULTS)/6_final.spef)
 	@ls -l $(CB)/views/*.lib $(CB)/views/*.lef
 
 clean: clean-canceller
 clean-canceller:
-	rm -rf $(CB)/synth $(CB)/orfs $(CB)/logs $(CB)/keys $(CB)/reports $(CB)/equivalence $(CB)/views $(CB)/*.done
+	rm -rf $(CB)/synth $(CB)/orfs $(CB)/logs $(CB)/keys $(CB)/reports $(CB)/equivalence $(CB)/views \
+	    $(CB)/handoff $(CB)/*.done
 
 # What CI runs: through global placement, the gate, and equivalence
 ci-flow-canceller: $(CB)/global_place.done

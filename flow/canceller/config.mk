@@ -7,7 +7,7 @@ include $(PROJECT_DIR)/tools/orfs.mk
 export DESIGN_NAME     = canceller
 export DESIGN_NICKNAME = canceller
 export PLATFORM        = ihp-sg13g2
-export NUM_CORES       = 6
+export NUM_CORES       = 8
 
 # Inputs
 CANCELLER_BUILD ?= $(PROJECT_DIR)/build/canceller
@@ -48,6 +48,14 @@ export MACRO_PLACE_HALO    = 10 2
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
+# Supply columns on TopMetal1, which are the partition's supply pins. The
+# Metal1 rails between them set the drop. By vectorless power it was 2.35%
+# of VDD at 10 um every 180 um, against the partition's 0.6%, and 0.5 to
+# 0.7% at 4 um every 60 um, which blocks the same share of vertical tracks.
+export PDN_STRAP_WIDTH     = 4.0
+export PDN_STRAP_PITCH     = 60.0
+export PDN_STRAP_OFFSET    = 20.0
+
 # Pins: keep 10 um of the west edge clear on each side of the clock pin,
 # which io_constraints.tcl puts at the middle (257.04 um)
 export PLACE_PINS_ARGS = -exclude left:247-267
@@ -63,8 +71,50 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scripts/global_place_post.tcl
-export SCAN_STITCH_TCL       ?=
 
-# Repair. Hold into the memories needs a margin of 0.1 ns on IHP.
+# Scan chains, stitched by location once the cells are placed: eight of
+# equal length from scan_in to scan_out, each ending on a lockup latch. The
+# specification allows 150 um between chain neighbours without a latch, and
+# the stitching keeps 20 um of that for legalization and repair.
+export SCAN_STITCH_TCL  = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS      = 8
+export SCAN_IN_PORT     = scan_in
+export SCAN_OUT_PORT    = scan_out
+export SCAN_HOP_LIMIT   = 130
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+export SCAN_TIE_CELL    = sg13g2_tiehi
+export SCAN_BUFFER_CELL = sg13g2_buf_2
+export SCAN_SYNC_FIRST  = *u_sync.meta*
+
+# The first flop of each chain takes its clock through one more buffer,
+# set in behind the tree, since its scan data arrives late in the cycle
+export SCAN_HEAD_CLOCK_CELL = sg13g2_buf_1
+
+# Repair. Hold into the memories needs a margin of 0.1 ns on IHP. The
+# setup, capacitance and slew margins cover sign-off's maximum RC, 12%
+# above the extraction that the flow reads.
 export HOLD_SLACK_MARGIN  = 0.1
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 0.05
+export CAP_MARGIN         = 15
+export SLEW_MARGIN        = 10
+
+# Clock tree. Liberty allows a fanout of 8 on every net, clock nets too.
+# The tree's own skew is held to 0.1 ns before routing, which adds about
+# 50 ps, since the top adds its own skew to the specification's 0.7 ns.
+# Buffers up to 800 um apart keep the trunk from the clock pin on the west
+# edge to the east end at about ten levels. At 160 um it was 32 levels deep,
+# with 2.3 ns of latency at the slow corner and 0.24 ns lost to derates on
+# every port path.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_BUF_DISTANCE     = 800
+export CTS_SKEW_LIMIT       = 0.1
+export PRE_CTS_TCL          = $(PROJECT_DIR)/tools/cts_pre.tcl
+
+# Repair behind the tree, after the constraints are read again with the
+# tree in place, so that port budgets count from its mean arrival
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/cts_post.tcl
+export REPAIR_SDC             = $(CANCELLER_SDC)
+
+# Routing. Decap cells break the kit's rule M1.b, so fill is plain fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -54,7 +54,14 @@ set east [ports_of {out_*}]
 bus_groups $east
 set_io_pin_constraint -pin_names $east -region right:10-170
 
-# Gather settings, status, BIST and scan at the east end of the south edge
-set south [ports_of {rst_n cfg_* stat_frame_err bist_* test_mode scan_*}]
+# Gather settings, status, BIST and the scan enable at the east end of the
+# south edge
+set south [ports_of {rst_n cfg_* stat_frame_err bist_* test_mode scan_en}]
 bus_groups $south
 set_io_pin_constraint -pin_names $south -region bottom:[format %.2f [expr {$die_width - 260.0}]]-[format %.2f [expr {$die_width - 20.0}]]
+
+# Put the scan ports just west of them, nearest the output registers on
+# which the chains start and end. The east corner itself holds no flops.
+set scan [ports_of {scan_in* scan_out*}]
+bus_groups $scan
+set_io_pin_constraint -pin_names $scan -region bottom:[format %.2f [expr {$die_width - 295.0}]]-[format %.2f [expr {$die_width - 265.0}]]

@@ -12,9 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Build the core grid: Metal1 rails under TopMetal1 straps, which are the
 # partition's supply pins. The top stacks its TopMetal2 straps on these
 # columns, so their width and pitch are part of the partition's abstract.
-set strap_width  10.0
-set strap_pitch  180.0
-set strap_offset 40.0
+set strap_width  $::env(PDN_STRAP_WIDTH)
+set strap_pitch  $::env(PDN_STRAP_PITCH)
+set strap_offset $::env(PDN_STRAP_OFFSET)
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \

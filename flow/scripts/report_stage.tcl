@@ -13,9 +13,25 @@ foreach lib $::env(REPORT_FAST_LIBS) {
     read_liberty -corner fast $lib
 }
 read_db $::env(STAGE_ODB)
+
+# Behind the clock tree the constraints propagate the clocks themselves
+if {[info exists ::env(REPORT_CLOCK_TREE)] && $::env(REPORT_CLOCK_TREE)} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Take the parasitics of the stage: extracted, from global routes, or
+# estimated on the placement
+set parasitics placement
+if {[info exists ::env(REPORT_PARASITICS)] && $::env(REPORT_PARASITICS) ne ""} {
+    set parasitics $::env(REPORT_PARASITICS)
+}
+if {$parasitics eq "spef"} {
+    read_spef $::env(REPORT_SPEF)
+} else {
+    estimate_parasitics -$parasitics
+}
 
 # Report the worst paths and the constraints' gaps
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \

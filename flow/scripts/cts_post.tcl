@@ -1,0 +1,65 @@
+# Timing repair behind the clock tree
+
+# Read the constraints again with the tree built. The clocks are then
+# propagated, and the port budgets count from the tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(REPAIR_SDC)
+
+# Clock the first flop of each scan chain one buffer late. Its scan data
+# comes from the top's lockup latch late in the cycle and meets a setup
+# time of 0.33 ns at the slow corner, while the flop's own outputs have
+# nanoseconds to spare.
+if {[info exists ::env(SCAN_HEAD_CLOCK_CELL)] && $::env(SCAN_HEAD_CLOCK_CELL) ne ""} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(SCAN_HEAD_CLOCK_CELL)]
+    set heads  0
+    foreach term [$block getBTerms] {
+        if {![string match "$::env(SCAN_IN_PORT)\\\[*" [$term getName]]} continue
+
+        # Follow the port through its buffers to the scan data pin
+        set nets [list [$term getNet]]
+        set flop ""
+        while {[llength $nets] > 0 && $flop eq ""} {
+            set nets [lassign $nets net]
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set inst [$load getInst]
+                if {[[$load getMTerm] getName] eq "SCD"} {
+                    set flop $inst
+                } elseif {[string match *buf* [[$inst getMaster] getName]]} {
+                    lappend nets [[$inst findITerm X] getNet]
+                }
+            }
+        }
+        if {$flop eq ""} {
+            error "cts_post: [$term getName] reaches no scan flop"
+        }
+
+        # Put the buffer between the flop and its clock net
+        set clock_term [$flop findITerm CLK]
+        set clock_net  [$clock_term getNet]
+        set buffer [odb::dbInst_create $block $master scan_head_clock_buffer_$heads]
+        set net [odb::dbNet_create $block scan_head_clock_$heads]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $clock_net
+        [$buffer findITerm X] connect $net
+        $clock_term disconnect
+        $clock_term connect $net
+        lassign [$flop getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        incr heads
+    }
+    global_connect
+    puts "cts_post: the clocks of $heads chain heads go through one $::env(SCAN_HEAD_CLOCK_CELL)"
+}
+estimate_parasitics -placement
+
+# Repair setup and hold, then legalize what the repair added
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
