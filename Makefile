@@ -15,6 +15,7 @@ include tools/flow.mk
 include flow/canceller/canceller.mk
 -include flow/grouper/grouper.mk
 -include tools/sim.mk
+include scripts/checks/checks.mk
 
 # What CI runs of the layout: the partition through global placement, the
 # gate on it, and the equivalence of its netlist with the sources

@@ -1,0 +1,218 @@
+# Project checks beyond sign-off
+
+CHECKS_BUILD ?= $(BUILD)/checks
+include tools/checks_tools.mk
+
+# Run the checks one by one through the makefile that included this one, so
+# that a failing check does not stop the others
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+CHECKS_MAKE      = $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE)
+
+# Levels whose routed layout is checked: the partition, and the top once
+# its routed database exists
+CHECKS_LEVELS ?= canceller $(if $(wildcard $(GROUPER_RESULTS)/6_final.def),grouper)
+
+CHECKS_MODES      := func shift capture bist
+CHECKS_CORNERS    := slow fast
+CHECKS_SKEW_LIMIT := 0.7
+CHECKS_CORE_PERIOD := 7.2727
+CHECKS_SEED       ?= 1
+CHECKS_WORKLOADS  := workload bist_clean
+CHECKS_TYP_LIBS   ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+CHECKS_LIBS_slow   = $(SLOW_LIBS)
+CHECKS_LIBS_fast   = $(FAST_LIBS)
+
+CHECKS_TOP_RTL := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
+CHECKS_PARTITION_RTL := $(shell $(PYTHON) -c 'import json; print(*json.load(open("designs/canceller.json"))["files"])')
+CHECKS_BENCH := tb/grouper_tb_pkg.sv tb/models/$(SRAM).sv tb/grouper_tb.sv scripts/checks/power_dump_tb.sv
+
+# Partition inputs
+CHECKS_canceller_NETLISTS    ?= $(CANCELLER_RESULTS)/6_final.v
+CHECKS_canceller_SPEF        ?= $(CANCELLER_RESULTS)/6_final.spef
+CHECKS_canceller_BLOCK_SPEFS ?=
+CHECKS_canceller_DEF         ?= $(CANCELLER_RESULTS)/6_final.def
+CHECKS_canceller_VARS        ?= $(CANCELLER_BUILD)/keys/floorplan.vars
+CHECKS_canceller_CHAINS      ?= $(CANCELLER_BUILD)/handoff/canceller_scan_chains.txt
+CHECKS_canceller_CHAIN_COUNT := 8
+CHECKS_canceller_CLOCKS      := clk
+CHECKS_canceller_SCAN_HOLD   := test_mode=1 rst_n=1
+CHECKS_canceller_CHAINS_ARGS  =
+CHECKS_canceller_SDC_DIR     ?= constraints/canceller
+CHECKS_canceller_SIGNOFF     ?= signoff/canceller.toml
+
+# Its share of each workload is that of u_if0, with the top's RTL around
+# the partition netlists
+CHECKS_canceller_POWER_SOURCES = $(filter-out rtl/canceller.sv,$(CHECKS_TOP_RTL)) $(CHECKS_canceller_NETLISTS)
+CHECKS_canceller_POWER_DUMP    := POWER_SCOPE=bench.dut.u_if0
+CHECKS_canceller_POWER_SCOPE   := power_dump_tb/bench/dut/u_if0
+
+# Top inputs, with each partition read under its instance
+CHECKS_grouper_NETLISTS    ?= $(GROUPER_RESULTS)/6_final.v $(CANCELLER_RESULTS)/6_final.v
+CHECKS_grouper_SPEF        ?= $(GROUPER_RESULTS)/6_final.spef
+CHECKS_grouper_BLOCK_SPEFS ?= $(foreach index,0 1 2 3,u_if$(index) $(CANCELLER_RESULTS)/6_final.spef)
+CHECKS_grouper_DEF         ?= $(GROUPER_RESULTS)/6_final.def
+CHECKS_grouper_VARS        ?= $(GROUPER_BUILD)/keys/floorplan.vars
+CHECKS_grouper_CHAINS      ?= $(GROUPER_BUILD)/handoff/grouper_scan_chains.txt
+CHECKS_grouper_CHAIN_COUNT := 32
+CHECKS_grouper_CLOCKS      := clk pclk tck
+CHECKS_grouper_SCAN_HOLD   := test_mode=1 rst_n=1 prst_n=1 trst_n=1
+CHECKS_grouper_CHAINS_ARGS  = --lef $(GROUPER_VIEWS)/canceller.lef --partition-def $(CHECKS_canceller_DEF)
+CHECKS_grouper_SDC_DIR     ?= constraints/grouper
+CHECKS_grouper_SIGNOFF     ?= signoff/grouper.toml
+CHECKS_grouper_POWER_SOURCES = rtl/grouper_pkg.sv $(CHECKS_grouper_NETLISTS)
+CHECKS_grouper_POWER_DUMP    := POWER_SCOPE=bench.dut POWER_PARTITIONS
+CHECKS_grouper_POWER_SCOPE   := power_dump_tb/bench/dut
+
+# Window of each workload, as the FIGURE lines of the bench name it
+CHECKS_WINDOW_workload   := workload_from_ns workload_to_ns
+CHECKS_WINDOW_bist_clean := bist_from_ns bist_to_ns
+
+CHECKS_TARGETS := check-xprop check-scan check-chains check-timing check-skew check-utilization \
+    check-power check-clock-slew
+
+.PHONY: checks $(CHECKS_TARGETS) clean-checks
+
+# Every check, each to its verdict, then one verdict over all
+checks:
+	@failed=""; for target in $(CHECKS_TARGETS); do \
+	    echo "== $$target"; \
+	    $(CHECKS_MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	echo "checks: levels $(strip $(CHECKS_LEVELS))"; \
+	$(if $(filter grouper,$(CHECKS_LEVELS)),,echo "checks: the top has no routed database yet, so only its RTL was checked";) \
+	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "CHECKS PASS"
+
+# checks_judge(log, name): the last verdict line of a run must pass
+define checks_judge
+	@grep -E "^$(2) (PASS|FAIL)" $(1) | tail -1 | grep -q "^$(2) PASS" \
+	    || { echo "checks: no $(2) PASS line in $(1)"; exit 1; }
+endef
+
+# Four-state runs: both levels' RTL, and the netlist of each routed level
+check-xprop: check-xprop-canceller-rtl check-xprop-grouper-rtl $(foreach level,$(CHECKS_LEVELS),check-xprop-$(level)-netlist)
+
+.PHONY: check-xprop-canceller-rtl check-xprop-grouper-rtl check-xprop-canceller-netlist check-xprop-grouper-netlist
+check-xprop-canceller-rtl:
+	@echo "xprop: partition RTL"
+	$(call checks_simulate,$(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS) $(CHECKS_PARTITION_RTL) \
+	    scripts/checks/xprop_canceller_tb.sv,xprop_canceller_tb,$(CHECKS_BUILD)/xprop/canceller_rtl.log,+seed=$(CHECKS_SEED))
+	@cat $(CHECKS_BUILD)/xprop/canceller_rtl.log
+	$(call checks_judge,$(CHECKS_BUILD)/xprop/canceller_rtl.log,XPROP)
+
+check-xprop-canceller-netlist:
+	@echo "xprop: partition netlist $(CHECKS_canceller_NETLISTS)"
+	$(call checks_simulate,$(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS) $(CHECKS_canceller_NETLISTS) \
+	    scripts/checks/xprop_canceller_tb.sv,xprop_canceller_tb,$(CHECKS_BUILD)/xprop/canceller_netlist.log,+seed=$(CHECKS_SEED))
+	@cat $(CHECKS_BUILD)/xprop/canceller_netlist.log
+	$(call checks_judge,$(CHECKS_BUILD)/xprop/canceller_netlist.log,XPROP)
+
+check-xprop-grouper-rtl:
+	@echo "xprop: top RTL"
+	$(call checks_simulate,$(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS) $(CHECKS_TOP_RTL) \
+	    scripts/checks/xprop_grouper_tb.sv,xprop_grouper_tb,$(CHECKS_BUILD)/xprop/grouper_rtl.log,+seed=$(CHECKS_SEED))
+	@cat $(CHECKS_BUILD)/xprop/grouper_rtl.log
+	$(call checks_judge,$(CHECKS_BUILD)/xprop/grouper_rtl.log,XPROP)
+
+check-xprop-grouper-netlist:
+	@echo "xprop: top netlists $(CHECKS_grouper_NETLISTS)"
+	$(call checks_simulate,$(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS) $(CHECKS_grouper_NETLISTS) \
+	    scripts/checks/xprop_grouper_tb.sv,xprop_grouper_tb,$(CHECKS_BUILD)/xprop/grouper_netlist.log,+seed=$(CHECKS_SEED))
+	@cat $(CHECKS_BUILD)/xprop/grouper_netlist.log
+	$(call checks_judge,$(CHECKS_BUILD)/xprop/grouper_netlist.log,XPROP)
+
+# Per-level rules of the layout checks
+define checks_level
+
+# Scan shift through every chain of the netlist
+.PHONY: check-scan-$(1)
+check-scan-$(1):
+	@echo "scan shift: $(1), chains of $$(CHECKS_$(1)_CHAINS)"
+	@mkdir -p $(CHECKS_BUILD)/scan
+	@$(PYTHON) scripts/checks/scan_shift.py --chains $$(CHECKS_$(1)_CHAINS) --netlist $$(firstword $$(CHECKS_$(1)_NETLISTS)) \
+	    --module $(1) --clocks "$$(CHECKS_$(1)_CLOCKS)" --hold $$(CHECKS_$(1)_SCAN_HOLD) \
+	    --expect-chains $$(CHECKS_$(1)_CHAIN_COUNT) --bench $(CHECKS_BUILD)/scan/$(1)_tb.sv
+	$$(call checks_simulate,$$(CHECKS_CELL_MODELS) $$(CHECKS_SRAM_MODELS) $$(CHECKS_$(1)_NETLISTS) \
+	    $(CHECKS_BUILD)/scan/$(1)_tb.sv,scan_shift_tb,$(CHECKS_BUILD)/scan/$(1).log)
+	@grep -v " of [0-9]* cycles$$$$" $(CHECKS_BUILD)/scan/$(1).log
+	$$(call checks_judge,$(CHECKS_BUILD)/scan/$(1).log,SCAN)
+
+# Chain balance and connection lengths on the routed DEF
+.PHONY: check-chains-$(1)
+check-chains-$(1):
+	@$(PYTHON) scripts/checks/scan_chains.py --level $(1) --def $$(CHECKS_$(1)_DEF) --chains $$(CHECKS_$(1)_CHAINS) \
+	    $$(CHECKS_$(1)_CHAINS_ARGS)
+
+# Flat timing sessions, one for each mode and corner
+.PHONY: check-timing-$(1) check-skew-$(1) check-clock-slew-$(1)
+CHECKS_$(1)_SESSIONS := $$(foreach mode,$(CHECKS_MODES),$$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_BUILD)/timing/$(1)/$$(mode)_$$(corner).figures))
+
+$(CHECKS_BUILD)/timing/$(1)/%.figures: $$(CHECKS_$(1)_NETLISTS) $$(CHECKS_$(1)_SPEF) $$(wildcard $$(CHECKS_$(1)_SDC_DIR)/*.sdc) \
+    scripts/checks/flat_timing.tcl
+	@echo "flat timing: $(1), $$*"
+	$$(call checks_session,scripts/checks/flat_timing.tcl,$(CHECKS_BUILD)/timing/$(1)/$$*.log, \
+	    FLAT_TOP=$(1) FLAT_MODE=$$(word 1,$$(subst _, ,$$*)) FLAT_CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	    FLAT_OUT=$(CHECKS_BUILD)/timing/$(1) FLAT_LIBS='$$(CHECKS_LIBS_$$(word 2,$$(subst _, ,$$*)))' \
+	    FLAT_NETLISTS='$$(CHECKS_$(1)_NETLISTS)' FLAT_SPEF='$$(CHECKS_$(1)_SPEF)' \
+	    FLAT_BLOCK_SPEFS='$$(CHECKS_$(1)_BLOCK_SPEFS)' FLAT_SDC=$$(CHECKS_$(1)_SDC_DIR)/$$(word 1,$$(subst _, ,$$*)).sdc)
+
+check-timing-$(1): $$(CHECKS_$(1)_SESSIONS)
+	@$(PYTHON) scripts/checks/flat_timing.py timing --level $(1) --figures $(CHECKS_BUILD)/timing/$(1) \
+	    --modes "$(CHECKS_MODES)" --corners "$(CHECKS_CORNERS)"
+
+check-skew-$(1): $$(CHECKS_$(1)_SESSIONS)
+	@$(PYTHON) scripts/checks/flat_timing.py skew --level $(1) --figures $(CHECKS_BUILD)/timing/$(1) \
+	    --modes "$(CHECKS_MODES)" --corners "$(CHECKS_CORNERS)" --clocks "$$(CHECKS_$(1)_CLOCKS)" \
+	    --skew-limit $(CHECKS_SKEW_LIMIT)
+
+# Clock slew is measured only where the constraints limit it
+check-clock-slew-$(1):
+	@if grep -q "set_max_transition.*-clock_path" $$(CHECKS_$(1)_SDC_DIR)/*.sdc; then \
+	    $$(CHECKS_MAKE) $$(CHECKS_$(1)_SESSIONS) || exit 1; fi
+	@$(PYTHON) scripts/checks/flat_timing.py clock-slew --level $(1) --figures $(CHECKS_BUILD)/timing/$(1) \
+	    --modes "$(CHECKS_MODES)" --corners "$(CHECKS_CORNERS)" --sdc $$(CHECKS_$(1)_SDC_DIR)/*.sdc
+
+# Power of each workload from a netlist run of the bench
+.PHONY: check-power-$(1)
+$(CHECKS_BUILD)/power/$(1)/%.power.json: $$(CHECKS_$(1)_NETLISTS) $$(CHECKS_$(1)_SPEF) $$(CHECKS_BENCH) \
+    scripts/checks/power.tcl
+	@echo "power: $(1), bench run $$* on the netlist"
+	$$(call checks_simulate,$$(CHECKS_CELL_MODELS) $$(CHECKS_$(1)_POWER_SOURCES) $$(CHECKS_BENCH),power_dump_tb, \
+	    $(CHECKS_BUILD)/power/$(1)/$$*.log,+test=$$* +seed=$(CHECKS_SEED) +period_ns=$(CHECKS_CORE_PERIOD) \
+	    +vcd=$(CHECKS_BUILD)/power/$(1)/$$*.vcd,$$(CHECKS_$(1)_POWER_DUMP))
+	@grep "FIGURE\|BENCH" $(CHECKS_BUILD)/power/$(1)/$$*.log
+	@for figure in $$(CHECKS_WINDOW_$$*); do \
+	    grep "^FIGURE $$$$figure " $(CHECKS_BUILD)/power/$(1)/$$*.log | awk '{print $$$$3}' | tail -1; \
+	done | paste -s -d ' ' > $(CHECKS_BUILD)/power/$(1)/$$*.window
+	@echo "power: window $$$$(cat $(CHECKS_BUILD)/power/$(1)/$$*.window) ns"
+	$$(call checks_session,scripts/checks/power.tcl,$(CHECKS_BUILD)/power/$(1)/$$*.session.log, \
+	    POWER_TOP=$(1) POWER_NAME=$$* POWER_OUT=$(CHECKS_BUILD)/power/$(1) POWER_LIBS='$$(CHECKS_TYP_LIBS)' \
+	    POWER_NETLISTS='$$(CHECKS_$(1)_NETLISTS)' POWER_SPEF='$$(CHECKS_$(1)_SPEF)' \
+	    POWER_BLOCK_SPEFS='$$(CHECKS_$(1)_BLOCK_SPEFS)' POWER_SDC=$$(CHECKS_$(1)_SDC_DIR)/func.sdc \
+	    POWER_VCD=$(CHECKS_BUILD)/power/$(1)/$$*.vcd POWER_SCOPE=$$(CHECKS_$(1)_POWER_SCOPE) \
+	    POWER_FROM_NS=$$$$(cut -d ' ' -f 1 $(CHECKS_BUILD)/power/$(1)/$$*.window) \
+	    POWER_TO_NS=$$$$(cut -d ' ' -f 2 $(CHECKS_BUILD)/power/$(1)/$$*.window))
+	@rm -f $(CHECKS_BUILD)/power/$(1)/$$*.vcd
+
+check-power-$(1): $$(foreach workload,$(CHECKS_WORKLOADS),$(CHECKS_BUILD)/power/$(1)/$$(workload).power.json)
+	@$(PYTHON) scripts/checks/power_compare.py --level $(1) --folder $(CHECKS_BUILD)/power/$(1) \
+	    --workloads $(CHECKS_WORKLOADS) --signoff $$(CHECKS_$(1)_SIGNOFF)
+
+endef
+$(foreach level,canceller grouper,$(eval $(call checks_level,$(level))))
+
+# One target for each check, over the levels checked
+check-scan: $(foreach level,$(CHECKS_LEVELS),check-scan-$(level))
+check-chains: $(foreach level,$(CHECKS_LEVELS),check-chains-$(level))
+check-timing: $(foreach level,$(CHECKS_LEVELS),check-timing-$(level))
+check-skew: $(foreach level,$(CHECKS_LEVELS),check-skew-$(level))
+check-clock-slew: $(foreach level,$(CHECKS_LEVELS),check-clock-slew-$(level))
+check-power: $(foreach level,$(CHECKS_LEVELS),check-power-$(level))
+
+# Utilization of the routed partition, which every instance shares
+check-utilization:
+	@$(PYTHON) scripts/checks/utilization.py --def $(CHECKS_canceller_DEF) --vars $(CHECKS_canceller_VARS)
+
+clean: clean-checks
+clean-checks:
+	rm -rf $(CHECKS_BUILD)
