@@ -27,7 +27,7 @@ define sim_judge
 	fi
 endef
 
-.PHONY: sim sim-verilator sim-random coverage-fsm
+.PHONY: sim sim-verilator sim-random sim-ii2 coverage-fsm
 
 # all runs in Poppy, four-state
 $(SIM_DIR)/poppy/files.f: design.json $(SIM_SOURCES)
@@ -68,6 +68,27 @@ sim-random: $(SIM_DIR)/poppy/files.f
 	    +test=$$run +seed=$$seed +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  $(MAKE) -s -f tools/sim.mk sim-judge LOG=$$log RUN="$$run from random start $$seed" || fail=1; \
 	done; done; exit $$fail
+
+# all runs against a copy of the sources with UPDATE_II = 2 in the package
+SIM_II2_DIR := $(SIM_DIR)/ii2
+
+$(SIM_II2_DIR)/files.f: design.json $(SIM_SOURCES)
+	@mkdir -p $(SIM_II2_DIR)/rtl
+	@cp $(SIM_RTL) $(SIM_II2_DIR)/rtl/
+	@sed -i 's/localparam int UPDATE_II = 1;/localparam int UPDATE_II = 2;/' $(SIM_II2_DIR)/rtl/grouper_pkg.sv
+	@grep -q 'localparam int UPDATE_II = 2;' $(SIM_II2_DIR)/rtl/grouper_pkg.sv || \
+	  (echo "sim-ii2: UPDATE_II = 1 not found in rtl/grouper_pkg.sv"; exit 1)
+	@printf '%s\n' --timescale 1ns/1ps $(addprefix $(SIM_II2_DIR)/,$(SIM_RTL)) $(SIM_CELLS) $(SIM_BENCH) > $@
+
+sim-ii2: $(SIM_II2_DIR)/files.f
+	@echo "Poppy: $(words $(SIM_RUNS)) runs at UPDATE_II = 2"
+	@fail=0; for run in $(SIM_RUNS); do \
+	  log=$(SIM_II2_DIR)/$$run.log; \
+	  poppy sim -f $< --top grouper_tb --cache $(SIM_II2_DIR)/cache --seed $(SIM_SEED) \
+	    +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  if ! grep -q 'UPDATE_II 2,' $$log; then echo "  $$run: FAIL (not built with UPDATE_II = 2, see $$log)"; fail=1; continue; fi; \
+	  $(MAKE) -s -f tools/sim.mk sim-judge LOG=$$log RUN=$$run || fail=1; \
+	done; exit $$fail
 
 # state-transition coverage from a traced build of the same bench
 $(SIM_DIR)/cov/grouper_tb_trace.sv:
