@@ -36,7 +36,7 @@ the case, and its state.
      - serious
      - A request still high after ``rst_n`` alone was done twice, and a ``BIST_CTRL`` start left at 1 restarted BIST after any ``rst_n``.
      - Pending flag per request, crossed as a toggle. The BIST start is an Update-DR pulse crossed as a toggle. See also R17.
-     - bench runs ``reset_ctl`` and ``reset_tap`` (each reset alone in each cycle of a transfer, each transfer counted)
+     - bench runs ``reset_core``, ``reset_port`` and ``reset_tap`` (each reset alone in each cycle of a transfer, each transfer counted)
    * - R5
      - serious
      - BIST started while the stream accessed both ports, against the datasheet's idle-cycle rule, and afterwards the memories held March data that stalled the weights and entered a running integration.
@@ -101,7 +101,7 @@ the case, and its state.
      - serious
      - Toggles reset to 0 in one domain only. After one transfer both toggles are 1; ``rst_n`` before the core takes the next request drops the completion toggle to 0, which the front end reads as a completion, and the write is lost. A ``trst_n`` or ``rst_n`` after a BIST run makes the start toggle and its copy disagree and starts a test.
      - Both ends of each toggle crossing are reset asynchronously when either domain's reset is asserted, and each is released in its own clock. The pending flag survives ``rst_n`` and resends its request.
-     - bench runs ``reset_ctl`` and ``reset_tap`` (each reset in each cycle of a transfer, each transfer done exactly once, no false BIST start)
+     - bench runs ``reset_core``, ``reset_port`` and ``reset_tap`` (each reset in each cycle of a transfer, starting from both levels of the toggles, each transfer done exactly once, no false BIST start)
    * - R18
      - serious
      - A clear at bin 100 of an integration's first spectrum left words 100 to 255 unwritten, and the second spectrum added into the sums of an earlier integration without any error.
@@ -111,4 +111,4 @@ the case, and its state.
      - serious
      - At ``UPDATE_II`` = 2, bin 255 of an odd spectrum and bin 0 of the next even spectrum reached the shared update hardware one cycle apart, so one of them lost its update once every two spectra.
      - In even spectra a bin enters the update path one cycle after its read, so entries stay two cycles apart. If a malformed stream still brings two entries one cycle apart, the later one is not updated.
-     - model at ``UPDATE_II`` = 2; testbench runs against an ``UPDATE_II`` = 2 build (see the run records)
+     - model at ``UPDATE_II`` = 2; every bench run against an ``UPDATE_II`` = 2 build (``make sim-ii2``), where ``stream`` drives both cases (see the run records)

@@ -113,3 +113,19 @@ reason = "the layout flow swaps in scan flops, stitches the top's segments to th
 what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches end every scan segment that leaves the top, and stand at each change of clock domain and each long hop"
+
+# Coverage
+[[coverage.exclude]]
+module = "bist_controller"
+text = ["default: begin"]
+reason = "the state register holds only the seven codes of its type from reset on; the eighth code is reached only by scan shift"
+
+[[coverage.exclude]]
+module = "ctl_core"
+text = ["default: begin"]
+reason = "the state register holds only the three codes of its type from reset on; the fourth code is reached only by scan shift"
+
+[[coverage.exclude]]
+module = "ctl_frontend"
+text = ["default: begin"]
+reason = "the state register holds only the five codes of its type from reset on; the other three codes are reached only by scan shift"
