@@ -25,8 +25,8 @@ ci-flow: ci-flow-canceller
 SIGNOFF_OUT = $(BUILD)/signoff
 .PHONY: ci-function ci-early ci-floorplan
 ci-function:
-	signoff run signoff/canceller.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_canceller_function
-	signoff run signoff/grouper.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_grouper_function
+	signoff run signoff/canceller.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/ci_canceller_function
+	signoff run signoff/grouper.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/ci_grouper_function
 
 # Constraints and taps of each level on its placed layout
 ci-early: ci-flow place-grouper
