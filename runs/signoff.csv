@@ -6,16 +6,16 @@ canceller,bench_clean_bins_per_cycle,4
 canceller,bench_latency_cycles,7
 canceller,bench_workload_from_ns,1258
 canceller,bench_workload_to_ns,16344
-canceller,cell_area_um2,344203
+canceller,cell_area_um2,345498
 canceller,core_area_um2,1.04894e+06
 canceller,die_area_um2,1.47562e+06
 canceller,excepted_endpoints,1192
 canceller,exceptions,4
-canceller,hold_slack_ns,0.05123
+canceller,hold_slack_ns,0.057286
 canceller,max_delays_ns,3.6
 canceller,period_ns,7.2727
-canceller,power_mw,9.61741
-canceller,setup_slack_ns,0.108412
-canceller,synth_cells,19597
-canceller,timed_endpoints,22214
-canceller,wire_length_um,1.09708e+06
+canceller,power_mw,9.67835
+canceller,setup_slack_ns,0.090442
+canceller,synth_cells,19550
+canceller,timed_endpoints,22222
+canceller,wire_length_um,1.0969e+06
