@@ -119,10 +119,12 @@ define report_ir
 	@sed 's/^/ir: /' $($(1)_BUILD)/reports/$(2).ir.figures
 endef
 
-# write_scan_chains(prefix, stage, file): the chains as the database holds them
+# write_scan_chains(prefix, stage, file): the chains as the database holds
+# them, through the partitions whose chains prefix_SCAN_PARTITION_CHAINS gives
 define write_scan_chains
 	@mkdir -p $(dir $(3))
 	@STAGE_ODB=$($(1)_RESULTS)/$(2).odb SCAN_CHAINS_FILE=$(3) SCAN_DESIGN=$($(1)_TOP) SCAN_ENABLE=$($(1)_SCAN_ENABLE) \
+	SCAN_END=$($(1)_SCAN_END) SCAN_PARTITION_CHAINS_FILE=$($(1)_SCAN_PARTITION_CHAINS) \
 	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/write_scan_chains.tcl > $(3).log 2>&1 \
 	    || { tail -20 $(3).log; exit 1; }
 	@grep "^write_scan_chains" $(3).log
