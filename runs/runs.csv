@@ -25,3 +25,13 @@ canceller_route_d,2026-12-24,uncommitted,canceller,detailed routing,0.073,0.000,
 canceller_route_d,2026-12-24,uncommitted,canceller,sign-off timing and layout,-0.016,-0.066,0.061,,0,,,
 canceller_route_e,2026-12-24,uncommitted,canceller,detailed routing,0.158,0.000,0.047,1,0,23193,729270,50.3
 canceller_signoff_first,2026-12-24,uncommitted,canceller,sign-off (whole),0.108,0.000,0.051,,0,23193,729270,
+grouper_route_a,2026-12-24,uncommitted,grouper,global routing,-3.648,-10.406,-0.005,1234,,19659,322368,77.4
+grouper_route_a,2026-12-24,uncommitted,grouper,detailed routing,,,,,4754,,,
+grouper_route_b,2026-12-24,uncommitted,grouper,detailed routing,,,,1290,2,,,
+grouper_route_c,2026-12-24,uncommitted,grouper,detailed routing,-3.104,-9.093,-0.013,1264,0,19643,323244,77.5
+grouper_route_c,2026-12-24,uncommitted,grouper,sign-off (whole),-3.214,-9.878,-0.035,,16,19643,323244,
+grouper_route_d,2026-12-24,uncommitted,grouper,detailed routing,-3.017,-8.951,0.096,1130,0,19832,326138,77.5
+grouper_route_d,2026-12-24,uncommitted,grouper,sign-off (whole),-3.125,-9.984,0.063,,0,19832,326138,
+grouper_route_e,2026-12-24,uncommitted,grouper,detailed routing,-3.432,-9.676,0.074,1076,0,19840,,77.5
+grouper_route_e,2026-12-24,uncommitted,grouper,sign-off timing,-3.611,-10.170,0.047,,,19840,,
+grouper_route_f,2026-12-24,uncommitted,grouper,detailed routing,-3.236,-9.089,0.112,1101,0,19980,327240,77.5

@@ -19,3 +19,23 @@ canceller,setup_slack_ns,0.090442
 canceller,synth_cells,19550
 canceller,timed_endpoints,22222
 canceller,wire_length_um,1.0969e+06
+grouper,bench_bist_cycles,5881
+grouper,bench_bist_from_ns,7000
+grouper,bench_bist_to_ns,50387
+grouper,bench_clean_bins_per_cycle,4
+grouper,bench_latency_cycles,7
+grouper,bench_workload_from_ns,1258
+grouper,bench_workload_to_ns,16344
+grouper,cell_area_um2,326138
+grouper,core_area_um2,8.53487e+06
+grouper,die_area_um2,8.58472e+06
+grouper,excepted_endpoints,3932
+grouper,exceptions,16
+grouper,hold_slack_ns,0.062511
+grouper,max_delays_ns,47.2727
+grouper,period_ns,7.2727
+grouper,power_mw,52.3534
+grouper,setup_slack_ns,-3.12542
+grouper,synth_cells,13931
+grouper,timed_endpoints,27086
+grouper,wire_length_um,1.88891e+06

@@ -2,6 +2,10 @@
 include = "signoff/grouper.limits.toml"
 design = "design.json"
 
+# The top's DRC runs on the whole die with the partitions merged in, well
+# past the stock time-outs
+patience = 4
+
 [vars]
 build = "build/grouper"
 results = "build/grouper/orfs/results/ihp-sg13g2/grouper/base"
@@ -16,8 +20,8 @@ gds = "$results/6_final.gds"
 # Supply taps of the chip grid: three per rail on the north bus and three on
 # the south bus, outside the keep-out, as flow/grouper/straps.tcl lays them
 [power]
-sources.VDD = [["TopMetal2", 509.81, 2556.45], ["TopMetal2", 1519.82, 2556.45], ["TopMetal2", 2529.83, 2556.45], ["TopMetal2", 559.84, 39.30], ["TopMetal2", 1669.92, 39.30], ["TopMetal2", 2780.00, 39.30]]
-sources.VSS = [["TopMetal2", 509.81, 2531.09], ["TopMetal2", 1519.82, 2531.09], ["TopMetal2", 2529.83, 2531.09], ["TopMetal2", 559.84, 13.96], ["TopMetal2", 1669.92, 13.96], ["TopMetal2", 2780.00, 13.96]]
+sources.VDD = [["TopMetal2", 509.80, 2556.45], ["TopMetal2", 1519.82, 2556.45], ["TopMetal2", 2529.83, 2556.45], ["TopMetal2", 559.84, 39.30], ["TopMetal2", 1669.92, 39.30], ["TopMetal2", 2780.00, 39.30]]
+sources.VSS = [["TopMetal2", 509.80, 2531.09], ["TopMetal2", 1519.82, 2531.09], ["TopMetal2", 2529.83, 2531.09], ["TopMetal2", 559.84, 13.96], ["TopMetal2", 1669.92, 13.96], ["TopMetal2", 2780.00, 13.96]]
 
 # Modes
 [[mode]]

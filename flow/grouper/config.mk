@@ -61,8 +61,63 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scripts/global_place_post.tcl
-export SCAN_STITCH_TCL       ?=
 
-# Repair
-export HOLD_SLACK_MARGIN  = 0.1
-export SETUP_SLACK_MARGIN = 0
+# Scan chains, stitched by location once the cells are placed: 32 chains,
+# each a first top segment, a partition segment and a second top segment.
+# The top's flops form 64 slices of equal length. The specification allows
+# 150 um between chain neighbours without a latch, and the stitching keeps
+# 20 um of that for legalization and repair.
+export SCAN_STITCH_TCL       = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS           = 32
+export SCAN_PARTITION_CHAINS = 8
+export SCAN_IN_PORT          = scan_in
+export SCAN_OUT_PORT         = scan_out
+export SCAN_HOP_LIMIT        = 130
+export SCAN_LOCKUP_CELL      = sg13g2_dllrq_1
+export SCAN_TIE_CELL         = sg13g2_tiehi
+export SCAN_BUFFER_CELL      = sg13g2_buf_2
+export SCAN_SYNC_FIRST       = *sync.meta*
+
+# Repair. Hold into the memories needs a margin of 0.15 ns here: at 0.1 ns
+# sign-off's minimum RC read a residual memory's data pin 35 ps short. The
+# capacitance and slew margins cover sign-off's maximum RC, 12% above the
+# extraction that the flow reads. Setup takes 0.5 ns, since sign-off read
+# the control port's read path 0.47 ns below the flow's +0.15 ns.
+export HOLD_SLACK_MARGIN  = 0.15
+export SETUP_SLACK_MARGIN = 0.5
+export CAP_MARGIN         = 15
+export SLEW_MARGIN        = 10
+
+# Clock trees of clk, pclk and tck. Liberty allows a fanout of 8 on every
+# net, clock nets too. The tree builder reads each partition's clock
+# insertion from its timing view and balances its clk pin against the top's
+# own registers, so the pin is reached that much earlier. The top's own
+# skew is held to 0.15 ns before routing, since the partitions add about
+# 0.2 ns of their own to the specification's 0.7 ns.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 800
+export CTS_SKEW_LIMIT   = 0.15
+export PRE_CTS_TCL      = $(PROJECT_DIR)/tools/cts_pre.tcl
+
+# Repair behind the tree, after the constraints are read again with the
+# tree in place, so that port budgets count from its mean arrival
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/cts_post.tcl
+export REPAIR_SDC             = $(GROUPER_SDC)
+
+# Routing up to TopMetal1, none over the partitions, whose abstracts block
+# Metal1 to TopMetal1 but for their supply pins. Antenna cells go beside
+# the partitions' inputs and the gates that they drive before global
+# routing, since the abstract carries no antenna figures of its own wires.
+export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export ANTENNA_CELL         = sg13g2_antennanp
+export ANTENNA_BUFFER_CELL  = sg13g2_buf_2
+export ANTENNA_BUFFER_REACH = 150
+
+# Decap cells break the kit's rule M1.b, so fill is plain fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# The partitions' own GDS goes into the top's
+CANCELLER_RESULTS ?= $(PROJECT_DIR)/build/canceller/orfs/results/ihp-sg13g2/canceller/base
+export ADDITIONAL_GDS += $(CANCELLER_RESULTS)/6_final.gds

@@ -149,6 +149,13 @@ proc cut_rows_under {box} {
 cut_rows_under [list $keepout_x $keepout_y [$die xMax] [$die yMax]]
 cut_rows_under $north_margin
 
+# Keep cells out of the sliver between u_if3 and the keep-out too. It is
+# under 20 um wide, and the grid reaches it only with pieces of straps too
+# narrow to carry TopMetal2 above them.
+set sliver [list $partition_right $keepout_y $keepout_x [$die yMax]]
+odb::dbBlockage_create $block {*}$sliver
+cut_rows_under $sliver
+
 # Leave the narrow gaps between the memories without rows, which no strap
 # of the grid would reach
 for {set index 1} {$index < [llength $memories]} {incr index} {

@@ -17,7 +17,7 @@ GROUPER_VIEWS      ?= $(BUILD)/canceller/views
 GROUPER_VIEW_FILES  = $(GROUPER_VIEWS)/canceller.lef $(GROUPER_VIEWS)/canceller_slow.lib \
     $(GROUPER_VIEWS)/canceller_fast.lib
 GROUPER_ORFS_ARGS   = GROUPER_BUILD=$(abspath $(GROUPER_BUILD)) GROUPER_SDC=$(abspath $(GROUPER_SDC)) \
-    CANCELLER_VIEWS=$(abspath $(GROUPER_VIEWS))
+    CANCELLER_VIEWS=$(abspath $(GROUPER_VIEWS)) CANCELLER_RESULTS=$(abspath $(CANCELLER_RESULTS))
 
 # Reports and gates of the layout time the partitions by their views
 GROUPER_LAYOUT_BUILD       = $(GROUPER_BUILD)
@@ -25,6 +25,10 @@ GROUPER_LAYOUT_RESULTS     = $(GROUPER_RESULTS)
 GROUPER_LAYOUT_SDC         = $(GROUPER_SDC)
 GROUPER_LAYOUT_SYNTH_LIBS  = $(GROUPER_VIEWS)/canceller_slow.lib
 GROUPER_LAYOUT_FAST_LIBS   = $(GROUPER_VIEWS)/canceller_fast.lib
+GROUPER_LAYOUT_TYP_LIBS    = $(GROUPER_VIEWS)/canceller_typ.lib
+GROUPER_SCAN_ENABLE       := scan_en
+GROUPER_SCAN_END          := flop
+GROUPER_SCAN_PARTITION_CHAINS = $(CANCELLER_BUILD)/handoff/canceller_scan_chains.txt
 
 # Every constraint file beside the one read, since it may source them
 GROUPER_SDC_FILES = $(sort $(GROUPER_SDC) $(wildcard $(dir $(GROUPER_SDC))*.sdc))
@@ -38,20 +42,36 @@ GROUPER_FLOORPLAN_VARS := $(GROUPER_COMMON_VARS) SYNTH_NETLIST_FILES DIE_AREA CO
     POST_MACRO_PLACE_TCL TAPCELL_TCL PDN_TCL POST_PDN_TCL REMOVE_ABC_BUFFERS SETUP_SLACK_MARGIN \
     TIE_SEPARATION
 GROUPER_GLOBAL_PLACE_VARS := $(GROUPER_COMMON_VARS) PLACE_DENSITY GPL_TIMING_DRIVEN \
-    GPL_ROUTABILITY_DRIVEN POST_GLOBAL_PLACE_TCL SCAN_STITCH_TCL PLACE_PINS_ARGS \
-    DONT_BUFFER_PORTS GLOBAL_PLACEMENT_ARGS CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
+    GPL_ROUTABILITY_DRIVEN POST_GLOBAL_PLACE_TCL SCAN_STITCH_TCL SCAN_CHAINS SCAN_PARTITION_CHAINS \
+    SCAN_IN_PORT SCAN_OUT_PORT SCAN_HOP_LIMIT SCAN_LOCKUP_CELL SCAN_TIE_CELL SCAN_BUFFER_CELL SCAN_SYNC_FIRST \
+    PLACE_PINS_ARGS DONT_BUFFER_PORTS GLOBAL_PLACEMENT_ARGS CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
 GROUPER_DETAIL_PLACE_VARS := $(GROUPER_COMMON_VARS) CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
-    DETAIL_PLACEMENT_ARGS TNS_END_PERCENT EARLY_SIZING_CAP_RATIO HOLD_SLACK_MARGIN
+    DETAIL_PLACEMENT_ARGS TNS_END_PERCENT EARLY_SIZING_CAP_RATIO HOLD_SLACK_MARGIN CAP_MARGIN SLEW_MARGIN
+GROUPER_CTS_VARS := $(GROUPER_COMMON_VARS) CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
+    CTS_SKEW_LIMIT PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL REPAIR_SDC HOLD_SLACK_MARGIN \
+    SETUP_SLACK_MARGIN TNS_END_PERCENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT
+GROUPER_GLOBAL_ROUTE_VARS := $(GROUPER_COMMON_VARS) FASTROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+    GLOBAL_ROUTE_ARGS PRE_GLOBAL_ROUTE_TCL ANTENNA_CELL ANTENNA_BUFFER_CELL ANTENNA_BUFFER_REACH POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR \
+    MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT CAP_MARGIN SLEW_MARGIN
+GROUPER_DETAIL_ROUTE_VARS := $(GROUPER_COMMON_VARS) DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION \
+    MAX_REPAIR_ANTENNAS_ITER_DRT OR_SEED FILL_CELLS
+GROUPER_FINAL_VARS := $(GROUPER_COMMON_VARS) RCX_RULES PWR_NETS_VOLTAGES GND_NETS_VOLTAGES \
+    GDS_FILES ADDITIONAL_GDS KLAYOUT_TECH_FILE
 
 GB := $(GROUPER_BUILD)
 
 .PHONY: synth-grouper floorplan-grouper global-place-grouper place-grouper check-grouper \
-    check-floorplan-grouper check-floorplan-canceller clean-grouper
+    check-floorplan-grouper check-floorplan-canceller clean-grouper cts-grouper global-route-grouper \
+    route-grouper gds-grouper signoff-grouper picture-grouper
 
 synth-grouper: $(GB)/synth.done
 floorplan-grouper: $(GB)/floorplan.done
 global-place-grouper: $(GB)/global_place.done
 place-grouper: $(GB)/detail_place.done
+cts-grouper: $(GB)/cts.done
+global-route-grouper: $(GB)/global_route.done
+route-grouper: $(GB)/detail_route.done
+gds-grouper: $(GB)/gds.done
 
 # Synthesis, with the partitions as black boxes
 $(GB)/keys/synth.key: FORCE
@@ -89,7 +109,8 @@ $(GB)/floorplan.done: $(GB)/keys/floorplan.key
 # Global placement, with the south pins placed between its two passes
 $(GB)/keys/global_place.key: $(GB)/floorplan.done FORCE
 	$(call orfs_vars,GROUPER,$(GROUPER_GLOBAL_PLACE_VARS),$(GB)/keys/global_place.vars)
-	@$(STAGE_KEY) $@ --files $(GROUPER_RESULTS)/2_floorplan.odb --vars $(GB)/keys/global_place.vars
+	@$(STAGE_KEY) $@ --files $(GROUPER_RESULTS)/2_floorplan.odb flow/grouper/scan_stitch.tcl \
+	    --vars $(GB)/keys/global_place.vars
 
 $(GB)/global_place.done: $(GB)/keys/global_place.key
 	@rm -f $@
@@ -110,6 +131,77 @@ $(GB)/detail_place.done: $(GB)/keys/detail_place.key
 	$(call report_stage,GROUPER_LAYOUT,3_place)
 	@touch $@
 
+# Clock trees and the repair behind them
+$(GB)/keys/cts.key: $(GB)/detail_place.done FORCE
+	$(call orfs_vars,GROUPER,$(GROUPER_CTS_VARS),$(GB)/keys/cts.vars)
+	@$(STAGE_KEY) $@ --files $(GROUPER_RESULTS)/3_place.odb $(GROUPER_SDC_FILES) --vars $(GB)/keys/cts.vars
+
+$(GB)/cts.done: $(GB)/keys/cts.key
+	@rm -f $@
+	$(call orfs,GROUPER,do-4_1_cts do-4_cts,cts)
+	$(call save_stage,GROUPER,4_cts)
+	$(call report_stage,GROUPER_LAYOUT,4_cts,placement,1)
+	$(call report_clocks,GROUPER_LAYOUT,4_cts,placement)
+	@touch $@
+
+# Global routing, with antenna cells at the partitions, repair and diodes on
+# its parasitics. Judge congestion and timing here before detailed routing.
+$(GB)/keys/global_route.key: $(GB)/cts.done FORCE
+	$(call orfs_vars,GROUPER,$(GROUPER_GLOBAL_ROUTE_VARS),$(GB)/keys/global_route.vars)
+	@$(STAGE_KEY) $@ --files $(GROUPER_RESULTS)/4_cts.odb flow/grouper/antennas.tcl flow/grouper/fastroute.tcl \
+	    --vars $(GB)/keys/global_route.vars
+
+$(GB)/global_route.done: $(GB)/keys/global_route.key
+	@rm -f $@
+	$(call orfs,GROUPER,do-5_1_grt,global_route)
+	@grep -h "^antennas:" $(GB)/logs/global_route.log || true
+	@grep -h "GRT-9010\|GRT-0018" $(GB)/logs/global_route.log | tail -3 || true
+	$(call report_stage,GROUPER_LAYOUT,5_1_grt,global_routing,1)
+	@touch $@
+
+# Detailed routing and fill
+$(GB)/keys/detail_route.key: $(GB)/global_route.done FORCE
+	$(call orfs_vars,GROUPER,$(GROUPER_DETAIL_ROUTE_VARS),$(GB)/keys/detail_route.vars)
+	@$(STAGE_KEY) $@ --files $(GROUPER_RESULTS)/5_1_grt.odb --vars $(GB)/keys/detail_route.vars
+
+$(GB)/detail_route.done: $(GB)/keys/detail_route.key
+	@rm -f $@
+	$(call orfs,GROUPER,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,detail_route)
+	@grep -h "Number of violations\|DRT-0199" $(GB)/logs/detail_route.log | tail -2 || true
+	@touch $@
+
+# Final database with extracted parasitics, then the GDS with the
+# partitions' own merged in
+$(GB)/keys/final.key: $(GB)/detail_route.done FORCE
+	$(call orfs_vars,GROUPER,$(GROUPER_FINAL_VARS),$(GB)/keys/final.vars)
+	@$(STAGE_KEY) $@ --files $(GROUPER_RESULTS)/5_route.odb $(CANCELLER_RESULTS)/6_final.gds --vars $(GB)/keys/final.vars
+
+$(GB)/gds.done: $(GB)/keys/final.key
+	@rm -f $@
+	$(call orfs,GROUPER,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,final)
+	$(call orfs,GROUPER,do-gds,gds)
+	$(call save_stage,GROUPER,6_final)
+	$(call report_stage,GROUPER_LAYOUT,6_final,spef,1,$(GROUPER_RESULTS)/6_final.spef)
+	$(call report_clocks,GROUPER_LAYOUT,6_final,spef,$(GROUPER_RESULTS)/6_final.spef)
+	$(call write_scan_chains,GROUPER,6_final,$(GB)/handoff/grouper_scan_chains.txt)
+	@ls -l $(GROUPER_RESULTS)/6_final.gds $(GROUPER_RESULTS)/6_final.def
+	@touch $@
+
+# Sign-off of the routed top, every check. SIGNOFF_ARGS=--record writes the
+# run's figures to runs/signoff.csv.
+signoff-grouper: $(GB)/gds.done
+	signoff run signoff/grouper.toml --out $(BUILD)/signoff/grouper -j 8 $(SIGNOFF_ARGS)
+
+# Layout picture for the run records, cut to 64 colours to stay small
+picture-grouper: $(GB)/gds.done
+	@mkdir -p $(GB)/reports
+	@PICTURE_DEF=$(GROUPER_RESULTS)/6_final.def PICTURE_PNG=$(GB)/reports/grouper_layout.png \
+	PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(GROUPER_VIEWS)/canceller.lef' QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init flow/scripts/save_picture.tcl > $(GB)/reports/picture.log 2>&1 \
+	    || { tail -20 $(GB)/reports/picture.log; exit 1; }
+	@convert $(GB)/reports/grouper_layout.png -colors 64 PNG8:runs/grouper_layout.png
+	@echo "picture: runs/grouper_layout.png"
+
 # Gates on the placed top
 check-grouper: $(GB)/detail_place.done
 	$(call check_placed,GROUPER_LAYOUT,3_place,0)
@@ -127,4 +219,4 @@ check-floorplan-canceller: $(BUILD)/canceller/global_place.done
 
 clean: clean-grouper
 clean-grouper:
-	rm -rf $(GB)/synth $(GB)/orfs $(GB)/logs $(GB)/keys $(GB)/reports $(GB)/*.done $(GB)/power_sources.toml
+	rm -rf $(GB)/synth $(GB)/orfs $(GB)/logs $(GB)/keys $(GB)/reports $(GB)/handoff $(GB)/*.done $(GB)/power_sources.toml

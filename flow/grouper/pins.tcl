@@ -39,6 +39,20 @@ for {set index 0} {$index < 4} {incr index} {
 # Place the clock in the middle of the west edge, where its trunk starts
 place_pin -pin_name clk -layer Metal3 -location [list 0.0 [expr {double([$die yMax]) / 2 / $dbu}]] -force_to_die_boundary
 
+# Spread the scan ports along the south edge
+# Each chain starts and ends on a flop within reach of its own pair of pins,
+# so the pairs stand under the south strip's logic, west to east, each
+# scan_out pin 10 um east of its scan_in pin.
+set scan_west 200.0
+set scan_east 2950.0
+set scan_chains 32
+set scan_pitch [expr {($scan_east - $scan_west) / ($scan_chains - 1)}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set x [expr {$scan_west + $chain * $scan_pitch}]
+  place_pin -pin_name "scan_in\[$chain\]" -layer Metal2 -location [list $x 0.0] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer Metal2 -location [list [expr {$x + 10.0}] 0.0] -force_to_die_boundary
+}
+
 # Keep every other port on the south edge
 # The pin placer chooses their places along it once the cells have a first
 # placement.

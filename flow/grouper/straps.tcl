@@ -106,7 +106,9 @@ set strap_top(VDD) $landing_top
 # Draw the buses and straps
 # The grid builder lays straps only in a layer's preferred direction, and
 # TopMetal2 runs east-west, so the north-south straps are special wires of
-# their own. Each stands over one TopMetal1 column of its rail. Where a strap
+# their own. Each stands over one full-width TopMetal1 column of its rail.
+# The narrower pieces that the grid builder leaves beside the keep-out get
+# none, since their straps would stand closer than TopMetal2's spacing. Where a strap
 # would meet the other rail's bus first, it stops short and its column
 # carries it under that bus.
 foreach rail {VDD VSS} {
@@ -119,6 +121,9 @@ foreach rail {VDD VSS} {
   }
   foreach column $columns($rail) {
     lassign $column left right
+    if {$right - $left < $column_width} {
+      continue
+    }
     set width [expr {$column in $pin_columns($rail) ? $strap_width : $right - $left}]
     set middle [expr {($left + $right) / 2}]
     set strap_left [expr {$middle - $width / 2}]
@@ -140,7 +145,7 @@ foreach rail {VDD VSS} {
 set jumpers 0
 foreach column $columns(VDD) {
   lassign $column left right
-  if {$right > [lindex $bus(VDD,north) 2]} {
+  if {$right > [lindex $bus(VDD,north) 2] || $right - $left < $column_width} {
     continue
   }
   set box [list $left $jumper_bottom $right [lindex $bus(VDD,north) 3]]
@@ -178,9 +183,43 @@ proc via_array {rows columns} {
   return $via
 }
 
+# Take the parts of an overlap that no array placed before covers. Overlaps
+# meet where a strap crosses its own bus, and where a partition pin and the
+# grid's own strap share a column, and two arrays there would put their
+# cuts on top of each other. Each array keeps a cut spacing clear of the
+# others.
+proc uncovered {box placed} {
+  lassign $box x0 y0 x1 y1
+  set pieces [list [list $y0 $y1]]
+  set clearance [expr {$::cut_spacing + $::enclosure}]
+  foreach other $placed {
+    lassign $other ox0 oy0 ox1 oy1
+    if {$ox0 >= $x1 + $clearance || $ox1 <= $x0 - $clearance} continue
+    set next {}
+    foreach piece $pieces {
+      lassign $piece bottom top
+      set cut_bottom [expr {$oy0 - $clearance}]
+      set cut_top [expr {$oy1 + $clearance}]
+      if {$cut_top <= $bottom || $cut_bottom >= $top} {
+        lappend next $piece
+        continue
+      }
+      if {$cut_bottom > $bottom} {
+        lappend next [list $bottom $cut_bottom]
+      }
+      if {$cut_top < $top} {
+        lappend next [list $cut_top $top]
+      }
+    }
+    set pieces $next
+  }
+  return [lmap piece $pieces {list $x0 [lindex $piece 0] $x1 [lindex $piece 1]}]
+}
+
 set step [expr {$cut_size + $cut_spacing}]
 set arrays 0
 foreach rail {VDD VSS} {
+  set placed {}
   foreach high $upper($rail) {
     lassign $high hx0 hy0 hx1 hy1
     foreach low $lower($rail) {
@@ -189,15 +228,26 @@ foreach rail {VDD VSS} {
       set y0 [expr {max($hy0, $ly0)}]
       set x1 [expr {min($hx1, $lx1)}]
       set y1 [expr {min($hy1, $ly1)}]
-      set cut_columns [expr {($x1 - $x0 - 2 * $enclosure + $cut_spacing) / $step}]
-      set cut_rows [expr {($y1 - $y0 - 2 * $enclosure + $cut_spacing) / $step}]
-      if {$cut_columns < 1 || $cut_rows < 1} {
+      if {$x1 <= $x0 || $y1 <= $y0} {
         continue
       }
-      set x [expr {(($x0 + $x1) / 2 / 5) * 5}]
-      set y [expr {(($y0 + $y1) / 2 / 5) * 5}]
-      odb::dbSBox_create $wires($rail) [via_array $cut_rows $cut_columns] $x $y STRIPE
-      incr arrays
+      foreach piece [uncovered [list $x0 $y0 $x1 $y1] $placed] {
+        lassign $piece x0 y0 x1 y1
+        set cut_columns [expr {($x1 - $x0 - 2 * $enclosure + $cut_spacing) / $step}]
+        set cut_rows [expr {($y1 - $y0 - 2 * $enclosure + $cut_spacing) / $step}]
+        if {$cut_columns < 1 || $cut_rows < 1} {
+          continue
+        }
+        set x [expr {(($x0 + $x1) / 2 / 5) * 5}]
+        set y [expr {(($y0 + $y1) / 2 / 5) * 5}]
+        set via [via_array $cut_rows $cut_columns]
+        odb::dbSBox_create $wires($rail) $via $x $y STRIPE
+        set half_width [expr {($cut_columns * $step - $cut_spacing) / 2 + $enclosure}]
+        set half_height [expr {($cut_rows * $step - $cut_spacing) / 2 + $enclosure}]
+        lappend placed [list [expr {$x - $half_width}] [expr {$y - $half_height}] \
+          [expr {$x + $half_width}] [expr {$y + $half_height}]]
+        incr arrays
+      }
     }
   }
 }
@@ -221,7 +271,8 @@ foreach rail {VDD VSS} {
   foreach side {north south} {
     lassign $bus($rail,$side) x0 y0 x1 y1
     foreach share {1 3 5} {
-      set x [expr {$x0 + ($x1 - $x0) * $share / 6}]
+      # Keep the tap on the kit's 5 nm drawing grid, like every other shape
+      set x [expr {(($x0 + ($x1 - $x0) * $share / 6) / 10) * 10}]
       set y [expr {($y0 + $y1) / 2}]
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $top_metal2 [expr {$x - $bus_width / 2}] $y0 [expr {$x + $bus_width / 2}] $y1

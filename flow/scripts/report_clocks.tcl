@@ -32,6 +32,9 @@ proc clock_walk {net sinks_name network_name} {
         set inst   [$term getInst]
         set master [$inst getMaster]
         set name   "[$inst getName]/[[$term getMTerm] getName]"
+
+        # Antenna diodes on clock nets are loads, not sinks
+        if {[$master getType] eq "CORE_ANTENNACELL"} continue
         set outputs {}
         foreach other [$inst getITerms] {
             if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {

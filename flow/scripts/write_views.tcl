@@ -31,5 +31,80 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+
+    # Open the obstruction over the supply pins. The abstract blocks each
+    # occupied layer whole, supply pins included, and the level above must
+    # land its vias on those pins. Every other part of the layer stays
+    # blocked, so no wire of the level above crosses the block.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set supply_boxes [dict create]
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] ni {POWER GROUND}} continue
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                dict lappend supply_boxes [[$box getTechLayer] getName] \
+                    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+
+    # Cut the die into slabs at every pin edge, and keep in each slab what no
+    # pin covers
+    proc open_supply_pins {die boxes} {
+        set edges [lsort -integer -unique [concat [$die xMin] [$die xMax] \
+            {*}[lmap box $boxes {lindex $box 0}] {*}[lmap box $boxes {lindex $box 2}]]]
+        set pieces {}
+        foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+            set bottom [$die yMin]
+            foreach box [lsort -integer -index 1 $boxes] {
+                lassign $box x0 y0 x1 y1
+                if {$x0 >= $right || $x1 <= $left} continue
+                if {$y0 > $bottom} {
+                    lappend pieces [list $left $bottom $right $y0]
+                }
+                set bottom [expr {max($bottom, $y1)}]
+            }
+            if {$bottom < [$die yMax]} {
+                lappend pieces [list $left $bottom $right [$die yMax]]
+            }
+        }
+        return $pieces
+    }
+
+    set lef_file $::env(VIEW_DIR)/$name.lef
+    set handle [open $lef_file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set text {}
+    set in_obstruction 0
+    set skipping 0
+    foreach line $lines {
+        set words [string map {; ""} $line]
+        if {[lindex $words 0] eq "OBS"} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [lindex $words 0] eq "END"} {
+            set in_obstruction 0
+            set skipping 0
+        } elseif {$in_obstruction && [lindex $words 0] eq "LAYER"} {
+            set layer [lindex $words 1]
+            set skipping [dict exists $supply_boxes $layer]
+            lappend text $line
+            if {$skipping} {
+                set pieces [open_supply_pins $die [dict get $supply_boxes $layer]]
+                foreach piece $pieces {
+                    lappend text "     RECT  [join [lmap value $piece {expr {double($value) / $dbu}}] { }] ;"
+                }
+                puts "write_views: $layer obstruction opened over [llength [dict get $supply_boxes $layer]] supply pins, [llength $pieces] pieces"
+            }
+            continue
+        }
+        if {$skipping && [lindex $words 0] eq "RECT"} continue
+        lappend text $line
+    }
+    set handle [open $lef_file w]
+    puts -nonewline $handle [join $text "\n"]
+    close $handle
 }
 puts "write_views: [file join $::env(VIEW_DIR) ${name}_$corner.lib]"

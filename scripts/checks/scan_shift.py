@@ -24,9 +24,11 @@ def read_chains(path):
             elif words[0] == "chain":
                 current = {"index": int(words[1]), "in": words[2], "out": words[3], "length": int(words[4]),
                            "flops": 0, "inverted": 0}
-            elif words[0] in ("flop", "lockup") and current is not None:
+            elif words[0] in ("flop", "lockup", "partition") and current is not None:
                 if words[0] == "flop":
                     current["flops"] += 1
+                elif words[0] == "partition":
+                    current["flops"] += int(words[1])
                 if words[4] == "inverted":
                     current["inverted"] += 1
             elif words[0] == "end" and current is not None:
