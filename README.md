@@ -37,9 +37,11 @@ figures are at placement until its back end is done.
 | Partition scan chains | within 2% of the mean, no hop over 150 um but at a lockup latch | 8 chains of 289 flops, 0.00% from the mean, longest hop 131 um | `checks_canceller_first`, 162a89f |
 | Partition cells | 36,000 (planned 18,000) | 19,597 synthesized, 23,193 routed | `canceller_signoff_first`, 162a89f |
 | Top setup at placement, slow corner | no worse than -0.36 ns | +0.579 ns | `grouper_place_edge_resets`, bc26614 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, four items open (see Status) | `grouper_route_first`, a25cbe5 |
-| Top setup, routed, slow corner | slack at least 0 | -3.125 ns on 6 cross-domain scan hops in func, capture and bist; +2.23 ns in shift | `grouper_route_first`, a25cbe5 |
-| Top hold, routed, every mode and corner | slack at least 0 | +0.063 ns | `grouper_route_first`, a25cbe5 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, open items in Status | `grouper_signoff_first` run F, a25cbe5 |
+| Top setup, routed, slow corner | slack at least 0 | -3.439 ns on 3 scan hops from clk into pclk in func, capture and bist; +2.20 ns in shift | `grouper_signoff_first` run F, a25cbe5 |
+| Top hold, routed, every mode and corner | slack at least 0 | +0.059 ns | `grouper_signoff_first` run F, a25cbe5 |
+| Top clock skew (own registers), clock-pin slew | 0.7 ns, 150 ps | 0.299 ns, 66 ps | `grouper_signoff_first` run F, a25cbe5 |
+| Top static IR drop | at most 1.0% | 0.109% | `grouper_signoff_first` run F, a25cbe5 |
 | Top DRC, LVS, static IR drop (1.0% share) | clean, within limit | pass | `grouper_route_first`, a25cbe5 |
 | Top scan chains | within 2% of the mean, no hop over 150 um but at a lockup latch | 32 chains of 365 or 366 flops, 0.22%, longest hop 124 um | `grouper_route_first`, a25cbe5 |
 | Top cells of its own | 24,000 (planned 12,000) | 13,939 synthesized | `grouper_place_edge_resets`, bc26614 |
@@ -69,8 +71,8 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- top setup in func, capture and bist (-3.125 ns): the scan hops between
-  `clk` and `pclk` are timed at the scan data pins in the modes that hold
+- top setup in func, capture and bist (-3.439 ns): the three scan hops from
+  `clk` into `pclk` are timed at the scan data pins in the modes that hold
   `scan_en` at 0;
 - the top's reset crossing into the partitions' `rst_n` pins, which the
   top-level crossing search does not follow into the partitions;
