@@ -7,7 +7,7 @@ routing record, then on runs D and F, each time from a new GDS::
    make signoff-grouper SIGNOFF_ARGS=--record
 
 A run takes about 25 minutes on 8 cores and under 10 GB, most of it in
-DRC (1,310 to 1,346 s). The configuration now sets ``patience = 4`` for
+DRC (1,310 to 1,427 s). The configuration now sets ``patience = 4`` for
 the DRC of the whole die. The figures of the last run are in
 ``runs/signoff.csv``.
 
@@ -51,12 +51,18 @@ Fixed between runs
 ======================================  ==================================  ==========================================
 Failure (run)                           Figure                              Fix
 ======================================  ==================================  ==========================================
-tap pins off the 5 nm grid (C)          16 markers of topmetal2_pin_Offgrid tap centres on a 10 nm step
+tap pins off the 5 nm grid (C)          16 markers                          tap centres on a 10 nm step
 antenna at a partition input (C)        ratio 291.6 against 200             buffer beside far-driven partition inputs
 hold into a residual memory (C)         -0.035 ns, fast, B_DIN[4]           hold margin 0.15 ns
 control port read path (C, D)           -0.326 ns, slow, reply_rdata[14]    setup margin 0.5 ns (-0.066 ns in E)
 ``pclk`` to ``clk`` hop (D)             -0.160 ns, slow, host_rdata[14]     ``pclk`` slices only as first slices
 ======================================  ==================================  ==========================================
+
+The tap pins broke the kit's drawing grid by a nanometre, since the taps
+stood at a sixth of the bus length::
+
+   fail rule/topmetal2_pin_Offgrid: 16 of '3.1 topmetal2_pin_Offgrid: topmetal2_pin layer is
+     Offgrid (All features are on a drawing grid of 5 nm)' at (499.63, 2520.92) in grouper, ...
 
 The control port's read path (``u_ctl_core.access_addr`` to
 ``u_ctl_core.reply_rdata``) reads 0.46 ns worse at sign-off than in the
@@ -76,16 +82,26 @@ In the sources each partition's ``scan_in`` comes straight from the top's
 ``scan_in`` port, while the stitched layout gives it the end latch of a top
 segment. The ``[[inserted]]`` entry takes top ports only (``u_if*/scan_in*``
 was refused: "matches no port of the final netlist"), so the configuration
-has no way to name these pins yet. The RTL check also leaves 17 registers
+has no way to name these pins yet. The RTL check also leaves 16 registers
 undecided, all in the integrators' squarers
-(``u_integrator0.u_squarer.high_im[1]`` and 16 more), whose cause was not
+(``u_integrator0.u_squarer.high_im[1]`` and 15 more), whose cause was not
 found here.
 
-Reset crossing into the partitions
-----------------------------------
+Crossings
+---------
 
-``crossings`` fails the reset entry, since ``rst_n`` reaches each
-partition's ``rst_n`` pin and sign-off sees no flip-flop there::
+Run F put the ``pclk`` slices first in their chains, and ``crossings``
+then found two crossings that no entry lists::
+
+   fail unlisted/func: 2 crossings with no [[crossing]] entry: scan_lockup_23_1 (pclk) to
+     u_if2.scan_in[7] (clk), scan_lockup_7_1 (pclk) to u_if0.scan_in[7] (clk).
+
+Sign-off leaves scan paths out, but cannot see past a partition pin to the
+scan data pin behind it. The configuration now lists the lockup latches
+into the partitions under scheme ``other``, with the reason, and
+``signoff run --only crossings`` on the same layout then passes every item
+but the reset entry. That entry fails since ``rst_n`` reaches each
+partition's ``rst_n`` pin, where sign-off sees no flip-flop::
 
    fail reset/rst_n: rst_n reaches u_if0.rst_n, which is no flip-flop, ...
 
@@ -99,13 +115,13 @@ Figures
 Figure                 Run F       Limit or note
 =====================  ==========  ==========================================
 setup slack            -3.439 ns   slow, ``func``; the three hops into ``pclk``
-setup slack, shift     +2.203 ns   slow
+setup slack, shift     +2.208 ns   slow
 hold slack             +0.059 ns   fast
-clock skew             0.299 ns    0.7 ns; the top's own registers only
-port skew              0.161 ns    0.5 ns around the mean
-clock pin slew         66 ps       150 ps at the typical corner
-static drop            0.109%      1% (1.31 mV on VSS, 1.13 mV on VDD)
-power                  52.35 mW    typical, workload, partitions included
+clock skew             0.411 ns    0.7 ns; the top's own registers only
+port skew              0.247 ns    0.5 ns around the mean
+clock pin slew         82 ps       150 ps at the typical corner
+static drop            0.119%      1% (1.42 mV on VSS, 1.27 mV on VDD)
+power                  52.25 mW    typical, workload, partitions included
 DRC markers            0           the kit's deck with its extra rules
 router markers         0
 antenna nets           0

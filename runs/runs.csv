@@ -35,3 +35,4 @@ grouper_route_d,2026-12-24,uncommitted,grouper,sign-off (whole),-3.125,-9.984,0.
 grouper_route_e,2026-12-24,uncommitted,grouper,detailed routing,-3.432,-9.676,0.074,1076,0,19840,,77.5
 grouper_route_e,2026-12-24,uncommitted,grouper,sign-off timing,-3.611,-10.170,0.047,,,19840,,
 grouper_route_f,2026-12-24,uncommitted,grouper,detailed routing,-3.236,-9.089,0.112,1101,0,19980,327240,77.5
+grouper_route_f,2026-12-24,uncommitted,grouper,sign-off (whole),-3.439,-9.564,0.059,,0,19980,327240,

@@ -93,6 +93,13 @@ scheme = "qualified"
 from = ["u_bist.status"]
 reason = "done and fail bits settle at least four cycles before the finished flag rises, and Capture-DR takes them only while its synchronized copy is high"
 
+# Scan hops into the partitions
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_if*"]
+reason = "a lockup latch of the other scan clock feeds a partition's scan input, which reaches only the scan data pin of the partition's first chain flop; scan data moves only in shift mode, where the tester drives all three clocks as one"
+
 # Resets
 [[crossing]]
 scheme = "other"
