@@ -108,6 +108,13 @@ modes = ["shift", "capture"]
 reason = "in test_mode each reset pin bypasses its synchronizers, and the tester holds it steady around every clock pulse"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_if*"]
+modes = ["func", "bist"]
+reason = "each partition releases rst_n through a two-flop synchronizer of its own, which the partition's sign-off checks as a reset crossing; here the partition is a macro, whose inside is not searched"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "prst_n", "trst_n"]
 modes = ["func", "bist"]
@@ -115,7 +122,7 @@ reason = "each reset is asserted asynchronously and released through a two-flop 
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_if*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops, stitches the top's segments to the scan ports and the partitions, and adds lockup latches"

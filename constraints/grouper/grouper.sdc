@@ -112,6 +112,35 @@ set_false_path -hold -from [get_cells u_ctl_core.done_toggle*] -to [get_pins u_c
 set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_ctl_core.reply_rdata* u_ctl_core.reply_err*}] -to [get_pins {u_ctl_frontend.ctl_rdata*/D u_ctl_frontend.ctl_err*/D}]
 set_false_path -hold -from [get_cells {u_ctl_core.reply_rdata* u_ctl_core.reply_err*}] -to [get_pins {u_ctl_frontend.ctl_rdata*/D u_ctl_frontend.ctl_err*/D}]
 
+# Scan hops between clk and pclk
+# Scan data moves only in shift mode, where the tester drives clk and pclk as
+# one clock at the shift period, and a lockup latch at each change of domain
+# holds the data for half a cycle. Shift mode times these hops as they are. In
+# every other mode scan_en is held at 0 or left to the flow, no scan data pin
+# is selected in operation, and a hop between the two clocks has no phase to
+# be timed against. Bound each such hop as the crossings above are bounded:
+# from clk into the scan data pins of pclk's flops, and from pclk into those
+# of clk's flops and into the partitions' scan inputs. Hold stays timed in the
+# flow, so that the hops get the hold repair that shift mode needs, and is cut
+# in the modes that hold scan_en at 0. The pins exist once the flow has swapped
+# in the scan flops, so the synthesized netlist matches none of them.
+if {$constraint_mode ne "shift" && [llength [get_pins -quiet */SCD]]} {
+    set pclk_scan_pins {}
+    foreach pin [get_pins -of_objects [all_registers -clock pclk -cells]] {
+        if {[get_property $pin lib_pin_name] eq "SCD"} { lappend pclk_scan_pins $pin }
+    }
+    set clk_scan_pins [get_pins -quiet u_if*/scan_in*]
+    foreach pin [get_pins -of_objects [all_registers -clock clk -cells]] {
+        if {[get_property $pin lib_pin_name] eq "SCD"} { lappend clk_scan_pins $pin }
+    }
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $pclk_scan_pins
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to $clk_scan_pins
+    if {$constraint_mode ne "flow"} {
+        set_false_path -hold -from [get_clocks clk] -to $pclk_scan_pins
+        set_false_path -hold -from [get_clocks pclk] -to $clk_scan_pins
+    }
+}
+
 # TAP crossings
 # The BIST start toggle and the finished flag pass two-flop synchronizers. The
 # mask is held from the toggle on, and the controller reads it only at the
