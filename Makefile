@@ -7,8 +7,8 @@ PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: all ci ci-flow clean FORCE
-all: place-canceller
+.PHONY: all ci ci-flow signoff clean FORCE
+all: gds-canceller gds-grouper
 
 # Tools, then each level's flow; later includes add their own targets
 include tools/flow.mk
@@ -38,6 +38,20 @@ ci-floorplan: check-floorplan-canceller check-floorplan-grouper
 
 # Everything CI runs
 ci: tools-present ci-function ci-flow ci-early ci-floorplan
+
+# The whole sign-off: both levels to GDS, then the sign-off command on the
+# partition and on the top, in that order, then the project's own checks on
+# both routed levels. Each step runs to its verdict, and the target fails if
+# any of them failed.
+signoff:
+	$(MAKE) --no-print-directory gds-canceller gds-grouper
+	@failed=""; \
+	for target in signoff-canceller signoff-grouper checks; do \
+	    echo "== $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # Each level adds its own clean target
 clean:
