@@ -7,7 +7,7 @@ PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: all ci ci-flow signoff clean FORCE
+.PHONY: all ci ci-flow signoff handoff clean FORCE
 all: gds-canceller gds-grouper
 
 # Tools, then each level's flow; later includes add their own targets
@@ -52,6 +52,26 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# Hand-off views of both levels for chip integration: GDS, netlist, SPEF and
+# the constraints of every mode of each level, the partition's abstract and
+# timing views, the scan chain definitions, and the interface document with
+# the TAP instruction table
+HANDOFF = $(BUILD)/handoff
+handoff: gds-canceller gds-grouper
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/canceller $(HANDOFF)/grouper
+	@for level in canceller grouper; do \
+	    results=$(BUILD)/$$level/orfs/results/ihp-sg13g2/$$level/base; \
+	    cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	    cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	    cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	    cp constraints/$$level/func.sdc constraints/$$level/shift.sdc constraints/$$level/capture.sdc \
+	        constraints/$$level/bist.sdc constraints/$$level/$$level.sdc $(HANDOFF)/$$level/; \
+	    cp $(BUILD)/$$level/handoff/$${level}_scan_chains.txt $(HANDOFF)/$$level/; \
+	done
+	@cp $(BUILD)/canceller/views/canceller.lef $(BUILD)/canceller/views/canceller_*.lib $(HANDOFF)/canceller/
+	@cp doc/interface.rst $(HANDOFF)/
+	@find $(HANDOFF) -type f | sort | xargs ls -l
 
 # Each level adds its own clean target
 clean:
