@@ -116,9 +116,9 @@ Addresses are 12-bit word addresses. Registers lie below 0x400, and the residual
 memories of the four IFs at ``0x400 + 256·i + k`` for IF ``i`` and bin ``k``.
 Bits that a register does not define read as 0, and writes to them are ignored.
 
-=========  ==============  ======  ============  ==============================================================
+=========  ==============  ======  ============  ==========================================================================
 Address    Name            Access  Reset         Fields
-=========  ==============  ======  ============  ==============================================================
+=========  ==============  ======  ============  ==========================================================================
 0x000      ``ID``          R       0x47524601    block identifier
 0x001      ``CTRL``        RW      0x0000000F    [3:0] ``adapt`` of IF 0 to 3, [7:4] ``freeze`` of IF 0 to 3
 0x002      ``CLEAR``       W       (reads 0)     [3:0] writing 1 clears IF ``i``
@@ -128,7 +128,7 @@ Address    Name            Access  Reset         Fields
 0x006      ``INT_SHIFT``   RW      0x00000000    [4:0] right shift of the squared bin, 0 to 31
 0x007      ``INT_START``   W       (reads 0)     [3:0] writing 1 starts an integration of IF ``i``
 0x008      ``INT_STATUS``  R       0x00000000    [3:0] ``busy``, [7:4] ``done``, [11:8] ``aborted``, bit ``i`` for IF ``i``
-=========  ==============  ======  ============  ==============================================================
+=========  ==============  ======  ============  ==========================================================================
 
 Register rules:
 
@@ -178,29 +178,29 @@ by ``trst_n`` or by five ``tck`` cycles with ``jtag_tms`` high, selects BYPASS.
 The block has no boundary-scan register, so EXTEST, SAMPLE/PRELOAD and every
 other unassigned code select BYPASS.
 
-=======  ================  =========  ====================================================================
+=======  ================  =========  ==========================================================================
 Code     Instruction       DR length  Function
-=======  ================  =========  ====================================================================
+=======  ================  =========  ==========================================================================
 0x8      ``BIST_CTRL``     20         macro mask; Capture-DR loads the mask last written, Update-DR starts BIST
 0x9      ``BIST_STATUS``   40         [19:0] ``done`` and [39:20] ``fail`` of each macro, captured at Capture-DR
 0xF      ``BYPASS``        1          bypass register, captures 0
 others   ``BYPASS``        1          as 0xF
-=======  ================  =========  ====================================================================
+=======  ================  =========  ==========================================================================
 
 Data registers shift from ``jtag_tdi`` into the most significant bit towards
 bit 0, and bit 0 leaves first on ``jtag_tdo``.
 
 Macro index ``m`` in both registers:
 
-======  =============================================
+======  ========================================================
 ``m``   Macro
-======  =============================================
+======  ========================================================
 4i      IF ``i`` reference power ``P`` (``u_if<i>.u_mem_power``)
 4i+1    IF ``i`` correlation real part (``u_mem_corr_re``)
 4i+2    IF ``i`` correlation imaginary part (``u_mem_corr_im``)
 4i+3    IF ``i`` weight ``W`` (``u_mem_weight``)
 16+i    residual memory of IF ``i`` (``u_mem_resid<i>``)
-======  =============================================
+======  ========================================================
 
 BIST protocol:
 
@@ -235,9 +235,9 @@ Each reset is asserted asynchronously and released through synchronizers in
 each level and domain that uses it. In ``test_mode`` the synchronizers are
 bypassed and the pins act directly.
 
-==========  ===============  ==============================================================================
+==========  ===============  ================================================================================
 Reset       Minimum length   Effect of this reset alone
-==========  ===============  ==============================================================================
+==========  ===============  ================================================================================
 ``rst_n``   100 ns           The core (partitions, integrators, register file, BIST) returns to reset. Every
                              IF is unlocked, BIST stops, the register file takes its reset values. The
                              control port holds a pending request until the core is out of reset, then
@@ -247,7 +247,7 @@ Reset       Minimum length   Effect of this reset alone
 ``trst_n``  100 ns           The TAP goes to Test-Logic-Reset with BYPASS and an empty mask. A run in
                              progress goes on, and its status stays readable afterwards. A start not yet
                              taken by the core is lost, and no start is seen at release.
-==========  ===============  ==============================================================================
+==========  ===============  ================================================================================
 
 After a reset pin rises, its domain takes its first transfer at the third
 rising edge of its clock: a bin at the third ``clk`` edge, and a ``jtag_tms``
@@ -264,13 +264,13 @@ first cycle after the release.
 Test ports
 ----------
 
-==============  ======  ===================================================================
-Mode            Pins    Use
-==============  ======  ===================================================================
-functional      ``test_mode`` 0, ``scan_en`` 0    normal operation
-scan shift      ``test_mode`` 1, ``scan_en`` 1    32 chains shift at 25 MHz, every clock from the tester
-scan capture    ``test_mode`` 1, ``scan_en`` 0    one at-speed launch and capture pulse pair
-==============  ======  ===================================================================
+==============  ==============================  ===================================================================
+Mode            Pins                            Use
+==============  ==============================  ===================================================================
+functional      ``test_mode`` 0, ``scan_en`` 0  normal operation
+scan shift      ``test_mode`` 1, ``scan_en`` 1  32 chains shift at 25 MHz, every clock from the tester
+scan capture    ``test_mode`` 1, ``scan_en`` 0  one at-speed launch and capture pulse pair
+==============  ==============================  ===================================================================
 
 ``scan_en`` must settle for at least two shift periods (80 ns) before the
 launch pulse. The scan chain definition is handed over with the layout.

@@ -12,48 +12,48 @@ are given in Grouper-RFI interface.
 Levels and clocks
 -----------------
 
-==========  =============  ====================  ====================================================
-Level       Module         Instances             Contents
-==========  =============  ====================  ====================================================
+==========  =============  ======================  ===============================================================================================================
+Level       Module         Instances               Contents
+==========  =============  ======================  ===============================================================================================================
 partition   ``canceller``  ``u_if0`` to ``u_if3``  bin counter, cleaning path, update path, 4 memories with BIST collars
-top         ``grouper``    one                   input and output registers, integrators, 4 residual memories, register file, control port, BIST controller, TAP
-==========  =============  ====================  ====================================================
+top         ``grouper``    one                     input and output registers, integrators, 4 residual memories, register file, control port, BIST controller, TAP
+==========  =============  ======================  ===============================================================================================================
 
-==========  ======  ===========  ==================================================================
+==========  ======  ===========  ==================================================================================================================
 Clock       Port    Frequency    Domain
-==========  ======  ===========  ==================================================================
+==========  ======  ===========  ==================================================================================================================
 ``clk``     clk     137.5 MHz    partitions, input and output registers, integrators, register file, BIST controller, core side of the control port
 ``pclk``    pclk    50 MHz       control-port front end
 ``tck``     tck     20 MHz       TAP controller and its registers
-==========  ======  ===========  ==================================================================
+==========  ======  ===========  ==================================================================================================================
 
 The three clocks are mutually asynchronous. Only the crossings listed under
 Clock-domain crossings join them. In the bist mode the constraints equal those
 of func, because the memories' Liberty times their BIST pins against their own
 clock pins in every mode and gives ``BIST_EN`` no arc.
 
-=========  =============  ===========  ==============================================
+=========  =============  ===========  ================================================
 Mode       ``test_mode``  ``scan_en``  Clocks
-=========  =============  ===========  ==============================================
+=========  =============  ===========  ================================================
 func       0              0            ``clk`` 7.2727 ns, ``pclk`` 20 ns, ``tck`` 50 ns
 shift      1              1            all three 40 ns
 capture    1              0            as in func
 bist       0              0            as in func, macros on their BIST ports
-=========  =============  ===========  ==============================================
+=========  =============  ===========  ================================================
 
 Number formats
 --------------
 
-=========  ======  ======================================================================
-Quantity   Format  Held as
-=========  ======  ======================================================================
-``M``, ``R``  S11.0  12-bit two's complement, real and imaginary parts
-``C``      S25.7   32-bit signed word, value ``C_word / 2^7``, in ``u_mem_corr_re`` and ``u_mem_corr_im``
-``P``      U24.8   32-bit unsigned word, value ``P_word / 2^8``, in ``u_mem_power``
-``W``      S3.12   16-bit signed real part in bits 15:0 and imaginary part in bits 31:16 of ``u_mem_weight``, value ``W_word / 2^12``
-clean      S11.4   16-bit signed, value ``out / 2^4``
-residual   U32     32-bit unsigned sum of shifted squared clean words
-=========  ======  ======================================================================
+============  ======  ==================================================================================================================
+Quantity      Format  Held as
+============  ======  ==================================================================================================================
+``M``, ``R``  S11.0   12-bit two's complement, real and imaginary parts
+``C``         S25.7   32-bit signed word, value ``C_word / 2^7``, in ``u_mem_corr_re`` and ``u_mem_corr_im``
+``P``         U24.8   32-bit unsigned word, value ``P_word / 2^8``, in ``u_mem_power``
+``W``         S3.12   16-bit signed real part in bits 15:0 and imaginary part in bits 31:16 of ``u_mem_weight``, value ``W_word / 2^12``
+clean         S11.4   16-bit signed, value ``out / 2^4``
+residual      U32     32-bit unsigned sum of shifted squared clean words
+============  ======  ==================================================================================================================
 
 In the formulas below every quantity is the integer held in hardware, ``>>`` is
 an arithmetic shift right (rounding towards minus infinity), and ``sat16(v)``
@@ -144,19 +144,19 @@ Edges are counted from ``E0``, the edge at which the partition's input register
 takes the bin. The bin counter, the state and the settings are registered at the
 same edge.
 
-======  ===============================================================  =================================================
-Edge    Cleaning path                                                     Update path
-======  ===============================================================  =================================================
-E0      input register, bin index ``k``                                   input register
-E1      port A reads ``W``, ``C`` and ``P`` at ``k``                    products ``Mr·Rr``, ``Mi·Ri``, ``Mi·Rr``, ``Mr·Ri``, ``Rr²``, ``Ri²``
-E2      read-data register                                                ``X``, ``Q``, read data ``C`` and ``P``
-E3      ``Wr·Rr``, ``Wi·Ri``, ``Wr·Ri``, ``Wi·Rr``                     differences ``X·128 − C``, ``Q·256 − P``
-E4      sums, and ``M·4096`` minus the sums                              rounded shifts
-E5      output register (rounded, saturated)                              ``C'``, ``P'`` registered
-E6                                                                        port B writes ``C'`` and ``P'``; normalization
-E7..E13                                                                   seed, two Newton-Raphson multiplies, ``C'·y1`` in halves, sum, shift and saturation
-E14                                                                       port B writes ``W'``
-======  ===============================================================  =================================================
+=======  ==================================================================================================================  ===================================================================================
+Edge     Cleaning path                                                                                                       Update path
+=======  ==================================================================================================================  ===================================================================================
+E0       input register, bin index ``k``                                                                                     input register
+E1       port A reads ``W``, ``C`` and ``P`` at ``k`` products ``Mr·Rr``, ``Mi·Ri``, ``Mi·Rr``, ``Mr·Ri``, ``Rr²``, ``Ri²``
+E2       read-data register                                                                                                  ``X``, ``Q``, read data ``C`` and ``P``
+E3       ``Wr·Rr``, ``Wi·Ri``, ``Wr·Ri``, ``Wi·Rr`` differences ``X·128 − C``, ``Q·256 − P``
+E4       sums, and ``M·4096`` minus the sums                                                                                 rounded shifts
+E5       output register (rounded, saturated)                                                                                ``C'``, ``P'`` registered
+E6                                                                                                                           port B writes ``C'`` and ``P'``; normalization
+E7..E13                                                                                                                      seed, two Newton-Raphson multiplies, ``C'·y1`` in halves, sum, shift and saturation
+E14                                                                                                                          port B writes ``W'``
+=======  ==================================================================================================================  ===================================================================================
 
 The port-B write of a bin's ``C'`` and ``P'`` is issued ``CP_WRITE_LATENCY`` = 5
 edges after its port-A read, and that of ``W'`` ``WEIGHT_WRITE_LATENCY`` = 13
@@ -181,13 +181,13 @@ read and its write returns the value from before the update.
 Unlocked and clearing states
 ----------------------------
 
-=============  =====================================================================================
+=============  ========================================================================================================================
 State          Behaviour
-=============  =====================================================================================
+=============  ========================================================================================================================
 unlocked       bins are not accepted: ``out_valid`` stays low, nothing is written, no framing is checked
 clearing       from a ``first`` on: all 256 bins are accepted and cleaned with ``W`` = 0, and ``C``, ``P`` and ``W`` are written with 0
 running        normal cleaning and update
-=============  =====================================================================================
+=============  ========================================================================================================================
 
 Reset, ``cfg_clear`` and the end of a BIST run put the partition in the unlocked
 state. A valid ``first`` in the unlocked state starts the clearing spectrum at
@@ -275,15 +275,15 @@ reset. The TAP's BIST start crosses in the same way, as a toggle reset by
 
 Front-end states (``pclk``):
 
-==============  ======================================================
+==============  =========================================================================
 State           Leaves for
-==============  ======================================================
+==============  =========================================================================
 ``WAIT_IDLE``   ``IDLE`` when ``ctl_req`` is low (reset state)
 ``IDLE``        ``SEND`` when ``ctl_req`` is high
 ``SEND``        ``WAIT_DONE`` once the core side is out of reset and the toggle is sent
 ``WAIT_DONE``   ``ACK`` when the completion toggle arrives; ``SEND`` if the core is reset
 ``ACK``         ``WAIT_IDLE`` (``ctl_ack`` low) when ``ctl_req`` falls
-==============  ======================================================
+==============  =========================================================================
 
 BIST
 ----
@@ -308,9 +308,9 @@ command bus and 4 enables in, and 4 fail bits out.
 
 Controller states (``clk``):
 
-==============  ============================================================================
+==============  =================================================================================
 State           Action
-==============  ============================================================================
+==============  =================================================================================
 ``IDLE``        waits for a start; keeps the status of the last run
 ``HOLD``        ends the integrations and stops the stream's memory accesses
 ``ENABLE``      raises ``bist_en`` of the selected macros, clears their fail bits, waits 4 cycles
@@ -318,7 +318,7 @@ State           Action
 ``DRAIN``       waits 8 cycles, so the last compare is at least 4 cycles old
 ``DISABLE``     lowers ``bist_en``, waits 4 cycles for the access gap and the unlock
 ``FINISH``      captures the fail bits, sets ``done`` and the finished flag, returns to ``IDLE``
-==============  ============================================================================
+==============  =================================================================================
 
 ``done`` and the fail bits cross to ``tck`` as qualified data: the TAP captures
 them only while its synchronized copy of the finished flag is high, and the flag
@@ -336,19 +336,19 @@ chains, so that it keeps control of the block during scan.
 Clock-domain crossings
 ----------------------
 
-=========================  ===========  ===========  =========================================
-Signal                     From         To           Scheme
-=========================  ===========  ===========  =========================================
-``req_toggle``             ``pclk``     ``clk``      two-flop synchronizer
-address, direction, data   ``pclk``     ``clk``      qualified by ``req_toggle``
-``done_toggle``            ``clk``      ``pclk``     two-flop synchronizer
-read data, error           ``clk``      ``pclk``     qualified by ``done_toggle``
-BIST start toggle          ``tck``      ``clk``      two-flop synchronizer
-BIST mask                  ``tck``      ``clk``      qualified by the start toggle
-finished flag              ``clk``      ``tck``      two-flop synchronizer
-``done`` and ``fail`` bits ``clk``      ``tck``      qualified by the finished flag
-``rst_n``, ``prst_n``, ``trst_n``  pins  each domain  reset synchronizer, asynchronous assertion
-=========================  ===========  ===========  =========================================
+==================================  ===========  ===========  ==========================================
+Signal                              From         To           Scheme
+==================================  ===========  ===========  ==========================================
+``req_toggle``                      ``pclk``     ``clk``      two-flop synchronizer
+address, direction, data            ``pclk``     ``clk``      qualified by ``req_toggle``
+``done_toggle``                     ``clk``      ``pclk``     two-flop synchronizer
+read data, error                    ``clk``      ``pclk``     qualified by ``done_toggle``
+BIST start toggle                   ``tck``      ``clk``      two-flop synchronizer
+BIST mask                           ``tck``      ``clk``      qualified by the start toggle
+finished flag                       ``clk``      ``tck``      two-flop synchronizer
+``done`` and ``fail`` bits ``clk``               ``tck``      qualified by the finished flag
+``rst_n``, ``prst_n``, ``trst_n``   pins         each domain  reset synchronizer, asynchronous assertion
+==================================  ===========  ===========  ==========================================
 
 The core reset is synchronized inside each partition, so the long top-level
 route of ``rst_n`` carries no timed release.
@@ -385,20 +385,23 @@ tree.
 Floorplan
 ---------
 
-The die is a 1.3:1 rectangle of about 3,340 by 2,570 um, fixed at RTL freeze
-from the measured partition area.
+The die is a 1.3:1 rectangle of 3,339.84 by 2,570.40 um (8,584,725 um2), on
+the site grid of 0.48 by 3.78 um. Its width is set by the west margin, a
+partition's width, a 20 um channel and the east strip; its height by the
+ratio. It is restated at RTL freeze from the measured partition area (see
+Sizes and margins).
 
-=============  ==========================================  ============================================
+=============  ==========================================  =======================================================================================================================
 Region         Place (um)                                  Contents
-=============  ==========================================  ============================================
+=============  ==========================================  =======================================================================================================================
 west margin    x 0 to 150                                  bin pins, input registers, the ``clk`` trunk
-partitions     x 150 to 3,020, rows of 515 from y 340,      ``u_if0`` at the south to ``u_if3`` at the north, all R0
+partitions     x 150 to 3,020, rows of 515 from y 340,     ``u_if0`` at the south to ``u_if3`` at the north, all R0
                40 um channels
 east strip     x 3,040 to 3,340                            output registers, squarers, settings, BIST and scan routes
 keep-out       x 3,040 to 3,340, y 2,270 to 2,570          nothing on any layer (process monitor)
 north margin   y 2,520 to 2,570                            north supply buses
 south strip    y 0 to 300                                  residual memories in a row at its top, pins south; TAP, control port, register file, BIST controller, integrators below
-=============  ==========================================  ============================================
+=============  ==========================================  =======================================================================================================================
 
 A partition is about 2,870 by 515 um. Its four memories (702.83 by 136.97 um
 each) sit in one row along its north edge, R0 with their pins facing south,
@@ -414,10 +417,33 @@ Sizes and margins
 -----------------
 
 The partition outline comes from the area at 52% utilization. The plan's
-estimate is 2,400 scan flops at 63.5 um2 and 15,600 other cells at about 11 um2,
+estimate was 2,400 scan flops at 63.5 um2 and 15,600 other cells at about 11 um2,
 plus 17% for the clock tree and repair, which is about 381,000 um2 of cells, and
-the four memories' 385,000 um2. At 52% that needs about 1,470,000 um2, which is
-2,870 by 515 um. These figures are restated from the measured area at RTL freeze.
+the four memories' 385,000 um2. At 52% that needed about 1,470,000 um2, which is
+2,870 by 515 um, and the first layouts were built at 2,870.40 by 514.08 um.
+
+Restated at RTL freeze from the routed partition (run ``checks_both_levels``):
+23,282 cells of 345,498 um2 and the four memories' 385,067 um2, 730,565 um2
+in all, which fill 50.42% of the built core of 2,860.80 by 506.52 um. At 52%
+they need a core of 1,404,933 um2. The core keeps its width, which the memory
+row sets, so its height is 491.10 um, or 130 rows of 3.78 um: a core of
+2,860.80 by 491.40 um (51.97%). With the margin of ten sites and one row on
+each side for the pins, the partition outline is 2,870.40 by 498.96 um.
+
+=======================  =========================  ====================
+Outline                  Size (um)                  Area (um2)
+=======================  =========================  ====================
+partition core at 52%    2,860.80 by 491.40         1,405,797
+partition at 52%         2,870.40 by 498.96         1,432,215
+die, 1.3:1               3,339.84 by 2,570.40       8,584,725
+=======================  =========================  ====================
+
+The die does not shrink with the partitions: its width is fixed by the row
+of partitions and the east strip, and at 1.3:1 that fixes its height. Four
+partitions of 498.96 um with three 40 um channels from y 340 end at 2,455.84
+um; the 60.48 um that they free goes to the south strip and the north margin,
+not to the channels, which stay within 40 um. The die area is the figure for
+a goal on ``die_area_um2`` (at most 8,584,725 um2).
 
 The IR-drop limit of 2% per rail at 1.25 times the heavier workload is 1.6% at
 that workload's power, shared as 1.0% for the top and 0.6% for a partition,

@@ -19,15 +19,15 @@ The run took 12 minutes on 6 cores, DRC the longest part (692 s)::
    PASS  drc          3 of 3 items passed, 692 s
    SIGNOFF PASS canceller: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
-==================  ==========  ===========================================
-Figure              Value       Note
-==================  ==========  ===========================================
-setup slack         +0.090 ns   slow corner, max RC, every mode
-hold slack          +0.057 ns   fast corner, min RC, every mode
-power               9.68 mW     the workload run, typical corner
+==================  ===========  ===========================================
+Figure              Value        Note
+==================  ===========  ===========================================
+setup slack         +0.090 ns    slow corner, max RC, every mode
+hold slack          +0.057 ns    fast corner, min RC, every mode
+power               9.68 mW      the workload run, typical corner
 cells synthesized   19,550
 cell area           345,500 um2
-==================  ==========  ===========================================
+==================  ===========  ===========================================
 
 What the run left out, from its notes: the memories are black boxes in DRC
 and LVS; the extraction rules are nominal, with max and min RC taken as 1.12
