@@ -28,6 +28,13 @@ sdc = ["constraints/canceller/capture.sdc"]
 name = "bist"
 sdc = ["constraints/canceller/bist.sdc"]
 
+# Power over the workload's window, as the bench prints it. The run's start
+# and its drain carry no traffic, so the whole run gives about a sixth of the
+# full-rate power.
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

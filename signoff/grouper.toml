@@ -17,9 +17,14 @@ synth = "$build/synth/grouper.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
-# Supply taps of the chip grid: three per rail on the north bus and three on
-# the south bus, outside the keep-out, as flow/grouper/straps.tcl lays them
+# Power over the workload's window, as the bench prints it. The run's start
+# and its drain carry no traffic, so the whole run gives a fraction of the
+# full-rate power. The supply taps of the chip grid are three per rail on
+# the north bus and three on the south bus, outside the keep-out, as
+# flow/grouper/straps.tcl lays them.
 [power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
 sources.VDD = [["TopMetal2", 509.80, 2556.45], ["TopMetal2", 1519.82, 2556.45], ["TopMetal2", 2529.83, 2556.45], ["TopMetal2", 559.84, 39.30], ["TopMetal2", 1669.92, 39.30], ["TopMetal2", 2780.00, 39.30]]
 sources.VSS = [["TopMetal2", 509.80, 2531.09], ["TopMetal2", 1519.82, 2531.09], ["TopMetal2", 2529.83, 2531.09], ["TopMetal2", 559.84, 13.96], ["TopMetal2", 1669.92, 13.96], ["TopMetal2", 2780.00, 13.96]]
 
