@@ -36,3 +36,7 @@ grouper_route_e,2026-12-24,uncommitted,grouper,detailed routing,-3.432,-9.676,0.
 grouper_route_e,2026-12-24,uncommitted,grouper,sign-off timing,-3.611,-10.170,0.047,,,19840,,
 grouper_route_f,2026-12-24,uncommitted,grouper,detailed routing,-3.236,-9.089,0.112,1101,0,19980,327240,77.5
 grouper_route_f,2026-12-24,uncommitted,grouper,sign-off (whole),-3.439,-9.564,0.059,,0,19980,327240,
+grouper_route_g,2026-12-24,2d83dca,grouper,detailed routing,0.682,0.000,0.126,1610,0,19833,324418,77.5
+grouper_route_g,2026-12-24,2d83dca,grouper,sign-off (whole),0.347,0.000,0.094,,0,19833,324420,
+canceller_signoff_third,2026-12-24,7a588d8,canceller,sign-off (whole),0.090,0.000,0.057,,0,23282,345498,
+grouper_route_g,2026-12-24,7a588d8,grouper,sign-off (whole) H,0.347,0.000,0.094,,0,19833,324418,

@@ -14,7 +14,7 @@ canceller,exceptions,4
 canceller,hold_slack_ns,0.057286
 canceller,max_delays_ns,3.6
 canceller,period_ns,7.2727
-canceller,power_mw,9.67835
+canceller,power_mw,66.6569
 canceller,setup_slack_ns,0.090442
 canceller,synth_cells,19550
 canceller,timed_endpoints,22222
@@ -34,7 +34,7 @@ grouper,exceptions,20
 grouper,hold_slack_ns,0.093648
 grouper,max_delays_ns,47.2727
 grouper,period_ns,7.2727
-grouper,power_mw,52.2528
+grouper,power_mw,300.049
 grouper,setup_slack_ns,0.346711
 grouper,synth_cells,13931
 grouper,timed_endpoints,27130
