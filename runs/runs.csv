@@ -40,3 +40,4 @@ grouper_route_g,2026-12-24,2d83dca,grouper,detailed routing,0.682,0.000,0.126,16
 grouper_route_g,2026-12-24,2d83dca,grouper,sign-off (whole),0.347,0.000,0.094,,0,19833,324420,
 canceller_signoff_third,2026-12-24,7a588d8,canceller,sign-off (whole),0.090,0.000,0.057,,0,23282,345498,
 grouper_route_g,2026-12-24,7a588d8,grouper,sign-off (whole) H,0.347,0.000,0.094,,0,19833,324418,
+make_signoff_clean,2026-12-24,ae897af,both,make signoff (clean clone),0.347,0.000,0.094,,0,19833,324418,

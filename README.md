@@ -60,7 +60,10 @@ checkout to GDS with `make` in about 4 minutes. A clean build of commit
 7a588d8 gave netlists and DEFs equal byte for byte to those that were signed
 off, and a GDS that differs only in the date fields of its library and
 structure records. CI (`.ci/run` on a clean clone, with an empty HOME)
-passed on commit 7a588d8 in 11 minutes.
+passed on commit 7a588d8 in 11 minutes and on ae897af in 9.5. `make signoff`
+on a clean clone of ae897af built both levels, gave SIGNOFF PASS at both
+and passed every project check, in 48 minutes on 8 threads; in a clone
+beside the project the lock comparison is not applicable, and CI runs it.
 
 RTL freeze: the RTL is frozen as it stands in commit bc26614, the last that
 changed it; the freeze is declared after runs H, which found no reason for
