@@ -202,8 +202,8 @@ module canceller
     .weight_word    (weight_word)
   );
 
-  // Read every accepted bin on port A. A port-B write to the address that
-  // port A reads in the same cycle is dropped.
+  // Read every accepted bin of the weight memory on port A. A port-B write
+  // to the address of an accepted bin in the same cycle is dropped.
   logic read_enable;
   logic update_men;
   logic weight_men;
@@ -211,6 +211,18 @@ module canceller
   assign read_enable = bin_valid && !bist_hold;
   assign update_men  = write_valid && !bist_hold && !(read_enable && bin_index == write_index);
   assign weight_men  = weight_valid && !bist_hold && !(read_enable && bin_index == weight_index);
+
+  // At half rate only the bins of the spectrum's parity adapt, so port A of
+  // the power and correlation memories reads only those. A read costs
+  // 26 pJ. The write guard above stays on every accepted bin, which keeps
+  // the ports' behaviour of the full-rate enable.
+  logic update_read;
+
+  if (UPDATE_II == 2) begin : g_half_rate_read
+    assign update_read = read_enable && bin_update;
+  end else begin : g_full_rate_read
+    assign update_read = read_enable;
+  end
 
   // connect the memories and their BIST collars
   logic [31:0] b_dout      [4];
@@ -227,7 +239,7 @@ module canceller
 
   sram_2p_256x32 u_mem_power (
     .clk         (clk),
-    .a_men       (read_enable),
+    .a_men       (update_read),
     .a_addr      (bin_index),
     .a_dout      (power_word),
     .b_men       (update_men),
@@ -269,7 +281,7 @@ module canceller
 
   sram_2p_256x32 u_mem_corr_re (
     .clk         (clk),
-    .a_men       (read_enable),
+    .a_men       (update_read),
     .a_addr      (bin_index),
     .a_dout      (corr_re_word),
     .b_men       (update_men),
@@ -311,7 +323,7 @@ module canceller
 
   sram_2p_256x32 u_mem_corr_im (
     .clk         (clk),
-    .a_men       (read_enable),
+    .a_men       (update_read),
     .a_addr      (bin_index),
     .a_dout      (corr_im_word),
     .b_men       (update_men),
