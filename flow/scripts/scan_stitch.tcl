@@ -139,6 +139,48 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr taken [expr {$length - 2}]
 }
 
+# Keep each synchronizer's first stage in the slice of its nearest other
+# flop, since its next hop must stay within reach. It trades places with the
+# flop of that slice nearest to it, which keeps the lengths.
+foreach flop $free {
+    if {!$sync($flop)} continue
+    set home -1
+    foreach chain [array names slice] {
+        if {$flop in $slice($chain)} {
+            set home $chain
+        }
+    }
+    set nearest ""
+    set nearest_distance 1e30
+    foreach chain [array names slice] {
+        foreach other $slice($chain) {
+            if {$other == $flop || $sync($other)} continue
+            set distance [scan_distance $point($flop) $point($other)]
+            if {$distance < $nearest_distance} {
+                set nearest $other
+                set nearest_distance $distance
+                set nearest_chain $chain
+            }
+        }
+    }
+    if {$nearest eq "" || $home < 0 || $nearest_chain == $home} continue
+    set swap ""
+    set swap_distance 1e30
+    foreach other $slice($nearest_chain) {
+        if {$other == $nearest || $sync($other)} continue
+        set distance [scan_distance $point($flop) $point($other)]
+        if {$distance < $swap_distance} {
+            set swap $other
+            set swap_distance $distance
+        }
+    }
+    if {$swap eq ""} continue
+    set slice($home) [lreplace $slice($home) [lsearch -exact $slice($home) $flop] [lsearch -exact $slice($home) $flop] $swap]
+    set slice($nearest_chain) [lreplace $slice($nearest_chain) [lsearch -exact $slice($nearest_chain) $swap] \
+        [lsearch -exact $slice($nearest_chain) $swap] $flop]
+    puts "scan_stitch: [$flop_inst($flop) getName] joins chain $nearest_chain beside [$flop_inst($nearest) getName]"
+}
+
 # Order each chain through its slice: nearest neighbour from the start, then
 # two-opt with both ends held. A hop beyond reach costs extra, so that the
 # order needs few lockup latches. Two hops are barred: one beyond reach
@@ -206,6 +248,52 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             }
         }
     }
+    # Move a synchronizer that still hops beyond reach to the cheapest place
+    # where both its hops are allowed. Where no flop of the chain lies within
+    # reach, the synchronizer and the stage that it drives are moved, side by
+    # side, toward the nearest one.
+    for {set i 1} {$i < $length - 1} {incr i} {
+        set flop [lindex $path $i]
+        if {![scan_barred $flop [lindex $path [expr {$i + 1}]]]} continue
+        set rest [lreplace $path $i $i]
+        set best -1
+        set best_cost 1e30
+        set near -1
+        set near_distance 1e30
+        for {set k 0} {$k < [llength $rest] - 1} {incr k} {
+            set a [lindex $rest $k]
+            set b [lindex $rest [expr {$k + 1}]]
+            if {$q_net($a) eq $data_net($flop) || $q_net($flop) eq $data_net($b)} continue
+            set distance [scan_distance $point($flop) $point($b)]
+            if {$distance < $near_distance} {
+                set near $k
+                set near_distance $distance
+            }
+            if {[scan_barred $a $flop] || [scan_barred $flop $b]} continue
+            set cost [expr {[scan_cost $a $flop] + [scan_cost $flop $b] - [scan_cost $a $b]}]
+            if {$cost < $best_cost} {
+                set best $k
+                set best_cost $cost
+            }
+        }
+        if {$best < 0 && $near >= 0} {
+            set best $near
+            set target $point([lindex $rest [expr {$near + 1}]])
+            set share [expr {1.0 - ($hop_limit - 20.0) / $near_distance}]
+            set shift_x [expr {([lindex $target 0] - [lindex $point($flop) 0]) * $share}]
+            set shift_y [expr {([lindex $target 1] - [lindex $point($flop) 1]) * $share}]
+            foreach moved [concat $flop [lmap other $flops {if {$data_net($other) ne $q_net($flop)} continue; set other}]] {
+                set point($moved) [list [expr {[lindex $point($moved) 0] + $shift_x}] [expr {[lindex $point($moved) 1] + $shift_y}]]
+                scan_place $flop_inst($moved) $point($moved)
+            }
+            puts "scan_stitch: [$flop_inst($flop) getName] and its next stage moved [format %.1f [expr {abs($shift_x) + abs($shift_y)}]] um toward its chain"
+        }
+        if {$best >= 0} {
+            set path [linsert $rest [expr {$best + 1}] $flop]
+            puts "scan_stitch: chain $chain takes [$flop_inst($flop) getName] at place [expr {$best + 1}]"
+        }
+    }
+
     foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
         if {[scan_barred $from $to]} {
             error "scan_stitch: chain $chain cannot avoid the hop from [$flop_inst($from) getName] to [$flop_inst($to) getName]"
