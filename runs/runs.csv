@@ -69,3 +69,4 @@ grouper_eco_first,2026-12-24,3ce63bb,grouper,detailed routing (the ECO stage's t
 grouper_eco_first,2026-12-24,3ce63bb,grouper,ECO (10 cells resized and 26 nets routed again),0.572,0.000,0.099,,0,,,
 release_1_0_bars,2026-12-24,5d1c82b,canceller,sign-off at the release bars (make signoff on a clean clone),0.093,0.000,0.052,,0,19723,690525,51.9
 release_1_0_bars,2026-12-24,5d1c82b,grouper,sign-off at the release bars (make signoff on a clean clone),0.212,0.000,0.096,,0,20239,327944,
+canceller_memory_reads,2026-12-24,7ddb94c,canceller,final database (flow figures; sign-off power 43.51 mW),0.122,0.000,0.066,,0,19756,305681,51.9
