@@ -94,6 +94,13 @@ export SCAN_TIE_CELL    = sg13g2_tiehi
 export SCAN_BUFFER_CELL = sg13g2_buf_2
 export SCAN_SYNC_FIRST  = *u_sync.meta*
 
+# Tie cells. The floorplan gives every tied pin a tie of its own, and once
+# the cells are placed the pins share them: up to the fanout of 8 that
+# Liberty allows, within 30 um of the tie.
+export TIE_SHARE_TCL = $(PROJECT_DIR)/flow/scripts/share_ties.tcl
+export TIE_FANOUT    = 8
+export TIE_DISTANCE  = 30
+
 # The first flop of each chain takes its clock through one more buffer,
 # set in behind the tree, since its scan data arrives late in the cycle
 export SCAN_HEAD_CLOCK_CELL = sg13g2_buf_1

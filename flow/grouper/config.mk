@@ -80,6 +80,14 @@ export SCAN_TIE_CELL         = sg13g2_tiehi
 export SCAN_BUFFER_CELL      = sg13g2_buf_2
 export SCAN_SYNC_FIRST       = *sync.meta*
 
+# Tie cells. The floorplan gives every tied pin a tie of its own, and once
+# the cells are placed the pins share them: up to the fanout of 8 that
+# Liberty allows, within 30 um of the tie, and only among the pins of one
+# fence or among unfenced ones.
+export TIE_SHARE_TCL = $(PROJECT_DIR)/flow/scripts/share_ties.tcl
+export TIE_FANOUT    = 8
+export TIE_DISTANCE  = 30
+
 # Repair. Hold into the memories needs a margin of 0.15 ns here: at 0.1 ns
 # sign-off's minimum RC read a residual memory's data pin 35 ps short. The
 # capacitance and slew margins cover sign-off's maximum RC, 12% above the
