@@ -36,6 +36,10 @@ SUPPLY_LAYERS = {
 }
 MAX_LAYER = {"grouper": "TopMetal1", "canceller": "Metal5"}
 
+# Tie cells: the fanout limit of the library
+TIE_FANOUT = 8
+TIE_CELL = re.compile(r"^sg13g2_tie(hi|lo)$")
+
 MEMORY_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 PARTITION_MEMORIES = ["u_mem_power", "u_mem_corr_re", "u_mem_corr_im", "u_mem_weight"]
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
@@ -165,6 +169,7 @@ class Design:
         self.nets = {}            # net -> dict(connections [(inst, pin)], layers set, points [(layer, x, y)])
         self.vias = {}            # via -> list of (layer, x0, y0, x1, y1)
         self.regions = {}
+        self.groups = {}          # instance -> fence
 
 
 def numbers(tokens):
@@ -199,7 +204,7 @@ def read_def(path, macros):
             height = 3.78 * design.dbu
             design.rows.append((x / design.dbu, y / design.dbu, (x + count_x * site) / design.dbu,
                                 (y + count_y * height) / design.dbu))
-        elif key in ("VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS", "REGIONS"):
+        elif key in ("VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS", "REGIONS", "GROUPS"):
             index = read_section(key, lines, index, design)
     return design
 
@@ -286,6 +291,9 @@ def parse_statement(key, text, design):
         kind = layer.group(1) if layer else ("PLACEMENT" if "PLACEMENT" in text else "OTHER")
         for match in re.finditer(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
             design.blockages.append((kind,) + tuple(float(value) / dbu for value in match.groups()))
+    elif key == "GROUPS":
+        for member in text.split("+")[0].split()[2:]:
+            design.groups[unescape(member)] = unescape(tokens[1])
     elif key == "REGIONS":
         boxes = [tuple(float(v) / dbu for v in match.groups())
                  for match in re.finditer(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)]
@@ -894,6 +902,48 @@ def center(component, macros):
     return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
+def check_ties(report, design, macros):
+    ties = 0
+    pins = 0
+    distances = []
+    faults = []
+    for name, net in sorted(design.nets.items()):
+        drivers = [inst for inst, pin in net["connections"]
+                   if inst in design.components and TIE_CELL.match(design.components[inst].master)]
+        if not drivers:
+            continue
+        ties += 1
+        tie = drivers[0]
+        loads = [(inst, pin) for inst, pin in net["connections"] if inst != tie]
+        pins += len(loads)
+        if len(loads) > TIE_FANOUT:
+            faults.append(f"{tie} drives {len(loads)} pins")
+        fences = {design.groups.get(inst) for inst, pin in loads if inst != "PIN"}
+        if len(fences) > 1:
+            named = ", ".join(sorted(fence or "no fence" for fence in fences))
+            faults.append(f"{tie} drives pins of {named}")
+        elif fences and design.groups.get(tie) != next(iter(fences)):
+            faults.append(f"{tie} stands in {design.groups.get(tie) or 'no fence'}, its pins in "
+                          f"{next(iter(fences)) or 'no fence'}")
+        origin = center(design.components[tie], macros)
+        for inst, pin in loads:
+            component = design.components.get(inst)
+            macro = macros.get(component.master) if component else None
+            if origin is None or macro is None or macro.cls != "CORE":
+                continue
+            point = center(component, macros)
+            distances.append(abs(point[0] - origin[0]) + abs(point[1] - origin[1]))
+    distances.sort()
+    lines = [f"{ties} tie cells drive {pins} pins, at most {TIE_FANOUT} each"]
+    if distances:
+        lines.append(f"cell pins from their tie: median {distances[len(distances) // 2]:.1f} um, "
+                     f"largest {distances[-1]:.1f} um")
+    lines += faults[:10]
+    if len(faults) > 10:
+        lines.append(f"and {len(faults) - 10} more")
+    report.result("ties", ties > 0 and not faults, lines if ties else ["no tie cells: FAIL/NOT RUN"])
+
+
 class Chains:
     """Scan elements of a level and the way from each to the next."""
 
@@ -1139,6 +1189,7 @@ def run_checks(level, design, macros, layers, settings, pending, partition_desig
     check_layers(report, design, macros, settings)
     segments = partition_segments(partition_design, macros) if partition_design is not None else {}
     check_scan(report, design, macros, segments)
+    check_ties(report, design, macros)
     return report
 
 
@@ -1164,9 +1215,20 @@ def self_test(level, design, macros, layers, settings, sources=None):
             pin = next(pin for name, pin in sorted(copy_design.pins.items()) if pin["net"] == "VDD")
             layer, x0, y0, x1, y1 = pin["shapes"][0]
             pin["shapes"][0] = (layer, x0 + 40.0, y0, x1 + 40.0, y1)
+        def unfence(copy_design):
+            for net in copy_design.nets.values():
+                loads = [inst for inst, pin in net["connections"] if inst in copy_design.groups
+                         and copy_design.components.get(inst) is not None
+                         and not TIE_CELL.match(copy_design.components[inst].master)]
+                ties = [inst for inst, pin in net["connections"] if inst in copy_design.components
+                        and TIE_CELL.match(copy_design.components[inst].master)]
+                if ties and len(loads) > 1:
+                    del copy_design.groups[loads[0]]
+                    return
         faults = [("u_if2 flipped to MX", flip, "macros"), ("bin_main_re[0] moved to the east edge", move_pin, "pins"),
                   ("a cell moved into the keep-out", intrude, "keepout"),
-                  ("a VDD tap moved 40 um east of its source", move_tap, "grid")]
+                  ("a VDD tap moved 40 um east of its source", move_tap, "grid"),
+                  ("a flop on a shared tie taken out of its fence", unfence, "ties")]
     else:
         def flip(copy_design):
             memory = sorted(memory_instances(copy_design), key=lambda component: component.x)[1]
@@ -1175,7 +1237,13 @@ def self_test(level, design, macros, layers, settings, sources=None):
             pin = copy_design.pins["out_re[0]"]
             layer, x0, y0, x1, y1 = pin["shapes"][0]
             pin["shapes"][0] = (layer, x0, y0 + 300.0, x1, y1 + 300.0)
-        faults = [("second memory flipped to MX", flip, "macros"), ("out_re[0] moved 300 um north", move_pin, "pins")]
+        def overload(copy_design):
+            nets = [net for net in copy_design.nets.values()
+                    if any(inst in copy_design.components and TIE_CELL.match(copy_design.components[inst].master)
+                           for inst, pin in net["connections"])]
+            nets[0]["connections"] += [(f"extra_flop{index}", "RESET_B") for index in range(TIE_FANOUT)]
+        faults = [("second memory flipped to MX", flip, "macros"), ("out_re[0] moved 300 um north", move_pin, "pins"),
+                  ("a tie given 8 more pins", overload, "ties")]
     caught = 0
     for label, mutate, check in faults:
         faulty = copy.deepcopy(design)

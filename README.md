@@ -137,7 +137,7 @@ and the last sign-off figures in `runs/signoff.csv`.
 | `make gds-canceller`, `make gds-grouper` | one level to GDS; `place-*`, `cts-*`, `global-route-*`, `route-*`, `eco-*` stop earlier |
 | `make signoff-canceller`, `make signoff-grouper` | the sign-off command on one routed level |
 | `make equivalence-canceller` | proves the routed partition equal to the RTL |
-| `make check-floorplan-canceller`, `make check-floorplan-grouper` | floorplan, supply taps and scan targets of a placed level |
+| `make check-floorplan-canceller`, `make check-floorplan-grouper` | floorplan, supply taps, scan targets and tie sharing of a placed level |
 | `make congestion-grouper`, `make picture-grouper`, `make picture-canceller` | the top's congestion map and the layout pictures in runs/ |
 
 `build/` holds every result and is not committed; make rebuilds it from the
