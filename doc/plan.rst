@@ -403,6 +403,20 @@ pins. ``scan_en`` is held by case analysis in each mode, so the protocol gives i
 two shift periods to settle before the launch pulse, and it has its own buffer
 tree.
 
+Every flop keeps its reset pin, so a flop without a reset, and every lockup
+latch, has ``RESET_B`` tied high. The memories' unused inputs (byte masks,
+BIST masks, port A's write data) are tied as well. The floorplan gives each
+tied pin a tie cell of its own. Once global placement has placed the cells,
+the tied pins share tie cells, up to 8 pins each, the fanout limit of the
+library, and every pin within 30 um (Manhattan) of its tie, which is placed
+at the centre of its pins before legalization. At the top, a tie serves the
+pins of one fence or unfenced pins only. A tie with pins on both sides of a
+fence edge would belong to no fence and be pushed out to the edge, where
+such cells once caused global-routing overflow. The reach of 30 um keeps a
+tie net about as long as a short signal net, two global-routing cells (28.8
+um) at most. On the top's placement, a reach of 20 um leaves 614 ties and 40
+um leaves 417, against 458 at 30 um.
+
 Floorplan
 ---------
 
