@@ -69,3 +69,12 @@ grouper_eco_first,2026-12-24,3ce63bb,grouper,detailed routing (the ECO stage's t
 grouper_eco_first,2026-12-24,3ce63bb,grouper,ECO (10 cells resized and 26 nets routed again),0.572,0.000,0.099,,0,,,
 release_1_0_bars,2026-12-24,5d1c82b,canceller,sign-off at the release bars (make signoff on a clean clone),0.093,0.000,0.052,,0,19723,690525,51.9
 release_1_0_bars,2026-12-24,5d1c82b,grouper,sign-off at the release bars (make signoff on a clean clone),0.212,0.000,0.096,,0,20239,327944,
+ties_before,2026-12-24,7ddb94c,canceller,global routing,0.146,0.000,0.095,1,,19707,305414,51.9
+ties_before,2026-12-24,7ddb94c,canceller,detailed routing and ECO,0.122,0.000,0.066,1,0,19756,305681,51.9
+ties_before,2026-12-24,7ddb94c,grouper,global routing,0.595,0.000,0.145,1,,20251,327588,71.9
+ties_before,2026-12-24,7ddb94c,grouper,detailed routing and ECO,0.650,0.000,0.120,1,0,20247,327561,71.9
+ties_shared,2026-12-24,83185f3,canceller,global routing,0.141,0.000,0.078,0,,19109,301111,51.6
+ties_shared,2026-12-24,83185f3,canceller,detailed routing and ECO,0.114,0.000,0.055,0,0,19151,301339,51.6
+ties_shared,2026-12-24,83185f3,canceller,sign-off --only design slack electrical,0.132,,0.028,,,,,
+ties_shared,2026-12-24,83185f3,grouper,global routing,0.555,0.000,0.135,0,,19772,324560,71.9
+ties_shared,2026-12-24,83185f3,grouper,detailed routing and ECO,0.584,0.000,0.081,0,0,19762,324491,71.9
