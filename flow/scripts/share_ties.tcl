@@ -169,7 +169,7 @@ foreach cluster $clusters {
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
 
-  # Keep the tie from later repair, which would merge ties across fences
+  # Mark the tie dont-touch, so that later repair keeps the sharing as it is
   $tie setDoNotTouch 1
 }
 
