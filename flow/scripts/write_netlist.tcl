@@ -37,7 +37,9 @@ foreach inst $latches {
     }
     odb::dbInst_destroy $inst
     if {$reset_net ne "NULL" && [llength [$reset_net getITerms]] == 1} {
-        odb::dbInst_destroy [[lindex [$reset_net getITerms] 0] getInst]
+        set tie [[lindex [$reset_net getITerms] 0] getInst]
+        $tie setDoNotTouch 0
+        odb::dbInst_destroy $tie
     }
 }
 puts "write_netlist: [llength $latches] latches bypassed"
