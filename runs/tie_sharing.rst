@@ -44,7 +44,7 @@ incremental routes behind repair (GRT-9010).
 Figure                             Partition before  Partition after   Top before        Top after
 =================================  ================  ================  ================  ================
 tie cells, routed                  955               377               1,025             461
-cells, routed                      19,756            19,151            20,247            19,762
+cells, routed (flow's count)       19,756            19,151            20,247            19,762
 cell area, routed (um2)            305,681           301,339           327,561           324,491
 utilization                        51.9%             51.6%             71.9%             71.9%
 overflow, first route / repaired   2 / 1             0 / 0             0 / 1             0 / 0
@@ -147,12 +147,23 @@ capture mode at the fast corner, from ``weight_im[13]`` of the weight path
 into ``B_DIN[29]`` of the weight memory. In the new placement the flop
 drives 12 fF instead of 22 fF, so its data arrives 26 ps sooner.
 
+Other checks
+------------
+
+The equivalence netlist drops each lockup latch and, where the latch was
+its only load, the latch's tie. That tie is now dont-touch, and the netlist
+step failed on it (``ODB-0362``, destroying a dont-touch instance) until it
+released the tie first. ``make equivalence-canceller`` then proved the
+routed partition equal to the sources in both of its jobs (exit 0).
+``make check-utilization`` reads the partition at 51.61% (51.5% to 52.5%),
+and ``make check-chains`` and the scan shift simulation (``make
+check-scan``, every chain on the routed netlist) pass on both levels.
+
 What was not checked
 --------------------
 
-The whole sign-off of either level, the top's sign-off of any kind, the
-scan shift simulation and the equivalence check were not run on this
-layout. The congestion map was
-compared with the release 1.0 picture by eye only. The partition's
-utilization of 51.6% is 0.1 points above the lower end of the band, so
-further savings in the partition will call for its outline to be restated.
+The whole sign-off of either level and the top's sign-off of any kind were
+not run on this layout. The congestion map was compared with the release
+1.0 picture by eye only. The partition's utilization of 51.61% is 0.11
+points above the lower end of the band, so further savings in the partition
+will call for its outline to be restated.
