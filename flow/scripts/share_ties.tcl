@@ -1,8 +1,5 @@
 # Tie cell sharing by location
 
-# The flow sources this file inside a procedure: share what the procedures
-# below read.
-global tie_block tie_reach
 set tie_block [ord::get_db_block]
 set tie_dbu [$tie_block getDbUnitsPerMicron]
 set tie_fanout $::env(TIE_FANOUT)
