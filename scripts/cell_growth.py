@@ -3,8 +3,10 @@
 
 Reads the synthesized netlist for the names that synthesis gave, and the
 COMPONENTS section of each stage's DEF. Fill and decap cells are left out.
-A cell is counted as synthesized when its name is in the netlist; the others
-are sorted by the names and masters that the layout steps give them. Prints
+A cell is counted as synthesized when its name is in the netlist, and as
+resized too when its master differs from the netlist's other than by the
+swap to a scan flop. The others are sorted by the names and masters that
+the layout steps give them. Prints
 an reStructuredText table, one column per stage.
 """
 
@@ -18,13 +20,13 @@ KINDS = ["synthesized", "setup repair", "slew, cap and fanout repair", "port buf
 
 
 def netlist_names(path):
-    names = set()
+    names = {}
     pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")
     with open(path) as handle:
         for line in handle:
             match = pattern.match(line)
             if match and match.group(1) not in ("module", "input", "output", "wire", "inout", "assign"):
-                names.add(match.group(2).lstrip("\\"))
+                names[match.group(2).lstrip("\\")] = match.group(1)
     return names
 
 
@@ -93,6 +95,8 @@ def main():
                 continue
             found = kind(name, master, names)
             counts[found] += 1
+            if found == "synthesized" and names[name] != master and not master.startswith("sg13g2_sdf"):
+                counts["resized"] += 1
             if found == "other" and entry == args.stages[-1]:
                 others[re.sub(r"\d+", "#", name) + " " + master] += 1
         columns.append((label, counts))
@@ -105,7 +109,10 @@ def main():
         title = f"synthesized (of {len(names):,})" if k == "synthesized" else k
         print(title.ljust(width) + "  " + "  ".join(f"{counts[k]:,}".rjust(max(8, len(label)))
                                                   for label, counts in columns))
-    print("total".ljust(width) + "  " + "  ".join(f"{sum(counts.values()):,}".rjust(max(8, len(label)))
+        if k == "synthesized":
+            print("  of which resized".ljust(width) + "  " + "  ".join(
+                f"{counts['resized']:,}".rjust(max(8, len(label))) for label, counts in columns))
+    print("total".ljust(width) + "  " + "  ".join(f"{sum(counts[k] for k in KINDS):,}".rjust(max(8, len(label)))
                                                 for label, counts in columns))
     print(rule)
     if others:
