@@ -80,13 +80,19 @@ export SCAN_TIE_CELL         = sg13g2_tiehi
 export SCAN_BUFFER_CELL      = sg13g2_buf_2
 export SCAN_SYNC_FIRST       = *sync.meta*
 
-# Repair. Hold into the memories needs a margin of 0.15 ns here: at 0.1 ns
-# sign-off's minimum RC read a residual memory's data pin 35 ps short. The
-# capacitance and slew margins cover sign-off's maximum RC, 12% above the
-# extraction that the flow reads. Setup takes 0.5 ns, since sign-off read
-# the control port's read path 0.47 ns below the flow's +0.15 ns.
-export HOLD_SLACK_MARGIN  = 0.15
-export SETUP_SLACK_MARGIN = 0.5
+# Wire estimates at sign-off's RC corners. Every stage that loads the
+# database times the slow corner at maximum RC and the fast corner at
+# minimum RC, the layer capacitance times 1.12 and 0.88, with each layer's
+# capacitance fitted to the kit's extraction and the vias at the technology
+# LEF's resistance.
+export RC_CAP_SCALE          ?= slow 1.12 fast 0.88
+export LAYER_PARASITICS_FILE  = $(PROJECT_DIR)/flow/scripts/rc_corners.tcl
+
+# Repair margins, derived in the plan (Sizes and margins) from how far
+# sign-off reads below global-routing repair at the same RC corners. The
+# capacitance and slew margins were set for nominal estimates and are kept.
+export HOLD_SLACK_MARGIN  = 0.11
+export SETUP_SLACK_MARGIN = 0.11
 export CAP_MARGIN         = 15
 export SLEW_MARGIN        = 10
 
@@ -120,13 +126,12 @@ export ANTENNA_BUFFER_REACH = 150
 # Decap cells break the kit's rule M1.b, so fill is plain fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-# ECO on the routed database. Sign-off times the slow corner at maximum RC
-# and the fast corner at minimum RC, which on this kit are the nominal
-# extraction with its capacitance times 1.12 and 0.88. The ECO reads the
-# corners alike, and runs only those repairs that its misses call for, with
-# the margins above. It also removes cells that drive nothing, which
-# placement repair can leave behind.
-export ECO_CAP_SCALE  = slow 1.12 fast 0.88
+# ECO on the routed database. The ECO extracts the routed wires and scales
+# their capacitance per corner as the estimates above are scaled, and runs
+# only those repairs that its misses call for, with the margins above. It
+# also removes cells that drive nothing, which placement repair can leave
+# behind.
+export ECO_CAP_SCALE  = $(RC_CAP_SCALE)
 export ECO_REPAIRS    = unloaded design setup hold
 
 # The partitions' own GDS goes into the top's

@@ -17,7 +17,12 @@ GROUPER_VIEWS      ?= $(BUILD)/canceller/views
 GROUPER_VIEW_FILES  = $(GROUPER_VIEWS)/canceller.lef $(GROUPER_VIEWS)/canceller_slow.lib \
     $(GROUPER_VIEWS)/canceller_fast.lib
 GROUPER_ORFS_ARGS   = GROUPER_BUILD=$(abspath $(GROUPER_BUILD)) GROUPER_SDC=$(abspath $(GROUPER_SDC)) \
-    CANCELLER_VIEWS=$(abspath $(GROUPER_VIEWS)) CANCELLER_RESULTS=$(abspath $(CANCELLER_RESULTS))
+    CANCELLER_VIEWS=$(abspath $(GROUPER_VIEWS)) CANCELLER_RESULTS=$(abspath $(CANCELLER_RESULTS)) \
+    RC_CAP_SCALE='$(GROUPER_RC_CAP_SCALE)'
+
+# The layout's estimates, its ECO and its reports take each corner at
+# sign-off's RC, as the project's flat timing does
+GROUPER_RC_CAP_SCALE = $(foreach corner,slow fast,$(corner) $(CHECKS_RC_SCALE_$(CHECKS_RC_$(corner))))
 
 # Reports and gates of the layout time the partitions by their views
 GROUPER_LAYOUT_BUILD       = $(GROUPER_BUILD)
@@ -26,6 +31,8 @@ GROUPER_LAYOUT_SDC         = $(GROUPER_SDC)
 GROUPER_LAYOUT_SYNTH_LIBS  = $(GROUPER_VIEWS)/canceller_slow.lib
 GROUPER_LAYOUT_FAST_LIBS   = $(GROUPER_VIEWS)/canceller_fast.lib
 GROUPER_LAYOUT_TYP_LIBS    = $(GROUPER_VIEWS)/canceller_typ.lib
+GROUPER_LAYOUT_RC_TCL      = flow/scripts/rc_corners.tcl
+GROUPER_LAYOUT_RC_CAP_SCALE = $(GROUPER_RC_CAP_SCALE)
 GROUPER_SCAN_ENABLE       := scan_en
 GROUPER_SCAN_END          := flop
 GROUPER_SCAN_PARTITION_CHAINS = $(CANCELLER_BUILD)/handoff/canceller_scan_chains.txt
@@ -35,7 +42,7 @@ GROUPER_SDC_FILES = $(sort $(GROUPER_SDC) $(wildcard $(dir $(GROUPER_SDC))*.sdc)
 
 # Settings that each layout stage reads from the flow's configuration
 GROUPER_COMMON_VARS := PLATFORM DESIGN_NAME SDC_FILE NUM_CORES OPENROAD_EXE PNR_SEED CORNERS \
-    SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS DONT_USE_CELLS
+    SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS DONT_USE_CELLS LAYER_PARASITICS_FILE RC_CAP_SCALE TECH_LEF
 GROUPER_FLOORPLAN_VARS := $(GROUPER_COMMON_VARS) SYNTH_NETLIST_FILES DIE_AREA CORE_AREA \
     MAKE_TRACKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V \
     POST_FLOORPLAN_TCL SCAN_CELL SCAN_CLOCKS SCAN_ENABLE_PORT MACRO_PLACEMENT_TCL \
@@ -101,6 +108,7 @@ $(GB)/keys/floorplan.key: $(GB)/synth.done $(GROUPER_VIEW_FILES) FORCE
 	$(call orfs_vars,GROUPER,$(GROUPER_FLOORPLAN_VARS),$(GB)/keys/floorplan.vars)
 	@$(STAGE_KEY) $@ --files $(GB)/synth/grouper.v $(GROUPER_SDC_FILES) $(GROUPER_VIEW_FILES) \
 	    flow/grouper/floorplan.tcl flow/grouper/pins.tcl flow/grouper/grid.tcl flow/grouper/straps.tcl flow/grouper/fastroute.tcl \
+	    flow/scripts/rc_corners.tcl \
 	    --vars $(GB)/keys/floorplan.vars
 
 $(GB)/floorplan.done: $(GB)/keys/floorplan.key
@@ -139,7 +147,8 @@ $(GB)/detail_place.done: $(GB)/keys/detail_place.key
 # Clock trees and the repair behind them
 $(GB)/keys/cts.key: $(GB)/detail_place.done FORCE
 	$(call orfs_vars,GROUPER,$(GROUPER_CTS_VARS),$(GB)/keys/cts.vars)
-	@$(STAGE_KEY) $@ --files $(GROUPER_RESULTS)/3_place.odb $(GROUPER_SDC_FILES) --vars $(GB)/keys/cts.vars
+	@$(STAGE_KEY) $@ --files $(GROUPER_RESULTS)/3_place.odb $(GROUPER_SDC_FILES) flow/scripts/cts_post.tcl \
+	    flow/scripts/rc_corners.tcl --vars $(GB)/keys/cts.vars
 
 $(GB)/cts.done: $(GB)/keys/cts.key
 	@rm -f $@
@@ -154,7 +163,7 @@ $(GB)/cts.done: $(GB)/keys/cts.key
 $(GB)/keys/global_route.key: $(GB)/cts.done FORCE
 	$(call orfs_vars,GROUPER,$(GROUPER_GLOBAL_ROUTE_VARS),$(GB)/keys/global_route.vars)
 	@$(STAGE_KEY) $@ --files $(GROUPER_RESULTS)/4_cts.odb flow/grouper/antennas.tcl flow/grouper/fastroute.tcl \
-	    --vars $(GB)/keys/global_route.vars
+	    flow/scripts/rc_corners.tcl --vars $(GB)/keys/global_route.vars
 
 $(GB)/global_route.done: $(GB)/keys/global_route.key
 	@rm -f $@
@@ -183,7 +192,7 @@ $(GB)/detail_route.done: $(GB)/keys/detail_route.key
 $(GB)/keys/eco.key: $(GB)/detail_route.done FORCE
 	$(call orfs_vars,GROUPER,$(GROUPER_ECO_VARS),$(GB)/keys/eco.vars)
 	@$(STAGE_KEY) $@ --files $(GROUPER_RESULTS)/5_3_fillcell.odb $(GROUPER_SDC_FILES) flow/scripts/eco.tcl flow/scripts/unloaded.tcl \
-	    --vars $(GB)/keys/eco.vars
+	    flow/scripts/rc_corners.tcl --vars $(GB)/keys/eco.vars
 
 $(GB)/eco.done: $(GB)/keys/eco.key $(GB)/detail_route.done
 	@rm -f $@
@@ -194,7 +203,8 @@ $(GB)/eco.done: $(GB)/keys/eco.key $(GB)/detail_route.done
 # partitions' own merged in
 $(GB)/keys/final.key: $(GB)/eco.done FORCE
 	$(call orfs_vars,GROUPER,$(GROUPER_FINAL_VARS),$(GB)/keys/final.vars)
-	@$(STAGE_KEY) $@ --files $(GROUPER_RESULTS)/5_route.odb $(CANCELLER_RESULTS)/6_final.gds --vars $(GB)/keys/final.vars
+	@$(STAGE_KEY) $@ --files $(GROUPER_RESULTS)/5_route.odb $(CANCELLER_RESULTS)/6_final.gds flow/scripts/rc_corners.tcl \
+	    --vars $(GB)/keys/final.vars
 
 $(GB)/gds.done: $(GB)/keys/final.key
 	@rm -f $@

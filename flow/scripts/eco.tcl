@@ -94,7 +94,11 @@ read_db $::env(ECO_INPUT_ODB)
 # propagated and the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Report what the routed database misses

@@ -19,7 +19,11 @@ if {[info exists ::env(REPORT_CLOCK_TREE)] && $::env(REPORT_CLOCK_TREE)} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(REPORT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(REPORT_RC_TCL)] && $::env(REPORT_RC_TCL) ne ""} {
+    source $::env(REPORT_RC_TCL)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
 
 # Take the parasitics of the stage: extracted, from global routes, or
 # estimated on the placement
@@ -27,7 +31,23 @@ set parasitics placement
 if {[info exists ::env(REPORT_PARASITICS)] && $::env(REPORT_PARASITICS) ne ""} {
     set parasitics $::env(REPORT_PARASITICS)
 }
-if {$parasitics eq "spef"} {
+if {$parasitics eq "spef" && [info exists ::env(RC_CAP_SCALE)] && $::env(RC_CAP_SCALE) ne ""} {
+    # Scale the extraction's capacitance unit per corner
+    set handle [open $::env(REPORT_SPEF)]
+    set text [read $handle]
+    close $handle
+    foreach {corner scale} $::env(RC_CAP_SCALE) {
+        if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" scaled] != 1} {
+            error "report_stage: no '*C_UNIT 1 PF' line in $::env(REPORT_SPEF)"
+        }
+        set copy $out/$stage.$corner.spef
+        set handle [open $copy w]
+        puts -nonewline $handle $scaled
+        close $handle
+        read_spef -corner $corner $copy
+        file delete $copy
+    }
+} elseif {$parasitics eq "spef"} {
     read_spef $::env(REPORT_SPEF)
 } else {
     estimate_parasitics -$parasitics
@@ -72,6 +92,10 @@ puts $figures "stage $stage"
 puts $figures "setup_wns_ns [format %.3f [worst_slack -max]]"
 puts $figures "setup_tns_ns [format %.3f [total_negative_slack -max]]"
 puts $figures "hold_wns_ns [format %.3f [worst_slack -min]]"
+foreach corner {slow fast} {
+    puts $figures "setup_wns_${corner}_ns [format %.3f [worst_slack -max -scene $corner]]"
+    puts $figures "hold_wns_${corner}_ns [format %.3f [worst_slack -min -scene $corner]]"
+}
 puts $figures "cells $cells"
 puts $figures "flops $flops"
 puts $figures "cell_area_um2 [format %.0f $cell_area]"
