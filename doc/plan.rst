@@ -525,3 +525,40 @@ area is the figure for a goal on ``die_area_um2`` (at most 8,584,725 um2).
 The IR-drop limit of 2% per rail at 1.25 times the heavier workload is 1.6% at
 that workload's power, shared as 1.0% for the top and 0.6% for a partition,
 because the drops of the levels add.
+
+The top's repair keeps a margin over what the flow's own timer reads, and
+sign-off must still read setup and hold at or above zero. The flow's wire
+estimates take each corner at sign-off's RC, as the extraction does: the
+slow corner at maximum RC and the fast corner at minimum RC, with the
+capacitance times 1.12 and 0.88. Each routed layer's capacitance per um is
+fitted to the kit's extraction of the routed top, and the vias take the
+technology LEF's resistance (``flow/scripts/rc_corners.tcl``). The margins
+then cover only what the repair stages still cannot see: the estimates of
+global routing against the extraction of the detailed routes, the ECO's
+removal of cells that drive nothing, and the difference between the flow's
+timer and sign-off's.
+
+The difference was measured on a layout repaired at 0.10 ns of setup and
+0.05 ns of hold, over every endpoint that global-routing repair read within
+0.8 ns (setup) or 0.2 ns (hold) of closure, against the same endpoint timed
+on the extracted layout at sign-off's corners:
+
+===============================================  ===========  ==========
+Loss from global-routing repair to sign-off      Setup, slow  Hold, fast
+===============================================  ===========  ==========
+worst endpoint                                   0.110 ns     0.097 ns
+5% of endpoints lose more than                   0.029 ns     0.046 ns
+sign-off's timer below the flow's, same layout   none         0.010 ns
+===============================================  ===========  ==========
+
+Hold at the slow corner lost at most 0.074 ns, on input ports whose budgets
+count from the mean clock arrival. Each margin is the worst endpoint's loss
+plus the timers' difference, rounded up to 10 ps: 0.11 ns for setup and
+0.11 ns for hold (``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN`` of the
+top). A layout repaired at these margins lost at most 0.107 ns on either
+check. The flow's constraints leave the scan hops between ``clk`` and
+``pclk`` timed for hold, so that shift mode's hold is repaired with the
+same margin. The ECO times the routed layout as sign-off does and repairs
+whatever still misses there. If you change the extraction rules, the
+routing layers or the margins, fit the layer capacitance and measure the
+loss again before you trust the margins.
