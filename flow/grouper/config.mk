@@ -92,7 +92,7 @@ export LAYER_PARASITICS_FILE  = $(PROJECT_DIR)/flow/scripts/rc_corners.tcl
 # sign-off reads below global-routing repair at the same RC corners. The
 # capacitance and slew margins were set for nominal estimates and are kept.
 export HOLD_SLACK_MARGIN  = 0.11
-export SETUP_SLACK_MARGIN = 0.11
+export SETUP_SLACK_MARGIN = 0.07
 export CAP_MARGIN         = 15
 export SLEW_MARGIN        = 10
 
@@ -112,6 +112,7 @@ export PRE_CTS_TCL      = $(PROJECT_DIR)/tools/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/cts_post.tcl
 export REPAIR_SDC             = $(GROUPER_SDC)
+export CTS_REMOVE_UNLOADED    = 1
 
 # Routing up to TopMetal1, none over the partitions, whose abstracts block
 # Metal1 to TopMetal1 but for their supply pins. Antenna cells go beside
@@ -133,6 +134,12 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # behind.
 export ECO_CAP_SCALE  = $(RC_CAP_SCALE)
 export ECO_REPAIRS    = unloaded design setup hold
+
+# Sign-off's timer has read hold on input ports up to 0.05 ns below the
+# flow's on the same parasitics, because each timer takes the port budgets
+# from the register nearest its own mean clock arrival. The ECO therefore
+# repairs hold wherever it reads less than that.
+export ECO_HOLD_GUARD = 0.05
 
 # The partitions' own GDS goes into the top's
 CANCELLER_RESULTS ?= $(PROJECT_DIR)/build/canceller/orfs/results/ihp-sg13g2/canceller/base

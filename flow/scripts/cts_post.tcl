@@ -54,6 +54,14 @@ if {[info exists ::env(SCAN_HEAD_CLOCK_CELL)] && $::env(SCAN_HEAD_CLOCK_CELL) ne
     global_connect
     puts "cts_post: the clocks of $heads chain heads go through one $::env(SCAN_HEAD_CLOCK_CELL)"
 }
+
+# Remove the cells that placement repair left driving nothing before repair
+# reads hold. Their inputs load nets on hold paths, and a removal after
+# repair takes up to 0.05 ns of hold that it had counted on.
+if {[info exists ::env(CTS_REMOVE_UNLOADED)] && $::env(CTS_REMOVE_UNLOADED)} {
+    source [file join [file dirname [info script]] unloaded.tcl]
+    puts "cts_post: removed [remove_unloaded] cells that drive nothing"
+}
 estimate_parasitics -placement
 
 # Repair setup and hold, then legalize what the repair added. The repair

@@ -105,7 +105,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 extract_corners before
 set before [measure before]
 
-# Choose the repairs that the misses call for
+# Choose the repairs that the misses call for. Hold counts as missed below
+# ECO_HOLD_GUARD, where a level's timer and sign-off's can disagree, and is
+# then repaired up to the guard alone, since the level's margin was spent
+# before routing.
+set hold_guard 0.0
+if {[info exists ::env(ECO_HOLD_GUARD)] && $::env(ECO_HOLD_GUARD) ne ""} {
+    set hold_guard $::env(ECO_HOLD_GUARD)
+}
 source [file join [file dirname [info script]] unloaded.tcl]
 set repairs {}
 if {"unloaded" in $::env(ECO_REPAIRS) && [llength [unloaded_cells]] > 0} {
@@ -119,7 +126,7 @@ dict with before {
     if {"setup" in $::env(ECO_REPAIRS) && $setup_wns_ns < 0} {
         lappend repairs setup
     }
-    if {"hold" in $::env(ECO_REPAIRS) && $hold_wns_ns < 0} {
+    if {"hold" in $::env(ECO_REPAIRS) && $hold_wns_ns < $hold_guard} {
         lappend repairs hold
     }
 }
@@ -174,7 +181,11 @@ if {"setup" in $repairs} {
         -skip_cell_moves -skip_placing_again -verbose
 }
 if {"hold" in $repairs} {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves -skip_placing_again -verbose
+    set hold_margin $::env(HOLD_SLACK_MARGIN)
+    if {$hold_guard > 0} {
+        set hold_margin $hold_guard
+    }
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again -verbose
 }
 
 # Legalize the new and resized cells, with every other cell locked

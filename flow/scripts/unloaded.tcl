@@ -33,7 +33,7 @@ proc remove_unloaded {} {
     while {[llength [set cells [unloaded_cells]]] > 0} {
         foreach inst $cells {
             set nets [lmap term [$inst getITerms] {$term getNet}]
-            puts "eco: removing [$inst getName] ([[$inst getMaster] getName]), which drives nothing"
+            puts "unloaded: removing [$inst getName] ([[$inst getMaster] getName]), which drives nothing"
             odb::dbInst_destroy $inst
             incr removed
             foreach net $nets {
