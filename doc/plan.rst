@@ -532,33 +532,40 @@ estimates take each corner at sign-off's RC, as the extraction does: the
 slow corner at maximum RC and the fast corner at minimum RC, with the
 capacitance times 1.12 and 0.88. Each routed layer's capacitance per um is
 fitted to the kit's extraction of the routed top, and the vias take the
-technology LEF's resistance (``flow/scripts/rc_corners.tcl``). The margins
-then cover only what the repair stages still cannot see: the estimates of
-global routing against the extraction of the detailed routes, the ECO's
-removal of cells that drive nothing, and the difference between the flow's
-timer and sign-off's.
+technology LEF's resistance (``flow/scripts/rc_corners.tcl``). The cells
+that placement repair leaves driving nothing are removed before the clock
+tree's repair reads hold, not after routing. The margins then cover what
+the repair stages still cannot see: the estimates of global routing against
+the extraction of the detailed routes, and most of all the clock tree's
+arrival. Clock wires extract at about 30% less capacitance per um on Metal4
+and Metal5 than signal wires, which one value per layer cannot tell apart,
+so the estimates put the fast corner's clock arrival 0.2 to 0.3 ns late and
+move the skew between registers by up to 0.1 ns.
 
-The difference was measured on a layout repaired at 0.10 ns of setup and
-0.05 ns of hold, over every endpoint that global-routing repair read within
-0.8 ns (setup) or 0.2 ns (hold) of closure, against the same endpoint timed
-on the extracted layout at sign-off's corners:
+The loss was measured on two layouts built this way, over every endpoint
+that global-routing repair read within 0.8 ns (setup) or 0.2 ns (hold) of
+closure, against the same endpoint timed on the extracted layout at
+sign-off's corners, and sign-off's own timer was compared with the flow's
+on each whole layout:
 
-===============================================  ===========  ==========
-Loss from global-routing repair to sign-off      Setup, slow  Hold, fast
-===============================================  ===========  ==========
-worst endpoint                                   0.110 ns     0.097 ns
-5% of endpoints lose more than                   0.029 ns     0.046 ns
-sign-off's timer below the flow's, same layout   none         0.010 ns
-===============================================  ===========  ==========
+===============================================  ===========  ==========  ==========
+Loss from global-routing repair to sign-off      Setup, slow  Hold, fast  Hold, slow
+===============================================  ===========  ==========  ==========
+worst endpoint, flow's timer                     0.063 ns     0.102 ns    0.024 ns
+sign-off's timer below the flow's, whole layout  none         0.022 ns    0.050 ns
+===============================================  ===========  ==========  ==========
 
-Hold at the slow corner lost at most 0.074 ns, on input ports whose budgets
-count from the mean clock arrival. Each margin is the worst endpoint's loss
-plus the timers' difference, rounded up to 10 ps: 0.11 ns for setup and
-0.11 ns for hold (``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN`` of the
-top). A layout repaired at these margins lost at most 0.107 ns on either
-check. The flow's constraints leave the scan hops between ``clk`` and
-``pclk`` timed for hold, so that shift mode's hold is repaired with the
-same margin. The ECO times the routed layout as sign-off does and repairs
-whatever still misses there. If you change the extraction rules, the
+Each margin is the worst endpoint's loss rounded up to 10 ps: 0.07 ns for
+setup and 0.11 ns for hold (``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN``
+of the top). The timers' difference is not added to them. It lies on the
+input ports, whose budgets count from the mean clock arrival, which each
+timer takes from a register of its own. A margin before routing does not
+reach these paths either: an input port that global-routing repair read at
++0.23 ns lost 0.19 ns with the routed tree's skew, and sign-off then read it
+at -0.008 ns on a layout repaired to 0.09 ns of hold. The ECO, which times
+the routed layout at sign-off's corners, therefore repairs hold wherever it
+reads less than 0.05 ns (``ECO_HOLD_GUARD``), up to that figure. The flow's constraints leave the scan
+hops between ``clk`` and ``pclk`` timed for hold, so that shift mode's hold
+is repaired with the same margin. If you change the extraction rules, the
 routing layers or the margins, fit the layer capacitance and measure the
 loss again before you trust the margins.

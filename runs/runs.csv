@@ -70,5 +70,8 @@ grouper_eco_first,2026-12-24,3ce63bb,grouper,ECO (10 cells resized and 26 nets r
 release_1_0_bars,2026-12-24,5d1c82b,canceller,sign-off at the release bars (make signoff on a clean clone),0.093,0.000,0.052,,0,19723,690525,51.9
 release_1_0_bars,2026-12-24,5d1c82b,grouper,sign-off at the release bars (make signoff on a clean clone),0.212,0.000,0.096,,0,20239,327944,
 top_margins_base,2026-12-24,7ddb94c,grouper,detailed routing and ECO (flow's timer at sign-off's RC corners),0.297,0.000,0.099,0,0,20247,327561,71.9
-top_margins_fix1,2026-12-24,uncommitted,grouper,sign-off slack group (repair at RC corners; margins 0.10 and 0.05 ns),0.469,0.000,0.030,0,0,20181,329900,71.9
-top_margins_fix2,2026-12-24,82d3b8a,grouper,sign-off slack group (repair at RC corners; margins 0.11 ns),0.460,0.000,0.039,0,0,20088,329025,71.9
+top_margins_a,2026-12-24,uncommitted,grouper,sign-off slack group (repair at RC corners; margins 0.10 and 0.05 ns),0.469,0.000,0.030,0,0,20181,329900,71.9
+top_margins_b,2026-12-24,82d3b8a,grouper,sign-off slack group (repair at RC corners; margins 0.11 ns),0.460,0.000,0.039,0,0,20088,329025,71.9
+top_margins_c,2026-12-24,uncommitted,grouper,sign-off slack group (dead cells removed before clock-tree repair; margins 0.11 ns),0.547,0.000,0.068,0,0,20326,330651,71.9
+top_margins_d,2026-12-24,uncommitted,grouper,sign-off slack group failed (margins 0.07 and 0.09 ns; input-port hold),0.640,0.000,-0.008,1,0,20104,327666,71.9
+top_margins_e,2026-12-24,dd09495,grouper,sign-off slack group (margins 0.07 and 0.11 ns; ECO hold guard 0.05 ns),0.621,0.000,0.029,3,0,20283,329867,71.9
