@@ -122,7 +122,8 @@ handoff: views-canceller views-grouper
 	@find $(HANDOFF) -type f | sort | xargs ls -l
 
 # Read every handed-off file back in the tool that will use it: the
-# abstracts placed as blocks, the GDS in a layout viewer, the netlists and
+# abstracts placed as blocks, with their pins' antenna figures as the
+# router holds them, the GDS in a layout viewer, the netlists and
 # SPEF in a timer, the timing views against flat timing at each corner,
 # and the standalone constraints against the project's own. Each step runs
 # to its verdict, and the target fails if any of them failed.
@@ -141,6 +142,10 @@ handoff-readback-lef:
 	@READBACK_LEFS='$(TECH_LEF) $(CELL_LEFS) $(HANDOFF)/canceller/canceller.lef $(HANDOFF)/grouper/grouper.lef' \
 	READBACK_BLOCKS='canceller grouper' openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/read_back_lef.tcl \
 	    > $(HANDOFF_READBACK)/lef.log 2>&1; status=$$?; grep "^read_back_lef\|ERROR" $(HANDOFF_READBACK)/lef.log; exit $$status
+	@READBACK_LEFS='$(TECH_LEF) $(CELL_LEFS) $(HANDOFF)/canceller/canceller.lef $(HANDOFF)/grouper/grouper.lef' \
+	READBACK_BLOCKS='canceller grouper' openroad -python -exit -no_init flow/scripts/read_back_antennas.py \
+	    > $(HANDOFF_READBACK)/lef_antennas.log 2>&1; status=$$?; \
+	    grep "^read_back_antennas\|ERROR\|Error" $(HANDOFF_READBACK)/lef_antennas.log; exit $$status
 
 handoff-readback-gds:
 	@mkdir -p $(HANDOFF_READBACK)

@@ -153,5 +153,8 @@ if {$corner eq "slow"} {
     puts -nonewline $handle [join $text "\n"]
     close $handle
     puts "write_views: $lef_file, [llength $keepouts] keep-outs"
+
+    # Give every signal pin the antenna figures of the routed block
+    source [file join [file dirname [info script]] pin_antennas.tcl]
 }
 puts "write_views: [file join $::env(VIEW_DIR) ${name}_$corner.lib]"
