@@ -108,12 +108,12 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/cts_post.tcl
 export REPAIR_SDC             = $(GROUPER_SDC)
 
 # Routing up to TopMetal1, none over the partitions, whose abstracts block
-# Metal1 to TopMetal1 but for their supply pins. Antenna cells go beside
-# the partitions' inputs and the gates that they drive before global
-# routing, since the abstract carries no antenna figures of its own wires.
+# Metal1 to TopMetal1 but for their supply pins. The abstracts carry their
+# pins' antenna figures, so the router's repair places the antenna cells.
+# A buffer goes beside each partition input that a distant top cell drives
+# before global routing.
 export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
-export ANTENNA_CELL         = sg13g2_antennanp
 export ANTENNA_BUFFER_CELL  = sg13g2_buf_2
 export ANTENNA_BUFFER_REACH = 150
 
