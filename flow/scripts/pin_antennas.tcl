@@ -64,7 +64,9 @@ foreach term [$block getBTerms] {
         diffusion $diffusion metal $metal layer $top_layer]
 }
 
-# Read the abstract's own figures, pin by pin
+# Read the abstract's own figures, pin by pin. A figure given on several
+# layers counts what has joined the pin up to each, so the largest is the
+# pin's whole area.
 set handle [open $lef_file]
 set lines [split [read $handle] "\n"]
 close $handle
@@ -80,7 +82,7 @@ foreach line $lines {
         ANTENNAGATEAREA - ANTENNADIFFAREA {
             if {$pin eq ""} continue
             set key [expr {[lindex $words 0] eq "ANTENNAGATEAREA" ? "gate" : "diffusion"}]
-            dict set written $pin $key [expr {[dict get $written $pin $key] + [lindex $words 1]}]
+            dict set written $pin $key [expr {max([dict get $written $pin $key], [lindex $words 1])}]
             dict set written $pin given 1
         }
         END {

@@ -9,7 +9,9 @@ import openroad
 lefs = os.environ["READBACK_LEFS"].split()
 blocks = os.environ["READBACK_BLOCKS"].split()
 
-# Read the figures from each abstract's text, pin by pin
+# Read the figures from each abstract's text, pin by pin. A figure on
+# several layers counts what has joined the pin up to each, so the largest
+# is the pin's whole area.
 written = {}
 for path in lefs:
     macro = None
@@ -28,7 +30,7 @@ for path in lefs:
                 pin = None
             elif pin and words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
                 key = "gate" if words[0] == "ANTENNAGATEAREA" else "diffusion"
-                written[macro][pin][key] += float(words[1])
+                written[macro][pin][key] = max(written[macro][pin][key], float(words[1]))
                 written[macro][pin]["layers"] += "LAYER" in words
 
 # Load the same files into the database
@@ -55,8 +57,8 @@ for name in blocks:
         if mterm.hasDefaultAntennaModel():
             gate_areas = mterm.getDefaultAntennaModel().getGateArea()
         diffusion_areas = mterm.getDiffArea()
-        gate = sum(area for area, _ in gate_areas)
-        diffusion = sum(area for area, _ in diffusion_areas)
+        gate = max((area for area, _ in gate_areas), default=0.0)
+        diffusion = max((area for area, _ in diffusion_areas), default=0.0)
         layers = [layer.getName() for _, layer in gate_areas + diffusion_areas if layer is not None]
         expected = written.get(name, {}).get(pin)
         if expected is None:
