@@ -267,6 +267,32 @@ check-power: $(foreach level,$(CHECKS_LEVELS),check-power-$(level))
 check-utilization:
 	@$(PYTHON) scripts/checks/utilization.py --def $(CHECKS_canceller_DEF) --vars $(CHECKS_canceller_VARS)
 
+# Antennas in the top's merged GDS, by the kit's deck made strict: a diode
+# or a driver protects a gate on a layer only once that layer joins them.
+# The deck as shipped lets a diode that only a higher metal joins protect
+# the lower ones too, which passes a net across a partition's edge whose
+# gate meets the diode only inside the partition. The run takes over half
+# an hour, so it stays out of the checks above. scripts/checks/antenna_case.py
+# writes two small layouts that it must fail (CHECKS_ANTENNA_GDS and
+# CHECKS_ANTENNA_TOP=antenna_case).
+CHECKS_ANTENNA_DECKS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+CHECKS_ANTENNA_THREADS ?= 4
+CHECKS_ANTENNA_GDS     ?= $(GROUPER_RESULTS)/6_final.gds
+CHECKS_ANTENNA_TOP     ?= grouper
+.PHONY: check-antennas
+check-antennas:
+	@mkdir -p $(CHECKS_BUILD)/antennas
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(CHECKS_ANTENNA_DECKS)'|" \
+	    $(CHECKS_ANTENNA_DECKS)/antenna.drc > $(CHECKS_BUILD)/antennas/strict.drc
+	@echo "antennas: strict deck on $(CHECKS_ANTENNA_GDS), $(CHECKS_ANTENNA_THREADS) threads"
+	@rm -f $(CHECKS_BUILD)/antennas/$(CHECKS_ANTENNA_TOP).lyrdb
+	@klayout -b -r $(CHECKS_BUILD)/antennas/strict.drc -rd input=$(abspath $(CHECKS_ANTENNA_GDS)) -rd topcell=$(CHECKS_ANTENNA_TOP) \
+	    -rd report=$(abspath $(CHECKS_BUILD))/antennas/$(CHECKS_ANTENNA_TOP).lyrdb -rd threads=$(CHECKS_ANTENNA_THREADS) \
+	    > $(CHECKS_BUILD)/antennas/$(CHECKS_ANTENNA_TOP).log 2>&1 || { tail -20 $(CHECKS_BUILD)/antennas/$(CHECKS_ANTENNA_TOP).log; exit 1; }
+	@$(PYTHON) scripts/checks/antenna_report.py --report $(CHECKS_BUILD)/antennas/$(CHECKS_ANTENNA_TOP).lyrdb \
+	    --log $(CHECKS_BUILD)/antennas/$(CHECKS_ANTENNA_TOP).log
+
 clean: clean-checks
 clean-checks:
 	rm -rf $(CHECKS_BUILD) $(CHECKS_canceller_SPEF_DIR) $(CHECKS_grouper_SPEF_DIR)
