@@ -480,6 +480,32 @@ it, joined by a via array along the overlap. The straps end on a VDD bus and
 a VSS bus along the north and south edges, where the chip grid enters at
 three taps per net on each edge, outside the keep-out.
 
+Antennas across the partitions' edges
+-------------------------------------
+
+A net that crosses a partition's edge is checked at the top against the
+partition's abstract. Every signal pin of the abstract carries the antenna
+figures of the routed partition: on an input the gate area that it reaches
+inside, on an output the diffusion of its driver, and on an input that has
+a diode inside also that diode's diffusion. Each figure names the layer at
+which it joins the pin. The views step compares the figures with the routed
+database and fails on any difference, and the hand-off read-back checks
+that the router reads them.
+
+The top places no antenna diode of its own accord. Its router repairs
+antennas in global and in detailed routing against these figures, so a
+diode is placed only where the top's own wires break the rule. A buffer is
+placed just outside every partition input whose driver lies more than
+150 um away (``ANTENNA_BUFFER_REACH``), so that a long top wire ends on a
+gate of the top.
+
+Note that the router takes every figure as joined at the pin's own layer
+and ignores the partition's own metal on the pin's net, while a driver that
+only the partition's upper metal joins leaves a top gate unprotected while
+the lower metals are made. ``make check-antennas`` runs the kit's antenna
+deck on the top's merged GDS with a diode counted on a layer only once that
+layer joins it to the gate, and must find no fault.
+
 Sizes and margins
 -----------------
 

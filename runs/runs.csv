@@ -69,3 +69,5 @@ grouper_eco_first,2026-12-24,3ce63bb,grouper,detailed routing (the ECO stage's t
 grouper_eco_first,2026-12-24,3ce63bb,grouper,ECO (10 cells resized and 26 nets routed again),0.572,0.000,0.099,,0,,,
 release_1_0_bars,2026-12-24,5d1c82b,canceller,sign-off at the release bars (make signoff on a clean clone),0.093,0.000,0.052,,0,19723,690525,51.9
 release_1_0_bars,2026-12-24,5d1c82b,grouper,sign-off at the release bars (make signoff on a clean clone),0.212,0.000,0.096,,0,20239,327944,
+partition_antenna_figures,2026-12-24,06c7d8f,grouper,detailed routing and ECO (no diodes placed before routing),0.676,0.000,0.120,0,0,19697,325959,71.9
+partition_antenna_figures,2026-12-24,06c7d8f,grouper,sign-off (only slack; electrical; routing; antenna),0.426,0.000,0.088,,,19697,325959,
