@@ -85,3 +85,5 @@ top_margins_b,2026-12-24,82d3b8a,grouper,sign-off slack group (repair at RC corn
 top_margins_c,2026-12-24,uncommitted,grouper,sign-off slack group (dead cells removed before clock-tree repair; margins 0.11 ns),0.547,0.000,0.068,0,0,20326,330651,71.9
 top_margins_d,2026-12-24,uncommitted,grouper,sign-off slack group failed (margins 0.07 and 0.09 ns; input-port hold),0.640,0.000,-0.008,1,0,20104,327666,71.9
 top_margins_e,2026-12-24,dd09495,grouper,sign-off slack group (margins 0.07 and 0.11 ns; ECO hold guard 0.05 ns),0.621,0.000,0.029,3,0,20283,329867,71.9
+partition_antenna_figures,2026-12-24,06c7d8f,grouper,detailed routing and ECO (no diodes placed before routing),0.676,0.000,0.120,0,0,19697,325959,71.9
+partition_antenna_figures,2026-12-24,06c7d8f,grouper,sign-off (only slack; electrical; routing; antenna),0.426,0.000,0.088,,,19697,325959,
