@@ -101,7 +101,7 @@ CHECKS_WINDOW_bist_clean := bist_from_ns bist_to_ns
 CHECKS_TARGETS := check-xprop check-scan check-chains check-timing check-skew check-utilization \
     check-power check-clock-slew
 
-.PHONY: checks $(CHECKS_TARGETS) clean-checks
+.PHONY: checks $(CHECKS_TARGETS) clean-checks clock-gating
 
 # Every check, each to its verdict, then one verdict over all
 checks:
@@ -252,6 +252,22 @@ check-power-$(1): $$(foreach workload,$(CHECKS_WORKLOADS),$(CHECKS_BUILD)/power/
 	@$(PYTHON) scripts/checks/power_compare.py --level $(1) --folder $(CHECKS_BUILD)/power/$(1) \
 	    --workloads $(CHECKS_WORKLOADS) --signoff $$(CHECKS_$(1)_SIGNOFF)
 
+# Clock gates of the netlist, with each gate's enable activity and the
+# change rate of each register bank over the workload window
+.PHONY: clock-gating-$(1)
+clock-gating-$(1):
+	@echo "clock gating: $(1), bench run workload on $$(firstword $$(CHECKS_$(1)_NETLISTS))"
+	$$(call checks_simulate,$$(CHECKS_CELL_MODELS) $$(CHECKS_$(1)_POWER_SOURCES) $$(CHECKS_BENCH),power_dump_tb, \
+	    $(CHECKS_BUILD)/gating/$(1)/workload.log,+test=workload +seed=$(CHECKS_SEED) +period_ns=$(CHECKS_CORE_PERIOD) \
+	    +vcd=$(CHECKS_BUILD)/gating/$(1)/workload.vcd,$$(CHECKS_$(1)_POWER_DUMP))
+	$$(call checks_judge,$(CHECKS_BUILD)/gating/$(1)/workload.log,BENCH)
+	@$(PYTHON) scripts/clock_gating.py --netlist $$(firstword $$(CHECKS_$(1)_NETLISTS)) --module $(1) \
+	    --liberty $(CHECKS_TYP_LIBS) --clocks $$(CHECKS_$(1)_CLOCKS) --blocks $$(CHECKS_$(1)_BLOCK_LEVEL) \
+	    --vcd $(CHECKS_BUILD)/gating/$(1)/workload.vcd --scope $$(CHECKS_$(1)_POWER_SCOPE) \
+	    --log $(CHECKS_BUILD)/gating/$(1)/workload.log --banks $(CHECKS_BUILD)/gating/$(1)/banks.txt \
+	    --out $(CHECKS_BUILD)/gating/$(1)/gates.txt
+	@rm -f $(CHECKS_BUILD)/gating/$(1)/workload.vcd
+
 endef
 $(foreach level,canceller grouper,$(eval $(call checks_level,$(level))))
 
@@ -262,6 +278,7 @@ check-timing: $(foreach level,$(CHECKS_LEVELS),check-timing-$(level))
 check-skew: $(foreach level,$(CHECKS_LEVELS),check-skew-$(level))
 check-clock-slew: $(foreach level,$(CHECKS_LEVELS),check-clock-slew-$(level))
 check-power: $(foreach level,$(CHECKS_LEVELS),check-power-$(level))
+clock-gating: $(foreach level,$(CHECKS_LEVELS),clock-gating-$(level))
 
 # Utilization of the routed partition, which every instance shares
 check-utilization:
