@@ -4,6 +4,7 @@ module bin_framer
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       in_valid,
   input  logic       in_first,
   input  logic [3:0] cfg_shift,
@@ -101,7 +102,6 @@ module bin_framer
       parity       <= 1'b0;
       adapt        <= 1'b0;
       freeze       <= 1'b0;
-      bin_shift    <= '0;
       bin_valid    <= 1'b0;
       bin_first    <= 1'b0;
       bin_clearing <= 1'b0;
@@ -123,14 +123,29 @@ module bin_framer
         adapt     <= adapt_next;
         freeze    <= freeze_next;
       end
-      if (take && restart) begin
-        bin_shift <= cfg_shift;
-      end
       if (cfg_clear) begin
         frame_err <= 1'b0;
       end else if (error) begin
         frame_err <= 1'b1;
       end
+    end
+  end
+
+  // sample the forgetting shift at the first bin of each spectrum
+  logic shift_clk;
+
+  clock_gate u_gate_shift (
+    .clk         (clk),
+    .enable      (take && restart),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_shift <= '0;
+    end else begin
+      bin_shift <= cfg_shift;
     end
   end
 

@@ -4,6 +4,7 @@ module bist_collar
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bist_en,
   input  logic [11:0] cmd,
   input  logic [31:0] a_dout,
@@ -112,12 +113,17 @@ module bist_collar
     end
   end
 
-  // The collar has no scan enable, so this register holds with a plain
-  // enable instead of a clock gate.
-  always_ff @(posedge clk) begin
-    if (access_read) begin
-      read_data <= access_port_b ? b_dout : a_dout;
-    end
+  logic read_clk;
+
+  clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (access_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= access_port_b ? b_dout : a_dout;
   end
 
   // compare and keep the sticky fail

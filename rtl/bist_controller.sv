@@ -119,12 +119,21 @@ module bist_controller
   // The TAP keeps its synchronized copy of the finished flag for up to three
   // tck cycles after the flag falls, so the status may change only 32 cycles
   // after a start, even when the mask is empty.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic settle_clk;
+
+  clock_gate u_gate_settle (
+    .clk         (clk),
+    .enable      (start || !settled),
+    .test_enable (scan_en),
+    .gated_clk   (settle_clk)
+  );
+
+  always_ff @(posedge settle_clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= 5'd0;
     end else if (start) begin
       settle_count <= 5'd31;
-    end else if (!settled) begin
+    end else begin
       settle_count <= settle_count - 5'd1;
     end
   end
@@ -132,18 +141,12 @@ module bist_controller
   // run the test
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= IDLE;
-      wait_count    <= 4'd0;
-      march_port_b  <= 1'b0;
-      march_element <= 3'd0;
-      march_step    <= 8'd0;
-      march_second  <= 1'b0;
-      bist_en       <= 20'd0;
-      bist_cmd      <= {BIST_OP_IDLE, 10'd0};
-      running       <= 1'b0;
-      cancel        <= 1'b0;
-      unlock        <= 4'd0;
-      finished      <= 1'b0;
+      state    <= IDLE;
+      bist_cmd <= {BIST_OP_IDLE, 10'd0};
+      running  <= 1'b0;
+      cancel   <= 1'b0;
+      unlock   <= 4'd0;
+      finished <= 1'b0;
     end else begin
       cancel   <= start;
       unlock   <= 4'd0;
@@ -151,58 +154,38 @@ module bist_controller
       case (state)
         IDLE: begin
           if (start) begin
-            state         <= empty ? FINISH : HOLD;
-            running       <= !empty;
-            finished      <= 1'b0;
-            wait_count    <= 4'd2;
-            march_port_b  <= 1'b0;
-            march_element <= 3'd0;
-            march_step    <= 8'd0;
-            march_second  <= 1'b0;
+            state    <= empty ? FINISH : HOLD;
+            running  <= !empty;
+            finished <= 1'b0;
           end
         end
         HOLD: begin
-          wait_count <= wait_count - 4'd1;
           if (wait_count == 4'd0) begin
-            state      <= ENABLE;
-            bist_en    <= run_mask;
-            wait_count <= 4'd4;
+            state <= ENABLE;
           end
         end
         ENABLE: begin
-          wait_count <= wait_count - 4'd1;
           if (wait_count == 4'd0) begin
             state    <= MARCH;
             bist_cmd <= {BIST_OP_CLEAR, 10'd0};
           end
         end
         MARCH: begin
-          bist_cmd     <= {op, march_port_b, data, address};
-          march_step   <= (paired && !march_second) ? march_step : march_step + 8'd1;
-          march_second <= paired && !march_second;
-          if (element_end) begin
-            march_element <= march_element == 3'd5 ? 3'd0 : march_element + 3'd1;
-            march_port_b  <= march_port_b || march_element == 3'd5;
-          end
+          bist_cmd <= {op, march_port_b, data, address};
           if (march_end) begin
-            state      <= DRAIN;
-            wait_count <= 4'd7;
+            state <= DRAIN;
           end
         end
         DRAIN: begin
-          wait_count <= wait_count - 4'd1;
           if (wait_count == 4'd0) begin
-            state      <= DISABLE;
-            bist_en    <= 20'd0;
-            wait_count <= 4'd3;
-            unlock[0]  <= run_mask[3:0] == 4'd0;
-            unlock[1]  <= run_mask[7:4] == 4'd0;
-            unlock[2]  <= run_mask[11:8] == 4'd0;
-            unlock[3]  <= run_mask[15:12] == 4'd0;
+            state     <= DISABLE;
+            unlock[0] <= run_mask[3:0] == 4'd0;
+            unlock[1] <= run_mask[7:4] == 4'd0;
+            unlock[2] <= run_mask[11:8] == 4'd0;
+            unlock[3] <= run_mask[15:12] == 4'd0;
           end
         end
         DISABLE: begin
-          wait_count <= wait_count - 4'd1;
           if (wait_count == 4'd0) begin
             state <= FINISH;
           end
@@ -218,6 +201,88 @@ module bist_controller
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // count the waits between the phases of a run
+  logic wait_load;
+  logic wait_clk;
+
+  assign wait_load = start || state == HOLD || state == ENABLE || (state == MARCH && march_end) || state == DRAIN
+                     || state == DISABLE;
+
+  clock_gate u_gate_wait (
+    .clk         (clk),
+    .enable      (wait_load),
+    .test_enable (scan_en),
+    .gated_clk   (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_count <= 4'd0;
+    end else if (start) begin
+      wait_count <= 4'd2;
+    end else if (state == HOLD && wait_count == 4'd0) begin
+      wait_count <= 4'd4;
+    end else if (state == MARCH) begin
+      wait_count <= 4'd7;
+    end else if (state == DRAIN && wait_count == 4'd0) begin
+      wait_count <= 4'd3;
+    end else begin
+      wait_count <= wait_count - 4'd1;
+    end
+  end
+
+  // step the march
+  logic march_clk;
+
+  clock_gate u_gate_march (
+    .clk         (clk),
+    .enable      (start || state == MARCH),
+    .test_enable (scan_en),
+    .gated_clk   (march_clk)
+  );
+
+  always_ff @(posedge march_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      march_port_b  <= 1'b0;
+      march_element <= 3'd0;
+      march_step    <= 8'd0;
+      march_second  <= 1'b0;
+    end else if (start) begin
+      march_port_b  <= 1'b0;
+      march_element <= 3'd0;
+      march_step    <= 8'd0;
+      march_second  <= 1'b0;
+    end else begin
+      march_step   <= (paired && !march_second) ? march_step : march_step + 8'd1;
+      march_second <= paired && !march_second;
+      if (element_end) begin
+        march_element <= march_element == 3'd5 ? 3'd0 : march_element + 3'd1;
+        march_port_b  <= march_port_b || march_element == 3'd5;
+      end
+    end
+  end
+
+  // enable the macros after the hold and disable them after the drain
+  logic enable_load;
+  logic enable_clk;
+
+  assign enable_load = (state == HOLD || state == DRAIN) && wait_count == 4'd0;
+
+  clock_gate u_gate_enable (
+    .clk         (clk),
+    .enable      (enable_load),
+    .test_enable (scan_en),
+    .gated_clk   (enable_clk)
+  );
+
+  always_ff @(posedge enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en <= 20'd0;
+    end else begin
+      bist_en <= state == HOLD ? run_mask : 20'd0;
     end
   end
 

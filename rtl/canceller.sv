@@ -77,6 +77,7 @@ module canceller
   bin_framer u_framer (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .in_valid     (in_valid),
     .in_first     (in_first),
     .cfg_shift    (cfg_shift),
@@ -262,6 +263,7 @@ module canceller
   bist_collar u_collar_power (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .bist_en     (macro_bist_en[MACRO_POWER]),
     .cmd         (collar_cmd),
     .a_dout      (power_word),
@@ -304,6 +306,7 @@ module canceller
   bist_collar u_collar_corr_re (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .bist_en     (macro_bist_en[MACRO_CORR_RE]),
     .cmd         (collar_cmd),
     .a_dout      (corr_re_word),
@@ -346,6 +349,7 @@ module canceller
   bist_collar u_collar_corr_im (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .bist_en     (macro_bist_en[MACRO_CORR_IM]),
     .cmd         (collar_cmd),
     .a_dout      (corr_im_word),
@@ -388,6 +392,7 @@ module canceller
   bist_collar u_collar_weight (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .bist_en     (macro_bist_en[MACRO_WEIGHT]),
     .cmd         (collar_cmd),
     .a_dout      (weight_read),

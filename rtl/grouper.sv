@@ -549,6 +549,7 @@ module grouper
   bist_collar u_collar_resid0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .bist_en     (resid_bist_en[0]),
     .cmd         (resid_cmd),
     .a_dout      (a_dout0),
@@ -638,6 +639,7 @@ module grouper
   bist_collar u_collar_resid1 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .bist_en     (resid_bist_en[1]),
     .cmd         (resid_cmd),
     .a_dout      (a_dout1),
@@ -727,6 +729,7 @@ module grouper
   bist_collar u_collar_resid2 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .bist_en     (resid_bist_en[2]),
     .cmd         (resid_cmd),
     .a_dout      (a_dout2),
@@ -816,6 +819,7 @@ module grouper
   bist_collar u_collar_resid3 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .bist_en     (resid_bist_en[3]),
     .cmd         (resid_cmd),
     .a_dout      (a_dout3),

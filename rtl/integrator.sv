@@ -94,11 +94,9 @@ module integrator (
   // run the integration
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state    <= IDLE;
-      done     <= 1'b0;
-      aborted  <= 1'b0;
-      spectrum <= 16'd0;
-      add_mode <= 1'b0;
+      state   <= IDLE;
+      done    <= 1'b0;
+      aborted <= 1'b0;
     end else if (start) begin
       state   <= ARMED;
       done    <= 1'b0;
@@ -110,20 +108,12 @@ module integrator (
       case (state)
         ARMED: begin
           if (boundary) begin
-            state    <= RUNNING;
-            spectrum <= 16'd1;
-            add_mode <= 1'b0;
+            state <= RUNNING;
           end
         end
         RUNNING: begin
           if (take_last) begin
             state <= FLUSH;
-          end else if (boundary && complete) begin
-            spectrum <= spectrum + 16'd1;
-            add_mode <= 1'b1;
-          end else if (boundary) begin
-            spectrum <= 16'd1;
-            add_mode <= 1'b0;
           end
         end
         FLUSH: begin
@@ -136,6 +126,32 @@ module integrator (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // count the spectra at each boundary, from 1 after the first
+  logic spectrum_load;
+  logic clk_spectrum;
+
+  assign spectrum_load = !flush && boundary && (state == ARMED || (state == RUNNING && !take_last));
+
+  clock_gate u_gate_spectrum (
+    .clk         (clk),
+    .enable      (spectrum_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_spectrum)
+  );
+
+  always_ff @(posedge clk_spectrum or negedge rst_n) begin
+    if (!rst_n) begin
+      spectrum <= 16'd0;
+      add_mode <= 1'b0;
+    end else if (state == RUNNING && complete) begin
+      spectrum <= spectrum + 16'd1;
+      add_mode <= 1'b1;
+    end else begin
+      spectrum <= 16'd1;
+      add_mode <= 1'b0;
     end
   end
 
