@@ -675,7 +675,7 @@ def main():
                 if edges:
                     fraction = activity[1][(gate["root"], gate["enable"])] / edges
                     weighted += fraction * gate["flops"]
-                    enable = f"{fraction:8.1%}"
+                    enable = f"{fraction:8.2%}"
             say(f"{name:58} {gate['root']:6} {gate['flops']:6d} {enable:>8}  {gate['enable']}, {gate['test']}")
         empty = [name for name, gate in gates.items() if gate["flops"] == 0 and gate["latches"] == 0]
         if activity and totals[0]:
@@ -717,9 +717,12 @@ def main():
         for clock in args.no_gates_in:
             if clock not in args.clocks:
                 raise Failure(f"--no-gates-in names {clock}, which is not one of the clocks")
-            for flop in flops:
-                if flop["root"] == clock and flop["gate"]:
+            domain = [flop for flop in flops if flop["root"] == clock]
+            for flop in domain:
+                if flop["gate"]:
                     failures.append(f"clock gate {flop['gate']} drives {flop['name']} of the {clock} domain")
+            if not any(flop["gate"] for flop in domain):
+                say(f"clock gating: {clock}: {len(domain)} registers, none behind a clock gate")
         for failure in failures:
             say(f"clock gating: {failure}")
         if args.out:

@@ -62,6 +62,7 @@ CHECKS_canceller_CHAINS      ?= $(CANCELLER_BUILD)/handoff/canceller_scan_chains
 CHECKS_canceller_CHAIN_COUNT := 8
 CHECKS_canceller_CLOCKS      := clk
 CHECKS_canceller_SCAN_HOLD   := test_mode=1 rst_n=1
+CHECKS_canceller_UNGATED_CLOCKS :=
 CHECKS_canceller_CHAINS_ARGS  =
 CHECKS_canceller_SDC_DIR     ?= constraints/canceller
 CHECKS_canceller_SIGNOFF     ?= signoff/canceller.toml
@@ -87,6 +88,7 @@ CHECKS_grouper_CHAINS      ?= $(GROUPER_BUILD)/handoff/grouper_scan_chains.txt
 CHECKS_grouper_CHAIN_COUNT := 32
 CHECKS_grouper_CLOCKS      := clk pclk tck
 CHECKS_grouper_SCAN_HOLD   := test_mode=1 rst_n=1 prst_n=1 trst_n=1
+CHECKS_grouper_UNGATED_CLOCKS := tck
 CHECKS_grouper_CHAINS_ARGS  = --lef $(GROUPER_VIEWS)/canceller.lef --partition-def $(CHECKS_canceller_DEF)
 CHECKS_grouper_SDC_DIR     ?= constraints/grouper
 CHECKS_grouper_SIGNOFF     ?= signoff/grouper.toml
@@ -155,11 +157,17 @@ check-xprop-grouper-netlist:
 # Per-level rules of the layout checks
 define checks_level
 
-# Scan shift through every chain of the netlist
+# Scan shift through every chain of the netlist. The TAP's registers are
+# not scan flops and must keep their state through a scan test, so the
+# netlist must have no clock gate, which opens on scan_en, in front of them.
 .PHONY: check-scan-$(1)
 check-scan-$(1):
 	@echo "scan shift: $(1), chains of $$(CHECKS_$(1)_CHAINS)"
 	@mkdir -p $(CHECKS_BUILD)/scan
+	@$(PYTHON) scripts/clock_gating.py --netlist $$(firstword $$(CHECKS_$(1)_NETLISTS)) --module $(1) \
+	    --liberty $(CHECKS_TYP_LIBS) --clocks $$(CHECKS_$(1)_CLOCKS) --blocks $$(CHECKS_$(1)_BLOCK_LEVEL) \
+	    --no-gates-in $$(CHECKS_$(1)_UNGATED_CLOCKS) > $(CHECKS_BUILD)/scan/$(1)_gates.log; status=$$$$?; \
+	    grep "^clock gating: clock gate\|^clock gating: [^ ]*:\|^clock gating: flops behind\|^CLOCK GATING" $(CHECKS_BUILD)/scan/$(1)_gates.log; exit $$$$status
 	@$(PYTHON) scripts/checks/scan_shift.py --chains $$(CHECKS_$(1)_CHAINS) --netlist $$(firstword $$(CHECKS_$(1)_NETLISTS)) \
 	    --module $(1) --clocks "$$(CHECKS_$(1)_CLOCKS)" --hold $$(CHECKS_$(1)_SCAN_HOLD) \
 	    --expect-chains $$(CHECKS_$(1)_CHAIN_COUNT) --bench $(CHECKS_BUILD)/scan/$(1)_tb.sv
