@@ -397,8 +397,27 @@ splits its own flops into 64 equal segments. A lockup latch
 a chain changes clock domain or makes a hop longer than 150 um. Every chain ends
 on a rising-edge top flop beside its ``scan_out`` pin.
 
-Clock gates (``sg13g2_slgcp_1``) have their test enable on ``scan_en``, so every
-flop shifts. In ``test_mode`` the synchronized resets are bypassed by their raw
+Clock gates (``sg13g2_slgcp_1``, behind the ``clock_gate`` wrapper) have their
+test enable on ``scan_en``, so every flop shifts. A register bank of the ``clk``
+or ``pclk`` domain is clocked through a gate when it has at least 4 flops that
+hold their value unless one enable loads them, and that enable is asserted at
+fewer than half the clock edges of the workload. The gate's enable is the
+bank's load condition, so the bank loads at exactly the edges at which it
+loaded before. A bank of fewer than 4 flops keeps its enable in the logic,
+because a gate loads the clock about as much as two flops (5.0 fF against
+2.9 fF at the clock pin). Free-running registers, which load at every edge,
+are not gated. When you add a bank that meets the rule, gate it with the
+enable that loads it and wire ``scan_en`` into its module.
+
+No clock gate is placed in the ``tck`` domain. The TAP's registers are not scan
+flops and must keep their state through a scan test, and a gate that opened on
+``scan_en`` would let the ``BIST_CTRL`` mask load at every ``tck`` edge of the
+test. The scan check (``make check-scan``) fails on any clock gate that drives
+a register clocked from ``tck``, and ``make clock-gating`` lists every gate of
+each routed level with its flop count, its enable activity in the workload and
+the share of flops behind a gate.
+
+In ``test_mode`` the synchronized resets are bypassed by their raw
 pins. ``scan_en`` is held by case analysis in each mode, so the protocol gives it
 two shift periods to settle before the launch pulse, and it has its own buffer
 tree.
