@@ -113,17 +113,22 @@ module bist_collar
     end
   end
 
-  logic read_clk;
+  // Gate each half of the read data on its own. The bits lie along the
+  // memory's whole pin row, and one gate for the row made the clock tree
+  // keep to buffers alone, which is slower and draws more power.
+  logic [1:0] read_clk;
 
-  clock_gate u_gate_read (
-    .clk         (clk),
-    .enable      (access_read),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
+  for (genvar half = 0; half < 2; half++) begin : g_read
+    clock_gate u_gate_read (
+      .clk         (clk),
+      .enable      (access_read),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk[half])
+    );
 
-  always_ff @(posedge read_clk) begin
-    read_data <= access_port_b ? b_dout : a_dout;
+    always_ff @(posedge read_clk[half]) begin
+      read_data[16*half+:16] <= access_port_b ? b_dout[16*half+:16] : a_dout[16*half+:16];
+    end
   end
 
   // compare and keep the sticky fail
