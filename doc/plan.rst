@@ -401,12 +401,15 @@ Clock gates (``sg13g2_slgcp_1``, behind the ``clock_gate`` wrapper) have their
 test enable on ``scan_en``, so every flop shifts. A register bank of the ``clk``
 or ``pclk`` domain is clocked through a gate when it has at least 4 flops that
 hold their value unless one enable loads them, and that enable is asserted at
-fewer than half the clock edges of the workload. The gate's enable is the
-bank's load condition, so the bank loads at exactly the edges at which it
-loaded before. A bank of fewer than 4 flops keeps its enable in the logic,
-because a gate loads the clock about as much as two flops (5.0 fF against
-2.9 fF at the clock pin). Free-running registers, which load at every edge,
-are not gated. When you add a bank that meets the rule, gate it with the
+fewer than half the clock edges of the workload. The gate's enable is the bank's
+load condition, so the bank loads at exactly the edges at which it loaded
+before. A bank of fewer than 4 flops keeps its enable in the logic, because a
+gate loads the clock about as much as two flops (5.0 fF against 2.9 fF at the
+clock pin). A bank whose flops lie along a memory's whole pin row (a BIST
+collar's read data) has one gate for each half of the row, because one gate for
+the row made the partition's clock tree keep to buffers, 0.5 ns later at the
+slow corner than its inverter tree. Free-running registers, which load at every
+edge, are not gated. When you add a bank that meets the rule, gate it with the
 enable that loads it and wire ``scan_en`` into its module.
 
 No clock gate is placed in the ``tck`` domain. The TAP's registers are not scan

@@ -69,3 +69,10 @@ grouper_eco_first,2026-12-24,3ce63bb,grouper,detailed routing (the ECO stage's t
 grouper_eco_first,2026-12-24,3ce63bb,grouper,ECO (10 cells resized and 26 nets routed again),0.572,0.000,0.099,,0,,,
 release_1_0_bars,2026-12-24,5d1c82b,canceller,sign-off at the release bars (make signoff on a clean clone),0.093,0.000,0.052,,0,19723,690525,51.9
 release_1_0_bars,2026-12-24,5d1c82b,grouper,sign-off at the release bars (make signoff on a clean clone),0.212,0.000,0.096,,0,20239,327944,
+clock_gating_before,2026-12-24,5d1c82b,canceller,clock gating report on the routed netlist of release 1.0,0.051,0.000,0.076,,,19723,690525,51.9
+clock_gating_before,2026-12-24,5d1c82b,grouper,clock gating report on the routed netlist of release 1.0,0.434,0.000,0.115,,,20239,327944,71.9
+clock_gating_one_gate,2026-12-24,c2662e8,canceller,detailed routing (one gate for each collar's read data),0.161,0.000,0.050,,,19475,690329,51.9
+clock_gating_one_gate,2026-12-24,c2662e8,grouper,detailed routing (one gate for each collar's read data),0.734,0.000,0.079,,,20243,330047,71.9
+clock_gating,2026-12-24,d700fa3,canceller,detailed routing,0.157,0.000,0.055,,0,19595,688776,51.8
+clock_gating,2026-12-24,d700fa3,grouper,detailed routing,0.807,0.000,0.066,,0,19850,323725,71.9
+clock_gating_tck_bad,2026-12-24,d700fa3,grouper,scan check on a netlist with a gate in front of a tck register (failed),,,,,,,,
