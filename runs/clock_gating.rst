@@ -24,6 +24,10 @@ edges). It also writes each bank's change rate (``banks.txt``), which
 bounds from below how often a bank without an enable loads. The "before"
 figures are from the routed netlists of release 1.0 (5d1c82b), run with
 ``CHECKS_BUILD`` and ``CHECKS_<level>_NETLISTS`` pointing at that build.
+The script fails on anything that it cannot read or trace. A netlist with
+an instance of a cell that no Liberty file gives ended with ``clock gating:
+x: instance bar is of cell foo, which no Liberty file or block name gives``
+and exit 1.
 
 Each bank of the ``clk`` and ``pclk`` domains that holds unless an enable
 loads it was read from the RTL. The share at which it loads is the enable
@@ -124,6 +128,10 @@ flow setup WNS (6_final)                 +0.051 ns       +0.157 ns       +0.434 
 flow hold WNS (6_final)                  +0.076 ns       +0.055 ns       +0.115 ns       +0.066 ns
 worst setup slack at a gate's enable                     +1.089 ns                       +1.048 ns
 worst hold slack at a gate's enable                      +0.296 ns                       +0.273 ns
+flat setup WNS, ``make check-timing``    +0.091 ns       +0.077 ns       +0.150 ns       +0.077 ns
+flat hold WNS, ``make check-timing``     +0.055 ns       +0.012 ns       +0.055 ns       +0.012 ns
+sign-off setup, ``--only slack``         +0.093 ns       +0.134 ns       +0.212 ns       +0.711 ns
+sign-off hold, ``--only slack``          +0.052 ns       +0.011 ns       +0.096 ns       +0.107 ns
 largest skew, ``make check-skew``        0.141 ns        0.221 ns        0.455 ns        0.306 ns
 routed cells                             19,723          19,595          20,239          19,850
 =======================================  ==============  ==============  ==============  ==============
@@ -141,6 +149,17 @@ through the boundary decode to ``u_integrator1.u_gate_spectrum``::
      -0.218    8.754   library setup time
               -7.706   data arrival time
                1.048   slack (MET)
+
+Hold is closed, and in the partition thinner than at release 1.0. The worst
+hold path, in both levels' flat timing and in the partition's sign-off, is
+the known one into a memory's data pin at the fast corner, from a gated
+register of the weight path that release 1.0 already had
+(``u_weight_path.g_half_rate.weight_im`` to ``u_mem_weight`` ``B_DIN``),
+which the flow repairs to +0.055 ns by its own timing. The nearest hold path
+at a new gate's register is from the ``cfg_shift`` port to
+``u_framer.bin_shift`` at +0.051 ns in the partition's flat timing, since
+the gated clock reaches it later than the plain clock did. The top's
+sign-off slack times the partitions by their Liberty views, not flat.
 
 ``make equivalence-canceller`` proved the routed partition equal to the
 RTL in both jobs (exit 0). ``make check-scan`` shifted all 8 chains of the
@@ -178,11 +197,18 @@ Not checked
 -----------
 
 The top has no equivalence target, so its netlist was not proved. Sign-off
-ran only on the partition's sources (``signoff run signoff/canceller.toml
---only design,bench,mutants -j 4 --out build/signoff/gating_canceller``):
-design 14 of 14, bench 13 of 13, and mutants 30 of 30 caught (control 20 of
-20), against 29 of 30 at release 1.0. No whole sign-off was run, so
-sign-off's own power and timing of this layout are not known, nor are the
-checks that only it makes (``gatesim``, ``rtl``, ``crossings`` and the
-layout checks). The power figures above are the project's, and the
+ran only the checks below, each with ``-j 4`` and its own ``--out`` folder
+under ``build/signoff/``, and no whole sign-off was run. Sign-off's power
+of this layout, and the checks that only it makes (``gatesim``, ``rtl``,
+``crossings``, the layout checks), are therefore not known, and the
 partition's 44.0 mW target is judged by sign-off.
+
+==============================  =============================  =============================
+Sign-off check                  Partition                      Top
+==============================  =============================  =============================
+design                          14 of 14                       14 of 14
+bench                           13 of 13                       15 of 15
+mutants, all                    30 of 30 (29 at release 1.0)   30 of 30 (30)
+mutants, control                20 of 20 (20)                  20 of 20 (20)
+slack                           78 of 78, +0.134 / +0.011 ns   90 of 90, +0.711 / +0.107 ns
+==============================  =============================  =============================
