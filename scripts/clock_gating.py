@@ -326,7 +326,6 @@ class Design:
         self.driver = {}
         self.flops = []
         self.gates = []
-        self.sinks = []
         self.inputs = set()
         for port, direction in module.ports.items():
             if direction == "input":
@@ -340,7 +339,6 @@ class Design:
                 self.driver[target] = ("assign", source)
         for cell, name, pins in module.instances:
             if cell in blocks:
-                self.sinks.append((name, cell))
                 continue
             if cell not in cells:
                 raise Failure(f"{module.name}: instance {net_name(name)} is of cell {cell}, which no Liberty "
