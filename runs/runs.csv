@@ -87,3 +87,10 @@ top_margins_d,2026-12-24,uncommitted,grouper,sign-off slack group failed (margin
 top_margins_e,2026-12-24,dd09495,grouper,sign-off slack group (margins 0.07 and 0.11 ns; ECO hold guard 0.05 ns),0.621,0.000,0.029,3,0,20283,329867,71.9
 partition_antenna_figures,2026-12-24,06c7d8f,grouper,detailed routing and ECO (no diodes placed before routing),0.676,0.000,0.120,0,0,19697,325959,71.9
 partition_antenna_figures,2026-12-24,06c7d8f,grouper,sign-off (only slack; electrical; routing; antenna),0.426,0.000,0.088,,,19697,325959,
+clock_gating_before,2026-12-24,5d1c82b,canceller,clock gating report on the routed netlist of release 1.0,0.051,0.000,0.076,,,19723,690525,51.9
+clock_gating_before,2026-12-24,5d1c82b,grouper,clock gating report on the routed netlist of release 1.0,0.434,0.000,0.115,,,20239,327944,71.9
+clock_gating_one_gate,2026-12-24,c2662e8,canceller,detailed routing (one gate for each collar's read data),0.161,0.000,0.050,,,19475,690329,51.9
+clock_gating_one_gate,2026-12-24,c2662e8,grouper,detailed routing (one gate for each collar's read data),0.734,0.000,0.079,,,20243,330047,71.9
+clock_gating,2026-12-24,d700fa3,canceller,detailed routing,0.157,0.000,0.055,,0,19595,688776,51.8
+clock_gating,2026-12-24,d700fa3,grouper,detailed routing,0.807,0.000,0.066,,0,19850,323725,71.9
+clock_gating_tck_bad,2026-12-24,d700fa3,grouper,scan check on a netlist with a gate in front of a tck register (failed),,,,,,,,

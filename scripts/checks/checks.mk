@@ -62,6 +62,7 @@ CHECKS_canceller_CHAINS      ?= $(CANCELLER_BUILD)/handoff/canceller_scan_chains
 CHECKS_canceller_CHAIN_COUNT := 8
 CHECKS_canceller_CLOCKS      := clk
 CHECKS_canceller_SCAN_HOLD   := test_mode=1 rst_n=1
+CHECKS_canceller_UNGATED_CLOCKS :=
 CHECKS_canceller_CHAINS_ARGS  =
 CHECKS_canceller_SDC_DIR     ?= constraints/canceller
 CHECKS_canceller_SIGNOFF     ?= signoff/canceller.toml
@@ -87,6 +88,7 @@ CHECKS_grouper_CHAINS      ?= $(GROUPER_BUILD)/handoff/grouper_scan_chains.txt
 CHECKS_grouper_CHAIN_COUNT := 32
 CHECKS_grouper_CLOCKS      := clk pclk tck
 CHECKS_grouper_SCAN_HOLD   := test_mode=1 rst_n=1 prst_n=1 trst_n=1
+CHECKS_grouper_UNGATED_CLOCKS := tck
 CHECKS_grouper_CHAINS_ARGS  = --lef $(GROUPER_VIEWS)/canceller.lef --partition-def $(CHECKS_canceller_DEF)
 CHECKS_grouper_SDC_DIR     ?= constraints/grouper
 CHECKS_grouper_SIGNOFF     ?= signoff/grouper.toml
@@ -101,7 +103,7 @@ CHECKS_WINDOW_bist_clean := bist_from_ns bist_to_ns
 CHECKS_TARGETS := check-xprop check-scan check-chains check-timing check-skew check-utilization \
     check-power check-clock-slew
 
-.PHONY: checks $(CHECKS_TARGETS) clean-checks
+.PHONY: checks $(CHECKS_TARGETS) clean-checks clock-gating
 
 # Every check, each to its verdict, then one verdict over all
 checks:
@@ -155,11 +157,17 @@ check-xprop-grouper-netlist:
 # Per-level rules of the layout checks
 define checks_level
 
-# Scan shift through every chain of the netlist
+# Scan shift through every chain of the netlist. The TAP's registers are
+# not scan flops and must keep their state through a scan test, so the
+# netlist must have no clock gate, which opens on scan_en, in front of them.
 .PHONY: check-scan-$(1)
 check-scan-$(1):
 	@echo "scan shift: $(1), chains of $$(CHECKS_$(1)_CHAINS)"
 	@mkdir -p $(CHECKS_BUILD)/scan
+	@$(PYTHON) scripts/clock_gating.py --netlist $$(firstword $$(CHECKS_$(1)_NETLISTS)) --module $(1) \
+	    --liberty $(CHECKS_TYP_LIBS) --clocks $$(CHECKS_$(1)_CLOCKS) --blocks $$(CHECKS_$(1)_BLOCK_LEVEL) \
+	    --no-gates-in $$(CHECKS_$(1)_UNGATED_CLOCKS) > $(CHECKS_BUILD)/scan/$(1)_gates.log; status=$$$$?; \
+	    grep "^clock gating: clock gate\|^clock gating: [^ ]*:\|^clock gating: flops behind\|^CLOCK GATING" $(CHECKS_BUILD)/scan/$(1)_gates.log; exit $$$$status
 	@$(PYTHON) scripts/checks/scan_shift.py --chains $$(CHECKS_$(1)_CHAINS) --netlist $$(firstword $$(CHECKS_$(1)_NETLISTS)) \
 	    --module $(1) --clocks "$$(CHECKS_$(1)_CLOCKS)" --hold $$(CHECKS_$(1)_SCAN_HOLD) \
 	    --expect-chains $$(CHECKS_$(1)_CHAIN_COUNT) --bench $(CHECKS_BUILD)/scan/$(1)_tb.sv
@@ -252,6 +260,22 @@ check-power-$(1): $$(foreach workload,$(CHECKS_WORKLOADS),$(CHECKS_BUILD)/power/
 	@$(PYTHON) scripts/checks/power_compare.py --level $(1) --folder $(CHECKS_BUILD)/power/$(1) \
 	    --workloads $(CHECKS_WORKLOADS) --signoff $$(CHECKS_$(1)_SIGNOFF)
 
+# Clock gates of the netlist, with each gate's enable activity and the
+# change rate of each register bank over the workload window
+.PHONY: clock-gating-$(1)
+clock-gating-$(1):
+	@echo "clock gating: $(1), bench run workload on $$(firstword $$(CHECKS_$(1)_NETLISTS))"
+	$$(call checks_simulate,$$(CHECKS_CELL_MODELS) $$(CHECKS_$(1)_POWER_SOURCES) $$(CHECKS_BENCH),power_dump_tb, \
+	    $(CHECKS_BUILD)/gating/$(1)/workload.log,+test=workload +seed=$(CHECKS_SEED) +period_ns=$(CHECKS_CORE_PERIOD) \
+	    +vcd=$(CHECKS_BUILD)/gating/$(1)/workload.vcd,$$(CHECKS_$(1)_POWER_DUMP))
+	$$(call checks_judge,$(CHECKS_BUILD)/gating/$(1)/workload.log,BENCH)
+	@$(PYTHON) scripts/clock_gating.py --netlist $$(firstword $$(CHECKS_$(1)_NETLISTS)) --module $(1) \
+	    --liberty $(CHECKS_TYP_LIBS) --clocks $$(CHECKS_$(1)_CLOCKS) --blocks $$(CHECKS_$(1)_BLOCK_LEVEL) \
+	    --vcd $(CHECKS_BUILD)/gating/$(1)/workload.vcd --scope $$(CHECKS_$(1)_POWER_SCOPE) \
+	    --log $(CHECKS_BUILD)/gating/$(1)/workload.log --banks $(CHECKS_BUILD)/gating/$(1)/banks.txt \
+	    --out $(CHECKS_BUILD)/gating/$(1)/gates.txt
+	@rm -f $(CHECKS_BUILD)/gating/$(1)/workload.vcd
+
 endef
 $(foreach level,canceller grouper,$(eval $(call checks_level,$(level))))
 
@@ -262,6 +286,7 @@ check-timing: $(foreach level,$(CHECKS_LEVELS),check-timing-$(level))
 check-skew: $(foreach level,$(CHECKS_LEVELS),check-skew-$(level))
 check-clock-slew: $(foreach level,$(CHECKS_LEVELS),check-clock-slew-$(level))
 check-power: $(foreach level,$(CHECKS_LEVELS),check-power-$(level))
+clock-gating: $(foreach level,$(CHECKS_LEVELS),clock-gating-$(level))
 
 # Utilization of the routed partition, which every instance shares
 check-utilization:
