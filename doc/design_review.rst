@@ -3,7 +3,8 @@ Grouper-RFI design review
 
 The plan was reviewed twice before design work, by reading and small
 calculations only, each case worked step by step through the plan. The first
-round gave R1 to R16, the second R17 to R19. Every fix is in the
+round gave R1 to R16, the second R17 to R19. A third round, on the plan for
+release 1.1, gave R20 to R23. Every fix is in the
 specification (Grouper-RFI specification and Grouper-RFI interface). The last
 column names the testbench run, sign-off check or project script that covers
 the case, and its state.
@@ -112,3 +113,23 @@ the case, and its state.
      - At ``UPDATE_II`` = 2, bin 255 of an odd spectrum and bin 0 of the next even spectrum reached the shared update hardware one cycle apart, so one of them lost its update once every two spectra.
      - In even spectra a bin enters the update path one cycle after its read, so entries stay two cycles apart. If a malformed stream still brings two entries one cycle apart, the later one is not updated.
      - model at ``UPDATE_II`` = 2; every bench run at 2, where ``stream`` drives both cases, and at 1 with ``make sim-ii1`` (see the run records)
+   * - R20
+     - serious
+     - The plan credited 2,323 setup buffers and 600 remapped cells to the top's 0.5 ns setup margin and set a target of 17,500 cells. Top runs at 0.05 and 0.5 ns differ by about 10 cells, remapped cells replace synthesized ones, about 400 setup buffers are the ``scan_en`` tree, and the memories need 0.37 to 0.40 ns of hold on their data pins at the fast corner, so about 1,300 cells can be recovered, not 2,700.
+     - The target is 19,400 routed cells of the top's own, from tie cells and antenna diodes. The margins are derived from the flow's agreement with sign-off, and every class is counted before and after.
+     - cell-growth table of the release 1.1 layout by class (runs/release_1_1.rst); margins and repair counts in runs/top_repair_margins.rst
+   * - R21
+     - serious
+     - A partition at 19,000 cells in the unchanged outline reads about 51.4%, below the utilization check's 51.5%, since the band leaves only 5,523 um2 of cell area to remove.
+     - No cell target for the partition. If the saved area takes it below 51.5%, its outline is restated by whole rows and the die stays.
+     - utilization script on the routed partition (``make check-utilization``; runs/release_1_1.rst)
+   * - R22
+     - serious
+     - With gates on every register that holds, the TAP's instruction-loaded ``BIST_CTRL`` mask would sit behind a gate whose test enable is ``scan_en``. During a scan test with ``tck`` pulsed, the mask would load the data register on every edge, and a capture of ``BIST_CTRL`` after the test and an ``rst_n`` would read 0 instead of the mask last written.
+     - Clock gating is limited to the ``clk`` and ``pclk`` domains. No gate in the ``tck`` domain opens on ``scan_en``.
+     - the project's scan check on the final netlist (``make check-scan``), which fails on any clock gate that drives a ``tck`` register; seen to fail on a netlist with a gate put in front of ``u_tap.mask[0]`` (runs/clock_gating.rst)
+   * - R23
+     - minor
+     - A tie shared by fanout and distance can join reset pins inside and outside a fence, so it joins no fence and is pushed to the fence edge, where such cells caused the overflow of top run H.
+     - A tie is shared only among registers of one fence, or only among unfenced registers.
+     - tie check of the floorplan script (``make check-floorplan-grouper``), global-routing overflow and the congestion map of the release 1.1 layout (runs/tie_sharing.rst, runs/release_1_1.rst)

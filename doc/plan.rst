@@ -187,17 +187,17 @@ latencies above hold in every spectrum.
 
 Port A of the weight memory reads ``W`` at the address of every bin that the
 partition takes, in the clearing spectrum too, since every bin is cleaned. At
-``UPDATE_II`` = 2, port A of the power and correlation memories reads ``C``
-and ``P`` only for a bin that adapts (``bin_update``), because only those
-values are used and a read costs 26.0 pJ at the typical corner. The clearing
-spectrum then reads neither. At ``UPDATE_II`` = 1 these ports read every bin
-that the partition takes, as the weight memory's does. A port-B
-write whose address equals the address of a bin taken in the same cycle is
-dropped, on each memory separately, whether or not its port A reads. In a well-formed stream that never happens, since a bin is read
-again only 256 or more cycles after its previous read. With a ``first`` early by
-exactly the write latency it can, and the dropped write is then lost, which the
-framing error flags. A read in the cycles between a bin's
-read and its write returns the value from before the update.
+``UPDATE_II`` = 2, port A of the power and correlation memories reads ``C`` and
+``P`` only for a bin that adapts (``bin_update``), because only those values
+are used and a read costs 26.0 pJ at the typical corner. The clearing spectrum
+then reads neither. At ``UPDATE_II`` = 1 these ports read every bin that the
+partition takes, as the weight memory's does. A port-B write whose address
+equals the address of a bin taken in the same cycle is dropped, on each memory
+separately, whether or not its port A reads. In a well-formed stream that never
+happens, since a bin is read again only 256 or more cycles after its previous
+read. With a ``first`` early by exactly the write latency it can, and the
+dropped write is then lost, which the framing error flags. A read in the cycles
+between a bin's read and its write returns the value from before the update.
 
 Unlocked and clearing states
 ----------------------------
