@@ -9,9 +9,8 @@ partitions (``canceller``) and 20 memories are inside it. The ports and
 registers are given in Grouper-RFI interface, and the design in Grouper-RFI
 specification.
 
-Figures that depend on the layout come from release 1.0, whose layouts are
-run ``canceller_route_ii2_d`` of the partition and run P of the top (see
-the record of release 1.0 in runs/).
+Figures that depend on the layout come from release 1.1, run
+``release_1_1`` (see the record of release 1.1 in runs/).
 
 Placement and pins
 ------------------
@@ -19,7 +18,7 @@ Placement and pins
 .. figure:: ../runs/grouper_layout.png
    :width: 100%
 
-   The routed top of release 1.0, without its supply grid and wires. Cells
+   The routed top of release 1.1, without its supply grid and wires. Cells
    are shaded by unit and the pin markers show the pin sides.
 
 ==========  ==============  ===================================================
@@ -90,22 +89,22 @@ VSS   south, outer  585.04, 1,710.04, 2,805.04  17.78
 ====  ============  ==========================  ========
 
 At the full-rate workload, which is heavier than all-macro BIST, the block
-draws 232 mW at the typical corner, 193.3 mA on each rail, partitions
+draws 204 mW at the typical corner, 170.0 mA on each rail, partitions
 included. The table gives each tap's share, summed from the segment
 currents of the top's sign-off IR analysis (``make tap-current``, run
-``release_1_0``). The south taps carry more, since the residual memories
+``release_1_1``). The south taps carry more, since the residual memories
 and the control corner lie in the south strip. Size the chip grid for 1.25
 times these figures, the margin that the IR limit is stated at. The drop
-inside the block was 0.47% on VDD and 0.56% on VSS at the workload,
+inside the block was 0.40% on VDD and 0.49% on VSS at the workload,
 against the block's share of 1.0%.
 
 ====  ============  ==========================  ============================
 Rail  Edge          Tap centres, x (um)         Current at the workload (mA)
 ====  ============  ==========================  ============================
-VDD   north         540.04, 1,560.04, 2,580.04  27.7, 27.6, 23.6
-VDD   south         550.04, 1,675.04, 2,770.04  37.9, 39.7, 37.3
-VSS   north         505.04, 1,525.04, 2,545.04  33.2, 33.6, 32.6
-VSS   south         585.04, 1,710.04, 2,805.04  34.8, 31.4, 28.1
+VDD   north         540.04, 1,560.04, 2,580.04  24.1, 24.0, 20.6
+VDD   south         550.04, 1,675.04, 2,770.04  33.2, 34.8, 33.0
+VSS   north         505.04, 1,525.04, 2,545.04  28.9, 29.2, 28.4
+VSS   south         585.04, 1,710.04, 2,805.04  30.5, 27.7, 25.1
 ====  ============  ==========================  ============================
 
 Keep-out
@@ -125,14 +124,14 @@ The three clocks are mutually asynchronous, and each enters on its own pin.
 No clock is generated inside. The table gives the insertion delay from each
 clock pin to the clock pins of every register and memory, with the
 partitions flat, for balancing against the rest of the chip. It comes from
-the project's skew check (``make check-skew``) on the layouts of release 1.0.
+the project's skew check (``make check-skew``) on the layouts of release 1.1.
 
 ========  =========  ========================  ========================
 Clock     Frequency  Slow corner, max RC (ns)  Fast corner, min RC (ns)
 ========  =========  ========================  ========================
-``clk``   137.5 MHz  1.960 to 2.414            0.840 to 0.985
-``pclk``  50 MHz     0.588 to 0.602            0.243 to 0.263
-``tck``   20 MHz     0.586 to 0.633            0.257 to 0.279
+``clk``   137.5 MHz  2.719 to 3.074            1.173 to 1.361
+``pclk``  50 MHz     0.642 to 0.671            0.264 to 0.284
+``tck``   20 MHz     0.637 to 0.666            0.259 to 0.271
 ========  =========  ========================  ========================
 
 The port budgets in the hand-off constraints count from the mean arrival

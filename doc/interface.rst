@@ -365,13 +365,13 @@ Chain ``i`` runs from ``scan_in[i]`` through a first top segment, segment
 ``i mod 8`` of partition ``u_if<i/8>`` and a second top segment to
 ``scan_out[i]``, and its last flop is a top flop on ``clk``. Lockup latches
 pass the data on within the same shift cycle and add no stage. The lengths
-below are those of the routed top of release 1.0.
+below are those of the routed top of release 1.1.
 
 =====================================  ============  =========================================
 Chains                                 Flops         Of which in the partition segment
 =====================================  ============  =========================================
-0 to 4 and 24                          355           278
-8 to 12, 16 to 20, 25 to 28            354           278
+0 to 3, 11 and 24                      355           278
+4, 8 to 10, 12, 16 to 20, 25 to 28     354           278
 5 to 7, 13 to 15, 21 to 23, 29 to 31   353           277
 =====================================  ============  =========================================
 

@@ -94,3 +94,5 @@ clock_gating_one_gate,2026-12-24,c2662e8,grouper,detailed routing (one gate for 
 clock_gating,2026-12-24,d700fa3,canceller,detailed routing,0.157,0.000,0.055,,0,19595,688776,51.8
 clock_gating,2026-12-24,d700fa3,grouper,detailed routing,0.807,0.000,0.066,,0,19850,323725,71.9
 clock_gating_tck_bad,2026-12-24,d700fa3,grouper,scan check on a netlist with a gate in front of a tck register (failed),,,,,,,,
+release_1_1,2026-12-25,ead9086,canceller,sign-off (make signoff on a clean clone),0.080,0.000,0.029,0,0,19060,300425,51.5
+release_1_1,2026-12-25,ead9086,grouper,sign-off (make signoff on a clean clone),0.586,0.000,0.101,1,0,19006,324039,

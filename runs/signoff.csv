@@ -6,19 +6,19 @@ canceller,bench_clean_bins_per_cycle,4
 canceller,bench_latency_cycles,7
 canceller,bench_workload_from_ns,1258
 canceller,bench_workload_to_ns,16344
-canceller,cell_area_um2,305458
+canceller,cell_area_um2,300425
 canceller,core_area_um2,929989
 canceller,die_area_um2,1.35626e+06
 canceller,excepted_endpoints,1288
 canceller,exceptions,4
-canceller,hold_slack_ns,0.051991
+canceller,hold_slack_ns,0.028747
 canceller,max_delays_ns,3.6
 canceller,period_ns,7.2727
-canceller,power_mw,49.3402
-canceller,setup_slack_ns,0.093046
-canceller,synth_cells,16473
-canceller,timed_endpoints,21606
-canceller,wire_length_um,1.02721e+06
+canceller,power_mw,42.5691
+canceller,setup_slack_ns,0.07984
+canceller,synth_cells,16351
+canceller,timed_endpoints,21630
+canceller,wire_length_um,1.02372e+06
 grouper,bench_bist_cycles,5881
 grouper,bench_bist_from_ns,7000
 grouper,bench_bist_to_ns,50387
@@ -26,16 +26,16 @@ grouper,bench_clean_bins_per_cycle,4
 grouper,bench_latency_cycles,7
 grouper,bench_workload_from_ns,1258
 grouper,bench_workload_to_ns,16344
-grouper,cell_area_um2,327944
+grouper,cell_area_um2,324039
 grouper,core_area_um2,8.53487e+06
 grouper,die_area_um2,8.58472e+06
-grouper,excepted_endpoints,3968
+grouper,excepted_endpoints,3936
 grouper,exceptions,20
-grouper,hold_slack_ns,0.09645
+grouper,hold_slack_ns,0.100776
 grouper,max_delays_ns,47.2727
 grouper,period_ns,7.2727
-grouper,power_mw,232.493
-grouper,setup_slack_ns,0.212312
-grouper,synth_cells,13822
-grouper,timed_endpoints,27138
-grouper,wire_length_um,1.84899e+06
+grouper,power_mw,203.682
+grouper,setup_slack_ns,0.585899
+grouper,synth_cells,13556
+grouper,timed_endpoints,27202
+grouper,wire_length_um,1.84739e+06
