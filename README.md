@@ -62,7 +62,7 @@ column gives the figures of run `release_1_0` (commit 8162632, released as
 
 ## Status
 
-Release 1.1 is commit @RELEASE@, and both levels are signed off. `make
+Release 1.1 is commit 2bcca3f, and both levels are signed off. `make
 signoff SIGNOFF_ARGS=--record` on a clean clone of commit ead9086, whose
 design, constraints and flow the release carries unchanged, gave SIGNOFF
 PASS for the partition (28 checks) and then for the top (29
