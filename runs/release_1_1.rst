@@ -33,6 +33,32 @@ not applicable there; ``signoff lock`` passes in the project's checkout.
 The ``record`` check is not applicable in a run that writes the figures
 (``--record``). The figures were copied into ``runs/signoff.csv``.
 
+Release bars
+------------
+
+The figures were then committed, and ``make signoff`` ran once more on a
+clean clone of 0b8158d, which adds only documents and run records to the
+release commit, with the sign-off command's release bars (run
+``release_1_1_bars``)::
+
+   make signoff SIGNOFF_ARGS=--release
+
+::
+
+   SIGNOFF PASS canceller: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS grouper: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   tap_current: PASS
+   CHECKS PASS
+   make signoff: every step passed
+
+It took 43.3 minutes. The ``record`` check compared each level's 22 main
+figures with ``runs/signoff.csv`` and found them equal. As at release 1.0,
+the partition's mutant bar counts the top's bench alone, 29 of 30 (the
+survivor is the reset synchronizer's bypass, ``test_mode`` stuck at 1 in
+``rtl/reset_sync.sv``), and the kit's extra DRC rules are left out at this
+size; they ran clean in run ``release_1_1``. CI passed on 0b8158d in 14.6
+minutes.
+
 Changes
 -------
 
@@ -174,6 +200,5 @@ Notes
 - Global routing of the top ends with one gcell edge one track over its
   adjusted capacity, with free tracks left, where release 1.0 had none.
   Detailed routing leaves no violation.
-- The release bars (``--release``) were not run for release 1.1.
 - DRC and LVS take the memories, and at the top the partitions, as black
   boxes, and metal density was not checked.

@@ -96,3 +96,5 @@ clock_gating,2026-12-24,d700fa3,grouper,detailed routing,0.807,0.000,0.066,,0,19
 clock_gating_tck_bad,2026-12-24,d700fa3,grouper,scan check on a netlist with a gate in front of a tck register (failed),,,,,,,,
 release_1_1,2026-12-25,ead9086,canceller,sign-off (make signoff on a clean clone),0.080,0.000,0.029,0,0,19060,300425,51.5
 release_1_1,2026-12-25,ead9086,grouper,sign-off (make signoff on a clean clone),0.586,0.000,0.101,1,0,19006,324039,
+release_1_1_bars,2026-12-25,0b8158d,canceller,sign-off at the release bars (make signoff on a clean clone),0.080,0.000,0.029,0,0,19060,300425,51.5
+release_1_1_bars,2026-12-25,0b8158d,grouper,sign-off at the release bars (make signoff on a clean clone),0.586,0.000,0.101,1,0,19006,324039,

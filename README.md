@@ -71,8 +71,12 @@ routed levels, in 90 minutes (run `release_1_1`). `make
 handoff-readback` passed on the same layouts. In a clone beside the project
 the lock comparison is not applicable; `signoff lock` passes in the
 project's checkout, and CI compares it there. CI (`.ci/run` on a clean
-clone with an empty HOME) passed in 15.9 minutes on ead9086. Later commits
-change only documents and run records.
+clone with an empty HOME) passed in 15.9 minutes on ead9086 and in 14.6
+minutes on 0b8158d. On a clean clone of 0b8158d, `make signoff
+SIGNOFF_ARGS=--release` passed again at the sign-off command's release
+bars, with every figure equal to `runs/signoff.csv` (29 and 30 checks,
+43.3 minutes, run `release_1_1_bars`). Later commits change only documents
+and run records.
 
 Closed in release 1.1: the power and correlation memories read only bins
 that adapt, register banks that hold are clock-gated in the `clk` and
@@ -95,9 +99,11 @@ Open, each with its reason:
   chip's fill step. DRC and LVS take the memories as black boxes, and the
   top's take the partitions as black boxes (each passed on its own).
 - At a release, the partition's bar on mutants counts the top's bench
-  alone. Release 1.0 caught 29 of 30 there (the reset synchronizer's
-  bypass is seen only at the partition's ports); the release bars were not
-  run for release 1.1.
+  alone: 29 of 30 (above the bar of 85%). The thirtieth, the reset
+  synchronizer's bypass, is caught only by the partition's own bench at its
+  ports. At the release bars the sign-off command leaves the kit's extra
+  DRC rules out for a block of this size; they ran clean in run
+  `release_1_1`.
 - The partition's hold slack at sign-off is +0.029 ns (+0.052 ns in
   release 1.0), on the weight memory's data pin in shift mode at the fast
   corner. The partition's own repair still times the platform's nominal
