@@ -24,7 +24,8 @@ CANCELLER_FLOORPLAN_VARS := $(CANCELLER_COMMON_VARS) SYNTH_NETLIST_FILES DIE_ARE
     IO_CONSTRAINTS MACRO_PLACEMENT_TCL MACRO_PLACE_HALO TAPCELL_TCL PDN_TCL \
     PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET PDN_MESH_WIDTH PDN_MESH_PITCH PDN_MESH_OFFSET PDN_MESH_SPACING \
     POST_FLOORPLAN_TCL SCAN_CELL SCAN_CLOCKS SCAN_ENABLE_PORT PLACE_DENSITY \
-    REMOVE_ABC_BUFFERS SETUP_SLACK_MARGIN TIE_SEPARATION
+    REMOVE_ABC_BUFFERS SETUP_SLACK_MARGIN TIE_SEPARATION POST_PDN_TCL SPARE_TCL SPARE_CELLS SPARE_TIE_CELL \
+    SPARE_TIES SPARE_TIE_FANOUT SPARE_REACH SPARE_REGIONS SPARE_FENCES
 CANCELLER_GLOBAL_PLACE_VARS := $(CANCELLER_COMMON_VARS) PLACE_DENSITY GPL_TIMING_DRIVEN \
     GPL_ROUTABILITY_DRIVEN POST_GLOBAL_PLACE_TCL SCAN_STITCH_TCL TIE_SHARE_TCL TIE_FANOUT TIE_DISTANCE PLACE_PINS_ARGS \
     DONT_BUFFER_PORTS GLOBAL_PLACEMENT_ARGS CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
@@ -75,7 +76,8 @@ $(CB)/synth.done: $(CB)/keys/synth.key
 # Floorplan: outline, scan flops, pin constraints, memory row, rows and grid
 $(CB)/keys/floorplan.key: $(CB)/synth.done FORCE
 	$(call orfs_vars,CANCELLER,$(CANCELLER_FLOORPLAN_VARS),$(CB)/keys/floorplan.vars)
-	@$(STAGE_KEY) $@ --files $(CB)/synth/canceller.v $(CANCELLER_SDC_FILES) --vars $(CB)/keys/floorplan.vars
+	@$(STAGE_KEY) $@ --files $(CB)/synth/canceller.v $(CANCELLER_SDC_FILES) $(wildcard flow/canceller/*.tcl) \
+	    flow/scripts/make_tracks.tcl flow/scripts/scan_replace.tcl flow/scripts/spares.tcl --vars $(CB)/keys/floorplan.vars
 
 $(CB)/floorplan.done: $(CB)/keys/floorplan.key
 	@rm -f $@
@@ -87,7 +89,8 @@ $(CB)/floorplan.done: $(CB)/keys/floorplan.key
 # Global placement, with the pins placed between its two passes
 $(CB)/keys/global_place.key: $(CB)/floorplan.done FORCE
 	$(call orfs_vars,CANCELLER,$(CANCELLER_GLOBAL_PLACE_VARS),$(CB)/keys/global_place.vars)
-	@$(STAGE_KEY) $@ --files $(CANCELLER_RESULTS)/2_floorplan.odb --vars $(CB)/keys/global_place.vars
+	@$(STAGE_KEY) $@ --files $(CANCELLER_RESULTS)/2_floorplan.odb flow/scripts/global_place_post.tcl \
+	    flow/scripts/scan_stitch.tcl flow/scripts/share_ties.tcl --vars $(CB)/keys/global_place.vars
 
 $(CB)/global_place.done: $(CB)/keys/global_place.key
 	@rm -f $@
@@ -111,7 +114,8 @@ $(CB)/detail_place.done: $(CB)/keys/detail_place.key
 # Clock tree and the repair behind it
 $(CB)/keys/cts.key: $(CB)/detail_place.done FORCE
 	$(call orfs_vars,CANCELLER,$(CANCELLER_CTS_VARS),$(CB)/keys/cts.vars)
-	@$(STAGE_KEY) $@ --files $(CANCELLER_RESULTS)/3_place.odb $(CANCELLER_SDC_FILES) --vars $(CB)/keys/cts.vars
+	@$(STAGE_KEY) $@ --files $(CANCELLER_RESULTS)/3_place.odb $(CANCELLER_SDC_FILES) tools/cts_pre.tcl \
+	    flow/scripts/cts_post.tcl flow/scripts/unloaded.tcl --vars $(CB)/keys/cts.vars
 
 $(CB)/cts.done: $(CB)/keys/cts.key
 	@rm -f $@

@@ -74,6 +74,21 @@ export SCAN_CELL          = sg13g2_sdfrbpq_1
 export SCAN_CLOCKS        = clk
 export SCAN_ENABLE_PORT   = scan_en
 
+# Spare cells for metal-only changes, placed once the grid is built: one
+# cluster of the mix with its own ties on each tile of a grid over the
+# logic band, so that every cell lies within 150 um of one (plan, Spare
+# cells)
+export SPARE_TCL        = $(PROJECT_DIR)/flow/scripts/spares.tcl
+export POST_PDN_TCL     = $(SPARE_TCL)
+export SPARE_CELLS      = inv0:sg13g2_inv_2 inv1:sg13g2_inv_2 nand0:sg13g2_nand2_2 nand1:sg13g2_nand2_2 \
+    nor0:sg13g2_nor2_2 nor1:sg13g2_nor2_2 aoi:sg13g2_a21oi_1 oai:sg13g2_o21ai_1 mux:sg13g2_mux2_1 \
+    xor:sg13g2_xor2_1 buf:sg13g2_buf_4 flop:sg13g2_dfrbpq_1
+export SPARE_TIE_CELL   = sg13g2_tielo
+export SPARE_TIES       = 4
+export SPARE_TIE_FANOUT = 8
+export SPARE_REACH      = 150
+export SPARE_REGIONS    = logic 4.80 3.78 2865.60 328.86
+
 # Placement
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1

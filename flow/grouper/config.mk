@@ -56,6 +56,24 @@ export SCAN_CELL          = sg13g2_sdfrbpq_1
 export SCAN_CLOCKS        = clk pclk
 export SCAN_ENABLE_PORT   = scan_en
 
+# Spare cells for metal-only changes, placed once the straps are built: one
+# cluster of the mix with its own ties on each tile of a grid laid over each
+# fence and over each unfenced area, the south strip, the west margin and the
+# east strip, so that every cell lies within 150 um of a cluster of its own
+# fence or, unfenced, of an unfenced one (plan, Spare cells). A tile of an
+# unfenced area that lies wholly in fences or channels holds no cluster.
+export SPARE_TCL        = $(PROJECT_DIR)/flow/scripts/spares.tcl
+export SPARE_CELLS      = inv0:sg13g2_inv_2 inv1:sg13g2_inv_2 nand0:sg13g2_nand2_2 nand1:sg13g2_nand2_2 \
+    nor0:sg13g2_nor2_2 nor1:sg13g2_nor2_2 aoi:sg13g2_a21oi_1 oai:sg13g2_o21ai_1 mux:sg13g2_mux2_1 \
+    xor:sg13g2_xor2_1 buf:sg13g2_buf_4 flop:sg13g2_dfrbpq_1
+export SPARE_TIE_CELL   = sg13g2_tielo
+export SPARE_TIES       = 4
+export SPARE_TIE_FANOUT = 8
+export SPARE_REACH      = 150
+export SPARE_REGIONS    = south 4.80 3.78 3335.04 249.48 west 4.80 249.48 148.24 2566.62 \
+    east 3022.64 249.48 3335.04 2270.40
+export SPARE_FENCES     = 1
+
 # Placement. At 0.6 the south strip's logic filled the rows next to the
 # memories' pins to 60-80% and left its lowest rows empty, and global routing
 # overflowed there. At 0.5 it spreads into them.

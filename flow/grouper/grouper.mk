@@ -47,7 +47,8 @@ GROUPER_FLOORPLAN_VARS := $(GROUPER_COMMON_VARS) SYNTH_NETLIST_FILES DIE_AREA CO
     MAKE_TRACKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V \
     POST_FLOORPLAN_TCL SCAN_CELL SCAN_CLOCKS SCAN_ENABLE_PORT MACRO_PLACEMENT_TCL \
     POST_MACRO_PLACE_TCL TAPCELL_TCL PDN_TCL POST_PDN_TCL REMOVE_ABC_BUFFERS SETUP_SLACK_MARGIN \
-    TIE_SEPARATION FASTROUTE_TCL
+    TIE_SEPARATION FASTROUTE_TCL SPARE_TCL SPARE_CELLS SPARE_TIE_CELL SPARE_TIES SPARE_TIE_FANOUT SPARE_REACH \
+    SPARE_REGIONS SPARE_FENCES
 GROUPER_GLOBAL_PLACE_VARS := $(GROUPER_COMMON_VARS) PLACE_DENSITY GPL_TIMING_DRIVEN \
     GPL_ROUTABILITY_DRIVEN POST_GLOBAL_PLACE_TCL SCAN_STITCH_TCL SCAN_CHAINS SCAN_PARTITION_CHAINS \
     SCAN_IN_PORT SCAN_OUT_PORT SCAN_HOP_LIMIT SCAN_LOCKUP_CELL SCAN_TIE_CELL SCAN_BUFFER_CELL SCAN_SYNC_FIRST \
@@ -109,7 +110,7 @@ $(GB)/keys/floorplan.key: $(GB)/synth.done $(GROUPER_VIEW_FILES) FORCE
 	$(call orfs_vars,GROUPER,$(GROUPER_FLOORPLAN_VARS),$(GB)/keys/floorplan.vars)
 	@$(STAGE_KEY) $@ --files $(GB)/synth/grouper.v $(GROUPER_SDC_FILES) $(GROUPER_VIEW_FILES) \
 	    flow/grouper/floorplan.tcl flow/grouper/pins.tcl flow/grouper/grid.tcl flow/grouper/straps.tcl flow/grouper/fastroute.tcl \
-	    flow/scripts/rc_corners.tcl \
+	    flow/scripts/rc_corners.tcl flow/scripts/make_tracks.tcl flow/scripts/scan_replace.tcl flow/scripts/spares.tcl \
 	    --vars $(GB)/keys/floorplan.vars
 
 $(GB)/floorplan.done: $(GB)/keys/floorplan.key
@@ -124,6 +125,7 @@ $(GB)/floorplan.done: $(GB)/keys/floorplan.key
 $(GB)/keys/global_place.key: $(GB)/floorplan.done FORCE
 	$(call orfs_vars,GROUPER,$(GROUPER_GLOBAL_PLACE_VARS),$(GB)/keys/global_place.vars)
 	@$(STAGE_KEY) $@ --files $(GROUPER_RESULTS)/2_floorplan.odb flow/grouper/scan_stitch.tcl \
+	    flow/scripts/global_place_post.tcl flow/scripts/share_ties.tcl \
 	    --vars $(GB)/keys/global_place.vars
 
 $(GB)/global_place.done: $(GB)/keys/global_place.key
@@ -148,7 +150,7 @@ $(GB)/detail_place.done: $(GB)/keys/detail_place.key
 # Clock trees and the repair behind them
 $(GB)/keys/cts.key: $(GB)/detail_place.done FORCE
 	$(call orfs_vars,GROUPER,$(GROUPER_CTS_VARS),$(GB)/keys/cts.vars)
-	@$(STAGE_KEY) $@ --files $(GROUPER_RESULTS)/3_place.odb $(GROUPER_SDC_FILES) flow/scripts/cts_post.tcl \
+	@$(STAGE_KEY) $@ --files $(GROUPER_RESULTS)/3_place.odb $(GROUPER_SDC_FILES) tools/cts_pre.tcl flow/scripts/cts_post.tcl \
 	    flow/scripts/unloaded.tcl flow/scripts/rc_corners.tcl --vars $(GB)/keys/cts.vars
 
 $(GB)/cts.done: $(GB)/keys/cts.key

@@ -80,6 +80,7 @@ set flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} continue
     if {![dict exists $clock_of [$inst getName]]} {
         error "scan_stitch: scan flop [$inst getName] is on none of the scan clocks"
     }

@@ -366,3 +366,8 @@ puts $file "# Written by flow/grouper/straps.tcl: the chip grid's taps on the To
 puts $file "# buses of grouper, for the \[power\] table of its sign-off configuration."
 puts $file [join $sources "\n"]
 close $file
+
+# Place the spare clusters once the grid is complete
+if {[info exists ::env(SPARE_TCL)] && $::env(SPARE_TCL) ne ""} {
+  source $::env(SPARE_TCL)
+}

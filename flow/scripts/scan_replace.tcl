@@ -25,7 +25,8 @@ foreach clock $scan_clocks {
     foreach register [all_registers -clock [get_clocks $clock] -edge_triggered] {
         set inst [sta::sta_to_db_inst $register]
         set master [[$inst getMaster] getName]
-        if {[[$inst getMaster] getType] eq "BLOCK" || [string match sg13g2_*gcp_* $master]} {
+        if {[[$inst getMaster] getType] eq "BLOCK" || [string match sg13g2_*gcp_* $master] ||
+            [string match spare_* [$inst getName]]} {
             continue
         }
         if {[string match sg13g2_dfrbpq_* $master]} {

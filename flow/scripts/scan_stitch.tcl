@@ -66,6 +66,7 @@ set flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} continue
     set flop [llength $flops]
     lappend flops $flop
     set flop_inst($flop) $inst

@@ -19,7 +19,8 @@ proc tie_centre {points} {
   return [list [expr {($sum + $difference) / 4}] [expr {($sum - $difference) / 4}]]
 }
 
-# Find the tie cells: cells whose only signal pin is an output
+# Find the tie cells: cells whose only signal pin is an output. The spare
+# clusters keep their own ties, whose pins are dont-touch.
 set tie_cells {}
 foreach inst [$tie_block getInsts] {
   set master [$inst getMaster]
@@ -38,7 +39,7 @@ foreach inst [$tie_block getInsts] {
       incr inputs
     }
   }
-  if {$outputs == 1 && $inputs == 0} {
+  if {$outputs == 1 && $inputs == 0 && ![string match spare_* [$inst getName]]} {
     lappend tie_cells $inst
   }
 }

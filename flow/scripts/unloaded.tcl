@@ -2,11 +2,12 @@
 
 # Placement repair leaves a few buffers and inverters whose loads it later
 # rebuilt on other paths. Removing one can leave its own driver with no load,
-# so the removal repeats until none is left.
+# so the removal repeats until none is left. Spare cells drive nothing by
+# design and stay.
 proc unloaded_cells {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch]} {
+        if {[[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
             continue
         }
         set outputs 0
