@@ -65,8 +65,9 @@ tap-current:
 # Hand-off views of both levels for chip integration: for each level its
 # GDS, its netlists for timing and for LVS (the second with supplies, both
 # without fill cells), its SPEF at both extraction corners, standalone
-# constraints of every mode, its scan chain definition, and its abstract
-# and timing views at each corner; then the interface and integration
+# constraints of every mode, its scan chain definition, its spare cell
+# table, and its abstract and timing views at each corner; then the
+# interface and integration
 # documents. Every file is written by the flow from the routed databases.
 HANDOFF          = $(BUILD)/handoff
 HANDOFF_LOGS     = $(BUILD)/handoff_logs
@@ -101,7 +102,7 @@ HANDOFF_grouper_MACRO_LIBS_typ  = $(GROUPER_LAYOUT_TYP_LIBS)
 HANDOFF_grouper_MACRO_LIBS_fast = $(GROUPER_LAYOUT_FAST_LIBS)
 
 .PHONY: handoff handoff-readback handoff-readback-lef handoff-readback-gds handoff-readback-netlists \
-    handoff-readback-views handoff-readback-sdc
+    handoff-readback-views handoff-readback-sdc handoff-readback-spares
 handoff: views-canceller views-grouper
 	@$(MAKE) --no-print-directory extract-canceller extract-grouper
 	@rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
@@ -111,6 +112,8 @@ handoff: views-canceller views-grouper
 	    cp $(BUILD)/$$level/spef/$${level}_max.spef $(BUILD)/$$level/spef/$${level}_min.spef $(HANDOFF)/$$level/; \
 	    cp $(BUILD)/$$level/views/$$level.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$$level/views/$${level}_$(corner).lib) \
 	        $(HANDOFF)/$$level/; \
+	    $(PYTHON) scripts/spare_table.py write --def $$results/6_final.def --level $$level \
+	        --out $(HANDOFF)/$$level/$${level}_spares.csv || exit 1; \
 	done
 	$(call write_netlists,canceller,$(HANDOFF)/canceller/canceller.v,$(HANDOFF)/canceller/canceller_lvs.v)
 	$(call write_netlists,grouper,$(HANDOFF)/grouper/grouper.v,$(HANDOFF)/grouper/grouper_lvs.v)
@@ -125,12 +128,13 @@ handoff: views-canceller views-grouper
 # abstracts placed as blocks, with their pins' antenna figures as the
 # router holds them, the GDS in a layout viewer, the netlists and
 # SPEF in a timer, the timing views against flat timing at each corner,
-# and the standalone constraints against the project's own. Each step runs
+# the standalone constraints against the project's own, and the spare table
+# against the GDS and the netlist. Each step runs
 # to its verdict, and the target fails if any of them failed.
 handoff-readback: handoff
 	@rm -rf $(HANDOFF_READBACK) && mkdir -p $(HANDOFF_READBACK)
 	@failed=""; \
-	for step in lef gds netlists views sdc; do \
+	for step in lef gds netlists views sdc spares; do \
 	    echo "== handoff-readback-$$step"; \
 	    $(MAKE) --no-print-directory handoff-readback-$$step || failed="$$failed $$step"; \
 	done; \
@@ -155,6 +159,23 @@ handoff-readback-gds:
 	@klayout -b -r flow/scripts/read_back_gds.py -rd gds=$(HANDOFF)/grouper/grouper.gds -rd top=grouper \
 	    -rd children="canceller RM_IHPSG13_2P_256x32_c2_bm_bist" > $(HANDOFF_READBACK)/gds_grouper.log 2>&1; \
 	    status=$$?; cat $(HANDOFF_READBACK)/gds_grouper.log; exit $$status
+
+# Find every spare of each level's table in its GDS, of its master and at
+# its place, and in its netlist with its outputs open; a copy of the
+# table with one spare moved must fail
+handoff-readback-spares:
+	@mkdir -p $(HANDOFF_READBACK)
+	@for level in $(HANDOFF_LEVELS); do \
+	    $(PYTHON) scripts/spare_table.py read-back --table $(HANDOFF)/$$level/$${level}_spares.csv \
+	        --gds $(HANDOFF)/$$level/$$level.gds --top $$level --netlist $(HANDOFF)/$$level/$$level.v \
+	        > $(HANDOFF_READBACK)/spares_$$level.log 2>&1; status=$$?; cat $(HANDOFF_READBACK)/spares_$$level.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	    if $(PYTHON) scripts/spare_table.py read-back --table $(HANDOFF)/$$level/$${level}_spares.csv \
+	        --gds $(HANDOFF)/$$level/$$level.gds --top $$level --netlist $(HANDOFF)/$$level/$$level.v --move 0.48 \
+	        > $(HANDOFF_READBACK)/spares_$${level}_moved.log 2>&1; then \
+	        echo "spare_table: the read-back passed a table with a spare moved"; exit 1; fi; \
+	    grep "not in" $(HANDOFF_READBACK)/spares_$${level}_moved.log; \
+	done
 
 # Read the timing netlists with their SPEF at each extraction corner, and
 # the netlists with supplies, each in a session of the timer

@@ -183,6 +183,7 @@ netlists     Verilog for timing, and Verilog with the supplies for LVS
 parasitics   SPEF at maximum and minimum RC
 constraints  one SDC for each mode: func, shift, capture and bist
 test         the scan chain definition
+spares       the spare cell table
 ===========  =====================================================================
 
 The timing views and the constraints cover these corners, with 5% on-chip
@@ -196,6 +197,52 @@ slow     1.08 V, 125 °C  1.08 V, 125 °C  maximum RC  setup, every mode
 typical  1.20 V, 25 °C   1.20 V, 25 °C   nominal     power and IR drop
 fast     1.32 V, −40 °C  1.32 V, −55 °C  minimum RC  hold, every mode
 =======  ==============  ==============  ==========  =================
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a logic change after masks can be
+made in metal alone: 42 clusters in each partition and 102 at the top. A
+cluster holds two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a
+2:1 mux, an XOR2, a buffer and a flop with reset (``sg13g2_dfrbpq_1``),
+with four tie-low cells of its own. Every spare input is tied low, so the
+flop is held in reset with its clock low, and every output is open. Every
+logic cell lies within 150 um, Manhattan, of a cluster in its own fence or
+unfenced area. Only the repeaters in the channels between the partitions
+lie further away, since no spare stands in a channel (Grouper-RFI
+specification, Spare cells).
+
+``make handoff`` writes each level's table, ``<level>_spares.csv``, with
+the level, name, master, lower-left corner in um in the level's own frame,
+orientation, region and cluster of every spare. The read-back finds every
+entry in the GDS, of its master and at its place, and in the netlist with
+its outputs open. The partitions sit at these origins, all R0, so a
+partition spare lies at the table's place plus its instance's origin:
+
+=========  ===================
+Instance   Origin (um)
+=========  ===================
+``u_if0``  150.24, 438.48
+``u_if1``  150.24, 948.78
+``u_if2``  150.24, 1,459.08
+``u_if3``  150.24, 1,969.38
+=========  ===================
+
+To use spares in the chip's ECO:
+
+1. Take the cluster nearest the changed logic from the table. Its cells
+   are named ``spare_<region>_<cluster>_<cell>``, and its tie nets
+   ``spare_<region>_<cluster>_low<n>``.
+2. Clear the dont-touch mark that the block's database sets on the spares
+   you use and on their tie nets.
+3. Move each input that the change needs from its tie net to the new
+   logic, and connect the output. A tie left without load can stay.
+4. For the flop, connect the clock to the nearest leaf net of its clock
+   tree and the reset to the domain's reset, and time the branch again,
+   since the new load moves that leaf's arrival.
+5. Route the change on the metal and via layers alone, and compare every
+   other layer with the released layout. The release record in ``runs/``
+   gives each level's DEF checksum, from which the change must start.
 
 What was not checked
 --------------------

@@ -542,6 +542,94 @@ the lower metals are made. ``make check-antennas`` runs the kit's antenna
 deck on the top's merged GDS with a diode counted on a layer only once that
 layer joins it to the gate, and must find no fault.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a logic change after
+masks can be made in metal alone. A cluster holds the mix below with four
+``sg13g2_tielo`` of its own, 16 cells and 201.4 um2 in two abutting rows
+29.28 um wide.
+
+=========  ===================  =====
+Cell       Master               Count
+=========  ===================  =====
+inverter   ``sg13g2_inv_2``     2
+NAND       ``sg13g2_nand2_2``   2
+NOR        ``sg13g2_nor2_2``    2
+AOI        ``sg13g2_a21oi_1``   1
+OAI        ``sg13g2_o21ai_1``   1
+mux        ``sg13g2_mux2_1``    1
+XOR        ``sg13g2_xor2_1``    1
+buffer     ``sg13g2_buf_4``     1
+flop       ``sg13g2_dfrbpq_1``  1
+tie        ``sg13g2_tielo``     4
+=========  ===================  =====
+
+Every input is tied low. The 25 input pins of the 12 spare cells share the
+cluster's four ties, 7, 6, 6 and 6 pins, within Liberty's fanout of 8. The
+flop's reset is therefore asserted and its clock and data are held low, so
+it holds 0 and draws no clock power. Every output is left open. Cells are
+named ``spare_<region>_<cluster>_<cell>``, with ``<cell>`` one of ``inv0``,
+``inv1``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``aoi``, ``oai``,
+``mux``, ``xor``, ``buf`` and ``flop``. The ties are
+``spare_<region>_<cluster>_tie<n>`` and their nets
+``spare_<region>_<cluster>_low<n>``.
+
+Every logic cell must lie within 150 um of a cluster of its own region,
+measured Manhattan from the cell's centre to the cluster's centre. A cell in
+a fence counts only clusters in that fence, and an unfenced cell counts any
+unfenced cluster. The clusters stand on a grid laid over each region
+separately. A region's grid has the fewest tiles for which the centre of a
+tile reaches every cell centre in it, that is (w + h) / 2 at most 150 um
+for a tile w wide, with h the tile's height less one row, since no cell
+centre lies closer than half a row to the region's edge. A tile's cluster
+stands on the legal sites nearest the tile's centre, inside the tile and
+clear of macros and their halos, placement blockages (the channels' soft
+ones included) and the keep-out. An unfenced region's cluster also stays
+clear of every fence, and a tile of an unfenced region at the top that has
+no such room holds no cluster.
+
+=========  ============================  ===================================  ======  ===============  ========
+Level      Region                        Box (um)                             Grid    Tile (um)        Clusters
+=========  ============================  ===================================  ======  ===============  ========
+partition  logic band                    4.80 to 2,865.60, 3.78 to 328.86     21 x 2  136.2 by 162.5   42
+top        south strip                   4.80 to 3,335.04, 3.78 to 249.48     19 x 2  175.3 by 122.8   37
+top        west margin                   4.80 to 148.24, 249.48 to 2,566.62   1 x 15  143.4 by 154.5   15
+top        east strip                    3,022.64 to 3,335.04,                2 x 15  156.2 by 134.7   20
+                                         249.48 to 2,270.40
+top        input register fences (4)     each fence                           1 x 1                    4
+top        output register fences (4)    each fence                           2 x 1                    8
+top        squarer fences (4)            each fence                           1 x 3                    12
+top        control fence                 the fence                            2 x 3                    6
+=========  ============================  ===================================  ======  ===============  ========
+
+The partition thus carries 672 spare cells and the top 1,632 (102
+clusters). The south strip is 246 um tall, so one row of clusters would
+reach only 27 um along it, and it takes two. The west margin and the east
+strip's room between the fences hold unfenced cells too (the ``clk`` trunk
+and the buffers of the settings, BIST and scan routes), and take clusters
+of their own. Ten tiles of the east strip lie wholly in fences and hold
+none.
+
+The channels between the partitions, and between ``u_if0`` and the memory
+row, carry the routes between the east strip and the partitions, and the
+router's repair places repeaters on them. No spare stands in a channel, so
+these repeaters are not held to the 150 um. The spare check reports them
+apart, with their count and largest distance. A metal-only change on such
+a route takes its spares at the channel's ends.
+
+The clusters are placed once the supply grid is built, before global
+placement, as fixed cells, and are then marked dont-touch with their tie
+nets. They must be tied first, since a pin of a dont-touch cell cannot be
+connected. The flow writes their table (``spares.csv``, name, master,
+place, region and cluster) beside the floorplan database. Every later step
+that edits connections or removes cells skips them by name: tie sharing,
+scan swapping and stitching, repair and resizing, the removal of cells that
+drive nothing before the tree's repair and in the ECO. Sign-off reads the
+spare flops with their clocks held low without an entry of the
+configuration, so the plan's fallback, which hangs them on the ``clk``
+tree, is not taken.
+
 Sizes and margins
 -----------------
 
