@@ -115,6 +115,13 @@ export CTS_BUF_DISTANCE = 800
 export CTS_SKEW_LIMIT   = 0.15
 export PRE_CTS_TCL      = $(PROJECT_DIR)/tools/cts_pre.tcl
 
+# Name both cell families for the tree. Left to itself on the corner
+# estimates above, the tree builder keeps to buffers alone, with three to
+# four more levels and a trunk that detours through the south channel, and
+# the clk insertion at the slow corner rises by about 0.7 ns.
+export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+
 # Repair behind the tree, after the constraints are read again with the
 # tree in place, so that port budgets count from its mean arrival
 export SKIP_CTS_REPAIR_TIMING = 1
