@@ -53,10 +53,10 @@ itself grew:
   um and east along it, with legs back west of up to 680 um, so the way to
   an east strip flop grew from 5,130 to 6,060 um (driver-to-load hops).
 
-The tree builder chose this itself. Its log in release 1.1 says::
-
-   [INFO CTS-0934] Sign-off wants the ways from a clock to its registers alike, so the tree keeps to the families of sg13g2_buf_1. -buf_list names other cells.
-   [WARNING CTS-0946] These families add 29 % to the latency of the tree.
+The tree builder chose this itself. Its log in release 1.1 says that it
+kept the whole tree to the buffer family, because it wants the clock paths
+to the registers alike, and that this family adds 29% to the tree's
+latency (its message is in tools/README.rst, Clock tree).
 
 Release 1.1 also gave the tree its wire estimates at sign-off's RC
 corners. Trees built again on release 1.1's own placed database, which
@@ -64,18 +64,18 @@ this branch rebuilds to the same bytes, show which setting made the
 choice. The latencies are the builder's own, each on the estimates that
 it was built on:
 
-===================================  ===============  ==============  ===========  =========
-Tree built on                        Cells            Latency (ns)    Cells deep   CTS-0934
-===================================  ===============  ==============  ===========  =========
+===================================  ===============  ==============  ===========  ==============
+Tree built on                        Cells            Latency (ns)    Cells deep   Buffers alone
+===================================  ===============  ==============  ===========  ==============
 platform estimates (as release 1.0)  library's pick   0.70-2.23       6-17         no
 RC corner estimates (release 1.1)    library's pick   1.71-3.24       10-22        yes
 RC corner estimates                  both families    0.90-2.52       8-21         no
-===================================  ===============  ==============  ===========  =========
+===================================  ===============  ==============  ===========  ==============
 
 Timed alike on the RC corner estimates, the first tree gave 2.27-2.67 ns
 at the top's registers and the third 2.41-2.52 ns, against 3.12-3.24 ns for the
 second. Release 1.0's placement on the RC corner estimates kept its
-inverters (1.11-2.48 ns, no CTS-0934).
+inverters (1.11-2.48 ns).
 
 Decision
 --------
@@ -85,9 +85,10 @@ The RC corner estimates stay, since the repair margins were derived on
 them. The top's clock-tree settings now name both cell families,
 ``sg13g2_buf_1`` to ``_16`` and ``sg13g2_inv_1`` to ``_16``
 (``CTS_BUF_LIST``), which the pre-tree hook passes to the builder. The
-builder then warns that the ways to two registers differ in 17 cells,
-which concerns a strict sign-off mode that the project does not use.
-Sign-off's ``slack`` and ``clocks`` groups pass on the new tree.
+builder then warns that the clock paths to two registers differ in 17
+cells, one over a limit of 16 that it names for a strict sign-off mode
+(tools/README.rst, Clock tree). Sign-off's ``slack`` and
+``clocks`` groups pass on the new tree.
 
 Before and after
 ----------------
