@@ -98,8 +98,8 @@ endef
 # report_stage(prefix, stage[, parasitics, clock tree, spef]): timing at both
 # corners, cells and utilization. Parasitics are placement (the default),
 # global_routing or spef; a clock tree of 1 has the constraints propagate it.
-# A level with prefix_RC_TCL and prefix_RC_CAP_SCALE takes each corner at
-# its RC corner.
+# A level with prefix_RC_TCL, prefix_RC_CAP_SCALE and
+# prefix_LAYER_CAPACITANCE takes each corner at its RC corner.
 define report_stage
 	@mkdir -p $($(1)_BUILD)/reports
 	@echo "report: $(2)"
@@ -108,6 +108,7 @@ define report_stage
 	REPORT_PARASITICS=$(3) REPORT_CLOCK_TREE=$(if $(4),$(4),0) REPORT_SPEF=$(5) \
 	REPORT_SLOW_LIBS='$(SLOW_LIBS) $($(1)_SYNTH_LIBS)' REPORT_FAST_LIBS='$(FAST_LIBS) $($(1)_FAST_LIBS)' \
 	REPORT_RC_TCL=$($(1)_RC_TCL) RC_CAP_SCALE='$($(1)_RC_CAP_SCALE)' TECH_LEF=$(TECH_LEF) \
+	LAYER_CAPACITANCE='$($(1)_LAYER_CAPACITANCE)' \
 	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/report_stage.tcl > $($(1)_BUILD)/reports/$(2).log 2>&1 \
 	    || { tail -20 $($(1)_BUILD)/reports/$(2).log; exit 1; }
 	@cat $($(1)_BUILD)/reports/$(2).figures
