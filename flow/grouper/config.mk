@@ -96,6 +96,12 @@ export TIE_DISTANCE  = 30
 export RC_CAP_SCALE          ?= slow 1.12 fast 0.88
 export LAYER_PARASITICS_FILE  = $(PROJECT_DIR)/flow/scripts/rc_corners.tcl
 
+# Capacitance per um (pF) of the routed layers, a least-squares fit to the
+# kit's extraction of the routed top over some 6,000 nets. The platform's
+# Metal5 value is half of it, and global-route estimates of long wires on
+# Metal4 and Metal5 read 0.55 to 0.85 of their extraction.
+export LAYER_CAPACITANCE = Metal2 1.20e-4 Metal3 1.75e-4 Metal4 1.35e-4 Metal5 1.70e-4
+
 # Repair margins, derived in the plan (Sizes and margins) from how far
 # sign-off reads below global-routing repair at the same RC corners. The
 # capacitance and slew margins were set for nominal estimates and are kept.

@@ -6,16 +6,14 @@
 # repair reads must be scaled the same way, clock wires included.
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Routed layers take the capacitance per um that the kit's extraction gives
-# the top's routed wires (pF/um, a least-squares fit over some 6,000 nets).
-# The platform's Metal5 value is half of it, and global-route estimates of
-# long wires on Metal4 and Metal5 read 0.55 to 0.85 of their extraction.
-set layer_capacitance {
-    Metal2 1.20e-4
-    Metal3 1.75e-4
-    Metal4 1.35e-4
-    Metal5 1.70e-4
+# Routed layers take the capacitance per um (pF/um) that the kit's
+# extraction gives the level's own routed wires, as LAYER_CAPACITANCE lists
+# them. A layer that it leaves out keeps the platform's value.
+if {![info exists ::env(LAYER_CAPACITANCE)] || [llength $::env(LAYER_CAPACITANCE)] % 2 != 0} {
+    error "rc_corners: LAYER_CAPACITANCE must list layer and capacitance pairs"
 }
+set layer_capacitance $::env(LAYER_CAPACITANCE)
+set fitted {}
 
 set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
 set platform_rc [split [read $handle] \n]
@@ -30,9 +28,15 @@ foreach {corner scale} $::env(RC_CAP_SCALE) {
         set layer [lindex $words [expr {[lsearch -exact $words -layer] + 1}]]
         if {[lindex $words 0] eq "set_layer_rc" && [dict exists $layer_capacitance $layer]} {
             set capacitance [dict get $layer_capacitance $layer]
+            dict set fitted $layer 1
         }
         lset words $at [expr {$capacitance * $scale}]
         {*}$words -corner $corner
+    }
+}
+foreach layer [dict keys $layer_capacitance] {
+    if {![dict exists $fitted $layer]} {
+        error "rc_corners: the platform sets no capacitance on $layer of LAYER_CAPACITANCE"
     }
 }
 
@@ -47,4 +51,4 @@ foreach {match layer body} [regexp -all -inline {\nLAYER\s+(\S+)\s*\n(.*?)\nEND\
         set_layer_rc -via $layer -resistance [sta::resistance_sta_ui $ohms]
     }
 }
-puts "rc_corners: layer capacitance fitted to extraction, scaled per corner: $::env(RC_CAP_SCALE); vias at the technology LEF's resistance"
+puts "rc_corners: layer capacitance $layer_capacitance, scaled per corner: $::env(RC_CAP_SCALE); vias at the technology LEF's resistance"
