@@ -6,19 +6,27 @@ CANCELLER_RTL     ?= $(shell $(PYTHON) -c 'import json; print(*json.load(open("d
 CANCELLER_SDC     ?= $(firstword $(wildcard constraints/canceller/flow.sdc) constraints/canceller/func.sdc)
 CANCELLER_CONFIG  := flow/canceller/config.mk
 CANCELLER_RESULTS  = $(CANCELLER_BUILD)/orfs/results/ihp-sg13g2/canceller/base
-CANCELLER_ORFS_ARGS = CANCELLER_BUILD=$(abspath $(CANCELLER_BUILD)) CANCELLER_SDC=$(abspath $(CANCELLER_SDC))
+CANCELLER_ORFS_ARGS = CANCELLER_BUILD=$(abspath $(CANCELLER_BUILD)) CANCELLER_SDC=$(abspath $(CANCELLER_SDC)) \
+    RC_CAP_SCALE='$(CANCELLER_RC_CAP_SCALE)'
 CANCELLER_SCAN_OUTPUTS := scan_out
 CANCELLER_SCAN_ENABLE := scan_en
 CANCELLER_SCAN_LOCKUPS := scan_lockup_*
 CANCELLER_EQUIVALENCE_JOBS := tools/equivalence_canceller.yaml tools/equivalence_canceller_test.yaml
 CANCELLER_VIEW_SDC ?= $(CANCELLER_SDC)
 
+# The layout's estimates, its ECO and its reports take each corner at
+# sign-off's RC, as the project's flat timing does
+CANCELLER_RC_CAP_SCALE = $(foreach corner,slow fast,$(corner) $(CHECKS_RC_SCALE_$(CHECKS_RC_$(corner))))
+CANCELLER_RC_TCL       = flow/scripts/rc_corners.tcl
+CANCELLER_LAYER_CAPACITANCE = $(shell sed -n 's/^LAYER_CAPACITANCE: //p' $(CANCELLER_BUILD)/keys/floorplan.vars)
+
 # Every constraint file beside the one read, since it may source them
 CANCELLER_SDC_FILES = $(sort $(CANCELLER_SDC) $(wildcard $(dir $(CANCELLER_SDC))*.sdc))
 
 # Settings that each layout stage reads from the flow's configuration
 CANCELLER_COMMON_VARS := PLATFORM DESIGN_NAME SDC_FILE NUM_CORES OPENROAD_EXE PNR_SEED CORNERS \
-    SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS DONT_USE_CELLS
+    SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS DONT_USE_CELLS LAYER_PARASITICS_FILE RC_CAP_SCALE TECH_LEF \
+    LAYER_CAPACITANCE
 CANCELLER_FLOORPLAN_VARS := $(CANCELLER_COMMON_VARS) SYNTH_NETLIST_FILES DIE_AREA CORE_AREA \
     MAKE_TRACKS FASTROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V \
     IO_CONSTRAINTS MACRO_PLACEMENT_TCL MACRO_PLACE_HALO TAPCELL_TCL PDN_TCL \

@@ -105,9 +105,21 @@ export TIE_DISTANCE  = 30
 # set in behind the tree, since its scan data arrives late in the cycle
 export SCAN_HEAD_CLOCK_CELL = sg13g2_buf_1
 
+# Wire estimates at sign-off's RC corners. Every stage that loads the
+# database times the slow corner at maximum RC and the fast corner at
+# minimum RC, the layer capacitance times 1.12 and 0.88, with the vias at
+# the technology LEF's resistance.
+export RC_CAP_SCALE          ?= slow 1.12 fast 0.88
+export LAYER_PARASITICS_FILE  = $(PROJECT_DIR)/flow/scripts/rc_corners.tcl
+
+# Capacitance per um (pF) of the routed layers, a least-squares fit to the
+# kit's extraction of the routed partition over 18,804 signal nets
+# (scripts/fit_layer_capacitance.py). No signal is routed on Metal1, which
+# keeps the platform's value.
+export LAYER_CAPACITANCE = Metal2 1.41e-4 Metal3 1.47e-4 Metal4 1.14e-4 Metal5 1.35e-4
+
 # Repair. Hold into the memories needs a margin of 0.1 ns on IHP. The
-# setup, capacitance and slew margins cover sign-off's maximum RC, 12%
-# above the extraction that the flow reads.
+# capacitance and slew margins were set for nominal estimates and are kept.
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 export CAP_MARGIN         = 15
@@ -134,11 +146,10 @@ export REPAIR_SDC             = $(CANCELLER_SDC)
 # Routing. Decap cells break the kit's rule M1.b, so fill is plain fill.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-# ECO on the routed database. Sign-off times the slow corner at maximum RC
-# and the fast corner at minimum RC, which on this kit are the nominal
-# extraction with its capacitance times 1.12 and 0.88. The ECO reads the
-# corners alike, and runs only those repairs that its misses call for, with
-# the margins above. It also removes cells that drive nothing, which
-# placement repair can leave behind.
-export ECO_CAP_SCALE  = slow 1.12 fast 0.88
+# ECO on the routed database. The ECO extracts the routed wires and scales
+# their capacitance per corner as the estimates above are scaled, and runs
+# only those repairs that its misses call for, with the margins above. It
+# also removes cells that drive nothing, which placement repair can leave
+# behind.
+export ECO_CAP_SCALE  = $(RC_CAP_SCALE)
 export ECO_REPAIRS    = unloaded design setup hold
