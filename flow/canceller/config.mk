@@ -118,10 +118,12 @@ export LAYER_PARASITICS_FILE  = $(PROJECT_DIR)/flow/scripts/rc_corners.tcl
 # keeps the platform's value.
 export LAYER_CAPACITANCE = Metal2 1.41e-4 Metal3 1.47e-4 Metal4 1.14e-4 Metal5 1.35e-4
 
-# Repair. Hold into the memories needs a margin of 0.1 ns on IHP. The
-# capacitance and slew margins were set for nominal estimates and are kept.
-export HOLD_SLACK_MARGIN  = 0.1
-export SETUP_SLACK_MARGIN = 0.05
+# Repair margins, derived in the plan (Sizes and margins) from how far the
+# routed partition at sign-off's RC corners reads below global-routing
+# repair. The capacitance and slew margins were set for nominal estimates
+# and are kept.
+export HOLD_SLACK_MARGIN  = 0.11
+export SETUP_SLACK_MARGIN = 0.02
 export CAP_MARGIN         = 15
 export SLEW_MARGIN        = 10
 
