@@ -588,46 +588,78 @@ The IR-drop limit of 2% per rail at 1.25 times the heavier workload is 1.6% at
 that workload's power, shared as 1.0% for the top and 0.6% for a partition,
 because the drops of the levels add.
 
-The top's repair keeps a margin over what the flow's own timer reads, and
-sign-off must still read setup and hold at or above zero. The flow's wire
-estimates take each corner at sign-off's RC, as the extraction does: the
-slow corner at maximum RC and the fast corner at minimum RC, with the
+Each level's repair keeps a margin over what the flow's own timer reads,
+and sign-off must still read setup and hold at or above zero. The flow's
+wire estimates take each corner at sign-off's RC, as the extraction does:
+the slow corner at maximum RC and the fast corner at minimum RC, with the
 capacitance times 1.12 and 0.88. Each routed layer's capacitance per um is
-fitted to the kit's extraction of the routed top, and the vias take the
-technology LEF's resistance (``flow/scripts/rc_corners.tcl``). The cells
-that placement repair leaves driving nothing are removed before the clock
-tree's repair reads hold, not after routing. The margins then cover what
-the repair stages still cannot see: the estimates of global routing against
-the extraction of the detailed routes, and most of all the clock tree's
-arrival. Clock wires extract at about 30% less capacitance per um on Metal4
-and Metal5 than signal wires, which one value per layer cannot tell apart,
-so the estimates put the fast corner's clock arrival 0.2 to 0.3 ns late and
-move the skew between registers by up to 0.1 ns.
+fitted to the kit's extraction of the level's own routed layout
+(``LAYER_CAPACITANCE`` of each level, fitted by
+``scripts/fit_layer_capacitance.py``), and the vias take the technology
+LEF's resistance (``flow/scripts/rc_corners.tcl``). Only Metal2 to Metal5
+are fitted, since neither level routes a signal on Metal1, which keeps the
+platform's value:
 
-The loss was measured on two layouts built this way, over every endpoint
-that global-routing repair read within 0.8 ns (setup) or 0.2 ns (hold) of
-closure, against the same endpoint timed on the extracted layout at
-sign-off's corners, and sign-off's own timer was compared with the flow's
-on each whole layout:
+==========  ======  ======  ======  ======
+fF/um       Metal2  Metal3  Metal4  Metal5
+==========  ======  ======  ======  ======
+platform    1.69    1.83    1.66    0.86
+top         1.20    1.75    1.35    1.70
+partition   1.41    1.47    1.14    1.35
+==========  ======  ======  ======  ======
 
-===============================================  ===========  ==========  ==========
-Loss from global-routing repair to sign-off      Setup, slow  Hold, fast  Hold, slow
-===============================================  ===========  ==========  ==========
-worst endpoint, flow's timer                     0.063 ns     0.102 ns    0.024 ns
-sign-off's timer below the flow's, whole layout  none         0.022 ns    0.050 ns
-===============================================  ===========  ==========  ==========
+At the top, the cells that placement repair leaves driving nothing are
+removed before the clock tree's repair reads hold, not after routing. The
+margins then cover what the repair stages still cannot see: the estimates
+of global routing against the extraction of the detailed routes, and most
+of all the clock tree's arrival. Clock wires extract at about 30% less
+capacitance per um on Metal4 and Metal5 than signal wires, which one value
+per layer cannot tell apart, so the estimates put the fast corner's clock
+arrival 0.2 to 0.3 ns late and move the skew between registers by up to
+0.1 ns. In the partition the largest loss is at the memories' data pins,
+where the estimates of a few nets ahead of the pin read about 1.5 times
+their extraction at the fast corner.
 
-Each margin is the worst endpoint's loss rounded up to 10 ps: 0.07 ns for
-setup and 0.11 ns for hold (``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN``
-of the top). The timers' difference is not added to them. It lies on the
-input ports, whose budgets count from the mean clock arrival, which each
-timer takes from a register of its own. A margin before routing does not
-reach these paths either: an input port that global-routing repair read at
+The loss was measured on two layouts of each level built this way, over
+every endpoint that global-routing repair read within 0.8 ns (setup) or
+0.2 ns (hold) of closure, against the same endpoint timed on the extracted
+layout at sign-off's corners, and sign-off's own timer was compared with
+the flow's on each whole layout:
+
+====================================================  ===========  ==========  ==========
+Loss from global-routing repair to sign-off           Setup, slow  Hold, fast  Hold, slow
+====================================================  ===========  ==========  ==========
+top, worst endpoint, flow's timer                     0.063 ns     0.102 ns    0.024 ns
+top, sign-off's timer below the flow's                none         0.022 ns    0.050 ns
+partition, worst endpoint, flow's timer               0.013 ns     0.103 ns    none
+partition, sign-off's timer below the flow's          0.043 ns     0.001 ns    0.007 ns
+====================================================  ===========  ==========  ==========
+
+The partition's figures are those of runs a and b in the run record
+"Partition repair at sign-off's RC corners". Each margin is the worst
+endpoint's loss rounded up to 10 ps (``SETUP_SLACK_MARGIN`` and
+``HOLD_SLACK_MARGIN`` of each level):
+
+==========  ========  =======
+Level       Setup     Hold
+==========  ========  =======
+top         0.07 ns   0.11 ns
+partition   0.02 ns   0.11 ns
+==========  ========  =======
+
+The timers' difference is not added to them. It lies on the input ports,
+whose budgets count from the mean clock arrival, which each timer takes
+from a register of its own. A margin before routing does not reach these
+paths either: an input port of the top that global-routing repair read at
 +0.23 ns lost 0.19 ns with the routed tree's skew, and sign-off then read it
-at -0.008 ns on a layout repaired to 0.09 ns of hold. The ECO, which times
-the routed layout at sign-off's corners, therefore repairs hold wherever it
-reads less than 0.05 ns (``ECO_HOLD_GUARD``), up to that figure. The flow's constraints leave the scan
-hops between ``clk`` and ``pclk`` timed for hold, so that shift mode's hold
-is repaired with the same margin. If you change the extraction rules, the
-routing layers or the margins, fit the layer capacitance and measure the
-loss again before you trust the margins.
+at -0.008 ns on a layout repaired to 0.09 ns of hold. The top's ECO, which
+times the routed layout at sign-off's corners, therefore repairs hold
+wherever it reads less than 0.05 ns (``ECO_HOLD_GUARD``), up to that
+figure. In the partition sign-off's timer reads hold within 0.007 ns of
+the flow's, and setup 0.043 ns below it only on the scan inputs, where
+sign-off still reads +0.096 ns, so the partition's ECO has no guard. The
+flow's constraints leave the scan hops between ``clk`` and ``pclk`` timed
+for hold, so that shift mode's hold is repaired with the same margin. If
+you change the extraction rules, the routing layers or the margins, fit the
+layer capacitance again on a routed layout and the nominal SPEF of its
+extraction, and measure the loss again before you trust the margins.

@@ -98,3 +98,4 @@ release_1_1,2026-12-25,ead9086,canceller,sign-off (make signoff on a clean clone
 release_1_1,2026-12-25,ead9086,grouper,sign-off (make signoff on a clean clone),0.586,0.000,0.101,1,0,19006,324039,
 release_1_1_bars,2026-12-25,0b8158d,canceller,sign-off at the release bars (make signoff on a clean clone),0.080,0.000,0.029,0,0,19060,300425,51.5
 release_1_1_bars,2026-12-25,0b8158d,grouper,sign-off at the release bars (make signoff on a clean clone),0.586,0.000,0.101,1,0,19006,324039,
+canceller_rc_b,2026-12-25,317bebb,canceller,sign-off slack group (repair at RC corners with the partition's own layer fit; margins 0.02 and 0.11 ns),0.096,0.000,0.047,,0,19425,305608,51.9
