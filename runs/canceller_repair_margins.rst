@@ -195,9 +195,15 @@ worst hold is the same weight memory pin as before, now at +0.047 ns::
    PASS  slack        78 of 78 items passed, 109 s
    figures: period_ns=7.2727 setup_slack_ns=0.095548 hold_slack_ns=0.046787
 
-The project's flat timing of the partition (``make check-timing-canceller``)
-passes all eight modes and corners on run b, with +0.122 ns of setup and
-+0.048 ns of hold.
+On run b, sign-off's electrical group also passes (37 of 37 items), and
+so do the project's flat timing of the partition (``make
+check-timing-canceller``, all eight modes and corners, +0.122 ns of setup
+and +0.048 ns of hold), its utilization script (51.93%) and its chain
+check. The top, built again with ``make gds-grouper`` on run b's views,
+passes sign-off's slack group at +0.658 ns of setup and +0.083 ns of hold,
+and the flat timing across the hierarchy (``make check-timing-grouper``)
+at +0.576 and +0.048 ns, the latter inside ``u_if2`` on the same memory
+pin.
 
 Cells
 -----
@@ -236,15 +242,17 @@ with no violation on every run.
 Not checked
 -----------
 
-Only sign-off's slack group and the partition's flat timing were run, not
-a whole sign-off, so the electrical, power and utilization checks of the
-new layout are not confirmed here. At 51.93% the partition is still inside
+A whole sign-off was not run on these layouts: only the slack group on all
+three, and the electrical group on run b, so power, IR drop, DRC and LVS of
+the new layout are not confirmed here. Power is the likeliest to move: the
+clock tree's cell area grew by 28%, and release 1.2 allows the partition
+44.0 mW (42.57 mW in release 1.1). At 51.93% the partition is still inside
 the band of 51.5% to 52.5%, but the spare cells of release 1.2 (about 0.65
-points) would take it to about 52.6%. The top was not rebuilt on the new
-partition's views to sign-off. The layer values rest on one layout and were
-checked on one more, and each configuration was built once, so the spread
-between builds of one configuration is not known (runs a and b, which
-differ only in their margins, differ by 350 cells). The clock wires' lower capacitance is not mended, as at the top.
-The same script, run on release 1.1's routed top, gives 1.30, 1.79, 1.39
-and 1.48 fF/um against the top's 1.20, 1.75, 1.35 and 1.70, which were
-fitted on earlier layouts of the top; they were left unchanged.
+points) would take it to about 52.6%, just above the band. The layer values
+rest on one layout and were checked on one more, and each configuration was
+built once, so the spread between builds of one configuration is not known
+(runs a and b, which differ only in their margins, differ by 350 cells). The
+clock wires' lower capacitance is not mended, as at the top. The same
+script, run on release 1.1's routed top, gives 1.30, 1.79, 1.39 and 1.48
+fF/um against the top's 1.20, 1.75, 1.35 and 1.70, which were fitted on
+earlier layouts of the top; they were left unchanged.
