@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Layer capacitance fitted to an extraction.
-
-Fits each routing layer's capacitance per um by least squares of every
-net's extracted capacitance (SPEF) against its routed length on each layer
-(DEF of the same layout). Supply nets are left out, and clock nets are
-fitted on their own. Prints the values in pF/um, the residuals, the net
-counts and the values fitted on each half of the nets.
-"""
+"""Layer capacitance fitted to an extraction."""
 
 import argparse
 import math
