@@ -2,6 +2,7 @@
 """Floorplan and scan check of a placed level."""
 
 import argparse
+import csv
 import os
 import re
 import sys
@@ -154,6 +155,7 @@ class Component:
         self.x = x
         self.y = y
         self.orient = orient
+        self.halo = None
 
 
 class Design:
@@ -165,10 +167,12 @@ class Design:
         self.components = {}
         self.pins = {}            # name -> dict(net, direction, use, special, shapes [(layer, x0, y0, x1, y1)])
         self.blockages = []       # (layer or PLACEMENT, x0, y0, x1, y1)
+        self.placement_blockages = []   # (soft, component or None, (x0, y0, x1, y1))
         self.special = {}         # net -> dict(use, shapes [(layer, x0, y0, x1, y1)])
         self.nets = {}            # net -> dict(connections [(inst, pin)], layers set, points [(layer, x, y)])
         self.vias = {}            # via -> list of (layer, x0, y0, x1, y1)
         self.regions = {}
+        self.region_types = {}
         self.groups = {}          # instance -> fence
 
 
@@ -263,6 +267,9 @@ def parse_statement(key, text, design):
                                                 float(placed.group(3)) / dbu, placed.group(4))
         else:
             design.components[name] = Component(name, master, "UNPLACED", None, None, None)
+        halo = re.search(r"\+ HALO (?:SOFT )?(-?\d+) (-?\d+) (-?\d+) (-?\d+)", text)
+        if halo:
+            design.components[name].halo = tuple(float(value) / dbu for value in halo.groups())
     elif key == "PINS":
         name = unescape(tokens[1])
         pin = {"net": None, "direction": None, "use": "SIGNAL", "special": "+ SPECIAL" in text, "shapes": []}
@@ -289,8 +296,12 @@ def parse_statement(key, text, design):
     elif key == "BLOCKAGES":
         layer = re.search(r"- LAYER (\S+)", text)
         kind = layer.group(1) if layer else ("PLACEMENT" if "PLACEMENT" in text else "OTHER")
+        owner = re.search(r"\+ COMPONENT (\S+)", text)
         for match in re.finditer(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
-            design.blockages.append((kind,) + tuple(float(value) / dbu for value in match.groups()))
+            box = tuple(float(value) / dbu for value in match.groups())
+            design.blockages.append((kind,) + box)
+            if kind == "PLACEMENT":
+                design.placement_blockages.append(("+ SOFT" in text, unescape(owner.group(1)) if owner else None, box))
     elif key == "GROUPS":
         for member in text.split("+")[0].split()[2:]:
             design.groups[unescape(member)] = unescape(tokens[1])
@@ -298,6 +309,8 @@ def parse_statement(key, text, design):
         boxes = [tuple(float(v) / dbu for v in match.groups())
                  for match in re.finditer(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)]
         design.regions[unescape(tokens[1])] = boxes
+        kind = re.search(r"\+ TYPE (\S+)", text)
+        design.region_types[unescape(tokens[1])] = kind.group(1) if kind else ""
     elif key == "SPECIALNETS":
         name = unescape(tokens[1])
         use = re.search(r"\+ USE (\S+)", text)
@@ -904,6 +917,7 @@ def center(component, macros):
 
 def check_ties(report, design, macros):
     ties = 0
+    spare_ties = 0
     pins = 0
     distances = []
     faults = []
@@ -911,6 +925,10 @@ def check_ties(report, design, macros):
         drivers = [inst for inst, pin in net["connections"]
                    if inst in design.components and TIE_CELL.match(design.components[inst].master)]
         if not drivers:
+            continue
+        # Leave the clusters' own ties to the spare check
+        if is_spare(drivers[0]):
+            spare_ties += 1
             continue
         ties += 1
         tie = drivers[0]
@@ -934,7 +952,8 @@ def check_ties(report, design, macros):
             point = center(component, macros)
             distances.append(abs(point[0] - origin[0]) + abs(point[1] - origin[1]))
     distances.sort()
-    lines = [f"{ties} tie cells drive {pins} pins, at most {TIE_FANOUT} each"]
+    lines = [f"{ties} tie cells drive {pins} pins, at most {TIE_FANOUT} each",
+             f"{spare_ties} spare ties left to the spare check"]
     if distances:
         lines.append(f"cell pins from their tie: median {distances[len(distances) // 2]:.1f} um, "
                      f"largest {distances[-1]:.1f} um")
@@ -942,6 +961,475 @@ def check_ties(report, design, macros):
     if len(faults) > 10:
         lines.append(f"and {len(faults) - 10} more")
     report.result("ties", ties > 0 and not faults, lines if ties else ["no tie cells: FAIL/NOT RUN"])
+
+
+# Spare cells
+
+SPARE_SETTINGS = ("SPARE_CELLS", "SPARE_TIE_CELL", "SPARE_TIES", "SPARE_TIE_FANOUT", "SPARE_REACH", "SPARE_REGIONS")
+SPARE_TABLE_FIELDS = ["name", "master", "x_um", "y_um", "orient", "region", "cluster"]
+ANTENNA_CELL = "sg13g2_antennanp"
+SCAN_PINS = ("SCD", "SCE", "SI", "SE")
+ROW_HEIGHT = 3.78
+SITE_WIDTH = 0.48
+
+
+def is_spare(name):
+    return name.startswith("spare_")
+
+
+def spare_grid(box, reach):
+    """Columns and rows of a region's cluster grid: the fewest clusters whose
+    tiles keep a cell centre within reach of the tile centre."""
+    width = box[2] - box[0]
+    height = max(0.0, box[3] - box[1] - ROW_HEIGHT)
+    best = None
+    for rows in range(1, 200):
+        for columns in range(1, 1000):
+            spread = width / columns + height / rows
+            if spread / 2 <= reach:
+                key = (columns * rows, spread)
+                if best is None or key < best[0]:
+                    best = (key, columns, rows)
+                break
+    if best is None:
+        raise ValueError(f"no grid of clusters reaches {reach} um over a region of {width:.1f} by {height:.1f} um")
+    return best[1], best[2]
+
+
+def spare_tile(box, columns, rows, index):
+    column, row = index % columns, index // columns
+    width = (box[2] - box[0]) / columns
+    height = (box[3] - box[1]) / rows
+    return (box[0] + column * width, box[1] + row * height, box[0] + (column + 1) * width,
+            box[1] + (row + 1) * height)
+
+
+class SparePlan:
+    """Spare settings of a level: the cluster's mix, its ties, the reach and
+    the regions, each with its grid."""
+
+    def __init__(self, settings, level, floorplan):
+        missing = [name for name in SPARE_SETTINGS if not settings.get(name)]
+        if level == "grouper" and not settings.get("SPARE_FENCES"):
+            missing.append("SPARE_FENCES")
+        if missing:
+            raise ValueError(f"the flow's settings lack {' '.join(missing)}")
+        self.cells = []
+        for entry in settings["SPARE_CELLS"].split():
+            parts = entry.split(":")
+            if len(parts) != 2:
+                raise ValueError(f"SPARE_CELLS entry {entry} is not cell:master")
+            self.cells.append((parts[0], parts[1]))
+        self.tie_cell = settings["SPARE_TIE_CELL"]
+        self.ties = int(settings["SPARE_TIES"])
+        self.fanout = int(settings["SPARE_TIE_FANOUT"])
+        self.reach = float(settings["SPARE_REACH"])
+        words = settings["SPARE_REGIONS"].replace("{", " ").replace("}", " ").split()
+        if not words or len(words) % 5:
+            raise ValueError(f"SPARE_REGIONS is not a list of 'name xmin ymin xmax ymax': {settings['SPARE_REGIONS']}")
+        self.regions = {}
+        for start in range(0, len(words), 5):
+            self.regions[words[start]] = (tuple(float(value) for value in words[start + 1:start + 5]), False)
+        if settings.get("SPARE_FENCES", "0") not in ("0", "false"):
+            fences = [name for name, kind in floorplan.region_types.items() if kind == "FENCE"]
+            if not fences:
+                raise ValueError("SPARE_FENCES is set, but the floorplan DEF has no fence")
+            for name in fences:
+                self.regions[name] = (floorplan.regions[name][0], True)
+        self.grids = {name: spare_grid(box, self.reach) for name, (box, fenced) in self.regions.items()}
+
+    def members(self, region, cluster):
+        """Names and masters of a cluster: its cells, then its ties."""
+        prefix = f"spare_{region}_{cluster:02d}_"
+        return ([(prefix + cell, master) for cell, master in self.cells]
+                + [(prefix + f"tie{index}", self.tie_cell) for index in range(self.ties)])
+
+
+class SpareSources:
+    """What the spare check reads beside the level's DEF."""
+
+    def __init__(self):
+        self.floorplan = None
+        self.table = None
+        self.chain_names = None
+        self.problems = []
+
+
+def read_spare_table(path):
+    rows = []
+    with open(path, newline="") as handle:
+        for number, fields in enumerate(csv.reader(handle), 1):
+            fields = [field.strip() for field in fields]
+            if not fields or fields[0].startswith("#") or fields[0] == "name":
+                continue
+            if len(fields) != len(SPARE_TABLE_FIELDS):
+                raise ValueError(f"{path}:{number}: {len(fields)} fields, expected {len(SPARE_TABLE_FIELDS)}")
+            row = dict(zip(SPARE_TABLE_FIELDS, fields))
+            try:
+                row["x_um"] = float(row["x_um"])
+                row["y_um"] = float(row["y_um"])
+                row["cluster"] = int(row["cluster"], 10)
+            except ValueError:
+                raise ValueError(f"{path}:{number}: unreadable line: {','.join(fields)}")
+            rows.append(row)
+    if not rows:
+        raise ValueError(f"{path}: no spares listed")
+    return rows
+
+
+def read_spare_sources(def_file, design, macros, floorplan_def=None, table=None):
+    """The floorplan DEF and spare table of the same build, by default beside
+    the level's DEF."""
+    sources = SpareSources()
+    floorplan_def = floorplan_def or os.path.join(os.path.dirname(def_file), "2_floorplan.def")
+    table = table or os.path.join(os.path.dirname(def_file), "spares.csv")
+    for path in (floorplan_def, table):
+        if not os.path.exists(path):
+            sources.problems.append(f"{path} is missing")
+    if sources.problems:
+        return sources
+    print(f"check_floorplan: reading {table}")
+    try:
+        sources.table = read_spare_table(table)
+    except ValueError as error:
+        sources.problems.append(str(error))
+    if os.path.realpath(floorplan_def) == os.path.realpath(def_file):
+        sources.floorplan = design
+    else:
+        sources.floorplan = read_def(floorplan_def, macros)
+    return sources
+
+
+def signal_pins(macro, direction):
+    return [pin for pin in macro.pins if macro.directions.get(pin) == direction
+            and macro.uses.get(pin, "SIGNAL") not in ("POWER", "GROUND")]
+
+
+def on_site(component, design):
+    for row in design.rows:
+        if abs(component.y - row[1]) < 0.001 and row[0] - 0.001 <= component.x <= row[2]:
+            return on_grid(component.x - row[0], SITE_WIDTH)
+    return False
+
+
+def spare_obstacles(design, macros, settings, level):
+    """What an unfenced spare must keep clear of: fences, the keep-out,
+    placement blockages, and macros with their halos."""
+    obstacles = [(f"fence {name}", boxes[0]) for name, boxes in sorted(design.regions.items())
+                 if design.region_types.get(name) == "FENCE"]
+    if level == "grouper":
+        die = design.die
+        obstacles.append(("the keep-out", (die[2] - KEEPOUT, die[3] - KEEPOUT, die[2], die[3])))
+    for soft, owner, box in design.placement_blockages:
+        obstacles.append(("a soft placement blockage" if soft else "a placement blockage", box))
+    default = [float(value) for value in settings.get("MACRO_PLACE_HALO", "0 0").split()[:2]]
+    for component in design.components.values():
+        macro = macros.get(component.master)
+        box = footprint(component, macros)
+        if macro is None or macro.cls != "BLOCK" or box is None:
+            continue
+        halo = component.halo or (default[0], default[1], default[0], default[1])
+        obstacles.append((f"{component.name} and its halo",
+                          (box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3])))
+    return obstacles
+
+
+def within(inner, outer, tolerance=0.005):
+    return (inner[0] >= outer[0] - tolerance and inner[1] >= outer[1] - tolerance
+            and inner[2] <= outer[2] + tolerance and inner[3] <= outer[3] + tolerance)
+
+
+def manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def check_spares(report, design, macros, settings, sources):
+    """Spare clusters against the plan: present, fixed where the floorplan put
+    them, in their tile and region, tied and open as planned, out of the scan
+    chains, and within reach of every logic cell of their region."""
+    level = report.level
+    problems = list(sources.problems) if sources is not None else ["no spare table or floorplan DEF given"]
+    plan = None
+    if not problems:
+        try:
+            plan = SparePlan(settings, level, sources.floorplan)
+        except ValueError as error:
+            problems.append(str(error))
+    if problems:
+        report.result("spares", False, problems + ["FAIL/NOT RUN"])
+        report.result("spare_reach", False, ["the spare check did not run: FAIL/NOT RUN"])
+        return
+    faults = []
+    lines = []
+
+    # Hold the table to the plan's regions, grids and mix
+    clusters = {}
+    for row in sources.table:
+        region, index = row["region"], row["cluster"]
+        if region not in plan.regions:
+            faults.append(f"{row['name']}: region {region} is not in the plan")
+            continue
+        columns, rows = plan.grids[region]
+        if not 0 <= index < columns * rows:
+            faults.append(f"{row['name']}: cluster {index} is outside the {columns} by {rows} grid of {region}")
+            continue
+        clusters.setdefault((region, index), {})[row["name"]] = row
+    expected = {}
+    for (region, index), listed in sorted(clusters.items()):
+        members = plan.members(region, index)
+        for name, master in members:
+            if name not in listed:
+                faults.append(f"{name} is missing from the spare table")
+            elif listed[name]["master"] != master:
+                faults.append(f"{name} is listed as {listed[name]['master']}, the plan has {master}")
+            else:
+                expected[name] = (master, region, index, listed[name])
+        for name in sorted(set(listed) - {name for name, master in members}):
+            faults.append(f"{name} is listed in cluster {region} {index:02d}, but is no cell of the mix")
+    for region, (box, fenced) in sorted(plan.regions.items()):
+        columns, rows = plan.grids[region]
+        absent = [index for index in range(columns * rows) if (region, index) not in clusters]
+        if absent and (fenced or level != "grouper"):
+            faults.append(f"{region}: no cluster in tiles {' '.join(f'{index:02d}' for index in absent)}")
+        elif absent:
+            lines.append(f"{region}: tiles {' '.join(f'{index:02d}' for index in absent)} hold no cluster "
+                         "(no legal room, as the table gives)")
+
+    # Hold the table to the floorplan DEF, where the clusters were placed
+    floorplan = sources.floorplan
+    for name, (master, region, index, row) in sorted(expected.items()):
+        first = floorplan.components.get(name)
+        if first is None or first.x is None:
+            faults.append(f"{name} is not placed in the floorplan DEF")
+        elif (abs(first.x - row["x_um"]) > 0.001 or abs(first.y - row["y_um"]) > 0.001
+              or first.orient != row["orient"]):
+            faults.append(f"{name}: the table places it at ({row['x_um']:.2f}, {row['y_um']:.2f}) {row['orient']}, "
+                          f"the floorplan at ({first.x:.2f}, {first.y:.2f}) {first.orient}")
+    for name in sorted(name for name in floorplan.components if is_spare(name) and name not in expected):
+        faults.append(f"{name} stands in the floorplan DEF but not in the spare table")
+
+    # Each spare of the level: present, fixed, unmoved, in its tile and region
+    obstacles = spare_obstacles(design, macros, settings, level)
+    present = {}
+    missing = []
+    for name, (master, region, index, row) in sorted(expected.items()):
+        component = design.components.get(name)
+        if component is None or component.x is None:
+            missing.append(name)
+            continue
+        present[name] = component
+        if component.master != master:
+            faults.append(f"{name} is {component.master}, the plan has {master}")
+        if component.status != "FIXED":
+            faults.append(f"{name} is {component.status}, not FIXED")
+        first = floorplan.components.get(name)
+        if first is not None and first.x is not None and (
+                abs(component.x - first.x) > 0.001 or abs(component.y - first.y) > 0.001
+                or component.orient != first.orient):
+            faults.append(f"{name} moved from ({first.x:.2f}, {first.y:.2f}) {first.orient} in the floorplan "
+                          f"to ({component.x:.2f}, {component.y:.2f}) {component.orient}")
+        if not on_site(component, design):
+            faults.append(f"{name} at ({component.x:.2f}, {component.y:.2f}) is on no row site")
+        box = footprint(component, macros)
+        if box is None:
+            faults.append(f"{name}: no LEF view of {component.master}")
+            continue
+        region_box, fenced = plan.regions[region]
+        columns, rows = plan.grids[region]
+        tile = spare_tile(region_box, columns, rows, index)
+        if not within(box, tile):
+            faults.append(f"{name} at ({box[0]:.2f}, {box[1]:.2f}) lies outside its tile "
+                          f"({tile[0]:.2f}, {tile[1]:.2f}) to ({tile[2]:.2f}, {tile[3]:.2f})")
+        if not within(box, region_box):
+            faults.append(f"{name} lies outside its region {region}")
+        group = design.groups.get(name)
+        if fenced and group != region:
+            faults.append(f"{name} is a member of {group or 'no fence'}, not of its fence {region}")
+        if not fenced:
+            if group is not None:
+                faults.append(f"{name} of the unfenced region {region} is a member of fence {group}")
+            hits = [label for label, obstacle in obstacles if overlaps(box, obstacle)]
+            if hits:
+                faults.append(f"{name} overlaps {hits[0]}")
+    if missing:
+        faults.insert(0, f"{len(missing)} spares of the plan are not in the DEF: {' '.join(missing[:6])}"
+                         + (" ..." if len(missing) > 6 else ""))
+    for name in sorted(name for name in design.components if is_spare(name) and name not in expected):
+        faults.append(f"{name} is in the DEF but not in the spare table")
+
+    # Ties: each input pin on its cluster's own tie, in the plan's order, and
+    # nothing else on a tie net
+    pin_net = {}
+    for net_name, net in design.nets.items():
+        for inst, pin in net["connections"]:
+            pin_net[(inst, pin)] = net_name
+    tie_macro = macros.get(plan.tie_cell)
+    tie_output = signal_pins(tie_macro, "OUTPUT")[0] if tie_macro is not None else None
+    tie_pins = []
+    outputs = 0
+    connected = []
+    scan_faults = []
+    for (region, index) in sorted(clusters):
+        members = plan.members(region, index)
+        names = {name for name, master in members}
+        ties = [name for name, master in members[len(plan.cells):]]
+        position = 0
+        for name, master in members[:len(plan.cells)]:
+            macro = macros.get(master)
+            if macro is None:
+                faults.append(f"no LEF view of {master}")
+                continue
+            for pin in signal_pins(macro, "INPUT"):
+                tie = ties[position % plan.ties]
+                position += 1
+                if name not in present:
+                    continue
+                net = pin_net.get((name, pin))
+                if net != tie:
+                    faults.append(f"{name} {pin} is on {net or 'no net'}, not on {tie}")
+            for pin in signal_pins(macro, "OUTPUT"):
+                if name not in present:
+                    continue
+                outputs += 1
+                net = pin_net.get((name, pin))
+                if net is not None and len(design.nets[net]["connections"]) > 1:
+                    others = [f"{inst} {other}" for inst, other in design.nets[net]["connections"]
+                              if (inst, other) != (name, pin)]
+                    connected.append(f"{name} {pin} drives net {net} ({', '.join(others[:3])})")
+        if position > plan.ties * plan.fanout:
+            faults.append(f"the mix has {position} inputs, over {plan.ties} ties of {plan.fanout} pins")
+        for tie in ties:
+            if tie not in present:
+                continue
+            net = design.nets.get(tie)
+            if net is None:
+                faults.append(f"no net is named after {tie}")
+                continue
+            if pin_net.get((tie, tie_output)) != tie:
+                faults.append(f"{tie} {tie_output} is on {pin_net.get((tie, tie_output)) or 'no net'}, not on net {tie}")
+            loads = [(inst, pin) for inst, pin in net["connections"] if (inst, pin) != (tie, tie_output)]
+            strangers = [f"{inst} {pin}" for inst, pin in loads if inst not in names]
+            if strangers:
+                faults.append(f"net {tie} also carries {', '.join(strangers[:3])}")
+            if len(loads) > plan.fanout:
+                faults.append(f"{tie} drives {len(loads)} pins, over {plan.fanout}")
+            tie_pins.append(len(loads))
+
+    # Scan: no spare is a scan flop, on a scan net, or in a chain
+    for name, component in sorted(present.items()):
+        if SCAN_FLOP.match(component.master):
+            scan_faults.append(f"{name} is a scan flop ({component.master})")
+    spare_nets = {net for (inst, pin), net in pin_net.items() if is_spare(inst)}
+    for net in sorted(spare_nets):
+        scan = [f"{inst} {pin}" for inst, pin in design.nets[net]["connections"]
+                if pin in SCAN_PINS or (inst == "PIN" and pin.startswith("scan_"))]
+        if scan:
+            scan_faults.append(f"net {net} of a spare carries scan pins: {', '.join(scan[:3])}")
+    if sources.chain_names is not None:
+        chained = sorted(name for name in sources.chain_names if is_spare(name))
+        if chained:
+            scan_faults.append(f"the scan chain definition lists {len(chained)} spares: {' '.join(chained[:5])}")
+    faults += connected + scan_faults
+
+    # Figures of the level
+    by_region = {}
+    for region, index in clusters:
+        by_region[region] = by_region.get(region, 0) + 1
+    masters = {}
+    area = 0.0
+    for name, (master, region, index, row) in expected.items():
+        masters[master] = masters.get(master, 0) + 1
+        if master in macros:
+            area += macros[master].width * macros[master].height
+    lines.insert(0, f"{len(clusters)} clusters, {len(expected)} cells of {area:.0f} um2 in the table, "
+                    f"{len(present)} in the DEF")
+    lines.insert(1, "clusters by region: " + ", ".join(
+        f"{region} {count} ({plan.grids[region][0]} x {plan.grids[region][1]})"
+        for region, count in sorted(by_region.items())))
+    lines.insert(2, "cells by master: " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())))
+    if tie_pins:
+        lines.append(f"{len(tie_pins)} ties drive {sum(tie_pins)} pins, {min(tie_pins)} to {max(tie_pins)} each "
+                     f"(limit {plan.fanout})")
+    lines.append(f"{outputs} output pins, {len(connected)} connected")
+    lines.append("scan: " + ("no spare is a scan flop or on a scan net" if not scan_faults else
+                             f"{len(scan_faults)} faults")
+                 + ("" if sources.chain_names is None else
+                    f", {len(sources.chain_names)} chain elements of the definition checked"))
+    lines += faults[:12]
+    if len(faults) > 12:
+        lines.append(f"and {len(faults) - 12} more")
+    report.result("spares", not faults and bool(present), lines)
+    check_spare_reach(report, design, macros, plan, clusters, present)
+
+
+def check_spare_reach(report, design, macros, plan, clusters, present):
+    """Every logic cell within reach of a cluster of its own region; cells in
+    the channels are counted apart."""
+    centres = {}
+    for region, index in clusters:
+        boxes = [footprint(present[name], macros) for name, master in plan.members(region, index) if name in present]
+        if not boxes:
+            continue
+        fenced = plan.regions[region][1]
+        centre = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                  (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+        centres.setdefault(region if fenced else None, []).append((f"spare_{region}_{index:02d}", centre))
+    channels = [box for soft, owner, box in design.placement_blockages if soft and owner is None]
+    counts = {}
+    worst = {}
+    channel = [0, 0.0, None, None]
+    over = []
+    unplaced = 0
+    lonely = set()
+    for name, component in design.components.items():
+        macro = macros.get(component.master)
+        if (macro is None or macro.cls != "CORE" or FILL.match(component.master)
+                or component.master == ANTENNA_CELL or is_spare(name)):
+            continue
+        point = center(component, macros)
+        if point is None:
+            unplaced += 1
+            continue
+        fence = design.groups.get(name)
+        candidates = centres.get(fence, [])
+        if not candidates:
+            lonely.add(fence or "the unfenced area")
+            continue
+        distance, cluster = min((manhattan(point, centre), cluster) for cluster, centre in candidates)
+        if any(box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3] for box in channels):
+            channel[0] += 1
+            if distance > channel[1]:
+                channel[1:] = [distance, name, cluster]
+            continue
+        key = fence or "unfenced"
+        counts[key] = counts.get(key, 0) + 1
+        if distance > worst.get(key, (-1.0,))[0]:
+            worst[key] = (distance, name, cluster)
+        if distance > plan.reach:
+            over.append((distance, name, cluster))
+    lines = []
+    held = sum(counts.values())
+    if worst:
+        largest = max(worst.values())
+        lines.append(f"{held} logic cells held to {plan.reach:.0f} um (Manhattan, centre to cluster centre): "
+                     f"largest {largest[0]:.1f} um, {largest[1]} to {largest[2]}")
+        for key, (distance, name, cluster) in sorted(worst.items()):
+            lines.append(f"{key}: {counts[key]} cells, largest {distance:.1f} um, {name} to {cluster}")
+    if channel[0]:
+        lines.append(f"{channel[0]} cells in channels, not held to the reach: largest {channel[1]:.1f} um, "
+                     f"{channel[2]} to {channel[3]}")
+    else:
+        lines.append("no cells in channels")
+    ok = held > 0 and not over and not lonely and not unplaced
+    for region in sorted(lonely):
+        lines.append(f"cells of {region} have no cluster of their region")
+    if unplaced:
+        lines.append(f"{unplaced} logic cells are not placed")
+    if over:
+        over.sort(reverse=True)
+        lines.append(f"{len(over)} cells over {plan.reach:.0f} um from a cluster of their region, such as "
+                     + ", ".join(f"{name} {distance:.1f} um" for distance, name, cluster in over[:4]))
+    report.result("spare_reach", ok, lines)
 
 
 class Chains:
@@ -1167,7 +1655,7 @@ def read_pending(path):
 
 
 def run_checks(level, design, macros, layers, settings, pending, partition_design=None, partition_settings=None,
-               sources=None):
+               sources=None, spares=None):
     report = Report(level, pending)
     partitions = []
     if partition_design is not None:
@@ -1190,13 +1678,41 @@ def run_checks(level, design, macros, layers, settings, pending, partition_desig
     segments = partition_segments(partition_design, macros) if partition_design is not None else {}
     check_scan(report, design, macros, segments)
     check_ties(report, design, macros)
+    check_spares(report, design, macros, settings, spares)
     return report
 
 
-def self_test(level, design, macros, layers, settings, sources=None):
+def self_test(level, design, macros, layers, settings, sources=None, spares=None):
     """Faulty copies of the design, each of which a check must catch."""
     import copy
     faults = []
+
+    def first_spare(copy_design):
+        names = sorted(name for name in copy_design.components if is_spare(name) and not re.search(r"_tie\d+$", name))
+        return names[0] if names else None
+
+    def remove_spare(copy_design):
+        name = first_spare(copy_design)
+        if name is not None:
+            del copy_design.components[name]
+            for net in copy_design.nets.values():
+                net["connections"] = [(inst, pin) for inst, pin in net["connections"] if inst != name]
+
+    # Move one load of a logic net onto the spare's output, as an ECO would
+    def connect_spare(copy_design):
+        name = first_spare(copy_design)
+        if name is None:
+            return
+        output = signal_pins(macros[copy_design.components[name].master], "OUTPUT")[0]
+        for net_name, net in sorted(copy_design.nets.items()):
+            loads = [(inst, pin) for inst, pin in net["connections"] if inst in copy_design.components
+                     and not is_spare(inst) and macros.get(copy_design.components[inst].master) is not None
+                     and macros[copy_design.components[inst].master].directions.get(pin) == "INPUT"]
+            if len(loads) >= 2:
+                net["connections"].remove(loads[-1])
+                copy_design.nets["eco_spare_output"] = {"connections": [(name, output), loads[-1]],
+                                                        "layers": set(), "points": []}
+                return
     if level == "grouper":
         def flip(copy_design):
             copy_design.components["u_if2"].orient = "FS"
@@ -1218,7 +1734,7 @@ def self_test(level, design, macros, layers, settings, sources=None):
         def unfence(copy_design):
             for net in copy_design.nets.values():
                 loads = [inst for inst, pin in net["connections"] if inst in copy_design.groups
-                         and copy_design.components.get(inst) is not None
+                         and copy_design.components.get(inst) is not None and not is_spare(inst)
                          and not TIE_CELL.match(copy_design.components[inst].master)]
                 ties = [inst for inst, pin in net["connections"] if inst in copy_design.components
                         and TIE_CELL.match(copy_design.components[inst].master)]
@@ -1238,18 +1754,19 @@ def self_test(level, design, macros, layers, settings, sources=None):
             layer, x0, y0, x1, y1 = pin["shapes"][0]
             pin["shapes"][0] = (layer, x0, y0 + 300.0, x1, y1 + 300.0)
         def overload(copy_design):
-            nets = [net for net in copy_design.nets.values()
-                    if any(inst in copy_design.components and TIE_CELL.match(copy_design.components[inst].master)
+            nets = [net for name, net in copy_design.nets.items() if not is_spare(name)
+                    and any(inst in copy_design.components and TIE_CELL.match(copy_design.components[inst].master)
                            for inst, pin in net["connections"])]
             nets[0]["connections"] += [(f"extra_flop{index}", "RESET_B") for index in range(TIE_FANOUT)]
         faults = [("second memory flipped to MX", flip, "macros"), ("out_re[0] moved 300 um north", move_pin, "pins"),
                   ("a tie given 8 more pins", overload, "ties")]
+    faults += [("a spare removed", remove_spare, "spares"), ("a spare's output connected", connect_spare, "spares")]
     caught = 0
     for label, mutate, check in faults:
         faulty = copy.deepcopy(design)
         mutate(faulty)
         print(f"check_floorplan: self-test with {label}")
-        report = run_checks(level, faulty, macros, layers, settings, {}, sources=sources)
+        report = run_checks(level, faulty, macros, layers, settings, {}, sources=sources, spares=spares)
         failed = [key for key, ok, pending in report.results if not ok]
         expected = f"check_floorplan/{level}/{check}"
         if expected in failed:
@@ -1331,6 +1848,9 @@ def main():
     parser.add_argument("--pending", default="signoff/pending", help="open items, by key")
     parser.add_argument("--signoff-config", help="the level's sign-off configuration, whose [power] sources "
                         "the top's taps must hold")
+    parser.add_argument("--floorplan-def", help="the floorplan DEF of the same build, where the spares were placed "
+                        "(default: 2_floorplan.def beside --def)")
+    parser.add_argument("--spares", help="the spare table of the same build (default: spares.csv beside --def)")
     parser.add_argument("--self-test", action="store_true", help="also check faulty copies of the DEF")
     args = parser.parse_args()
 
@@ -1360,8 +1880,9 @@ def main():
             return 1
         with open(args.signoff_config, "rb") as handle:
             sources = tomllib.load(handle).get("power", {}).get("sources", {})
+    spares = read_spare_sources(args.def_file, design, macros, args.floorplan_def, args.spares)
     report = run_checks(args.level, design, macros, layers, settings, read_pending(args.pending),
-                        partition_design, partition_settings, sources)
+                        partition_design, partition_settings, sources, spares)
     failed = report.failed()
     pending = [key for key, ok, listed in report.results if not ok and listed]
     status = 0
@@ -1373,7 +1894,7 @@ def main():
     else:
         print(f"check_floorplan: PASS ({len(report.results)} checks)")
     if args.self_test:
-        if not self_test(args.level, design, macros, layers, settings, sources):
+        if not self_test(args.level, design, macros, layers, settings, sources, spares):
             status = 1
         if not scan_self_test(macros):
             status = 1
