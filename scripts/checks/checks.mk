@@ -64,6 +64,9 @@ CHECKS_canceller_CLOCKS      := clk
 CHECKS_canceller_SCAN_HOLD   := test_mode=1 rst_n=1
 CHECKS_canceller_UNGATED_CLOCKS :=
 CHECKS_canceller_CHAINS_ARGS  =
+CHECKS_canceller_FLOORPLAN_DEF ?= $(CANCELLER_RESULTS)/2_floorplan.def
+CHECKS_canceller_SPARES      ?= $(CANCELLER_RESULTS)/spares.csv
+CHECKS_canceller_SPARES_ARGS  =
 CHECKS_canceller_SDC_DIR     ?= constraints/canceller
 CHECKS_canceller_SIGNOFF     ?= signoff/canceller.toml
 
@@ -90,6 +93,9 @@ CHECKS_grouper_CLOCKS      := clk pclk tck
 CHECKS_grouper_SCAN_HOLD   := test_mode=1 rst_n=1 prst_n=1 trst_n=1
 CHECKS_grouper_UNGATED_CLOCKS := tck
 CHECKS_grouper_CHAINS_ARGS  = --lef $(GROUPER_VIEWS)/canceller.lef --partition-def $(CHECKS_canceller_DEF)
+CHECKS_grouper_FLOORPLAN_DEF ?= $(GROUPER_RESULTS)/2_floorplan.def
+CHECKS_grouper_SPARES      ?= $(GROUPER_RESULTS)/spares.csv
+CHECKS_grouper_SPARES_ARGS  = --lef $(GROUPER_VIEWS)/canceller.lef
 CHECKS_grouper_SDC_DIR     ?= constraints/grouper
 CHECKS_grouper_SIGNOFF     ?= signoff/grouper.toml
 CHECKS_grouper_POWER_SOURCES = rtl/grouper_pkg.sv $(CHECKS_grouper_NETLISTS)
@@ -100,7 +106,7 @@ CHECKS_grouper_POWER_SCOPE   := power_dump_tb/bench/dut
 CHECKS_WINDOW_workload   := workload_from_ns workload_to_ns
 CHECKS_WINDOW_bist_clean := bist_from_ns bist_to_ns
 
-CHECKS_TARGETS := check-xprop check-scan check-chains check-timing check-skew check-utilization \
+CHECKS_TARGETS := check-xprop check-scan check-chains check-spares check-timing check-skew check-utilization \
     check-power check-clock-slew
 
 .PHONY: checks $(CHECKS_TARGETS) clean-checks clock-gating
@@ -181,6 +187,13 @@ check-scan-$(1):
 check-chains-$(1):
 	@$(PYTHON) scripts/checks/scan_chains.py --level $(1) --def $$(CHECKS_$(1)_DEF) --chains $$(CHECKS_$(1)_CHAINS) \
 	    $$(CHECKS_$(1)_CHAINS_ARGS)
+
+# Spare clusters on the routed DEF, as the floorplan placed them and the
+# spare table lists them, and none in the scan chain definition
+.PHONY: check-spares-$(1)
+check-spares-$(1):
+	@$(PYTHON) scripts/checks/spares.py --level $(1) --def $$(CHECKS_$(1)_DEF) --floorplan-def $$(CHECKS_$(1)_FLOORPLAN_DEF) \
+	    --spares $$(CHECKS_$(1)_SPARES) --vars $$(CHECKS_$(1)_VARS) --chains $$(CHECKS_$(1)_CHAINS) $$(CHECKS_$(1)_SPARES_ARGS)
 
 # Parasitics at each RC corner, extracted from the routed DEF, and kept as
 # hand-off views. The key follows the content of the layout, the LEFs, the
@@ -282,6 +295,7 @@ $(foreach level,canceller grouper,$(eval $(call checks_level,$(level))))
 # One target for each check, over the levels checked
 check-scan: $(foreach level,$(CHECKS_LEVELS),check-scan-$(level))
 check-chains: $(foreach level,$(CHECKS_LEVELS),check-chains-$(level))
+check-spares: $(foreach level,$(CHECKS_LEVELS),check-spares-$(level))
 check-timing: $(foreach level,$(CHECKS_LEVELS),check-timing-$(level))
 check-skew: $(foreach level,$(CHECKS_LEVELS),check-skew-$(level))
 check-clock-slew: $(foreach level,$(CHECKS_LEVELS),check-clock-slew-$(level))
