@@ -5,9 +5,9 @@ Reads the synthesized netlist for the names that synthesis gave, and the
 COMPONENTS section of each stage's DEF. Fill and decap cells are left out.
 A cell is counted as synthesized when its name is in the netlist, and as
 resized too when its master differs from the netlist's other than by the
-swap to a scan flop. The others are sorted by the names and masters that
-the layout steps give them. Prints
-an reStructuredText table, one column per stage.
+swap to a scan flop. Spare cells and their ties form a class of their own.
+The others are sorted by the names and masters that the layout steps give
+them. Prints an reStructuredText table, one column per stage.
 """
 
 import argparse
@@ -16,7 +16,8 @@ import re
 import sys
 
 KINDS = ["synthesized", "setup repair", "slew, cap and fanout repair", "port buffers", "clock tree",
-         "hold repair", "lockup latches", "tie cells", "scan buffers", "antenna diodes", "antenna buffers", "other"]
+         "hold repair", "lockup latches", "tie cells", "scan buffers", "antenna diodes", "antenna buffers", "spare",
+         "other"]
 
 
 def netlist_names(path):
@@ -50,6 +51,8 @@ def components(path):
 
 
 def kind(name, master, names):
+    if name.startswith("spare_"):
+        return "spare"
     if master == "sg13g2_antennanp":
         return "antenna diodes"
     if name.startswith("partition_input_buffer_"):
@@ -114,6 +117,8 @@ def main():
                 f"{counts['resized']:,}".rjust(max(8, len(label))) for label, counts in columns))
     print("total".ljust(width) + "  " + "  ".join(f"{sum(counts[k] for k in KINDS):,}".rjust(max(8, len(label)))
                                                 for label, counts in columns))
+    print("total, spares aside".ljust(width) + "  " + "  ".join(
+        f"{sum(counts[k] for k in KINDS if k != 'spare'):,}".rjust(max(8, len(label))) for label, counts in columns))
     print(rule)
     if others:
         print("\nother cells at the last stage: " + ", ".join(f"{n} x{c}" for n, c in others.most_common(8)))
