@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Utilization of a routed partition: standard cells, fill and decap aside,
-and macros over the core."""
+"""Utilization of a routed partition: standard cells, spares included and
+fill and decap aside, and macros over the core."""
 
 import argparse
 import os
@@ -46,6 +46,12 @@ def main():
         print(f"utilization: {design.name}: {cells} cells of {area:.0f} um2 and macros of {macro_area:.0f} um2 "
               f"over a core of {core_area:.0f} um2: {figure:.2f}% (allowed {low:.1f}% to {high:.1f}%)"
               + (" outside" if outside else ""))
+
+        # Spares and their ties count as cells
+        spares = [component for name, component in design.components.items() if check_floorplan.is_spare(name)]
+        spare_area = sum(macros[component.master].width * macros[component.master].height for component in spares)
+        print(f"utilization: {design.name}: of which {len(spares)} spare cells and ties of {spare_area:.0f} um2, "
+              f"{100.0 * spare_area / core_area:.2f}% of the core")
     if failures:
         print(f"UTILIZATION FAIL: {failures} of {len(args.def_files)} partitions")
         return 1
