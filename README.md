@@ -144,7 +144,7 @@ and the last sign-off figures in `runs/signoff.csv`.
 |---|---|
 | `make` | both levels from the sources to GDS: the partition, its abstract and timing views, then the top |
 | `make signoff` | both levels to GDS, the sign-off command on the partition and then the top, then the project's checks |
-| `make checks` | the project's own checks on both routed levels (four-state, scan shift, chains, flat timing, skew, utilization, power, clock slew) |
+| `make checks` | the project's own checks on both routed levels (four-state, scan shift, chains, spare cells, flat timing, skew, utilization, power, clock slew) |
 | `make tap-current` | the current of each supply tap of the top, from its sign-off IR analysis |
 | `make clock-gating` | the clock gates of each routed level, the flops behind them and their enable activity in the workload |
 | `make check-antennas` | the kit's antenna deck, strict about the layer that joins a diode, on the top's merged GDS (about 15 minutes; not part of `make checks`) |
