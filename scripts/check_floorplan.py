@@ -971,6 +971,7 @@ ANTENNA_CELL = "sg13g2_antennanp"
 SCAN_PINS = ("SCD", "SCE", "SI", "SE")
 ROW_HEIGHT = 3.78
 SITE_WIDTH = 0.48
+DEF_ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FW", "MX": "FS", "MXR90": "FE"}
 
 
 def is_spare(name):
@@ -1030,7 +1031,7 @@ class SparePlan:
         self.regions = {}
         for start in range(0, len(words), 5):
             self.regions[words[start]] = (tuple(float(value) for value in words[start + 1:start + 5]), False)
-        if settings.get("SPARE_FENCES", "0") not in ("0", "false"):
+        if settings.get("SPARE_FENCES", "").strip() not in ("", "0"):
             fences = [name for name, kind in floorplan.region_types.items() if kind == "FENCE"]
             if not fences:
                 raise ValueError("SPARE_FENCES is set, but the floorplan DEF has no fence")
@@ -1043,6 +1044,9 @@ class SparePlan:
         prefix = f"spare_{region}_{cluster:02d}_"
         return ([(prefix + cell, master) for cell, master in self.cells]
                 + [(prefix + f"tie{index}", self.tie_cell) for index in range(self.ties)])
+
+    def tie_nets(self, region, cluster):
+        return [f"spare_{region}_{cluster:02d}_low{index}" for index in range(self.ties)]
 
 
 class SpareSources:
@@ -1065,6 +1069,7 @@ def read_spare_table(path):
             if len(fields) != len(SPARE_TABLE_FIELDS):
                 raise ValueError(f"{path}:{number}: {len(fields)} fields, expected {len(SPARE_TABLE_FIELDS)}")
             row = dict(zip(SPARE_TABLE_FIELDS, fields))
+            row["orient"] = DEF_ORIENTS.get(row["orient"], row["orient"])
             try:
                 row["x_um"] = float(row["x_um"])
                 row["y_um"] = float(row["y_um"])
@@ -1273,6 +1278,7 @@ def check_spares(report, design, macros, settings, sources):
         members = plan.members(region, index)
         names = {name for name, master in members}
         ties = [name for name, master in members[len(plan.cells):]]
+        tie_nets = plan.tie_nets(region, index)
         position = 0
         for name, master in members[:len(plan.cells)]:
             macro = macros.get(master)
@@ -1280,13 +1286,13 @@ def check_spares(report, design, macros, settings, sources):
                 faults.append(f"no LEF view of {master}")
                 continue
             for pin in signal_pins(macro, "INPUT"):
-                tie = ties[position % plan.ties]
+                tie_net = tie_nets[position % plan.ties]
                 position += 1
                 if name not in present:
                     continue
                 net = pin_net.get((name, pin))
-                if net != tie:
-                    faults.append(f"{name} {pin} is on {net or 'no net'}, not on {tie}")
+                if net != tie_net:
+                    faults.append(f"{name} {pin} is on {net or 'no net'}, not on {tie_net}")
             for pin in signal_pins(macro, "OUTPUT"):
                 if name not in present:
                     continue
@@ -1298,19 +1304,19 @@ def check_spares(report, design, macros, settings, sources):
                     connected.append(f"{name} {pin} drives net {net} ({', '.join(others[:3])})")
         if position > plan.ties * plan.fanout:
             faults.append(f"the mix has {position} inputs, over {plan.ties} ties of {plan.fanout} pins")
-        for tie in ties:
+        for tie, tie_net in zip(ties, tie_nets):
             if tie not in present:
                 continue
-            net = design.nets.get(tie)
+            net = design.nets.get(tie_net)
             if net is None:
-                faults.append(f"no net is named after {tie}")
+                faults.append(f"{tie} has no net {tie_net}")
                 continue
-            if pin_net.get((tie, tie_output)) != tie:
-                faults.append(f"{tie} {tie_output} is on {pin_net.get((tie, tie_output)) or 'no net'}, not on net {tie}")
+            if pin_net.get((tie, tie_output)) != tie_net:
+                faults.append(f"{tie} {tie_output} is on {pin_net.get((tie, tie_output)) or 'no net'}, not on {tie_net}")
             loads = [(inst, pin) for inst, pin in net["connections"] if (inst, pin) != (tie, tie_output)]
             strangers = [f"{inst} {pin}" for inst, pin in loads if inst not in names]
             if strangers:
-                faults.append(f"net {tie} also carries {', '.join(strangers[:3])}")
+                faults.append(f"net {tie_net} also carries {', '.join(strangers[:3])}")
             if len(loads) > plan.fanout:
                 faults.append(f"{tie} drives {len(loads)} pins, over {plan.fanout}")
             tie_pins.append(len(loads))
@@ -1375,9 +1381,17 @@ def check_spare_reach(report, design, macros, plan, clusters, present):
                   (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
         centres.setdefault(region if fenced else None, []).append((f"spare_{region}_{index:02d}", centre))
     channels = [box for soft, owner, box in design.placement_blockages if soft and owner is None]
+    illegal = [box for soft, owner, box in design.placement_blockages if not soft]
+    for component in design.components.values():
+        macro = macros.get(component.master)
+        if macro is not None and macro.cls == "BLOCK" and component.x is not None:
+            box = footprint(component, macros)
+            halo = component.halo or (0.0, 0.0, 0.0, 0.0)
+            illegal.append((box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3]))
     counts = {}
     worst = {}
     channel = [0, 0.0, None, None]
+    stray = [0, 0.0, None, None]
     over = []
     unplaced = 0
     lonely = set()
@@ -1396,6 +1410,15 @@ def check_spare_reach(report, design, macros, plan, clusters, present):
             lonely.add(fence or "the unfenced area")
             continue
         distance, cluster = min((manhattan(point, centre), cluster) for cluster, centre in candidates)
+
+        # Global placement leaves some cells on a macro, its halo or a hard
+        # blockage, where legalization must move them, so they are counted
+        # apart, as are the cells in channels
+        if any(box[0] < point[0] < box[2] and box[1] < point[1] < box[3] for box in illegal):
+            stray[0] += 1
+            if distance > stray[1]:
+                stray[1:] = [distance, name, cluster]
+            continue
         if any(box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3] for box in channels):
             channel[0] += 1
             if distance > channel[1]:
@@ -1420,6 +1443,9 @@ def check_spare_reach(report, design, macros, plan, clusters, present):
                      f"{channel[2]} to {channel[3]}")
     else:
         lines.append("no cells in channels")
+    if stray[0]:
+        lines.append(f"{stray[0]} cells on a macro, its halo or a hard placement blockage, not yet legalized and not held "
+                     f"to the reach: largest {stray[1]:.1f} um, {stray[2]} to {stray[3]}")
     ok = held > 0 and not over and not lonely and not unplaced
     for region in sorted(lonely):
         lines.append(f"cells of {region} have no cluster of their region")
@@ -1706,7 +1732,8 @@ def self_test(level, design, macros, layers, settings, sources=None, spares=None
         output = signal_pins(macros[copy_design.components[name].master], "OUTPUT")[0]
         for net_name, net in sorted(copy_design.nets.items()):
             loads = [(inst, pin) for inst, pin in net["connections"] if inst in copy_design.components
-                     and not is_spare(inst) and macros.get(copy_design.components[inst].master) is not None
+                     and not is_spare(inst) and pin not in SCAN_PINS
+                     and macros.get(copy_design.components[inst].master) is not None
                      and macros[copy_design.components[inst].master].directions.get(pin) == "INPUT"]
             if len(loads) >= 2:
                 net["connections"].remove(loads[-1])
