@@ -190,7 +190,7 @@ define write_views
 	@echo "views: $(3) corner"
 	@PLATFORM_DIR=$(PLATFORM_DIR) STAGE_ODB=$($(1)_RESULTS)/$(2).odb VIEW_SDC=$(abspath $($(1)_VIEW_SDC)) \
 	VIEW_CORNER=$(3) VIEW_LIBS='$(if $(filter slow,$(3)),$(SLOW_LIBS),$(if $(filter typ,$(3)),$(TYP_LIBS),$(FAST_LIBS)))' \
-	VIEW_DIR=$($(1)_BUILD)/views VIEW_NAME=$($(1)_TOP) VIEW_SPEF=$(4) \
+	VIEW_DIR=$($(1)_BUILD)/views VIEW_NAME=$($(1)_TOP) VIEW_SPEF=$(4) VIEW_CAP_SCALES='$(RC_CORNER_SCALES)' \
 	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/write_views.tcl > $($(1)_BUILD)/views/$(3).log 2>&1 \
 	    || { tail -20 $($(1)_BUILD)/views/$(3).log; exit 1; }
 endef

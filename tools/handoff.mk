@@ -21,7 +21,7 @@ define write_macro_views
 	$(call handoff_session,flow/scripts/write_views.tcl,$($(1)_BUILD)/views/$(3).log, \
 	    PLATFORM_DIR=$(PLATFORM_DIR) STAGE_ODB=$($(1)_RESULTS)/$(2).odb VIEW_SDC=$(abspath $($(1)_VIEW_SDC)) \
 	    VIEW_CORNER=$(3) VIEW_LIBS='$(HANDOFF_LIBS_$(3)) $(5)' VIEW_DIR=$($(1)_BUILD)/views \
-	    VIEW_NAME=$($(1)_TOP) VIEW_SPEF=$(4))
+	    VIEW_NAME=$($(1)_TOP) VIEW_SPEF=$(4) VIEW_CAP_SCALES='$(RC_CORNER_SCALES)')
 	@grep -h "^write_views" $($(1)_BUILD)/views/$(3).log
 endef
 
@@ -33,7 +33,7 @@ define compare_views
 	    COMPARE_SIDE=flat COMPARE_CORNER=$(2) COMPARE_TOP=$(1) COMPARE_DIR=$(4) \
 	    COMPARE_LIBS='$(HANDOFF_LIBS_$(2))' COMPARE_NETLISTS='$(HANDOFF_$(1)_NETLISTS)' \
 	    COMPARE_SPEF=$(HANDOFF_$(1)_SPEF) COMPARE_BLOCK_SPEFS='$(HANDOFF_$(1)_BLOCK_SPEFS)' \
-	    COMPARE_SDC=$(abspath $(HANDOFF_$(1)_VIEW_SDC)))
+	    COMPARE_CAP_SCALES='$(RC_CORNER_SCALES)' COMPARE_SDC=$(abspath $(HANDOFF_$(1)_VIEW_SDC)))
 	$(call handoff_session,flow/scripts/compare_views.tcl,$(4)/model_$(2).log, \
 	    COMPARE_SIDE=model COMPARE_CORNER=$(2) COMPARE_TOP=$(1) COMPARE_DIR=$(4) \
 	    COMPARE_LIBS='$(3)' COMPARE_OPTIMISM=$(HANDOFF_VIEW_OPTIMISM) COMPARE_PESSIMISM=$(HANDOFF_VIEW_PESSIMISM))
