@@ -77,6 +77,10 @@ HANDOFF_LEVELS  := canceller grouper
 HANDOFF_MODES   := func shift capture bist
 HANDOFF_CORNERS := slow typ fast
 
+# The timing views and their comparison with flat timing take each corner
+# at sign-off's RC: the nominal extraction with its capacitance scaled
+RC_CORNER_SCALES = $(foreach corner,slow fast,$(corner) $(CHECKS_RC_SCALE_$(CHECKS_RC_$(corner))))
+
 # A timing model may be more pessimistic than flat timing of the same
 # layout by a little, and more optimistic by a few picoseconds at most (ns)
 HANDOFF_VIEW_OPTIMISM  := 0.005

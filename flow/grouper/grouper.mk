@@ -103,7 +103,7 @@ $(GB)/synth.done: $(GB)/keys/synth.key
 # Views of the partition, from its own flow. Views given from elsewhere
 # (GROUPER_VIEWS=...) are taken as they are.
 ifeq ($(GROUPER_VIEWS),$(BUILD)/canceller/views)
-$(GROUPER_VIEW_FILES) &: $(BUILD)/canceller/gds.done
+$(GROUPER_VIEW_FILES) &: $(BUILD)/canceller/gds.done flow/scripts/write_views.tcl flow/scripts/spef_corner.tcl
 	$(MAKE) --no-print-directory views-canceller
 endif
 

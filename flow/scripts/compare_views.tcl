@@ -19,9 +19,12 @@ if {$side eq "flat"} {
         read_verilog $netlist
     }
     link_design $top
-    read_spef $::env(COMPARE_SPEF)
+    source [file join [file dirname [info script]] spef_corner.tcl]
+    set scales [expr {[info exists ::env(COMPARE_CAP_SCALES)] ? $::env(COMPARE_CAP_SCALES) : ""}]
+    set scale [corner_scale $scales $corner]
+    read_spef [corner_spef $::env(COMPARE_SPEF) $scale $out/spef/${top}_$corner.spef]
     foreach {instance spef} $::env(COMPARE_BLOCK_SPEFS) {
-        read_spef -path $instance $spef
+        read_spef -path $instance [corner_spef $spef $scale $out/spef/${instance}_$corner.spef]
     }
     set ::timing_views 1
     set ::clock_tree_built 1

@@ -22,7 +22,11 @@ read_sdc $::env(VIEW_SDC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
-    read_spef $::env(VIEW_SPEF)
+    # Take the corner's own parasitics, or the fast view would carry the
+    # nominal wires' delays and hide hold misses at the level above
+    source [file join [file dirname [info script]] spef_corner.tcl]
+    set scales [expr {[info exists ::env(VIEW_CAP_SCALES)] ? $::env(VIEW_CAP_SCALES) : ""}]
+    read_spef [corner_spef $::env(VIEW_SPEF) [corner_scale $scales $corner] $::env(VIEW_DIR)/spef/${name}_$corner.spef]
 } else {
     estimate_parasitics -placement
 }
