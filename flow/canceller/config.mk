@@ -135,12 +135,13 @@ export LAYER_CAPACITANCE = Metal2 1.41e-4 Metal3 1.47e-4 Metal4 1.14e-4 Metal5 1
 
 # Repair margins, derived in the plan (Sizes and margins) from how far the
 # routed partition at sign-off's RC corners reads below global-routing
-# repair. The capacitance and slew margins were set for nominal estimates
-# and are kept.
+# repair. The capacitance and slew margins covered the 12% that sign-off's
+# maximum RC added to the nominal estimates. The estimates now include it,
+# so 5% is left for the routes' departure from global routing.
 export HOLD_SLACK_MARGIN  = 0.11
 export SETUP_SLACK_MARGIN = 0.02
-export CAP_MARGIN         = 15
-export SLEW_MARGIN        = 10
+export CAP_MARGIN         = 5
+export SLEW_MARGIN        = 5
 
 # Clock tree. Liberty allows a fanout of 8 on every net, clock nets too.
 # The tree's own skew is held to 0.1 ns before routing, which adds about
@@ -153,6 +154,12 @@ export CTS_CLUSTER_SIZE     = 8
 export CTS_BUF_DISTANCE     = 800
 export CTS_SKEW_LIMIT       = 0.1
 export PRE_CTS_TCL          = $(PROJECT_DIR)/tools/cts_pre.tcl
+
+# Name both cell families for the tree, as the top does. On the corner
+# estimates the tree builder otherwise keeps to buffers alone, and the tree
+# grew by 71 cells and about 2,000 um2.
+export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 
 # Repair behind the tree, after the constraints are read again with the
 # tree in place, so that port budgets count from its mean arrival
