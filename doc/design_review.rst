@@ -4,7 +4,8 @@ Grouper-RFI design review
 The plan was reviewed twice before design work, by reading and small
 calculations only, each case worked step by step through the plan. The first
 round gave R1 to R16, the second R17 to R19. A third round, on the plan for
-release 1.1, gave R20 to R23. Every fix is in the
+release 1.1, gave R20 to R23, and a fourth, on the plan for release 1.2,
+R24 to R29. R30 and R31 were found while release 1.2 was built. Every fix is in the
 specification (Grouper-RFI specification and Grouper-RFI interface). The last
 column names the testbench run, sign-off check or project script that covers
 the case, and its state.
@@ -133,3 +134,43 @@ the case, and its state.
      - A tie shared by fanout and distance can join reset pins inside and outside a fence, so it joins no fence and is pushed to the fence edge, where such cells caused the overflow of top run H.
      - A tie is shared only among registers of one fence, or only among unfenced registers.
      - tie check of the floorplan script (``make check-floorplan-grouper``), global-routing overflow and the congestion map of the release 1.1 layout (runs/tie_sharing.rst, runs/release_1_1.rst)
+   * - R24
+     - serious
+     - Spares marked dont-touch and tied through the shared ties stop the flow: tie sharing runs after global placement and reconnects every tied pin that it moves, and a pin of a dont-touch cell cannot be disconnected, so nearly every cluster stops the flow at both levels.
+     - Each cluster carries its own four ties, at most 8 pins each, and tie sharing skips spares and their ties by name. The spares are tied before they are marked dont-touch, since a pin of a dont-touch cell cannot be connected either.
+     - both levels built to GDS with spares (runs/spare_cells.rst); the spare check's tie clause in the floorplan check and in ``make checks`` (runs/spare_check.rst)
+   * - R25
+     - serious
+     - The spare flop's fallback onto the ``clk`` tree fails either way: dont-touch leaves the tree builder unable to connect it, and without dont-touch the removal of cells that drive nothing deletes it, since an open output loads nothing.
+     - Every removal step skips spares by name. Sign-off reads the spare flops with their clocks held low without any entry, so the fallback is not taken.
+     - the spare check on the routed database of each level (every spare present, unmoved, tied, outputs open); sign-off's structure, equiv, rtl, constrained, clocks and gatesim groups on both levels with spares (runs/spare_cells.rst)
+   * - R26
+     - serious
+     - About 29 top clusters shared by logic area leave cells in at least two input-register fences over 290 um from any cluster.
+     - The count follows from reach: a grid per fence and per unfenced area, every logic cell within 150 um of a cluster of its own region.
+     - spare distance check at each level (runs/spare_check.rst, runs/release_1_2.rst)
+   * - R27
+     - serious
+     - In the partition, 2 rows of 15 clusters give tiles of 191 by 163 um, 177 um Manhattan from centre to corner.
+     - Distances are Manhattan. The partition takes 2 rows of 21 clusters, tiles of 136 by 163 um.
+     - spare distance check; utilization script on the routed partition (``make check-utilization``)
+   * - R28
+     - minor
+     - The mix was counted as 13 cells of 150 um2; it is 12 cells of 172.4 um2 whose 25 tied inputs need four ties, about 201 um2 a cluster.
+     - Figures restated in the specification; the ties are counted in the spare class.
+     - cell-growth table of the release 1.2 layout (runs/release_1_2.rst)
+   * - R29
+     - minor
+     - The partition routes no signal on Metal1, so a fit of Metal1 has no nets, and the platform's Metal1 value is a placeholder.
+     - Metal2 to Metal5 are fitted, and Metal1 keeps the platform's value.
+     - the partition's flow and sign-off slacks side by side in runs/canceller_repair_margins.rst
+   * - R30
+     - serious
+     - The estimate of 35 to 40 top clusters took the south strip as one row of clusters. The strip is 246 um tall, so one row reaches only about 27 um along it. The west margin and the east strip's room between the fences also hold unfenced cells (the ``clk`` trunk, the settings, BIST and scan buffers).
+     - Two rows of 19 in the south strip, a column of 15 in the west margin and 2 by 15 tiles over the east strip, of which those wholly in fences hold none. A cluster whose tile a fence or blockage cuts stands where the farthest free site of its tile is nearest, not beside the tile's centre.
+     - spare distance check at each level; the flow's own report of each tile's farthest free site (runs/spare_cells.rst)
+   * - R31
+     - minor, open
+     - The plan routes the signals between the east strip and the partitions along the channels and keeps spares out of them, so the router's repeaters there lie up to about 1,350 um from any cluster. No grid meets both rules.
+     - The channel repeaters are not held to the reach. The spare check reports them apart with their count and largest distance, and a metal-only change on such a route takes its spares at the channel's ends.
+     - spare check's channel line at the top (runs/spare_check.rst, runs/release_1_2.rst)

@@ -583,11 +583,15 @@ separately. A region's grid has the fewest tiles for which the centre of a
 tile reaches every cell centre in it, that is (w + h) / 2 at most 150 um
 for a tile w wide, with h the tile's height less one row, since no cell
 centre lies closer than half a row to the region's edge. A tile's cluster
-stands on the legal sites nearest the tile's centre, inside the tile and
-clear of macros and their halos, placement blockages (the channels' soft
-ones included) and the keep-out. An unfenced region's cluster also stays
-clear of every fence, and a tile of an unfenced region at the top that has
-no such room holds no cluster.
+stands on legal sites inside the tile, clear of macros and their halos,
+placement blockages (the channels' soft ones included) and the keep-out,
+and for an unfenced region clear of every fence. Of those places it takes
+the one from which the farthest free row site of the tile is nearest. On
+an open tile that is the tile's centre. On a tile that a fence, a macro or
+a blockage cuts, it keeps the cluster amid the room that is left, where
+the centre would reach past 150 um. A tile of an unfenced region at the
+top that has no such room holds no cluster. The flow reports each region's
+farthest free site from its cluster.
 
 =========  ============================  ===================================  ======  ===============  ========
 Level      Region                        Box (um)                             Grid    Tile (um)        Clusters

@@ -33,64 +33,106 @@ proc spare_grid {box} {
     return [lrange $best 2 3]
 }
 
-# Place a cluster in a tile, as near its centre as the rows, the obstacles
-# and the fences allow
-proc spare_site {tile fenced} {
-    lassign $tile tx0 ty0 tx1 ty1
-    set gx [expr {($tx0 + $tx1) / 2.0}]
-    set gy [expr {($ty0 + $ty1) / 2.0}]
-    set best {}
-    foreach y [lsort -integer [dict keys $::row_segments]] {
-        set top [expr {$y + $::cluster_height}]
-        if {$y < $ty0 || $top > $ty1 || ![dict exists $::row_segments [expr {$y + $::row_height}]]} continue
-        set blocked {}
-        foreach box $::obstacles {
+# Free stretches of the row segments at y, over a band of the given height,
+# within x0 to x1: clear of the obstacles and, for an unfenced region, of
+# the fences
+proc spare_free {y height x0 x1 fenced} {
+    set top [expr {$y + $height}]
+    set blocked {}
+    foreach box $::obstacles {
+        if {[lindex $box 1] < $top && $y < [lindex $box 3]} {
+            lappend blocked [list [lindex $box 0] [lindex $box 2]]
+        }
+    }
+    if {!$fenced} {
+        foreach entry $::fence_boxes {
+            set box [lindex $entry 1]
             if {[lindex $box 1] < $top && $y < [lindex $box 3]} {
                 lappend blocked [list [lindex $box 0] [lindex $box 2]]
             }
         }
-        if {!$fenced} {
-            foreach entry $::fence_boxes {
-                set box [lindex $entry 1]
-                if {[lindex $box 1] < $top && $y < [lindex $box 3]} {
-                    lappend blocked [list [lindex $box 0] [lindex $box 2]]
-                }
-            }
+    }
+    set free {}
+    foreach segment [dict get $::row_segments $y] {
+        set a [expr {max([lindex $segment 0], $x0)}]
+        set b [expr {min([lindex $segment 1], $x1)}]
+        if {$a < $b} {
+            lappend free [list $a $b [lindex $segment 0]]
         }
-        foreach lower [dict get $::row_segments $y] {
-            foreach upper [dict get $::row_segments [expr {$y + $::row_height}]] {
-                set free [list [list [expr {max([lindex $lower 0], [lindex $upper 0], $tx0)}] \
-                    [expr {min([lindex $lower 1], [lindex $upper 1], $tx1)}]]]
-                foreach cut $blocked {
-                    set pieces {}
-                    foreach piece $free {
-                        lassign $piece a b
-                        if {[lindex $cut 1] <= $a || [lindex $cut 0] >= $b} {
-                            lappend pieces $piece
-                            continue
-                        }
-                        if {[lindex $cut 0] > $a} {lappend pieces [list $a [lindex $cut 0]]}
-                        if {[lindex $cut 1] < $b} {lappend pieces [list [lindex $cut 1] $b]}
-                    }
-                    set free $pieces
-                }
-                set origin [lindex $lower 0]
-                foreach piece $free {
-                    lassign $piece a b
-                    set first [expr {$origin + int(ceil(double($a - $origin) / $::site_width)) * $::site_width}]
-                    set last [expr {$origin + int(floor(double($b - $::cluster_width - $origin) / $::site_width)) * $::site_width}]
-                    if {$last < $first} continue
-                    set x [expr {$origin + round(($gx - $::cluster_width / 2.0 - $origin) / $::site_width) * $::site_width}]
-                    set x [expr {min(max($x, $first), $last)}]
-                    set distance [expr {abs($x + $::cluster_width / 2.0 - $gx) + abs($y + $::row_height - $gy)}]
-                    if {$best eq {} || $distance < [lindex $best 0]} {
-                        set best [list $distance $x $y]
-                    }
+    }
+    foreach cut $blocked {
+        set pieces {}
+        foreach piece $free {
+            lassign $piece a b origin
+            if {[lindex $cut 1] <= $a || [lindex $cut 0] >= $b} {
+                lappend pieces $piece
+                continue
+            }
+            if {[lindex $cut 0] > $a} {lappend pieces [list $a [lindex $cut 0] $origin]}
+            if {[lindex $cut 1] < $b} {lappend pieces [list [lindex $cut 1] $b $origin]}
+        }
+        set free $pieces
+    }
+    return $free
+}
+
+# Place a cluster in a tile where its farthest free row site lies nearest,
+# Manhattan, and return that distance with the place. A tile cut by a fence,
+# a macro or a blockage then keeps its cluster amid the room that is left,
+# not beside the nearest corner of it.
+proc spare_site {tile fenced} {
+    lassign $tile tx0 ty0 tx1 ty1
+    set rows [lsort -integer [dict keys $::row_segments]]
+
+    # Extremes of x + y and x - y over the free row centres of the tile
+    set extremes {}
+    foreach y $rows {
+        if {$y < $ty0 || $y + $::row_height > $ty1} continue
+        set centre [expr {$y + $::row_height / 2.0}]
+        foreach piece [spare_free $y $::row_height $tx0 $tx1 $fenced] {
+            lassign $piece a b
+            set values [list [expr {$b + $centre}] [expr {$a + $centre}] [expr {$b - $centre}] [expr {$a - $centre}]]
+            if {$extremes eq {}} {
+                set extremes $values
+                continue
+            }
+            lassign $extremes sum_max sum_min difference_max difference_min
+            set extremes [list [expr {max($sum_max, [lindex $values 0])}] [expr {min($sum_min, [lindex $values 1])}] \
+                [expr {max($difference_max, [lindex $values 2])}] [expr {min($difference_min, [lindex $values 3])}]]
+        }
+    }
+    if {$extremes eq {}} {
+        return {}
+    }
+    lassign $extremes sum_max sum_min difference_max difference_min
+
+    # Take the two-row place whose centre lies nearest the farthest of them
+    set best {}
+    foreach y $rows {
+        if {$y < $ty0 || $y + $::cluster_height > $ty1 || ![dict exists $::row_segments [expr {$y + $::row_height}]]} continue
+        set cy [expr {$y + $::row_height}]
+        set upper [expr {max($sum_max - $cy, $difference_max + $cy)}]
+        set lower [expr {min($sum_min - $cy, $difference_min + $cy)}]
+        foreach low [spare_free $y $::row_height $tx0 $tx1 $fenced] {
+            foreach high [spare_free [expr {$y + $::row_height}] $::row_height $tx0 $tx1 $fenced] {
+                set a [expr {max([lindex $low 0], [lindex $high 0])}]
+                set b [expr {min([lindex $low 1], [lindex $high 1])}]
+                set origin [lindex $low 2]
+                set first [expr {$origin + int(ceil(double($a - $origin) / $::site_width)) * $::site_width}]
+                set last [expr {$origin + int(floor(double($b - $::cluster_width - $origin) / $::site_width)) * $::site_width}]
+                if {$last < $first} continue
+                set ideal [expr {($upper + $lower) / 2.0 - $::cluster_width / 2.0}]
+                set x [expr {$origin + round(($ideal - $origin) / $::site_width) * $::site_width}]
+                set x [expr {min(max($x, $first), $last)}]
+                set cx [expr {$x + $::cluster_width / 2.0}]
+                set reach [expr {max($upper - $cx, $cx - $lower)}]
+                if {$best eq {} || $reach < [lindex $best 0]} {
+                    set best [list $reach $x $y]
                 }
             }
         }
     }
-    return [lrange $best 1 2]
+    return $best
 }
 
 # Place every cluster. The flow sources this file inside a procedure, so
@@ -211,6 +253,7 @@ proc spare_clusters {} {
             utl::error FLW 913 "spares: fence $region_name has no group"
         }
         set placed 0
+        set worst 0
         set skipped {}
         for {set row 0} {$row < $rows} {incr row} {
             for {set column 0} {$column < $columns} {incr column} {
@@ -230,7 +273,12 @@ proc spare_clusters {} {
                     lappend skipped $index
                     continue
                 }
-                lassign $site cx cy
+                lassign $site reach cx cy
+                set worst [expr {max($worst, $reach)}]
+                if {$reach > $spare_reach} {
+                    puts [format "spares: cluster %s of %s reaches the far side of its tile at %.1f um" $index \
+                        $region_name [expr {$reach / $spare_dbu}]]
+                }
                 lappend obstacles [list $cx $cy [expr {$cx + $cluster_width}] [expr {$cy + $cluster_height}]]
 
                 # Place the cells, centring each row in the cluster
@@ -283,8 +331,9 @@ proc spare_clusters {} {
                 incr cluster_total
             }
         }
-        puts [format "spares: %s %dx%d grid, tiles %.1f by %.1f um, %d clusters%s" $region_name $columns $rows \
-            [expr {double($x1 - $x0) / $columns / $spare_dbu}] [expr {double($y1 - $y0) / $rows / $spare_dbu}] $placed \
+        puts [format "spares: %s %dx%d grid, tiles %.1f by %.1f um, %d clusters, farthest free site %.1f um%s" \
+            $region_name $columns $rows [expr {double($x1 - $x0) / $columns / $spare_dbu}] \
+            [expr {double($y1 - $y0) / $rows / $spare_dbu}] $placed [expr {$worst / $spare_dbu}] \
             [expr {[llength $skipped] ? ", no room in tiles [join $skipped {, }]" : ""}]]
     }
     close $table
