@@ -668,7 +668,10 @@ The utilization script on the routed partition allows 51.5% to 52.5%. One
 row of the core moves the figure by 0.42 points, so the band holds the
 nearest row count and fails a partition that is a row too tall or too
 short. Repair and the clock tree move the routed area by a few tenths of a
-percent from one layout to the next, which the band also absorbs.
+percent from one layout to the next, which the band also absorbs. The
+spares and their ties count in utilization: the partition's 42 clusters
+take 8,459 um2, 0.64 points of the core, which leaves about 51.86% to the
+rest of the partition.
 
 The die does not shrink with the partitions: its width is fixed by the row
 of partitions and the east strip, and at 1.3:1 that fixes its height. The
@@ -738,6 +741,10 @@ Level       Setup     Hold
 top         0.07 ns   0.11 ns
 partition   0.02 ns   0.11 ns
 ==========  ========  =======
+
+The partition's capacitance and slew margins are 5%, down from 15% and
+10%, because its estimates now carry the 12% of capacitance that sign-off
+adds at maximum RC. The top keeps 15% and 10%.
 
 The timers' difference is not added to them. It lies on the input ports,
 whose budgets count from the mean clock arrival, which each timer takes

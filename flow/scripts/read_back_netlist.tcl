@@ -98,7 +98,9 @@ if {[info exists ::env(READBACK_SPEF)] && $::env(READBACK_SPEF) ne ""} {
     }
     puts "read_back_netlist: [file tail $::env(READBACK_SPEF)] and [expr {[llength $::env(READBACK_BLOCK_SPEFS)] / 2}] partition parasitics read, [llength $listed] drivers unannotated, $loaded of them with loads"
     if {[llength $idle]} {
-        puts "read_back_netlist: drivers without loads: [join $idle { }]"
+        set spares [llength [lsearch -all $idle *spare_*]]
+        set others [lsearch -all -inline -not $idle *spare_*]
+        puts "read_back_netlist: drivers without loads: $spares spare outputs[expr {[llength $others] ? ", [join $others { }]" : ""}]"
     }
     if {$loaded > 0} {
         incr failures
