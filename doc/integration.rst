@@ -9,8 +9,8 @@ partitions (``canceller``) and 20 memories are inside it. The ports and
 registers are given in Grouper-RFI interface, and the design in Grouper-RFI
 specification.
 
-Figures that depend on the layout come from release 1.1, run
-``release_1_1`` (see the record of release 1.1 in runs/).
+Figures that depend on the layout come from release 1.2, run
+``release_1_2`` (see the record of release 1.2 in runs/).
 
 Placement and pins
 ------------------
@@ -18,7 +18,7 @@ Placement and pins
 .. figure:: ../runs/grouper_layout.png
    :width: 100%
 
-   The routed top of release 1.1, without its supply grid and wires. Cells
+   The routed top of release 1.2, without its supply grid and wires. Cells
    are shaded by unit and the pin markers show the pin sides.
 
 ==========  ==============  ===================================================
@@ -92,19 +92,19 @@ At the full-rate workload, which is heavier than all-macro BIST, the block
 draws 204 mW at the typical corner, 170.0 mA on each rail, partitions
 included. The table gives each tap's share, summed from the segment
 currents of the top's sign-off IR analysis (``make tap-current``, run
-``release_1_1``). The south taps carry more, since the residual memories
+``release_1_2``). The south taps carry more, since the residual memories
 and the control corner lie in the south strip. Size the chip grid for 1.25
 times these figures, the margin that the IR limit is stated at. The drop
-inside the block was 0.40% on VDD and 0.49% on VSS at the workload,
+inside the block was 0.39% on VDD and 0.44% on VSS at the workload,
 against the block's share of 1.0%.
 
 ====  ============  ==========================  ============================
 Rail  Edge          Tap centres, x (um)         Current at the workload (mA)
 ====  ============  ==========================  ============================
-VDD   north         540.04, 1,560.04, 2,580.04  24.1, 24.0, 20.6
-VDD   south         550.04, 1,675.04, 2,770.04  33.2, 34.8, 33.0
-VSS   north         505.04, 1,525.04, 2,545.04  28.9, 29.2, 28.4
-VSS   south         585.04, 1,710.04, 2,805.04  30.5, 27.7, 25.1
+VDD   north         540.04, 1,560.04, 2,580.04  24.2, 24.1, 20.6
+VDD   south         550.04, 1,675.04, 2,770.04  33.2, 34.9, 32.9
+VSS   north         505.04, 1,525.04, 2,545.04  29.0, 29.3, 28.5
+VSS   south         585.04, 1,710.04, 2,805.04  30.5, 27.7, 24.9
 ====  ============  ==========================  ============================
 
 Keep-out
@@ -124,14 +124,14 @@ The three clocks are mutually asynchronous, and each enters on its own pin.
 No clock is generated inside. The table gives the insertion delay from each
 clock pin to the clock pins of every register and memory, with the
 partitions flat, for balancing against the rest of the chip. It comes from
-the project's skew check (``make check-skew``) on the layouts of release 1.1.
+the project's skew check (``make check-skew``) on the layouts of release 1.2.
 
 ========  =========  ========================  ========================
 Clock     Frequency  Slow corner, max RC (ns)  Fast corner, min RC (ns)
 ========  =========  ========================  ========================
-``clk``   137.5 MHz  2.719 to 3.074            1.173 to 1.361
-``pclk``  50 MHz     0.642 to 0.671            0.264 to 0.284
-``tck``   20 MHz     0.637 to 0.666            0.259 to 0.271
+``clk``   137.5 MHz  2.151 to 2.466            0.896 to 1.063
+``pclk``  50 MHz     0.605 to 0.621            0.253 to 0.267
+``tck``   20 MHz     0.527 to 0.556            0.229 to 0.237
 ========  =========  ========================  ========================
 
 The port budgets in the hand-off constraints count from the mean arrival

@@ -599,21 +599,24 @@ Level      Region                        Box (um)                             Gr
 partition  logic band                    4.80 to 2,865.60, 3.78 to 328.86     21 x 2  136.2 by 162.5   42
 top        south strip                   4.80 to 3,335.04, 3.78 to 249.48     19 x 2  175.3 by 122.8   37
 top        west margin                   4.80 to 148.24, 249.48 to 2,566.62   1 x 15  143.4 by 154.5   15
-top        east strip                    3,022.64 to 3,335.04,                2 x 15  156.2 by 134.7   20
+top        east strip                    3,022.64 to 3,335.04,                2 x 15  156.2 by 134.7   19
                                          249.48 to 2,270.40
-top        input register fences (4)     each fence                           1 x 1                    4
-top        output register fences (4)    each fence                           2 x 1                    8
+top        input register fences (4)     each fence                           1 x 2                    8
+top        output register fences (4)    each fence                           1 x 2                    8
 top        squarer fences (4)            each fence                           1 x 3                    12
 top        control fence                 the fence                            2 x 3                    6
 =========  ============================  ===================================  ======  ===============  ========
 
-The partition thus carries 672 spare cells and the top 1,632 (102
-clusters). The south strip is 246 um tall, so one row of clusters would
+The partition thus carries 672 spare cells and the top 1,680 (105
+clusters). The fences are sized from their logic at each build, so their
+grids follow the layout: in release 1.2 the input register fences are
+93.12 by 211.68 um and the output register fences 167.04 by 181.44 um,
+which just exceed one tile's reach and take two clusters each. The south strip is 246 um tall, so one row of clusters would
 reach only 27 um along it, and it takes two. The west margin and the east
 strip's room between the fences hold unfenced cells too (the ``clk`` trunk
 and the buffers of the settings, BIST and scan routes), and take clusters
-of their own. Ten tiles of the east strip lie wholly in fences and hold
-none.
+of their own. Eleven tiles of the east strip, and one at the east end of
+the south strip, have no room outside the fences and hold none.
 
 The channels between the partitions, and between ``u_if0`` and the memory
 row, carry the routes between the east strip and the partitions, and the

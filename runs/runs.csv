@@ -100,3 +100,7 @@ release_1_1_bars,2026-12-25,0b8158d,canceller,sign-off at the release bars (make
 release_1_1_bars,2026-12-25,0b8158d,grouper,sign-off at the release bars (make signoff on a clean clone),0.586,0.000,0.101,1,0,19006,324039,
 top_clock_insertion,2026-12-25,d87057e,grouper,sign-off slack; clocks; electrical groups (tree of buffers and inverters),0.531,0.000,0.077,2,0,18946,320884,71.8
 canceller_rc_b,2026-12-25,317bebb,canceller,sign-off slack group (repair at RC corners with the partition's own layer fit; margins 0.02 and 0.11 ns),0.096,0.000,0.047,,0,19425,305608,51.9
+spares_a,2026-12-25,ec8afca,canceller,routed (first build with spares; early sign-off groups structure; equiv; rtl; constrained; clocks; gatesim),0.177,0.000,0.077,0,0,19672,309377,52.2
+spares_a,2026-12-25,ec8afca,grouper,routed (first build with spares; early sign-off groups; two cells out of reach),0.581,0.000,0.072,1,0,20394,343174,72.1
+release_1_2,2026-12-25,ef47d26,canceller,sign-off (make signoff on a clean clone),0.135,0.000,0.048,1,0,19775,311362,52.4
+release_1_2,2026-12-25,ef47d26,grouper,sign-off (make signoff on a clean clone),0.554,0.000,0.105,2,0,20991,344900,

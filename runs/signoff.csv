@@ -6,19 +6,19 @@ canceller,bench_clean_bins_per_cycle,4
 canceller,bench_latency_cycles,7
 canceller,bench_workload_from_ns,1258
 canceller,bench_workload_to_ns,16344
-canceller,cell_area_um2,300425
+canceller,cell_area_um2,311362
 canceller,core_area_um2,929989
 canceller,die_area_um2,1.35626e+06
 canceller,excepted_endpoints,1288
 canceller,exceptions,4
-canceller,hold_slack_ns,0.028747
+canceller,hold_slack_ns,0.047652
 canceller,max_delays_ns,3.6
 canceller,period_ns,7.2727
-canceller,power_mw,42.5691
-canceller,setup_slack_ns,0.07984
+canceller,power_mw,42.803
+canceller,setup_slack_ns,0.134945
 canceller,synth_cells,16351
-canceller,timed_endpoints,21630
-canceller,wire_length_um,1.02372e+06
+canceller,timed_endpoints,21654
+canceller,wire_length_um,1.03588e+06
 grouper,bench_bist_cycles,5881
 grouper,bench_bist_from_ns,7000
 grouper,bench_bist_to_ns,50387
@@ -26,16 +26,16 @@ grouper,bench_clean_bins_per_cycle,4
 grouper,bench_latency_cycles,7
 grouper,bench_workload_from_ns,1258
 grouper,bench_workload_to_ns,16344
-grouper,cell_area_um2,324039
+grouper,cell_area_um2,344896
 grouper,core_area_um2,8.53487e+06
 grouper,die_area_um2,8.58472e+06
 grouper,excepted_endpoints,3936
 grouper,exceptions,20
-grouper,hold_slack_ns,0.100776
+grouper,hold_slack_ns,0.104814
 grouper,max_delays_ns,47.2727
 grouper,period_ns,7.2727
-grouper,power_mw,203.682
-grouper,setup_slack_ns,0.585899
+grouper,power_mw,203.819
+grouper,setup_slack_ns,0.553673
 grouper,synth_cells,13556
-grouper,timed_endpoints,27202
-grouper,wire_length_um,1.84739e+06
+grouper,timed_endpoints,27190
+grouper,wire_length_um,1.84984e+06

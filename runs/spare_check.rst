@@ -161,3 +161,14 @@ clock gating script were run on copies of that build's databases and
 netlists. Before that build existed, the code was first tried on release
 1.1 DEFs with spares added by a script in the build folder. No figure here
 rests on them.
+
+After the placement fix
+-----------------------
+
+From commit 7dfefd0 each cluster stands where the farthest free row site
+of its tile is nearest (runs/spare_cells.rst). On the layouts of ef47d26,
+which release 1.2 signs off, the routed check passes at both levels: the
+partition's largest distance is 149.4 um (``rebuffer3249`` to
+``spare_logic_28``), the top's 147.3 um (``clkbuf_15_22__f_clk`` to
+``spare_west_03``) over 19,095 logic cells and 105 clusters, and 185 cells
+stand in the top's channels, the farthest 1,365.3 um from a cluster.

@@ -11,117 +11,130 @@ memory, an IEEE 1149.1 TAP and 32 scan chains.
 
 ![Routed top level](runs/grouper_layout_small.png)
 
-The routed top of release 1.1 (3,339.84 by 2,570.40 um): the four partitions
+The routed top of release 1.2 (3,339.84 by 2,570.40 um): the four partitions
 in rows, the residual memories along the south strip, the edge registers at
 the west and east, the control corner at the south-east and the process
-monitor's keep-out at the north-east corner. Cells are shaded by unit
+monitor's keep-out at the north-east corner. Cells are shaded by unit, and
+the spare cell clusters are the grey bars on their grids
 ([runs/grouper_layout.png](runs/grouper_layout.png) is the full-size
 picture, [runs/canceller_layout.png](runs/canceller_layout.png) the
 partition's).
 
 ## Targets and results
 
-Release 1.1 is built from the sources of commit ead9086. Its figures come
+Release 1.2 is built from the sources of commit ef47d26. Its figures come
 from one `make signoff SIGNOFF_ARGS=--record` on a clean clone of that
-commit (run `release_1_1`, record in
-[runs/release_1_1.rst](runs/release_1_1.rst), figures in
-`runs/signoff.csv`), unless a row names another run. The release 1.0
-column gives the figures of run `release_1_0` (commit 8162632, released as
-5d1c82b). "Partition" is one `canceller`.
+commit (run `release_1_2`, record in
+[runs/release_1_2.rst](runs/release_1_2.rst), figures in
+`runs/signoff.csv`), unless a row names another run. The release 1.1
+column gives the figures of run `release_1_1` (commit ead9086, released as
+2bcca3f). "Partition" is one `canceller`.
 
-| Target (specification) | Limit | Release 1.0 | Release 1.1 | Run (1.1) |
+| Target (specification) | Limit | Release 1.1 | Release 1.2 | Run (1.2) |
 |---|---|---|---|---|
-| Partition power, typical corner, workload window | at most 44.0 mW (release 1.1) | 49.34 mW | 42.57 mW | `release_1_1` |
-| Top power with partitions, typical corner, workload window | at most 212 mW (release 1.1) | 232.49 mW | 203.68 mW (33.40 mW of its own, 4 × 42.57 mW) | `release_1_1` |
-| Top cells of its own, routed, fill aside | at most 19,400 (release 1.1); 24,000 (planned 12,000) | 20,239 (13,822 synthesized) | 19,006 (13,556 synthesized): 455 tie cells, 17 antenna diodes | `release_1_1`, runs/release_1_1.rst |
-| Partition cells | 36,000 (planned 18,000) | 19,723 routed (16,473 synthesized) | 19,060 routed (16,351 synthesized), 374 tie cells | `release_1_1` |
-| Flops behind a clock gate, `clk` and `pclk` | banks of 4 or more that load on a minority of edges | partition 79.9%, top 54.7% | partition 85.8%, top 64.1%; no gate in `tck` | `make clock-gating`, runs/clock_gating.rst |
-| Top repair margins, setup / hold | derived from the flow's agreement with sign-off | 0.5 / 0.15 ns | 0.07 / 0.11 ns | runs/top_repair_margins.rst |
-| Cleaned bins per cycle, four IFs at full rate | at least 4.0 | 4.0 | 4.0 | bench `workload`, `release_1_1` |
-| Bin in to cleaned bin out | at most 8 cycles | 7 | 7 | bench `workload`, `release_1_1` |
-| BIST of all 20 macros through the TAP, final netlist | under 50,000 cycles | 5,881 cycles | 5,881 cycles, from four start states | bench `bist_fault` in gate simulation, `release_1_1` |
-| Partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | `release_1_1` |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | `release_1_1` |
-| Setup, slow corner, 5% OCV, every mode | slack at least 0 | partition +0.093 ns, top +0.212 ns | partition +0.080 ns, top +0.586 ns | `release_1_1` |
-| Hold, every corner and mode | slack at least 0 | partition +0.052 ns, top +0.096 ns | partition +0.029 ns, top +0.101 ns | `release_1_1` |
-| Flat timing across the hierarchy, max RC slow and min RC fast | slack at least 0 | top setup +0.150, hold +0.055 ns; partition +0.091, +0.055 ns | top setup +0.365, hold +0.006 ns; partition +0.082, +0.032 ns | `make checks`, `release_1_1` |
-| Skew per domain across the hierarchy, memory clock pins included | at most 0.7 ns | `clk` 0.455, `pclk` 0.020, `tck` 0.048 ns; partition 0.141 ns | `clk` 0.355, `pclk` 0.029, `tck` 0.029 ns; partition 0.192 ns | `make checks`, `release_1_1` |
-| Static IR drop at the heavier workload (2% at 1.25 times, shared) | partition 0.6%, top 1.0% | partition 0.036% VDD, 0.049% VSS; top 0.468%, 0.564% | partition 0.038% VDD, 0.038% VSS; top 0.398%, 0.493% | `release_1_1` |
-| Workload against all-macro BIST, final netlists | heavier one drives the IR run | partition 45.17 against 19.11 mW; top 192.38 against 98.65 mW | partition 38.77 against 18.57 mW; top 165.26 against 95.74 mW | `make checks`, `release_1_1` |
-| DRC, LVS, antennas, router markers | clean | clean at both levels | 0 DRC markers, LVS matched, 0 antenna nets, 0 router violations, at both levels; strict antenna deck on the merged top 0 faults | `release_1_1`, `make check-antennas` |
-| Global routing overflow before detailed routing | none | top 0, partition 0 | top one gcell edge one track over its adjusted capacity (free tracks left), partition 0 | `release_1_1` (see Status) |
-| Scan chains, routed | within 2% of the mean, no hop over 150 um but at a lockup latch | top 353 to 355 flops, 0.34%; partition 277 or 278, 0.23% | top 353 to 355 flops, 0.34%; partition 277 or 278, 0.23% | `make checks`, `release_1_1` |
-| Scan shift simulation, final netlists | every chain | 32 of 32 and 8 of 8 | 32 of 32 and 8 of 8 | `make checks`, `release_1_1` |
-| Four-state after reset, final netlists | no unknown control output | 0 unknown | 0 unknown at both levels | `make checks`, `release_1_1` |
-| Partition utilization | 51.5% to 52.5% | 51.92% | 51.54% | `make checks`, `release_1_1` |
-| Die area (goals) | partition at most 1,356,264 um2, top at most 8,584,725 um2 | 1,356,264 and 8,584,725 um2 | 1,356,264 um2 (2,870.40 by 472.50 um) and 8,584,725 um2 (1.3:1) | `release_1_1` |
-| Whole design as placed | about 84,000 cells and 20 macros | 99,131 cells (20,239 + 4 × 19,723) | 95,246 cells (19,006 + 4 × 19,060) and 20 macros; 77,084 at synthesis | `release_1_1` |
-| Mutants, all modules / control logic | at least 85% / at least 70% | 30 of 30 and 20 of 20 at both levels | 30 of 30 and 20 of 20 at both levels | `release_1_1` |
-| Line and branch coverage | 90% | 100% and 100% | 100% and 100% at both levels | `release_1_1` |
-| Hand-off views read back | every view | LEF, GDS, netlists with SPEF, Liberty, SDC | LEF with pin antenna figures, GDS, netlists with SPEF, Liberty within 5 ps of flat timing, standalone SDC with equal slacks | `make handoff-readback` on ead9086 |
+| Spare clusters, every logic cell within 150 um (Manhattan) of a cluster of its own region | at each level | none | partition 42 clusters (672 cells), largest distance 149.4 um; top 105 clusters (1,680 cells), largest 147.3 um; 185 top repeaters in the channels not held (up to 1,365 um, see Status) | `make checks` (spare check), `release_1_2` |
+| Partition utilization, spares and ties counted | 51.5% to 52.5% | 51.54% | 52.36% (spares 0.64 points) | `make checks`, `release_1_2` |
+| Partition power, typical corner, workload window | at most 44.0 mW | 42.57 mW | 42.80 mW | `release_1_2` |
+| Top power with partitions, typical corner, workload window | at most 212 mW | 203.68 mW | 203.82 mW (32.61 mW of its own, 4 × 42.80 mW) | `release_1_2` |
+| Top cells of its own, routed, spares and their ties aside | at most 19,400 | 19,014 | 19,311 (20,991 with 1,680 spare cells) | cell-growth table, runs/release_1_2.rst |
+| Partition cells, routed | 36,000 (planned 18,000) | 19,064 (16,351 synthesized) | 19,775 with 672 spare cells (16,351 synthesized) | cell-growth table, runs/release_1_2.rst |
+| Repair margins, setup / hold | derived from the flow's agreement with sign-off | top 0.07 / 0.11 ns; partition 0.05 / 0.1 ns at nominal wires | top 0.07 / 0.11 ns; partition 0.02 / 0.11 ns at sign-off's RC corners | runs/canceller_repair_margins.rst |
+| Top `clk` insertion, slow / fast corner, partitions flat | near release 1.0's 1.96 to 2.41 ns slow | 2.719 to 3.074 / 1.173 to 1.361 ns | 2.151 to 2.466 / 0.896 to 1.063 ns | `make checks`, runs/top_clock_insertion.rst |
+| Flops behind a clock gate, `clk` and `pclk` | banks of 4 or more that load on a minority of edges | partition 85.8%, top 64.1% | partition 85.8%, top 64.1%; no gate in `tck`; spare flops counted apart | `make clock-gating` |
+| Cleaned bins per cycle, four IFs at full rate | at least 4.0 | 4.0 | 4.0 | bench `workload`, `release_1_2` |
+| Bin in to cleaned bin out | at most 8 cycles | 7 | 7 | bench `workload`, `release_1_2` |
+| BIST of all 20 macros through the TAP, final netlist | under 50,000 cycles | 5,881 cycles | 5,881 cycles | bench `bist_fault` in gate simulation, `release_1_2` |
+| Partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | `release_1_2` |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | `release_1_2` |
+| Setup, slow corner, 5% OCV, every mode | slack at least 0 | partition +0.080 ns, top +0.586 ns | partition +0.135 ns, top +0.554 ns | `release_1_2` |
+| Hold, every corner and mode | slack at least 0 | partition +0.029 ns, top +0.101 ns | partition +0.048 ns, top +0.105 ns | `release_1_2` |
+| Flat timing across the hierarchy, max RC slow and min RC fast | slack at least 0 | top setup +0.365, hold +0.006 ns; partition +0.082, +0.032 ns | top setup +0.543, hold +0.051 ns; partition +0.130, +0.051 ns | `make checks`, `release_1_2` |
+| Skew per domain across the hierarchy, memory clock pins included | at most 0.7 ns | `clk` 0.355, `pclk` 0.029, `tck` 0.029 ns; partition 0.192 ns | `clk` 0.315, `pclk` 0.015, `tck` 0.030 ns; partition 0.207 ns | `make checks`, `release_1_2` |
+| Static IR drop at the heavier workload (2% at 1.25 times, shared) | partition 0.6%, top 1.0% | partition 0.038% VDD, 0.038% VSS; top 0.398%, 0.493% | partition 0.042% VDD, 0.037% VSS; top 0.385%, 0.439% | `release_1_2` |
+| Workload against all-macro BIST, final netlists | heavier one drives the IR run | partition 38.77 against 18.57 mW; top 165.26 against 95.74 mW | partition 38.98 against 18.42 mW; top 164.78 against 94.72 mW | `make checks`, `release_1_2` |
+| DRC, LVS, antennas, router markers | clean | clean at both levels | 0 DRC markers, LVS matched, 0 antenna nets, 0 router violations, at both levels; strict antenna deck on the merged top 0 faults | `release_1_2`, `make check-antennas` |
+| Global routing overflow before detailed routing | none | top one gcell edge one track over, partition 0 | top 2 tracks on 2 gcell edges, partition 1 track on 1 edge (see Status) | `release_1_2` |
+| Scan chains, routed | within 2% of the mean, no hop over 150 um but at a lockup latch | top 353 to 355 flops, 0.34%; partition 277 or 278, 0.23% | top 353 to 355 flops, 0.34%; partition 277 or 278, 0.23% | `make checks`, `release_1_2` |
+| Scan shift simulation, final netlists | every chain | 32 of 32 and 8 of 8 | 32 of 32 and 8 of 8 | `make checks`, `release_1_2` |
+| Four-state after reset, final netlists | no unknown control output | 0 unknown at both levels | 0 unknown at both levels | `make checks`, `release_1_2` |
+| Die area (goals) | partition at most 1,356,264 um2, top at most 8,584,725 um2 | 1,356,264 and 8,584,725 um2 | 1,356,264 um2 (2,870.40 by 472.50 um) and 8,584,725 um2, unchanged | `release_1_2` |
+| Whole design as placed | about 84,000 cells and 20 macros | 95,246 cells (19,006 + 4 × 19,060) | 100,091 cells (20,991 + 4 × 19,775), of which 4,368 spares; 95,723 without them | `release_1_2` |
+| Mutants, all modules / control logic | at least 85% / at least 70% | 30 of 30 and 20 of 20 at both levels | 30 of 30 and 20 of 20 at both levels | `release_1_2` |
+| Line and branch coverage | 90% | 100% and 100% | 100% and 100% at both levels | `release_1_2` |
+| Hand-off views read back | every view | LEF, GDS, netlists with SPEF, Liberty, SDC | as 1.1, the timing views now at each corner's RC, and the spare table against GDS and netlist | `make handoff-readback`, `release_1_2` |
 
 ## Status
 
-Release 1.1 is commit 2bcca3f, and both levels are signed off. `make
-signoff SIGNOFF_ARGS=--record` on a clean clone of commit ead9086, whose
+Release 1.2 is the commit that adds its record, runs/release_1_2.rst, and both levels are signed off. `make
+signoff SIGNOFF_ARGS=--record` on a clean clone of commit ef47d26, whose
 design, constraints and flow the release carries unchanged, gave SIGNOFF
-PASS for the partition (28 checks) and then for the top (29
-checks), and the top's tap currents and every project check passed on both
-routed levels, in 90 minutes (run `release_1_1`). `make
-handoff-readback` passed on the same layouts. In a clone beside the project
-the lock comparison is not applicable; `signoff lock` passes in the
-project's checkout, and CI compares it there. CI (`.ci/run` on a clean
-clone with an empty HOME) passed in 15.9 minutes on ead9086 and in 14.6
-minutes on 0b8158d. On a clean clone of 0b8158d, `make signoff
-SIGNOFF_ARGS=--release` passed again at the sign-off command's release
-bars, with every figure equal to `runs/signoff.csv` (29 and 30 checks,
-43.3 minutes, run `release_1_1_bars`). Later commits change only documents
-and run records.
+PASS for the partition (28 checks) and then for the top (29 checks), and
+the top's tap currents and every project check passed on both routed
+levels (run `release_1_2`, 71.5 minutes). `make handoff-readback`
+passed in the same clone. The rebuilt DEFs are identical to those of the
+project's own build of ef47d26 (SHA-256 f7989627… for the partition,
+52c26abd… for the top, in full in the record); a metal-only change starts
+from them. `signoff lock` passes in the project's checkout. CI (`.ci/run`
+on a clean clone with an empty HOME) passed on 37df187, which differs from
+ef47d26 only in the layout pictures, in 17 minutes.
 
-Closed in release 1.1: the power and correlation memories read only bins
-that adapt, register banks that hold are clock-gated in the `clk` and
-`pclk` domains (none in `tck`, which the scan check enforces), the top's
-repair reads sign-off's RC corners with margins derived from the remaining
-difference, tie cells are shared within fences, and the top places antenna
-diodes only where its own wires need them. Every target of the release is
-met. `signoff/pending` is empty.
+Closed in release 1.2: both levels carry spare cell clusters on a grid
+laid over each region, placed, tied and fixed before global placement and
+skipped by name by every step that edits connections or removes cells;
+the floorplan check (CI) and `make checks` hold every spare to the plan
+and every logic cell to 150 um of a cluster of its own region, and were
+seen to fail on a layout with a spare removed and with a spare's output
+connected; sign-off reads the spares without any entry; the spare table
+joins the hand-off views and is read back. The partition's repair reads
+sign-off's RC corners with its own layer fit and derived margins, the
+top's `clk` tree is built of buffers and inverters again (insertion back
+near release 1.0's), and the timing views of both levels are written at
+each corner's RC. Every target of the release is met. `signoff/pending`
+is empty.
 
-Release 1.0 stays buildable from its commit: clone the project, `git
-checkout 5d1c82b` and run `make signoff` (or `make` for the layouts alone).
-In a clone beside the project the lock is not compared. Of the locked files
-only the partition's limits changed since, to a die-area goal of 1,356,264
-um2, which the release 1.0 outline meets exactly.
+Earlier releases stay buildable from their commits: clone the project,
+`git checkout 2bcca3f` (release 1.1) or `git checkout 5d1c82b` (release
+1.0), and run `make signoff` (or `make` for the layouts alone). In a clone
+beside the project the lock is not compared. Of the locked files only the
+partition's limits changed after release 1.0, to a die-area goal of
+1,356,264 um2, which every release's outline meets exactly.
 
 Open, each with its reason:
 
+- The plan routes the signals between the east strip and the partitions
+  along the channels and keeps spares out of them, so the router's 185
+  repeaters in the channels lie up to 1,365 um from a cluster. The spare
+  check reports them apart and does not hold them to the 150 um (review
+  row R31). A metal-only change on such a route takes spares at the
+  channel's ends.
+- The plan estimated 35 to 40 top clusters; the reach rule needs 105
+  (review row R30), 1,680 cells of 21,147 um2.
+- The release bars (`make signoff SIGNOFF_ARGS=--release`) were not run on
+  release 1.2. At release 1.1 they passed, with the partition's mutant
+  bar counting the top's bench alone (29 of 30) and the kit's extra DRC
+  rules left out at this size.
 - Metal density is not checked (sign-off reports it as left out), because
   the layout carries fill cells but no metal fill, which is left to the
   chip's fill step. DRC and LVS take the memories as black boxes, and the
   top's take the partitions as black boxes (each passed on its own).
-- At a release, the partition's bar on mutants counts the top's bench
-  alone: 29 of 30 (above the bar of 85%). The thirtieth, the reset
-  synchronizer's bypass, is caught only by the partition's own bench at its
-  ports. At the release bars the sign-off command leaves the kit's extra
-  DRC rules out for a block of this size; they ran clean in run
-  `release_1_1`.
-- The partition's hold slack at sign-off is +0.029 ns (+0.052 ns in
-  release 1.0), on the weight memory's data pin in shift mode at the fast
-  corner. The partition's own repair still times the platform's nominal
-  wire values; only the top's repair was moved to sign-off's RC corners.
-- Partition utilization is 51.54%, just inside the band of 51.5% to 52.5%,
-  so a further saving of about 500 um2 of cells calls for the outline to be
-  restated by a row.
-- As placed, the design is 95,246 routed cells (19,006 + 4 × 19,060),
-  13% above the specification's estimate of about 84,000. The growth from
-  synthesis is mostly setup and hold repair, clock trees and port buffers
-  (runs/release_1_1.rst, Cells by class).
-- Global routing of the top ends with one gcell edge one track over its
-  adjusted capacity (the router reports free tracks there), against none
-  in release 1.0. Detailed routing leaves no violation. The congestion map
-  is [runs/grouper_congestion_1_1.png](runs/grouper_congestion_1_1.png).
-- The top's repair margins were fitted on the layouts of one branch, and
-  the layer capacitances of the wire estimates on two layouts; the partition
-  does not use them.
+- Partition utilization is 52.36%, near the top of the band of 51.5% to
+  52.5%. Repair at the RC corners added about 5,000 um2 and the spares
+  8,459 um2; the cap and slew margins were lowered to 5% to make room
+  (runs/canceller_repair_margins.rst and the commit that lowered them).
+- The top's own cells, spares aside, are 19,311 against the target of
+  19,400; the tree of both cell families has 165 more cells than release
+  1.1's.
+- Global routing ends with 2 tracks over on 2 gcell edges of the top and 1
+  track on 1 edge of the partition; detailed routing leaves no violation
+  at either level.
+- As placed, the design is 100,091 routed cells, 95,723 without spares,
+  14% above the specification's estimate of about 84,000.
+- The layer capacitance fits and the margins of each level rest on one or
+  two layouts of a branch (runs/top_repair_margins.rst,
+  runs/canceller_repair_margins.rst).
+- With both cell families the tree builder warns that two clock paths of
+  the top differ by 17 cells, one over a limit it names for a stricter
+  mode; sign-off's clock, slack and skew checks pass (tools/README.rst).
 - The standalone SDCs give the port budgets against a named register pin
   (`-reference_pin`), since one number cannot hold at both corners.
 - The top's Liberty views carry no on-chip variation; apply the chip's
@@ -148,7 +161,7 @@ and the last sign-off figures in `runs/signoff.csv`.
 | `make tap-current` | the current of each supply tap of the top, from its sign-off IR analysis |
 | `make clock-gating` | the clock gates of each routed level, the flops behind them and their enable activity in the workload |
 | `make check-antennas` | the kit's antenna deck, strict about the layer that joins a diode, on the top's merged GDS (about 15 minutes; not part of `make checks`) |
-| `make handoff` | GDS, LEF, Liberty at three corners, timing and LVS netlists, SPEF at both extraction corners, a standalone SDC per mode and the scan chains of both levels, with the interface and integration documents, in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty at three corners, timing and LVS netlists, SPEF at both extraction corners, a standalone SDC per mode, the scan chains and the spare cell table of both levels, with the interface and integration documents, in `build/handoff/` |
 | `make handoff-readback` | reads every hand-off view back in the tool that will use it |
 | `make ci` | the test command: what CI runs (`.ci/run` installs what it needs and calls it) |
 | `make sim` | all testbench runs under the simulator (`make sim-verilator` under Verilator, `make sim-ii1` at `UPDATE_II` = 1) |
