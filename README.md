@@ -65,7 +65,7 @@ column gives the figures of run `release_1_1` (commit ead9086, released as
 
 ## Status
 
-Release 1.2 is the commit that adds its record, runs/release_1_2.rst, and both levels are signed off. `make
+Release 1.2 is commit 1fbb727, and both levels are signed off. `make
 signoff SIGNOFF_ARGS=--record` on a clean clone of commit ef47d26, whose
 design, constraints and flow the release carries unchanged, gave SIGNOFF
 PASS for the partition (28 checks) and then for the top (29 checks), and
