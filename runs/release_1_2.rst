@@ -127,11 +127,36 @@ targets                             README, Targets and results; ``release_1_2``
 hand-off and release                this record
 ==================================  =====================================================
 
-Not run
--------
+Release bars
+------------
 
-The sign-off command's release bars (``SIGNOFF_ARGS=--release``) were not
-run on release 1.2. ``make check-antennas`` (the kit's antenna deck,
+The figures were then committed, and ``make signoff`` ran once more on a
+clean clone of 0a1b38c, which adds only documents and run records to
+ef47d26, with the sign-off command's release bars (run
+``release_1_2_bars``)::
+
+   make signoff SIGNOFF_ARGS=--release
+
+::
+
+   SIGNOFF PASS canceller: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS grouper: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   tap_current: PASS
+   CHECKS PASS
+   make signoff: every step passed
+
+It took 37.4 minutes. The ``record`` check compared each level's 22 main
+figures with ``runs/signoff.csv`` and found them equal. As at release 1.1,
+the partition's mutant bar counts the top's bench alone, 29 of 30 (the
+survivor is the reset synchronizer's bypass, ``test_mode`` stuck at 1 in
+``rtl/reset_sync.sv``), and the kit's extra DRC rules are left out at this
+size; they ran clean in run ``release_1_2``. CI passed on 0a1b38c in 14.7
+minutes.
+
+Antennas
+--------
+
+``make check-antennas`` (the kit's antenna deck,
 strict about the layer that joins a diode) ran on the top's merged GDS of
 the project's own build of ef47d26, whose DEF equals the clone's, and found
 0 faults in 31 rules.

@@ -104,3 +104,5 @@ spares_a,2026-12-25,ec8afca,canceller,routed (first build with spares; early sig
 spares_a,2026-12-25,ec8afca,grouper,routed (first build with spares; early sign-off groups; two cells out of reach),0.581,0.000,0.072,1,0,20394,343174,72.1
 release_1_2,2026-12-25,ef47d26,canceller,sign-off (make signoff on a clean clone),0.135,0.000,0.048,1,0,19775,311362,52.4
 release_1_2,2026-12-25,ef47d26,grouper,sign-off (make signoff on a clean clone),0.554,0.000,0.105,2,0,20991,344900,
+release_1_2_bars,2026-12-25,0a1b38c,canceller,sign-off at the release bars (make signoff on a clean clone),0.135,0.000,0.048,1,0,19775,311362,52.4
+release_1_2_bars,2026-12-25,0a1b38c,grouper,sign-off at the release bars (make signoff on a clean clone),0.554,0.000,0.105,2,0,20991,344900,

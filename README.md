@@ -76,7 +76,12 @@ project's own build of ef47d26 (SHA-256 f7989627… for the partition,
 52c26abd… for the top, in full in the record); a metal-only change starts
 from them. `signoff lock` passes in the project's checkout. CI (`.ci/run`
 on a clean clone with an empty HOME) passed on 37df187, which differs from
-ef47d26 only in the layout pictures, in 17 minutes.
+ef47d26 only in the layout pictures, in 17 minutes, and on 0a1b38c in
+14.7 minutes. On a clean clone of 0a1b38c, `make signoff
+SIGNOFF_ARGS=--release` passed again at the sign-off command's release
+bars, with every figure equal to `runs/signoff.csv` (29 and 30 checks,
+37.4 minutes, run `release_1_2_bars`). Later commits change only documents
+and run records.
 
 Closed in release 1.2: both levels carry spare cell clusters on a grid
 laid over each region, placed, tied and fixed before global placement and
@@ -109,10 +114,12 @@ Open, each with its reason:
   channel's ends.
 - The plan estimated 35 to 40 top clusters; the reach rule needs 105
   (review row R30), 1,680 cells of 21,147 um2.
-- The release bars (`make signoff SIGNOFF_ARGS=--release`) were not run on
-  release 1.2. At release 1.1 they passed, with the partition's mutant
-  bar counting the top's bench alone (29 of 30) and the kit's extra DRC
-  rules left out at this size.
+- At a release, the partition's bar on mutants counts the top's bench
+  alone: 29 of 30 (above the bar of 85%). The thirtieth, the reset
+  synchronizer's bypass, is caught only by the partition's own bench at its
+  ports. At the release bars the sign-off command leaves the kit's extra
+  DRC rules out for a block of this size; they ran clean in run
+  `release_1_2`.
 - Metal density is not checked (sign-off reports it as left out), because
   the layout carries fill cells but no metal fill, which is left to the
   chip's fill step. DRC and LVS take the memories as black boxes, and the
