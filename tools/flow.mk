@@ -95,6 +95,51 @@ define eco
 	@cat $($(1)_BUILD)/reports/eco/eco.figures
 endef
 
+# metal_eco(prefix): the metal revision's connections on the start's routed
+# database, the changed nets routed alone with every other wire held, their
+# wiring spliced into the DEF, and the variant's database from that DEF
+define metal_eco
+	@rm -rf $($(1)_WORK) && mkdir -p $($(1)_WORK) $($(1)_RESULTS)
+	@echo "metal eco: connections on $($(1)_START_RESULTS)/6_final.odb"
+	@ECO_INPUT_ODB=$($(1)_START_RESULTS)/6_final.odb ECO_SPARES=$($(1)_START_RESULTS)/spares.csv \
+	SPARE_REGIONS='$($(1)_SPARE_REGIONS)' SPARE_TIE_CELL=$($(1)_SPARE_TIE_CELL) \
+	ECO_LIST_DIR=$($(1)_WORK) ECO_PATCH_DEF=$($(1)_WORK)/patched.def \
+	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/metal_eco.tcl > $($(1)_WORK)/connect.log 2>&1 \
+	    || { tail -20 $($(1)_WORK)/connect.log; exit 1; }
+	@grep "^metal_eco:" $($(1)_WORK)/connect.log
+	@echo "metal eco: routing the changed nets alone"
+	@ECO_LEFS='$($(1)_LEFS)' ECO_PATCH_DEF=$($(1)_WORK)/patched.def ECO_CHANGED_NETS=$($(1)_WORK)/eco_changed_nets.txt \
+	ECO_MIN_LAYER=$($(1)_MIN_LAYER) ECO_MAX_LAYER=$($(1)_MAX_LAYER) ECO_REPORT_DIR=$($(1)_WORK) \
+	ECO_ROUTED_DEF=$($(1)_WORK)/routed.def \
+	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/metal_eco_route.tcl > $($(1)_WORK)/route.log 2>&1 \
+	    || { tail -20 $($(1)_WORK)/route.log; exit 1; }
+	@grep -h "^metal_eco_route:\|Number of violations\|GRT-0018" $($(1)_WORK)/route.log
+	@$(PYTHON) flow/scripts/splice_nets.py --def $($(1)_WORK)/patched.def --routed $($(1)_WORK)/routed.def \
+	    --nets $($(1)_WORK)/eco_changed_nets.txt --before $($(1)_WORK)/eco_nets_before.csv --tech-lef $(TECH_LEF) \
+	    --out $($(1)_WORK)/spliced.def --list $($(1)_RESULTS)/eco_nets.csv \
+	    --layer-order $($(1)_LAYER_ORDER) --held-layers $($(1)_HELD_LAYERS)
+	@cp $($(1)_WORK)/eco_spares.csv $($(1)_RESULTS)/eco_spares.csv
+	@ECO_LEFS='$($(1)_LEFS)' ECO_SPLICED_DEF=$($(1)_WORK)/spliced.def ECO_OUTPUT_ODB=$($(1)_RESULTS)/6_1_fill.odb \
+	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/metal_eco_final.tcl > $($(1)_WORK)/final.log 2>&1 \
+	    || { tail -20 $($(1)_WORK)/final.log; exit 1; }
+	@grep -h "^metal_eco_final:" $($(1)_WORK)/final.log
+	@cp $($(1)_START_RESULTS)/5_route.sdc $($(1)_START_RESULTS)/6_1_fill.sdc $($(1)_RESULTS)/
+endef
+
+# report_endpoints(prefix, stage, name, spef): setup and hold slack at the
+# pins of prefix_ENDPOINTS, one session a corner at that corner's RC
+define report_endpoints
+	@for corner in slow fast; do \
+	    case $$corner in slow) libs='$(SLOW_LIBS) $($(1)_SYNTH_LIBS)';; fast) libs='$(FAST_LIBS) $($(1)_FAST_LIBS)';; esac; \
+	    REPORT_DIR=$($(1)_BUILD)/reports REPORT_NAME=$(3) REPORT_CORNER=$$corner REPORT_LIBS="$$libs" \
+	    STAGE_ODB=$($(1)_RESULTS)/$(2).odb REPORT_SDC=$(abspath $($(1)_SDC)) REPORT_SPEF=$(4) \
+	    RC_CAP_SCALE='$($(1)_RC_CAP_SCALE)' REPORT_PINS='$($(1)_ENDPOINTS)' \
+	    $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/report_endpoints.tcl \
+	        > $($(1)_BUILD)/reports/$(3).$$corner.log 2>&1 || { tail -20 $($(1)_BUILD)/reports/$(3).$$corner.log; exit 1; }; \
+	    grep -h "^report_endpoints:" $($(1)_BUILD)/reports/$(3).$$corner.log; \
+	done
+endef
+
 # report_stage(prefix, stage[, parasitics, clock tree, spef]): timing at both
 # corners, cells and utilization. Parasitics are placement (the default),
 # global_routing or spef; a clock tree of 1 has the constraints propagate it.
