@@ -222,6 +222,87 @@ $(GB)/gds.done: $(GB)/keys/final.key
 	@ls -l $(GROUPER_RESULTS)/6_final.gds $(GROUPER_RESULTS)/6_final.def
 	@touch $@
 
+# Metal revision of the top, the flow variant eco: the ECO stage on release
+# 1.2's routed top changes metal alone, then the final stage and the GDS
+# of the variant. Spares come from the start's own table and regions.
+GROUPER_ECO_BUILD          = $(GROUPER_BUILD)
+GROUPER_ECO_CONFIG         = $(GROUPER_CONFIG)
+GROUPER_ECO_ORFS_ARGS      = $(GROUPER_ORFS_ARGS) FLOW_VARIANT=eco
+GROUPER_ECO_START_RESULTS  = $(GROUPER_RESULTS)
+GROUPER_ECO_RESULTS        = $(GROUPER_BUILD)/orfs/results/ihp-sg13g2/grouper/eco
+GROUPER_ECO_WORK           = $(GROUPER_BUILD)/eco
+GROUPER_ECO_TOP            = $(GROUPER_TOP)
+GROUPER_ECO_LEFS           = $(TECH_LEF) $(CELL_LEFS) $(GROUPER_VIEWS)/canceller.lef
+GROUPER_ECO_SPARE_REGIONS  = $(shell sed -n 's/^SPARE_REGIONS: //p' $(GB)/keys/floorplan.vars)
+GROUPER_ECO_SPARE_TIE_CELL = $(shell sed -n 's/^SPARE_TIE_CELL: //p' $(GB)/keys/floorplan.vars)
+GROUPER_ECO_SCAN_ENABLE    = $(GROUPER_SCAN_ENABLE)
+GROUPER_ECO_SCAN_END       = $(GROUPER_SCAN_END)
+GROUPER_ECO_SCAN_PARTITION_CHAINS = $(GROUPER_SCAN_PARTITION_CHAINS)
+
+# New wiring stays in Metal1 to Metal4; no changed net may use a layer from
+# Via4 up, which the revision holds as it was
+GROUPER_ECO_MIN_LAYER    := Metal2
+GROUPER_ECO_MAX_LAYER    := Metal4
+GROUPER_ECO_LAYER_ORDER  := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+GROUPER_ECO_HELD_LAYERS  := Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+
+# Reports of the variant, with the partitions' views as the top's own
+GROUPER_ECO_LAYOUT_BUILD       = $(GROUPER_ECO_WORK)
+GROUPER_ECO_LAYOUT_RESULTS     = $(GROUPER_ECO_RESULTS)
+GROUPER_ECO_LAYOUT_SDC         = $(GROUPER_SDC)
+GROUPER_ECO_LAYOUT_SYNTH_LIBS  = $(GROUPER_LAYOUT_SYNTH_LIBS)
+GROUPER_ECO_LAYOUT_FAST_LIBS   = $(GROUPER_LAYOUT_FAST_LIBS)
+GROUPER_ECO_LAYOUT_TYP_LIBS    = $(GROUPER_LAYOUT_TYP_LIBS)
+GROUPER_ECO_LAYOUT_RC_TCL      = $(GROUPER_LAYOUT_RC_TCL)
+GROUPER_ECO_LAYOUT_RC_CAP_SCALE = $(GROUPER_RC_CAP_SCALE)
+GROUPER_ECO_LAYOUT_LAYER_CAPACITANCE = $(GROUPER_LAYOUT_LAYER_CAPACITANCE)
+
+# The changed registers, whose slack the stage reads before and after
+GROUPER_ECO_LAYOUT_ENDPOINTS = {u_ctl_core.reply_rdata[0]$$_DFF_P_/D} {u_ctl_core.reply_rdata[1]$$_DFF_P_/D}
+GROUPER_START_LAYOUT_BUILD      = $(GROUPER_ECO_WORK)
+GROUPER_START_LAYOUT_RESULTS    = $(GROUPER_RESULTS)
+GROUPER_START_LAYOUT_SDC        = $(GROUPER_SDC)
+GROUPER_START_LAYOUT_SYNTH_LIBS = $(GROUPER_LAYOUT_SYNTH_LIBS)
+GROUPER_START_LAYOUT_FAST_LIBS  = $(GROUPER_LAYOUT_FAST_LIBS)
+GROUPER_START_LAYOUT_RC_CAP_SCALE = $(GROUPER_RC_CAP_SCALE)
+GROUPER_START_LAYOUT_ENDPOINTS  = $(GROUPER_ECO_LAYOUT_ENDPOINTS)
+
+.PHONY: eco-grouper-metal gds-grouper-eco
+eco-grouper-metal: $(GB)/eco_metal.done
+gds-grouper-eco: $(GB)/eco_gds.done
+
+$(GB)/keys/eco_metal.key: $(GB)/gds.done FORCE
+	@$(STAGE_KEY) $@ --files $(GROUPER_RESULTS)/6_final.odb $(GROUPER_RESULTS)/spares.csv $(GROUPER_RESULTS)/5_route.sdc \
+	    $(GROUPER_VIEWS)/canceller.lef flow/scripts/metal_eco.tcl flow/scripts/metal_eco_route.tcl \
+	    flow/scripts/metal_eco_final.tcl flow/scripts/splice_nets.py \
+	    --text "regions $(GROUPER_ECO_SPARE_REGIONS) tie $(GROUPER_ECO_SPARE_TIE_CELL)" \
+	    --text "layers $(GROUPER_ECO_MIN_LAYER) $(GROUPER_ECO_MAX_LAYER) held $(GROUPER_ECO_HELD_LAYERS)"
+
+$(GB)/eco_metal.done: $(GB)/keys/eco_metal.key
+	@rm -f $@
+	$(call metal_eco,GROUPER_ECO)
+	@touch $@
+
+# Final stage and GDS of the variant, as the top's own, and its slack at the
+# changed registers beside the start's
+$(GB)/keys/eco_final.key: $(GB)/eco_metal.done FORCE
+	$(call orfs_vars,GROUPER_ECO,$(GROUPER_FINAL_VARS),$(GB)/keys/eco_final.vars)
+	@$(STAGE_KEY) $@ --files $(GROUPER_ECO_RESULTS)/6_1_fill.odb $(CANCELLER_RESULTS)/6_final.gds flow/scripts/rc_corners.tcl \
+	    flow/scripts/report_endpoints.tcl --vars $(GB)/keys/eco_final.vars
+
+$(GB)/eco_gds.done: $(GB)/keys/eco_final.key
+	@rm -f $@
+	$(call orfs,GROUPER_ECO,do-6_final.sdc do-6_report,eco_final)
+	$(call orfs,GROUPER_ECO,do-gds,eco_gds)
+	$(call save_stage,GROUPER_ECO,6_final)
+	$(call report_stage,GROUPER_ECO_LAYOUT,6_final,spef,1,$(GROUPER_ECO_RESULTS)/6_final.spef)
+	$(call report_clocks,GROUPER_ECO_LAYOUT,6_final,spef,$(GROUPER_ECO_RESULTS)/6_final.spef)
+	$(call write_scan_chains,GROUPER_ECO,6_final,$(GB)/handoff_eco/grouper_scan_chains.txt)
+	$(call report_endpoints,GROUPER_START_LAYOUT,6_final,endpoints_start,$(GROUPER_RESULTS)/6_final.spef)
+	$(call report_endpoints,GROUPER_ECO_LAYOUT,6_final,endpoints_eco,$(GROUPER_ECO_RESULTS)/6_final.spef)
+	@ls -l $(GROUPER_ECO_RESULTS)/6_final.gds $(GROUPER_ECO_RESULTS)/6_final.def
+	@touch $@
+
 # Sign-off of the routed top, every check. SIGNOFF_ARGS=--record writes the
 # run's figures to runs/signoff.csv.
 signoff-grouper: $(GB)/gds.done
