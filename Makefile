@@ -17,6 +17,7 @@ include flow/canceller/canceller.mk
 -include tools/sim.mk
 include scripts/checks/checks.mk
 include tools/handoff.mk
+include eco/eco.mk
 
 # What CI runs of the layout: the partition through global placement, the
 # gate on it, and the equivalence of its netlist with the sources
