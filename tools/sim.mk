@@ -33,7 +33,7 @@ define sim_judge
 	fi
 endef
 
-.PHONY: sim sim-verilator sim-random sim-ii1 coverage-fsm
+.PHONY: sim sim-verilator sim-random sim-ii1 sim-eco sim-eco-gate coverage-fsm
 
 # all runs in Poppy, four-state
 $(SIM_DIR)/poppy/files.f: design.json $(SIM_SOURCES)
@@ -135,6 +135,48 @@ sim-ii1: $(SIM_II1_DIR)/files.f
 	  if ! grep -q 'UPDATE_II 1,' $$log; then echo "  partition $$run: FAIL (not built with UPDATE_II = 1, see $$log)"; fail=1; continue; fi; \
 	  $(MAKE) -s -f tools/sim.mk sim-judge LOG=$$log RUN="partition $$run" || fail=1; \
 	done; exit $$fail
+
+# all runs of the revision's bench on the revision's sources, both patched
+# copies that eco/eco.mk writes
+SIM_ECO_DIR     := $(SIM_DIR)/eco
+SIM_ECO_SOURCES  = $(patsubst rtl/reg_file.sv,$(ECO_SRC)/rtl/reg_file.sv,$(SIM_RTL)) $(SIM_CELLS) \
+                   $(patsubst tb/grouper_tb.sv,$(ECO_SRC)/tb/grouper_tb.sv,$(SIM_BENCH))
+
+sim-eco: eco-sources
+	@mkdir -p $(SIM_ECO_DIR)
+	@printf '%s\n' --timescale 1ns/1ps $(SIM_ECO_SOURCES) > $(SIM_ECO_DIR)/files.f
+	@echo "Poppy: $(words $(SIM_RUNS)) runs of the revision's bench on the revision's RTL"
+	@start=$$(date +%s.%N); fail=0; for run in $(SIM_RUNS); do \
+	  log=$(SIM_ECO_DIR)/$$run.log; \
+	  poppy sim --threads $(SIM_THREADS) -f $(SIM_ECO_DIR)/files.f --top grouper_tb --cache $(SIM_ECO_DIR)/cache --seed $(SIM_SEED) \
+	    +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  $(MAKE) -s -f tools/sim.mk sim-judge LOG=$$log RUN=$$run || fail=1; \
+	done; \
+	echo "  all runs: $$(echo "$$(date +%s.%N) - $$start" | bc) s"; exit $$fail
+
+# the revision's bench on netlists, four-state from X with the kit's cell
+# models, in every run that reads ID. The bench holds scan_en and scan_in
+# at 0 and test_mode at 0 outside its own test_mode window.
+SIM_ECO_GATE_DIR     := $(SIM_DIR)/eco_gate
+SIM_ECO_GATE_RUNS    := regs reset_core reset_all
+ECO_GATE_NETLISTS    ?= $(GROUPER_BUILD)/orfs/results/ihp-sg13g2/grouper/eco/6_final.v $(CANCELLER_RESULTS)/6_final.v
+SIM_ECO_GATE_SOURCES  = rtl/grouper_pkg.sv $(CHECKS_CELL_MODELS) $(ECO_GATE_NETLISTS) \
+                        $(patsubst tb/grouper_tb.sv,$(ECO_SRC)/tb/grouper_tb.sv,$(SIM_BENCH))
+
+sim-eco-gate: eco-sources
+	@for netlist in $(ECO_GATE_NETLISTS); do \
+	  [ -f $$netlist ] || { echo "sim-eco-gate: netlist $$netlist not found"; exit 1; }; \
+	done
+	@mkdir -p $(SIM_ECO_GATE_DIR)
+	@printf '%s\n' --timescale 1ns/1ps -nospecify -DFUNCTIONAL $(SIM_ECO_GATE_SOURCES) > $(SIM_ECO_GATE_DIR)/files.f
+	@echo "Poppy: $(words $(SIM_ECO_GATE_RUNS)) runs of the revision's bench on $(ECO_GATE_NETLISTS)"
+	@start=$$(date +%s.%N); fail=0; for run in $(SIM_ECO_GATE_RUNS); do \
+	  log=$(SIM_ECO_GATE_DIR)/$$run.log; \
+	  poppy sim --threads $(SIM_THREADS) -f $(SIM_ECO_GATE_DIR)/files.f --top grouper_tb --cache $(SIM_ECO_GATE_DIR)/cache \
+	    --seed $(SIM_SEED) +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  $(MAKE) -s -f tools/sim.mk sim-judge LOG=$$log RUN=$$run || fail=1; \
+	done; \
+	echo "  all runs: $$(echo "$$(date +%s.%N) - $$start" | bc) s"; exit $$fail
 
 # state-transition coverage from a traced build of the same bench
 $(SIM_DIR)/cov/grouper_tb_trace.sv:
