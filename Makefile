@@ -38,8 +38,13 @@ ci-early: ci-flow place-grouper
 # Floorplan and scan targets of both levels
 ci-floorplan: check-floorplan-canceller check-floorplan-grouper
 
+# The revision's patches applied to copies, and every run of its bench on
+# the patched sources
+.PHONY: ci-eco
+ci-eco: eco-sources sim-eco
+
 # Everything CI runs
-ci: tools-present ci-function ci-flow ci-early ci-floorplan
+ci: tools-present ci-function ci-eco ci-flow ci-early ci-floorplan
 
 # The whole sign-off: both levels to GDS, then the sign-off command on the
 # partition and on the top, in that order, the top's tap currents, then the
