@@ -637,6 +637,102 @@ spare flops with their clocks held low without an entry of the
 configuration, so the plan's fallback, which hangs them on the ``clk``
 tree, is not taken.
 
+Metal revisions
+---------------
+
+A metal revision changes the top in Metal1 to Metal4 and Via1 to Via3
+alone, and keeps every other mask of the release that it revises. Release
+1.3 is the first, on the masks of release 1.2. The partition is not
+revised: its sources, database, abstract and timing views are those of
+release 1.2, and it keeps release 1.2's sign-off.
+
+The low byte of ``ID`` is the mask revision number, and every metal
+revision raises it by one, so software and test can tell the masks apart.
+The upper 24 bits do not change. The values are given in Grouper-RFI
+interface, Register map.
+
+The RTL, constraints and flow scripts of release 1.2 stay as they are, so
+``make`` still rebuilds release 1.2's routed top and partition. A
+revision's change to the RTL and the testbench is a patch in ``eco/``,
+which ``make`` applies to copies under ``build/eco/src``. The RTL patch
+must not touch a file that the partition reads. ``grouper_pkg``, which
+holds ``ID_VALUE``, is one of them, so release 1.3 patches ``reg_file.sv``
+alone. The locked testbench files stay byte-equal as well. The revision's
+testbench is a patched copy that checks the ``ID`` word against a literal
+of its own, and it must fail on the netlist of the release before and pass
+on the revision's.
+
+The metal ECO stage (``flow/scripts/metal_eco.tcl``, the top's flow
+variant ``eco``) edits the routed top database of the release that it
+revises and gives the revision's final database and GDS. It runs alone,
+without the timing ECO's repairs, which remove cells that drive nothing and
+add buffers and diodes. Its rules:
+
+- The change is the smallest edit of the routed netlist that gives the
+  patched RTL's next state of the changed registers. Cones of a new
+  synthesis are not copied, since two syntheses share no names and their
+  cells are mostly of types that the spare mix lacks.
+- Spares are taken from the cluster nearest each changed pin, in that pin's
+  own region (a fence, or an unfenced area, as in Spare cells).
+- Dont-touch is cleared on the used spares and their tie nets only, and is
+  set again after the edit.
+- As few gates as possible are freed. A freed gate keeps its place and its
+  input nets, and only its output is opened, because a spare tie takes no
+  pin from outside its own cluster.
+- No cell is added, removed, moved or resized.
+- Patch points lie on nets routed on Metal4 and below, and new wiring uses
+  Metal1 to Metal4.
+- Every other net keeps its wires. The stage reads the DEF into a scratch
+  session with the other nets made special wires, routes the changed nets
+  there and splices their wiring back into the DEF.
+- No antenna diode can be added, so an antenna rule on a new wire must be
+  met by the router's choice of layers.
+
+The stage writes the list of changed nets and the list of used spares, each
+spare with the net that it now drives, and reads the slack of the changed
+registers' paths before and after the edit.
+
+In release 1.3 the changed registers are ``reply_rdata[0]`` and ``[1]`` of
+the control core. In release 1.2's netlist the read data of bit 0 comes from
+a NAND4 whose fourth input is the ``ID`` address decode, a net that is low
+for address 0x000. That input moves from the decode to another input of the
+same gate, which needs no cell. Bit 1 comes from a NAND3 of the other
+registers' terms, whose input C is replaced by C AND the decode, built from
+a spare NAND2 and a spare inverter of cluster ``spare_south_36``, about
+45 um from the gates. Seven nets change: three nets of the design, two new
+nets and two spare tie nets. No gate is freed.
+
+The revision has a sign-off configuration of its own
+(``signoff/grouper_eco.toml``). It includes the top's locked limits, names
+the patched RTL and testbench, and takes the patched sources' synthesis as
+its functional netlist. Its ``[frozen]`` table starts from release 1.2's
+routed top, keeps the ports, clock tree, placement, base layers, pins, pin
+order and outline, and holds the wires and vias on Via4, Metal5, TopVia1,
+TopMetal1, TopVia2 and TopMetal2. Its goals allow no cell added, removed,
+moved or resized, and no more nets rerouted than the ECO stage lists. The
+project's checks run on the revised top (``make checks-eco``): flat timing
+and skew across the hierarchy, chains, scan shift, four-state, IR and tap
+currents, and the spare check, which reads the stage's list of used spares
+and holds every other spare to the rules in Spare cells. Every check of
+release 1.2 must still pass at both levels, with the locked testbench and
+cases byte-equal and ``signoff lock`` passing.
+
+The revision's targets stand beside release 1.2's figures:
+
+=========================================  ===================  =====================================================
+Figure                                     Release 1.2          Release 1.3
+=========================================  ===================  =====================================================
+cells added, removed, moved or resized                          none
+masks changed                                                   Metal1 to Metal4 and Via1 to Via3 only, as few as the change needs
+nets rerouted                                                   only the changed nets, as the ECO stage lists them
+partition sources and database                                  byte-equal to release 1.2
+``ID``                                     0x47524601           0x47524602
+top setup and hold slack                   +0.554 / +0.105 ns   at least 0 at every corner and mode
+spares used                                none                 counted by region in the spare table, the rest held to the spare rules
+=========================================  ===================  =====================================================
+
+The measured figures of release 1.3 are in its run record.
+
 Sizes and margins
 -----------------
 
