@@ -119,7 +119,7 @@ Bits that a register does not define read as 0, and writes to them are ignored.
 =========  ==============  ======  ============  ==========================================================================
 Address    Name            Access  Reset         Fields
 =========  ==============  ======  ============  ==========================================================================
-0x000      ``ID``          R       0x47524601    block identifier
+0x000      ``ID``          R       see below     [31:8] block identifier 0x475246, [7:0] mask revision
 0x001      ``CTRL``        RW      0x0000000F    [3:0] ``adapt`` of IF 0 to 3, [7:4] ``freeze`` of IF 0 to 3
 0x002      ``CLEAR``       W       (reads 0)     [3:0] writing 1 clears IF ``i``
 0x003      ``SHIFT``       RW      0x00004444    [4i+3:4i] forgetting shift ``a`` of IF ``i``, 0 to 10
@@ -129,6 +129,17 @@ Address    Name            Access  Reset         Fields
 0x007      ``INT_START``   W       (reads 0)     [3:0] writing 1 starts an integration of IF ``i``
 0x008      ``INT_STATUS``  R       0x00000000    [3:0] ``busy``, [7:4] ``done``, [11:8] ``aborted``, bit ``i`` for IF ``i``
 =========  ==============  ======  ============  ==========================================================================
+
+The upper 24 bits of ``ID`` are the same in every release. The low byte is
+the mask revision number, so that software and test can tell the mask sets
+apart:
+
+========  ===================  ==============
+Revision  Masks of             ``ID`` reads
+========  ===================  ==============
+0x01      releases 1.0 to 1.2  0x47524601
+0x02      release 1.3          0x47524602
+========  ===================  ==============
 
 Register rules:
 
