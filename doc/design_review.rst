@@ -5,10 +5,14 @@ The plan was reviewed twice before design work, by reading and small
 calculations only, each case worked step by step through the plan. The first
 round gave R1 to R16, the second R17 to R19. A third round, on the plan for
 release 1.1, gave R20 to R23, and a fourth, on the plan for release 1.2,
-R24 to R29. R30 and R31 were found while release 1.2 was built. Every fix is in the
+R24 to R29. R30 and R31 were found while release 1.2 was built. A fifth
+round, on the plan for release 1.3, a metal-only revision of the top, gave
+R32 to R41. It worked the changed registers' cones and their nets' layers
+through release 1.2's synthesized netlist and routed DEF. Every fix is in the
 specification (Grouper-RFI specification and Grouper-RFI interface). The last
 column names the testbench run, sign-off check or project script that covers
-the case, and its state.
+the case, and its state. The checks of R32 to R41 run on the revision's
+build, and their results are in the run record of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +178,53 @@ the case, and its state.
      - The plan routes the signals between the east strip and the partitions along the channels and keeps spares out of them, so the router's repeaters there lie up to about 1,350 um from any cluster. No grid meets both rules.
      - The channel repeaters are not held to the reach. The spare check reports them apart with their count and largest distance, and a metal-only change on such a route takes its spares at the channel's ends.
      - spare check's channel line at the top (runs/spare_check.rst, runs/release_1_2.rst)
+   * - R32
+     - serious
+     - The change copied from the resynthesized cones of ``reply_rdata[0]`` and ``[1]`` takes 61 distinct cells of 17 types (``a22oi``, ``and2``, ``nor3``, ``a21o``, ``nand4`` and more), most of which the spare mix lacks, and at least 95 spares against the control fence's 66 logic spares. Two syntheses share no names, so a structural comparison returns whole cones.
+     - The change is found on release 1.2's routed netlist. The ``ID`` address decode is already a net, so bit 0 takes a rewire of one gate input and bit 1 takes two spares. Equivalence with the patched RTL's synthesis proves it.
+     - sign-off ``equiv`` and ``rtl`` of the revision; the metal ECO stage's lists of changed nets and used spares
+   * - R33
+     - serious
+     - The D nets of both registers carry Metal5 wiring in release 1.2's DEF, and some nets of the gates that a rebuilt cone would free reach Metal5 and TopMetal1. A changed net is routed again from scratch, so those masks would change and the frozen layers fail.
+     - Patch points lie only on nets routed on Metal4 and below, and new wiring uses Metal1 to Metal4. Every other net keeps its wires. Each changed net's layers before and after are recorded.
+     - ``[frozen]`` layers (Via4 to TopMetal2) of the revision's sign-off; the run record of release 1.3
+   * - R34
+     - serious
+     - Gates that the change frees would be tied to the ties that the used spares release, but a spare tie takes at most 8 pins and only those of its own cluster, and some freed gates lie outside the fence, so the spare and tie checks fail.
+     - As few gates as possible are freed. A freed gate keeps its place and its input nets, and only its output is opened. The spare check takes the metal ECO stage's list of used spares.
+     - the spare check and its tie clause on the revised top (``make checks-eco``)
+   * - R35
+     - serious
+     - The first edit, which moves a spare's input off its tie net, is refused, because every spare and spare tie net is dont-touch and a pin of a dont-touch cell can be neither connected nor disconnected.
+     - The stage clears dont-touch on the spares that it uses and on their tie nets only, makes the edit and sets dont-touch again.
+     - the metal ECO stage's log; the spare check on the revised top
+   * - R36
+     - serious
+     - ``ID_VALUE`` stands in ``grouper_pkg``, which is also a source of the partition. A patched package changes the partition's sources, so the ``levels`` check fails, or passes only because the copy's paths match nothing while the partition is signed off on the old package.
+     - The RTL patch touches only ``reg_file.sv``. The package and every source of the partition stay byte-equal, and the partition keeps its release 1.2 sign-off.
+     - ``levels`` check of the revision's sign-off
+   * - R37
+     - minor
+     - The testbench takes the expected ``ID`` from the RTL package, so it cannot tell a wrong revision byte, and its files are locked.
+     - The locked files stay byte-equal. The revision's testbench is a patched copy that checks the ``ID`` word against a literal of its own, and it must fail on release 1.2's netlist.
+     - gate simulation of the patched testbench on both netlists (fails on release 1.2, passes on release 1.3)
+   * - R38
+     - minor
+     - A flow variant that also runs the timing ECO's repairs removes cells that drive nothing, such as freed gates, and may add buffers or diodes.
+     - The revision's variant runs the metal ECO script alone.
+     - ``[frozen]`` figures ``cells_added`` and ``cells_removed`` of the revision's sign-off (goals 0)
+   * - R39
+     - minor
+     - The timing ECO cures an antenna fault only with a diode, which a metal-only change cannot add.
+     - An antenna rule on a new wire is met by the router's choice of layers within Metal4.
+     - sign-off ``antenna`` of the revision
+   * - R40
+     - minor
+     - A control-port read path to ``reply_rdata`` once missed setup by 0.268 ns (run record "ECO stage on a real setup miss"), and the change alters the logic ahead of two of its endpoints.
+     - The slack of the changed registers' paths is read before and after the edit.
+     - sign-off ``slack`` of the revision; the metal ECO stage's slack before and after
+   * - R41
+     - minor
+     - Most cells of the changed cones lie unfenced in the south strip, not in the control fence, so spares taken from the register file's region come from the wrong clusters.
+     - Spares are taken from the cluster nearest each changed pin, in that pin's own region.
+     - used spares and their distances in the revised top's spare table
