@@ -7,8 +7,8 @@ PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: all ci ci-flow signoff handoff clean FORCE
-all: gds-canceller gds-grouper
+.PHONY: all ci ci-flow signoff signoff-release-1.2 handoff clean FORCE
+all: gds-canceller gds-grouper gds-grouper-eco
 
 # Tools, then each level's flow; later includes add their own targets
 include tools/flow.mk
@@ -46,19 +46,32 @@ ci-eco: eco-sources sim-eco
 # Everything CI runs
 ci: tools-present ci-function ci-eco ci-flow ci-early ci-floorplan
 
-# The whole sign-off: both levels to GDS, then the sign-off command on the
-# partition and on the top, in that order, the top's tap currents, then the
-# project's own checks on both routed levels. Each step runs to its
-# verdict, and the target fails if any of them failed.
+# The whole sign-off of the current release, 1.3: the partition and release
+# 1.2's top to GDS, the top's metal revision on that top, then the sign-off
+# command on the partition and on the revised top, in that order, then the
+# project's own checks on the routed partition and on the revised top, with
+# its tap currents. Each step runs to its verdict, and the target fails if
+# any of them failed.
 signoff:
+	$(MAKE) --no-print-directory gds-canceller gds-grouper gds-grouper-eco eco-sources synth-eco
+	@failed=""; \
+	for target in signoff-canceller signoff-grouper-eco "checks CHECKS_LEVELS=canceller" checks-eco; do \
+	    echo "== $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $${target%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+# The whole sign-off of release 1.2, whose top is the metal revision's start
+signoff-release-1.2:
 	$(MAKE) --no-print-directory gds-canceller gds-grouper
 	@failed=""; \
 	for target in signoff-canceller signoff-grouper tap-current checks; do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "make signoff-release-1.2: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-release-1.2: every step passed"
 
 # Current of each supply tap of the top, from the segment currents of the
 # top's sign-off IR analysis at the workload
@@ -92,6 +105,28 @@ RC_CORNER_SCALES = $(foreach corner,slow fast,$(corner) $(CHECKS_RC_SCALE_$(CHEC
 HANDOFF_VIEW_OPTIMISM  := 0.005
 HANDOFF_VIEW_PESSIMISM := 0.050
 
+# Targets that write the views and the extraction that the hand-off takes,
+# and each level's files. A revision of a level gives its own on make's
+# command line (see handoff-eco).
+HANDOFF_VIEW_TARGETS    = views-canceller views-grouper
+HANDOFF_EXTRACT_TARGETS = extract-canceller extract-grouper
+HANDOFF_canceller_VIEWS       = $(BUILD)/canceller/views
+HANDOFF_canceller_SPEF_DIR    = $(CHECKS_canceller_SPEF_DIR)
+HANDOFF_canceller_SPARES_USED =
+HANDOFF_grouper_VIEWS         = $(BUILD)/grouper/views
+HANDOFF_grouper_SPEF_DIR      = $(CHECKS_grouper_SPEF_DIR)
+HANDOFF_grouper_SPARES_USED   =
+
+# handoff_level(level): the level's GDS, SPEF at both extraction corners,
+# abstract and timing views, and spare table
+define handoff_level
+	@cp $(HANDOFF_$(1)_RESULTS)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	@cp $(HANDOFF_$(1)_SPEF_DIR)/$(1)_max.spef $(HANDOFF_$(1)_SPEF_DIR)/$(1)_min.spef $(HANDOFF)/$(1)/
+	@cp $(HANDOFF_$(1)_VIEWS)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_$(1)_VIEWS)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	@$(PYTHON) scripts/spare_table.py write --def $(HANDOFF_$(1)_RESULTS)/6_final.def --level $(1) \
+	    $(if $(HANDOFF_$(1)_SPARES_USED),--used $(HANDOFF_$(1)_SPARES_USED)) --out $(HANDOFF)/$(1)/$(1)_spares.csv
+endef
+
 HANDOFF_canceller_RESULTS     = $(CANCELLER_RESULTS)
 HANDOFF_canceller_VIEW_SDC    = $(CANCELLER_VIEW_SDC)
 HANDOFF_canceller_NETLISTS    = $(HANDOFF)/canceller/canceller.v
@@ -113,18 +148,10 @@ HANDOFF_grouper_MACRO_LIBS_fast = $(GROUPER_LAYOUT_FAST_LIBS)
 
 .PHONY: handoff handoff-readback handoff-readback-lef handoff-readback-gds handoff-readback-netlists \
     handoff-readback-views handoff-readback-sdc handoff-readback-spares
-handoff: views-canceller views-grouper
-	@$(MAKE) --no-print-directory extract-canceller extract-grouper
+handoff: $(HANDOFF_VIEW_TARGETS)
+	@$(MAKE) --no-print-directory $(HANDOFF_EXTRACT_TARGETS)
 	@rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
-	@for level in $(HANDOFF_LEVELS); do \
-	    results=$(BUILD)/$$level/orfs/results/ihp-sg13g2/$$level/base; \
-	    cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	    cp $(BUILD)/$$level/spef/$${level}_max.spef $(BUILD)/$$level/spef/$${level}_min.spef $(HANDOFF)/$$level/; \
-	    cp $(BUILD)/$$level/views/$$level.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$$level/views/$${level}_$(corner).lib) \
-	        $(HANDOFF)/$$level/; \
-	    $(PYTHON) scripts/spare_table.py write --def $$results/6_final.def --level $$level \
-	        --out $(HANDOFF)/$$level/$${level}_spares.csv || exit 1; \
-	done
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level))$(newline))
 	$(call write_netlists,canceller,$(HANDOFF)/canceller/canceller.v,$(HANDOFF)/canceller/canceller_lvs.v)
 	$(call write_netlists,grouper,$(HANDOFF)/grouper/grouper.v,$(HANDOFF)/grouper/grouper_lvs.v)
 	$(call handoff_scan_chains,canceller,$(HANDOFF)/canceller/canceller_scan_chains.txt,)
@@ -133,6 +160,17 @@ handoff: views-canceller views-grouper
 	    $(call write_standalone_sdc,$(level),$(mode),$(HANDOFF)/$(level)/$(level)_$(mode).sdc)$(newline)))
 	@cp doc/interface.rst $(wildcard doc/integration.rst) $(HANDOFF)/
 	@find $(HANDOFF) -type f | sort | xargs ls -l
+
+# Hand-off of release 1.3: the revised top's files in place of release 1.2's
+# top, with the partition's files of release 1.2, and their read-back
+.PHONY: handoff-eco
+handoff-eco: gds-grouper-eco
+	@$(MAKE) --no-print-directory handoff-readback HANDOFF=$(BUILD)/handoff_eco HANDOFF_LOGS=$(BUILD)/handoff_eco_logs \
+	    HANDOFF_READBACK=$(BUILD)/handoff_eco_readback HANDOFF_grouper_RESULTS=$(GROUPER_ECO_RESULTS) \
+	    HANDOFF_grouper_SPEF=$(GROUPER_ECO_RESULTS)/6_final.spef HANDOFF_grouper_VIEWS=$(GROUPER_ECO_WORK)/views \
+	    HANDOFF_grouper_SPEF_DIR=$(GROUPER_ECO_SPEF_DIR) HANDOFF_grouper_SPARES_USED=$(GROUPER_ECO_RESULTS)/eco_spares.csv \
+	    HANDOFF_VIEW_TARGETS="views-canceller views-grouper-eco" HANDOFF_EXTRACT_TARGETS="extract-canceller extract-grouper" \
+	    CHECKS_grouper_DEF=$(GROUPER_ECO_RESULTS)/6_final.def CHECKS_grouper_SPEF_DIR=$(GROUPER_ECO_SPEF_DIR)
 
 # Read every handed-off file back in the tool that will use it: the
 # abstracts placed as blocks, with their pins' antenna figures as the

@@ -308,6 +308,12 @@ $(GB)/eco_gds.done: $(GB)/keys/eco_final.key
 signoff-grouper: $(GB)/gds.done
 	signoff run signoff/grouper.toml --out $(BUILD)/signoff/grouper -j 8 $(SIGNOFF_ARGS)
 
+# Sign-off of the revised top, every check, against release 1.2's top as its
+# frozen start
+.PHONY: signoff-grouper-eco
+signoff-grouper-eco: $(GB)/eco_gds.done eco-sources synth-eco
+	signoff run signoff/grouper_eco.toml --out $(BUILD)/signoff/grouper_eco -j 8 $(SIGNOFF_ARGS)
+
 # Layout picture for the run records, and a half-size copy for the README,
 # cut to 64 colours to stay small
 picture-grouper: $(GB)/gds.done
@@ -359,6 +365,19 @@ views-grouper: $(GB)/gds.done
 	$(call write_macro_views,GROUPER,6_final,typ,$(GROUPER_RESULTS)/6_final.spef,$(GROUPER_LAYOUT_TYP_LIBS))
 	$(call write_macro_views,GROUPER,6_final,slow,$(GROUPER_RESULTS)/6_final.spef,$(GROUPER_LAYOUT_SYNTH_LIBS))
 	@ls -l $(GB)/views/*.lib $(GB)/views/*.lef
+
+# Views of the revised top, as release 1.2's top's, in the variant's folder
+GROUPER_ECO_VIEWS_BUILD    = $(GROUPER_ECO_WORK)
+GROUPER_ECO_VIEWS_RESULTS  = $(GROUPER_ECO_RESULTS)
+GROUPER_ECO_VIEWS_VIEW_SDC = $(GROUPER_VIEW_SDC)
+GROUPER_ECO_VIEWS_TOP      = $(GROUPER_TOP)
+GROUPER_ECO_SPEF_DIR       = $(GROUPER_BUILD)/spef_eco
+.PHONY: views-grouper-eco
+views-grouper-eco: $(GB)/eco_gds.done
+	$(call write_macro_views,GROUPER_ECO_VIEWS,6_final,fast,$(GROUPER_ECO_RESULTS)/6_final.spef,$(GROUPER_LAYOUT_FAST_LIBS))
+	$(call write_macro_views,GROUPER_ECO_VIEWS,6_final,typ,$(GROUPER_ECO_RESULTS)/6_final.spef,$(GROUPER_LAYOUT_TYP_LIBS))
+	$(call write_macro_views,GROUPER_ECO_VIEWS,6_final,slow,$(GROUPER_ECO_RESULTS)/6_final.spef,$(GROUPER_LAYOUT_SYNTH_LIBS))
+	@ls -l $(GROUPER_ECO_WORK)/views/*.lib $(GROUPER_ECO_WORK)/views/*.lef
 
 clean: clean-grouper
 clean-grouper:
