@@ -6,10 +6,11 @@ import csv
 import re
 import sys
 
-FIELDS = ["level", "name", "master", "x_um", "y_um", "orient", "region", "cluster"]
+FIELDS = ["level", "name", "master", "x_um", "y_um", "orient", "region", "cluster", "use", "drives"]
 OUTPUTS = {"X", "Y", "Q"}
 ROW_HEIGHT = 3.78
 NAME = re.compile(r"^spare_(?P<region>.+)_(?P<cluster>\d\d)_(?P<cell>[a-z]+\d?)$")
+TIE_NET = re.compile(r"^spare_.+_\d\d_low\d+$")
 
 
 def read_def(path):
@@ -33,6 +34,26 @@ def read_def(path):
     return spares
 
 
+def read_used(path, spares):
+    """Output net of each spare that the ECO stage's list names."""
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+    masters = {spare["name"]: spare["master"] for spare in spares}
+    used = {}
+    for row in rows:
+        name, master, net = (row.get(field) or "" for field in ("name", "master", "net"))
+        if not name or not net:
+            sys.exit(f"spare_table: {path} has a row without a name or net: {row}")
+        if name not in masters:
+            sys.exit(f"spare_table: {path} lists {name}, which is no spare of the layout")
+        if master != masters[name]:
+            sys.exit(f"spare_table: {path} lists {name} as {master}, the layout has {masters[name]}")
+        if name in used:
+            sys.exit(f"spare_table: {path} lists {name} twice")
+        used[name] = net.replace("\\", "")
+    return used
+
+
 def write(args):
     spares = read_def(args.def_file)
     if not spares:
@@ -40,15 +61,20 @@ def write(args):
     loose = [spare["name"] for spare in spares if spare["status"] != "FIXED"]
     if loose:
         sys.exit(f"spare_table: {len(loose)} spares are not fixed, {loose[0]} first")
+    used = read_used(args.used, spares) if args.used else {}
     with open(args.out, "w", newline="") as handle:
         handle.write(f"# Spare cells of {args.level}, written by scripts/spare_table.py from the routed layout.\n")
         handle.write("# Places are the lower-left corner of each cell in um, in the level's own frame.\n")
+        handle.write("# A spare that a metal change connected is marked used, with the net that its output drives.\n")
         table = csv.DictWriter(handle, fieldnames=FIELDS, extrasaction="ignore", lineterminator="\n")
         table.writeheader()
         for spare in sorted(spares, key=lambda spare: spare["name"]):
-            table.writerow(dict(spare, level=args.level, x_um=f"{spare['x_um']:.3f}", y_um=f"{spare['y_um']:.3f}"))
+            table.writerow(dict(spare, level=args.level, x_um=f"{spare['x_um']:.3f}", y_um=f"{spare['y_um']:.3f}",
+                                use="used" if spare["name"] in used else "spare", drives=used.get(spare["name"], "")))
     clusters = {(spare["region"], spare["cluster"]) for spare in spares}
-    print(f"spare_table: {args.level}: {len(spares)} spares in {len(clusters)} clusters, {args.out}")
+    print(f"spare_table: {args.level}: {len(spares)} spares in {len(clusters)} clusters, {len(used)} used, {args.out}")
+    for name, net in sorted(used.items()):
+        print(f"spare_table: {name} used, drives {net}")
 
 
 def read_table(path):
@@ -57,6 +83,10 @@ def read_table(path):
     if not rows or set(rows[0]) != set(FIELDS):
         sys.exit(f"spare_table: {path} is not a spare table")
     return rows
+
+
+def net_name(text):
+    return text.strip().replace("\\", "")
 
 
 def netlist_instances(path):
@@ -79,6 +109,12 @@ def read_back(args):
     if args.move:
         rows[0] = dict(rows[0], x_um=f"{float(rows[0]['x_um']) + args.move:.3f}")
         print(f"spare_table: self-test, {rows[0]['name']} moved by {args.move} um in the table")
+    if args.unmark:
+        index = next((index for index, row in enumerate(rows) if row["use"] == "used"), None)
+        if index is None:
+            sys.exit(f"spare_table: self-test, {args.table} marks no spare used")
+        rows[index] = dict(rows[index], use="spare", drives="")
+        print(f"spare_table: self-test, {rows[index]['name']} marked as an idle spare in the table")
     layout = db.Layout()
     layout.read(args.gds)
     top = layout.cell(args.top)
@@ -109,15 +145,29 @@ def read_back(args):
             continue
         if found[0] != master:
             failures.append(f"{row['name']} is a {found[0]} in the netlist, not a {master}")
-        driven = {pin for pin, net in found[1].items() if net and pin in OUTPUTS}
-        if master != "sg13g2_tielo" and driven:
-            failures.append(f"{row['name']} drives a net from {', '.join(sorted(driven))} in the netlist")
+
+        # An idle spare's output is open, a used one drives the table's net
+        driven = {pin: net_name(net) for pin, net in found[1].items() if net and pin in OUTPUTS}
+        if row["use"] == "spare":
+            if master != "sg13g2_tielo" and driven:
+                failures.append(f"{row['name']} drives a net from {', '.join(sorted(driven))} in the netlist")
+        elif row["use"] == "used":
+            if list(driven.values()) != [net_name(row["drives"])]:
+                found_nets = ", ".join(f"{pin} on {net}" for pin, net in sorted(driven.items())) or "an open output"
+                failures.append(f"{row['name']} has {found_nets} in the netlist, the table has {row['drives']}")
+            tied = [pin for pin, net in found[1].items() if pin not in OUTPUTS and TIE_NET.match(net_name(net))]
+            if tied:
+                failures.append(f"{row['name']} is used, but its tie nets still hold {', '.join(sorted(tied))}")
+        else:
+            failures.append(f"{row['name']} has the use '{row['use']}', neither spare nor used")
 
     by_master = {}
     for row in rows:
         by_master[row["master"]] = by_master.get(row["master"], 0) + 1
+    used = [row for row in rows if row["use"] == "used"]
     print(f"spare_table: {len(rows)} spares of {args.table} read against {args.gds} and {args.netlist}")
     print("spare_table: " + ", ".join(f"{master} {count}" for master, count in sorted(by_master.items())))
+    print(f"spare_table: {len(used)} used" + "".join(f", {row['name']} drives {row['drives']}" for row in used))
     for failure in failures[:20]:
         print(f"spare_table: {failure}")
     if failures:
@@ -134,12 +184,14 @@ def main():
     writer.add_argument("--def", dest="def_file", required=True)
     writer.add_argument("--level", required=True)
     writer.add_argument("--out", required=True)
+    writer.add_argument("--used", help="the ECO stage's list of used spares (eco_spares.csv)")
     reader = commands.add_parser("read-back")
     reader.add_argument("--table", required=True)
     reader.add_argument("--gds", required=True)
     reader.add_argument("--top", required=True)
     reader.add_argument("--netlist", required=True)
     reader.add_argument("--move", type=float, default=0.0, help="self-test: move the first spare in the table")
+    reader.add_argument("--unmark", action="store_true", help="self-test: mark the first used spare as idle")
     args = parser.parse_args()
     if args.command == "write":
         write(args)
