@@ -67,6 +67,7 @@ CHECKS_canceller_CHAINS_ARGS  =
 CHECKS_canceller_FLOORPLAN_DEF ?= $(CANCELLER_RESULTS)/2_floorplan.def
 CHECKS_canceller_SPARES      ?= $(CANCELLER_RESULTS)/spares.csv
 CHECKS_canceller_SPARES_ARGS  =
+CHECKS_canceller_USED        ?=
 CHECKS_canceller_SDC_DIR     ?= constraints/canceller
 CHECKS_canceller_SIGNOFF     ?= signoff/canceller.toml
 
@@ -96,8 +97,10 @@ CHECKS_grouper_CHAINS_ARGS  = --lef $(GROUPER_VIEWS)/canceller.lef --partition-d
 CHECKS_grouper_FLOORPLAN_DEF ?= $(GROUPER_RESULTS)/2_floorplan.def
 CHECKS_grouper_SPARES      ?= $(GROUPER_RESULTS)/spares.csv
 CHECKS_grouper_SPARES_ARGS  = --lef $(GROUPER_VIEWS)/canceller.lef
+CHECKS_grouper_USED        ?=
 CHECKS_grouper_SDC_DIR     ?= constraints/grouper
 CHECKS_grouper_SIGNOFF     ?= signoff/grouper.toml
+CHECKS_grouper_IR          ?= $(BUILD)/signoff/grouper/ir
 CHECKS_grouper_POWER_SOURCES = rtl/grouper_pkg.sv $(CHECKS_grouper_NETLISTS)
 CHECKS_grouper_POWER_DUMP    := POWER_SCOPE=bench.dut POWER_PARTITIONS
 CHECKS_grouper_POWER_SCOPE   := power_dump_tb/bench/dut
@@ -189,11 +192,14 @@ check-chains-$(1):
 	    $$(CHECKS_$(1)_CHAINS_ARGS)
 
 # Spare clusters on the routed DEF, as the floorplan placed them and the
-# spare table lists them, and none in the scan chain definition
+# spare table lists them, and none in the scan chain definition. After a
+# metal change the spares that it used are held to its list instead, and
+# a copy of the list without one of them must fail.
 .PHONY: check-spares-$(1)
 check-spares-$(1):
 	@$(PYTHON) scripts/checks/spares.py --level $(1) --def $$(CHECKS_$(1)_DEF) --floorplan-def $$(CHECKS_$(1)_FLOORPLAN_DEF) \
-	    --spares $$(CHECKS_$(1)_SPARES) --vars $$(CHECKS_$(1)_VARS) --chains $$(CHECKS_$(1)_CHAINS) $$(CHECKS_$(1)_SPARES_ARGS)
+	    --spares $$(CHECKS_$(1)_SPARES) --vars $$(CHECKS_$(1)_VARS) --chains $$(CHECKS_$(1)_CHAINS) $$(CHECKS_$(1)_SPARES_ARGS) \
+	    $$(if $$(CHECKS_$(1)_USED),--used $$(CHECKS_$(1)_USED) --self-test)
 
 # Parasitics at each RC corner, extracted from the routed DEF, and kept as
 # hand-off views. The key follows the content of the layout, the LEFs, the
@@ -306,6 +312,38 @@ clock-gating: $(foreach level,$(CHECKS_LEVELS),clock-gating-$(level))
 check-utilization:
 	@$(PYTHON) scripts/checks/utilization.py --def $(CHECKS_canceller_DEF) --vars $(CHECKS_canceller_VARS)
 
+# Current of each supply tap of the top, from the segment currents of a
+# sign-off IR analysis of the top at the workload
+.PHONY: check-tap-current
+check-tap-current:
+	@test -d $(CHECKS_grouper_IR) || { echo "tap_current: FAIL: no sign-off IR analysis in $(CHECKS_grouper_IR)"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/supply
+	@$(PYTHON) scripts/tap_current.py --config $(CHECKS_grouper_SIGNOFF) --ir $(CHECKS_grouper_IR) \
+	    --out $(CHECKS_BUILD)/supply/grouper_tap_current.txt
+
+# The top's checks on its metal revision (release 1.3), in a build folder
+# of their own, with release 1.2's partition under each instance. The
+# partition is unchanged and make checks covers it. The spares are held to
+# release 1.2's floorplan and spare table, since no cell moves.
+CHECKS_ECO_RESULTS ?= $(GROUPER_BUILD)/orfs/results/ihp-sg13g2/grouper/eco
+CHECKS_ECO_CHAINS  ?= $(GROUPER_BUILD)/handoff_eco/grouper_scan_chains.txt
+CHECKS_ECO_SIGNOFF ?= signoff/grouper_eco.toml
+CHECKS_ECO_IR      ?= $(BUILD)/signoff/grouper_eco/ir
+CHECKS_ECO_TARGETS ?= check-xprop-grouper-netlist check-scan-grouper check-chains-grouper check-spares-grouper \
+    check-timing-grouper check-skew-grouper check-utilization check-power-grouper check-clock-slew-grouper \
+    check-tap-current
+CHECKS_ECO_SETTINGS = CHECKS_BUILD=$(BUILD)/checks_eco CHECKS_LEVELS=grouper \
+    CHECKS_grouper_NETLISTS='$(CHECKS_ECO_RESULTS)/6_final.v $(CANCELLER_RESULTS)/6_final.v' \
+    CHECKS_grouper_DEF=$(CHECKS_ECO_RESULTS)/6_final.def CHECKS_grouper_SPEF=$(CHECKS_ECO_RESULTS)/6_final.spef \
+    CHECKS_grouper_SPEF_DIR=$(GROUPER_BUILD)/spef_eco CHECKS_grouper_CHAINS=$(CHECKS_ECO_CHAINS) \
+    CHECKS_grouper_USED=$(CHECKS_ECO_RESULTS)/eco_spares.csv CHECKS_grouper_SIGNOFF=$(CHECKS_ECO_SIGNOFF) \
+    CHECKS_grouper_IR=$(CHECKS_ECO_IR) CHECKS_ANTENNA_GDS=$(CHECKS_ECO_RESULTS)/6_final.gds
+
+.PHONY: checks-eco
+checks-eco:
+	@echo "checks-eco: the revised top in $(CHECKS_ECO_RESULTS)"
+	@$(CHECKS_MAKE) checks $(CHECKS_ECO_SETTINGS) CHECKS_TARGETS='$(CHECKS_ECO_TARGETS)'
+
 # Antennas in the top's merged GDS, by the kit's deck made strict: a diode
 # or a driver protects a gate on a layer only once that layer joins them.
 # The deck as shipped lets a diode that only a higher metal joins protect
@@ -334,4 +372,4 @@ check-antennas:
 
 clean: clean-checks
 clean-checks:
-	rm -rf $(CHECKS_BUILD) $(CHECKS_canceller_SPEF_DIR) $(CHECKS_grouper_SPEF_DIR)
+	rm -rf $(CHECKS_BUILD) $(CHECKS_canceller_SPEF_DIR) $(CHECKS_grouper_SPEF_DIR) $(BUILD)/checks_eco $(GROUPER_BUILD)/spef_eco
