@@ -209,8 +209,9 @@ handoff-readback-gds:
 	    status=$$?; cat $(HANDOFF_READBACK)/gds_grouper.log; exit $$status
 
 # Find every spare of each level's table in its GDS, of its master and at
-# its place, and in its netlist with its outputs open; a copy of the
-# table with one spare moved must fail
+# its place, and in its netlist with its outputs open, or on the net that
+# the table gives for a used spare; a copy of the table with one spare
+# moved must fail, and so must one with a used spare marked idle
 handoff-readback-spares:
 	@mkdir -p $(HANDOFF_READBACK)
 	@for level in $(HANDOFF_LEVELS); do \
@@ -223,6 +224,13 @@ handoff-readback-spares:
 	        > $(HANDOFF_READBACK)/spares_$${level}_moved.log 2>&1; then \
 	        echo "spare_table: the read-back passed a table with a spare moved"; exit 1; fi; \
 	    grep "not in" $(HANDOFF_READBACK)/spares_$${level}_moved.log; \
+	    if grep -q ",used," $(HANDOFF)/$$level/$${level}_spares.csv; then \
+	        if $(PYTHON) scripts/spare_table.py read-back --table $(HANDOFF)/$$level/$${level}_spares.csv \
+	            --gds $(HANDOFF)/$$level/$$level.gds --top $$level --netlist $(HANDOFF)/$$level/$$level.v --unmark \
+	            > $(HANDOFF_READBACK)/spares_$${level}_unmarked.log 2>&1; then \
+	            echo "spare_table: the read-back passed a table with a used spare marked idle"; exit 1; fi; \
+	        tail -2 $(HANDOFF_READBACK)/spares_$${level}_unmarked.log; \
+	    fi; \
 	done
 
 # Read the timing netlists with their SPEF at each extraction corner, and

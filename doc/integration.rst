@@ -202,7 +202,7 @@ Spare cells
 -----------
 
 Both levels carry spare cells, so that a logic change after masks can be
-made in metal alone: 42 clusters in each partition and 102 at the top. A
+made in metal alone: 42 clusters in each partition and 105 at the top. A
 cluster holds two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a
 2:1 mux, an XOR2, a buffer and a flop with reset (``sg13g2_dfrbpq_1``),
 with four tie-low cells of its own. Every spare input is tied low, so the
@@ -214,9 +214,10 @@ specification, Spare cells).
 
 ``make handoff`` writes each level's table, ``<level>_spares.csv``, with
 the level, name, master, lower-left corner in um in the level's own frame,
-orientation, region and cluster of every spare. The read-back finds every
-entry in the GDS, of its master and at its place, and in the netlist with
-its outputs open. The partitions sit at these origins, all R0, so a
+orientation, region and cluster of every spare, and whether it is still a
+spare or used, with the net that a used spare drives. The read-back finds
+every entry in the GDS, of its master and at its place, and in the netlist
+with its outputs open, or driving the table's net if it is used. The partitions sit at these origins, all R0, so a
 partition spare lies at the table's place plus its instance's origin:
 
 =========  ===================
@@ -243,6 +244,39 @@ To use spares in the chip's ECO:
 5. Route the change on the metal and via layers alone, and compare every
    other layer with the released layout. The release record in ``runs/``
    gives each level's DEF checksum, from which the change must start.
+
+Mask revisions
+--------------
+
+The low byte of ``ID`` gives the mask revision of the block (Grouper-RFI
+interface, Register map). Release 1.3 is the first metal revision, on the
+masks of release 1.2. It changes the read data of ``ID`` to 0x47524602 and
+nothing else in the function, ports, outline or timing budgets.
+
+============================  ==================================================
+Item                          Release 1.3 against release 1.2
+============================  ==================================================
+masks changed                 Metal1, Via1, Metal2, Via2 and Metal3 of the top
+masks unchanged               every base layer, Via3 and Metal4 up, and every
+                              layer of the partitions
+cells                         none added, removed, moved or resized; two spares
+                              of cluster ``spare_south_36`` used
+nets                          seven rerouted, listed with their layers in the
+                              release record
+partition files               those of release 1.2, byte for byte
+============================  ==================================================
+
+To take the revision into the chip, replace the top's GDS, its timing and
+LVS netlists, its SPEF, its Liberty views and its SDCs with release 1.3's
+(``make handoff-eco`` writes them to ``build/handoff_eco/``). The partition's
+files do not change. The top's abstract keeps release 1.2's pins,
+obstructions and outline, so the chip's floorplan and routing stay. Because
+the base layers are unchanged, a chip whose masks were made from release
+1.2 takes the revision as a new set of the five changed metal and via
+masks. Compare the chip's base layers with the previous tape-out to make
+sure of this before ordering masks. In the spare table of release 1.3 the
+two used spares are marked with the nets that they drive, and a later
+revision must start from release 1.3's DEF.
 
 What was not checked
 --------------------

@@ -698,9 +698,10 @@ a NAND4 whose fourth input is the ``ID`` address decode, a net that is low
 for address 0x000. That input moves from the decode to another input of the
 same gate, which needs no cell. Bit 1 comes from a NAND3 of the other
 registers' terms, whose input C is replaced by C AND the decode, built from
-a spare NAND2 and a spare inverter of cluster ``spare_south_36``, about
-45 um from the gates. Seven nets change: three nets of the design, two new
-nets and two spare tie nets. No gate is freed.
+a spare NAND2 and a spare inverter of cluster ``spare_south_36``, the
+nearest cluster of the unfenced south strip, about 51 um from the NAND3.
+Seven nets change: three nets of the design, two new nets and two spare
+tie nets. No gate is freed.
 
 The revision has a sign-off configuration of its own
 (``signoff/grouper_eco.toml``). It includes the top's locked limits, names

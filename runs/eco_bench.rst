@@ -118,7 +118,18 @@ patched bench, patched RTL            pass         pass
 patched bench, release 1.2 RTL        fail (ID)    fail (ID)
 patched bench, release 1.2 netlists   fail (ID)    fail (ID)
 frozen bench, release 1.2 netlists    pass         pass
+patched bench, revision's netlists    pass         pass
 ====================================  ===========  =====================
 
-The run of the patched bench on the revision's own netlist, the final top
-netlist of the metal-only ECO stage, is still to come.
+On the revision's own netlist, the final top netlist of the metal ECO
+stage (flow variant ``eco``), with the partition's release 1.2 netlist,
+``make sim-eco-gate`` passed all three runs in 13.7 s::
+
+   Poppy: 3 runs of the revision's bench on .../grouper/eco/6_final.v .../canceller/base/6_final.v
+     regs: pass
+     reset_core: pass
+     reset_all: pass
+
+The sign-off command's own gate simulation of the patched bench on the
+revision (run ``eco_early``, ``--only logic,function``) passed too, 20 of 20
+items, on the patched synthesis and on the final netlist.
