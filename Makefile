@@ -169,7 +169,7 @@ handoff-eco: gds-grouper-eco
 	    HANDOFF_READBACK=$(BUILD)/handoff_eco_readback HANDOFF_grouper_RESULTS=$(GROUPER_ECO_RESULTS) \
 	    HANDOFF_grouper_SPEF=$(GROUPER_ECO_RESULTS)/6_final.spef HANDOFF_grouper_VIEWS=$(GROUPER_ECO_WORK)/views \
 	    HANDOFF_grouper_SPEF_DIR=$(GROUPER_ECO_SPEF_DIR) HANDOFF_grouper_SPARES_USED=$(GROUPER_ECO_RESULTS)/eco_spares.csv \
-	    HANDOFF_VIEW_TARGETS="views-canceller views-grouper-eco" HANDOFF_EXTRACT_TARGETS="extract-canceller extract-grouper" \
+	    HANDOFF_VIEW_TARGETS=views-grouper-eco HANDOFF_EXTRACT_TARGETS="extract-canceller extract-grouper" \
 	    CHECKS_grouper_DEF=$(GROUPER_ECO_RESULTS)/6_final.def CHECKS_grouper_SPEF_DIR=$(GROUPER_ECO_SPEF_DIR)
 
 # Read every handed-off file back in the tool that will use it: the
