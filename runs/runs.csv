@@ -106,3 +106,6 @@ release_1_2,2026-12-25,ef47d26,canceller,sign-off (make signoff on a clean clone
 release_1_2,2026-12-25,ef47d26,grouper,sign-off (make signoff on a clean clone),0.554,0.000,0.105,2,0,20991,344900,
 release_1_2_bars,2026-12-25,0a1b38c,canceller,sign-off at the release bars (make signoff on a clean clone),0.135,0.000,0.048,1,0,19775,311362,52.4
 release_1_2_bars,2026-12-25,0a1b38c,grouper,sign-off at the release bars (make signoff on a clean clone),0.554,0.000,0.105,2,0,20991,344900,
+metal_eco_a,2026-12-25,de0a086,grouper,metal ECO stage and final stage (flow variant eco),0.544,0.000,0.099,,0,20983,344896,
+eco_early,2026-12-25,de0a086,grouper,sign-off of the revision (logic and function only),,,,,,,,
+eco_signoff_a,2026-12-25,de0a086,grouper,sign-off of the revision (whole),0.554,0.000,0.105,,0,20991,344896,

@@ -39,3 +39,23 @@ grouper,setup_slack_ns,0.553673
 grouper,synth_cells,13556
 grouper,timed_endpoints,27190
 grouper,wire_length_um,1.84984e+06
+grouper_eco,bench_bist_cycles,5881
+grouper_eco,bench_bist_from_ns,7000
+grouper_eco,bench_bist_to_ns,50387
+grouper_eco,bench_clean_bins_per_cycle,4
+grouper_eco,bench_latency_cycles,7
+grouper_eco,bench_workload_from_ns,1258
+grouper_eco,bench_workload_to_ns,16344
+grouper_eco,cell_area_um2,344896
+grouper_eco,core_area_um2,8.53487e+06
+grouper_eco,die_area_um2,8.58472e+06
+grouper_eco,excepted_endpoints,3936
+grouper_eco,exceptions,20
+grouper_eco,hold_slack_ns,0.104814
+grouper_eco,max_delays_ns,47.2727
+grouper_eco,period_ns,7.2727
+grouper_eco,power_mw,203.819
+grouper_eco,setup_slack_ns,0.553673
+grouper_eco,synth_cells,13589
+grouper_eco,timed_endpoints,27190
+grouper_eco,wire_length_um,1.84998e+06
