@@ -109,3 +109,5 @@ release_1_2_bars,2026-12-25,0a1b38c,grouper,sign-off at the release bars (make s
 metal_eco_a,2026-12-25,de0a086,grouper,metal ECO stage and final stage (flow variant eco),0.544,0.000,0.099,,0,20983,344896,
 eco_early,2026-12-25,de0a086,grouper,sign-off of the revision (logic and function only),,,,,,,,
 eco_signoff_a,2026-12-25,de0a086,grouper,sign-off of the revision (whole),0.554,0.000,0.105,,0,20991,344896,
+release_1_3,2026-12-25,7acedc8,canceller,sign-off (make signoff on a clean clone),0.135,0.000,0.048,1,0,19775,311362,52.4
+release_1_3,2026-12-25,7acedc8,grouper,sign-off of the metal revision (make signoff on a clean clone),0.554,0.000,0.105,,0,20991,344896,
