@@ -79,7 +79,7 @@ another run. The release 1.2 column gives the figures of run `release_1_2`
 | Hand-off views read back | every view | as 1.1, the timing views now at each corner's RC, and the spare table against GDS and netlist | the revised top's files with the partition's of release 1.2, the spare table marking the used spares | `make handoff-eco`, `release_1_3` |
 ## Status
 
-Release 1.3 is signed off at both levels. `make signoff
+Release 1.3 is commit e614544, and it is signed off at both levels. `make signoff
 SIGNOFF_ARGS=--record` on a clean clone of commit 7acedc8 rebuilt the
 partition and release 1.2's top to release 1.2's DEF checksums (f7989627…
 and 52c26abd…), made the revision on that top, and gave SIGNOFF PASS for
