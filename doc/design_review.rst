@@ -12,7 +12,8 @@ through release 1.2's synthesized netlist and routed DEF. Every fix is in the
 specification (Grouper-RFI specification and Grouper-RFI interface). The last
 column names the testbench run, sign-off check or project script that covers
 the case, and its state. The checks of R32 to R41 run on the revision's
-build, and their results are in the run record of release 1.3.
+build, and every one passed in the sign-off of release 1.3 (runs/release_1_3.rst,
+runs/metal_eco.rst, runs/eco_bench.rst and runs/eco_spare_check.rst).
 
 .. list-table::
    :header-rows: 1
