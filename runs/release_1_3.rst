@@ -124,11 +124,29 @@ used spare marked idle. The revised top's abstract holds the same pins,
 obstructions and outline as release 1.2's (the pins are written in another
 order).
 
-Not run
--------
+Release bars and antennas
+-------------------------
 
-The sign-off command's release bars (``--release``) were not run on
-release 1.3 at the time of this record. The kit's strict antenna deck
-(``make check-antennas``) was not run on the revised top; sign-off's own
-``antenna`` check passed on it, and the changed nets stay in Metal1 to
-Metal3.
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of 92c589d, the
+commit that names the release in the README, passed at the sign-off
+command's release bars with every recorded figure compared (run
+``release_1_3_bars``, 56 minutes, CI running beside it for its first 21)::
+
+   SIGNOFF PASS canceller: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS grouper_eco: 31 passed; not applicable: lock, rebuilt, faults
+   CHECKS PASS
+   make signoff: every step passed
+
+It rebuilt the same three DEFs (f7989627…, 52c26abd…, a23886d4…). At the
+bars the partition's mutants count the top's bench alone, 29 of 30 (the
+reset synchronizer's bypass is caught only by the partition's own bench),
+against the bar of 85%, and the kit's extra DRC rules are left out for a
+block of over 10,000 cells; they ran clean in run ``release_1_3``.
+
+The kit's antenna deck, made strict about the layer that joins a diode
+(``make checks-eco CHECKS_ECO_TARGETS=check-antennas``), found 0 faults on
+the revised top's merged GDS in the project's build (24 minutes)::
+
+   antenna_report: 31 rules in build/checks_eco/antennas/grouper.lyrdb
+   antenna_report: 0 faults
+   ANTENNAS PASS

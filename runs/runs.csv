@@ -111,3 +111,5 @@ eco_early,2026-12-25,de0a086,grouper,sign-off of the revision (logic and functio
 eco_signoff_a,2026-12-25,de0a086,grouper,sign-off of the revision (whole),0.554,0.000,0.105,,0,20991,344896,
 release_1_3,2026-12-25,7acedc8,canceller,sign-off (make signoff on a clean clone),0.135,0.000,0.048,1,0,19775,311362,52.4
 release_1_3,2026-12-25,7acedc8,grouper,sign-off of the metal revision (make signoff on a clean clone),0.554,0.000,0.105,,0,20991,344896,
+release_1_3_bars,2026-12-25,92c589d,canceller,sign-off at the release bars (make signoff on a clean clone),0.135,0.000,0.048,1,0,19775,311362,52.4
+release_1_3_bars,2026-12-25,92c589d,grouper,sign-off of the metal revision at the release bars (make signoff on a clean clone),0.554,0.000,0.105,,0,20991,344896,

@@ -67,7 +67,7 @@ another run. The release 1.2 column gives the figures of run `release_1_2`
 | Skew per domain across the hierarchy, memory clock pins included | at most 0.7 ns | `clk` 0.315, `pclk` 0.015, `tck` 0.030 ns; partition 0.207 ns | `clk` 0.315, `pclk` 0.015, `tck` 0.030 ns; partition 0.207 ns | `make checks-eco`, `release_1_3` |
 | Static IR drop at the heavier workload (2% at 1.25 times, shared) | partition 0.6%, top 1.0% | partition 0.042% VDD, 0.037% VSS; top 0.385%, 0.439% | partition 0.042% VDD, 0.037% VSS; top 0.385%, 0.439%; taps 169.84 of 170.00 mA per rail | `release_1_3`, `make checks-eco` (taps) |
 | Workload against all-macro BIST, final netlists | heavier one drives the IR run | partition 38.98 against 18.42 mW; top 164.78 against 94.72 mW | partition 38.98 against 18.42 mW; top 164.78 against 94.72 mW | `make checks-eco`, `release_1_3` |
-| DRC, LVS, antennas, router markers | clean | 0 DRC markers, LVS matched, 0 antenna nets, 0 router violations, at both levels; strict antenna deck on the merged top 0 faults | 0 DRC markers, LVS matched, 0 antenna nets, 0 router violations, at both levels | `release_1_3` |
+| DRC, LVS, antennas, router markers | clean | 0 DRC markers, LVS matched, 0 antenna nets, 0 router violations, at both levels; strict antenna deck on the merged top 0 faults | 0 DRC markers, LVS matched, 0 antenna nets, 0 router violations, at both levels; strict antenna deck on the revised top 0 faults | `release_1_3`, `make checks-eco CHECKS_ECO_TARGETS=check-antennas` |
 | Global routing overflow before detailed routing | none | top 2 tracks on 2 gcell edges, partition 1 track on 1 edge (see Status) | as 1.2; the revision's seven nets were routed alone with 0 violations | runs/metal_eco.rst |
 | Scan chains, routed | within 2% of the mean, no hop over 150 um but at a lockup latch | top 353 to 355 flops, 0.34%; partition 277 or 278, 0.23% | top 353 to 355 flops, 0.34%; partition 277 or 278, 0.23% | `make checks-eco`, `release_1_3` |
 | Scan shift simulation, final netlists | every chain | 32 of 32 and 8 of 8 | 32 of 32 and 8 of 8 | `make checks-eco`, `release_1_3` |
@@ -91,7 +91,13 @@ passed its read-back in the same clone. The revised top's DEF (SHA-256
 a23886d4…) equals the project's own build. In the project's checkout, where
 the lock is compared, the same configurations give 30 and 31 checks.
 `signoff lock` passes there, and `signoff/pending` is empty. CI (`.ci/run`
-on a clean clone with an empty HOME) passed on 7acedc8 in 13.2 minutes.
+on a clean clone with an empty HOME) passed on 7acedc8 in 13.2 minutes and
+on 92c589d in 21.4 minutes (beside another run). On a clean clone of
+92c589d, `make signoff SIGNOFF_ARGS=--release` passed again at the
+sign-off command's release bars, with every figure equal to
+`runs/signoff.csv` (29 and 31 checks, 56 minutes, run `release_1_3_bars`).
+The strict antenna deck found no fault on the revised top. Later commits
+change only documents and run records.
 
 Closed in release 1.3: the metal ECO stage (flow variant `eco`) finds the
 change on release 1.2's routed netlist, takes its two spares from the
@@ -150,8 +156,8 @@ Open, each with its reason:
   alone: 29 of 30 (above the bar of 85%). The thirtieth, the reset
   synchronizer's bypass, is caught only by the partition's own bench at its
   ports. At the release bars the sign-off command leaves the kit's extra
-  DRC rules out for a block of this size; they ran clean in run
-  `release_1_2`.
+  DRC rules out for a block of this size; they ran clean in runs
+  `release_1_2` and `release_1_3`.
 - Metal density is not checked (sign-off reports it as left out), because
   the layout carries fill cells but no metal fill, which is left to the
   chip's fill step. DRC and LVS take the memories as black boxes, and the
