@@ -10,7 +10,8 @@ export PDK_ROOT  ?= /opt/pdk
 .PHONY: all ci ci-flow signoff signoff-release-1.2 handoff clean FORCE
 all: gds-canceller gds-grouper gds-grouper-eco
 
-# Tools, then each level's flow; later includes add their own targets
+# Grades, tools, then each level's flow; later includes add their own targets
+include flow/grades.mk
 include tools/flow.mk
 include flow/canceller/canceller.mk
 -include flow/grouper/grouper.mk

@@ -63,10 +63,11 @@ to_ns = "workload_to_ns"
 sources.VDD = [["TopMetal2", 540.04, 2552.62], ["TopMetal2", 1560.04, 2552.62], ["TopMetal2", 2580.04, 2552.62], ["TopMetal2", 550.04, 17.78], ["TopMetal2", 1675.04, 17.78], ["TopMetal2", 2770.04, 17.78]]
 sources.VSS = [["TopMetal2", 505.04, 2552.62], ["TopMetal2", 1525.04, 2552.62], ["TopMetal2", 2545.04, 2552.62], ["TopMetal2", 585.04, 17.78], ["TopMetal2", 1710.04, 17.78], ["TopMetal2", 2805.04, 17.78]]
 
-# Modes
+# Modes. The core clock's modes take the specification's grade, 137.5 MHz.
 [[mode]]
 name = "func"
 sdc = ["constraints/grouper/func.sdc"]
+vars = { CORE_PERIOD_NS = "7.2727" }
 
 [[mode]]
 name = "shift"
@@ -75,10 +76,12 @@ sdc = ["constraints/grouper/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/grouper/capture.sdc"]
+vars = { CORE_PERIOD_NS = "7.2727" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/grouper/bist.sdc"]
+vars = { CORE_PERIOD_NS = "7.2727" }
 
 # Memories and the hardened partitions
 [[macro]]

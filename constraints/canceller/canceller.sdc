@@ -1,5 +1,23 @@
 # IF partition constraints
 
+# Grade
+# The core clock has two grades, 137.5 MHz (the specification's, 7.2727 ns)
+# and 150 MHz (6.6667 ns), on one layout. A mode file that follows the grade
+# leaves core_period and scan_in_budget empty, and the reader supplies CORE_PERIOD_NS and SCAN_IN_BUDGET_NS:
+# a sign-off configuration as its modes' variables, the project's own timing
+# scripts from the make target's environment. The layout flow and scan shift
+# set their own values.
+foreach {name variable} {core_period CORE_PERIOD_NS scan_in_budget SCAN_IN_BUDGET_NS} {
+    if {[set $name] ne ""} continue
+    if {[info exists ::$variable]} {
+        set $name [set ::$variable]
+    } elseif {[info exists ::env($variable)]} {
+        set $name $::env($variable)
+    } else {
+        error "constraints: $variable is not set; the sign-off configuration or the make target gives the grade"
+    }
+}
+
 # Core clock
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
@@ -56,9 +74,13 @@ set_output_delay {*}$core_clock -min 0.0 $status_outputs
 
 # Scan segments
 # The top's lockup latch opens on the falling edge and launches into scan_in,
-# so that budget counts from the falling edge. Each segment ends on a lockup
-# latch of its own, and scan_out is taken by a rising-edge flop of the top.
-set_input_delay {*}$core_clock -clock_fall -max 2.8 [get_ports scan_in*]
+# so that budget counts from the falling edge. The budget follows the grade
+# (2.8 ns at 137.5 MHz and in the layout flow, 2.5 ns at 150 MHz; its
+# derivation is in the specification, Sizes and margins). Each segment ends on
+# a lockup latch of its own, and scan_out is taken by a rising-edge flop of the
+# top. No false path goes into the first chain flop's scan data pin: the top
+# bounds its clock-crossing scan hops by maximum delays into those pins.
+set_input_delay {*}$core_clock -clock_fall -max $scan_in_budget [get_ports scan_in*]
 set_input_delay {*}$core_clock -clock_fall -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 2.4 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]

@@ -1,6 +1,7 @@
 # IF partition, for the layout flow, with the test pins left free
 set constraint_mode flow
 set core_period 7.2727
+set scan_in_budget 2.8
 set core_setup_uncertainty 0.2182
 
 # Read the shared constraints beside this file. The flow reads a copy of this

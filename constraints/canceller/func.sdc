@@ -1,6 +1,9 @@
 # IF partition, functional mode
 set constraint_mode func
-set core_period 7.2727
+# The core period and the scan_in budget follow the grade, which the
+# reader sets (see the shared constraints)
+set core_period ""
+set scan_in_budget ""
 set core_setup_uncertainty 0.2182
 set test_mode_value 0
 set scan_en_value 0

@@ -1,6 +1,7 @@
 # IF partition, scan shift from the tester
 set constraint_mode shift
 set core_period 40.0
+set scan_in_budget 2.8
 set core_setup_uncertainty 1.2
 set test_mode_value 1
 set scan_en_value 1

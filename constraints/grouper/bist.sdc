@@ -1,6 +1,8 @@
 # Top level, memory BIST
 set constraint_mode bist
-set core_period 7.2727
+# The core period follows the grade, which the reader sets (see the
+# shared constraints)
+set core_period ""
 set control_period 20.0
 set tap_period 50.0
 set core_setup_uncertainty 0.2182

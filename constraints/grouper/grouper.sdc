@@ -1,5 +1,23 @@
 # Top-level constraints
 
+# Grade
+# The core clock has two grades, 137.5 MHz (the specification's, 7.2727 ns)
+# and 150 MHz (6.6667 ns), on one layout. A mode file that follows the grade
+# leaves core_period empty, and the reader supplies CORE_PERIOD_NS:
+# a sign-off configuration as its modes' variables, the project's own timing
+# scripts from the make target's environment. The layout flow and scan shift
+# set their own values.
+foreach {name variable} {core_period CORE_PERIOD_NS} {
+    if {[set $name] ne ""} continue
+    if {[info exists ::$variable]} {
+        set $name [set ::$variable]
+    } elseif {[info exists ::env($variable)]} {
+        set $name $::env($variable)
+    } else {
+        error "constraints: $variable is not set; the sign-off configuration or the make target gives the grade"
+    }
+}
+
 # Clocks
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period $control_period [get_ports pclk]
