@@ -7,16 +7,19 @@
 # a sign-off configuration as its modes' variables, the project's own timing
 # scripts from the make target's environment. The layout flow and scan shift
 # set their own values.
-foreach {name variable} {core_period CORE_PERIOD_NS} {
-    if {[set $name] ne ""} continue
-    if {[info exists ::$variable]} {
-        set $name [set ::$variable]
-    } elseif {[info exists ::env($variable)]} {
-        set $name $::env($variable)
+# Use names of their own here, since this file is sourced at the global
+# level of scripts that keep their own variables there.
+foreach {grade_local grade_global} {core_period CORE_PERIOD_NS} {
+    if {[set $grade_local] ne ""} continue
+    if {[info exists ::$grade_global]} {
+        set $grade_local [set ::$grade_global]
+    } elseif {[info exists ::env($grade_global)]} {
+        set $grade_local $::env($grade_global)
     } else {
-        error "constraints: $variable is not set; the sign-off configuration or the make target gives the grade"
+        error "constraints: $grade_global is not set; the sign-off configuration or the make target gives the grade"
     }
 }
+unset grade_local grade_global
 
 # Clocks
 create_clock -name clk -period $core_period [get_ports clk]
