@@ -96,17 +96,20 @@ define eco
 endef
 
 # metal_eco(prefix): the metal revision's connections on the start's routed
-# database, the changed nets routed alone with every other wire held, their
-# wiring spliced into the DEF, and the variant's database from that DEF
+# database (by prefix_CONNECT_TCL, with the floorplan's spare table
+# prefix_SPARE_TABLE and the start's used spares prefix_START_SPARES), the
+# changed nets routed alone with every other wire held, their wiring spliced
+# into the DEF, and the variant's database from that DEF
 define metal_eco
 	@rm -rf $($(1)_WORK) && mkdir -p $($(1)_WORK) $($(1)_RESULTS)
 	@echo "metal eco: connections on $($(1)_START_RESULTS)/6_final.odb"
-	@ECO_INPUT_ODB=$($(1)_START_RESULTS)/6_final.odb ECO_SPARES=$($(1)_START_RESULTS)/spares.csv \
+	@ECO_INPUT_ODB=$($(1)_START_RESULTS)/6_final.odb ECO_SPARES=$($(1)_SPARE_TABLE) \
+	ECO_START_SPARES=$($(1)_START_SPARES) \
 	SPARE_REGIONS='$($(1)_SPARE_REGIONS)' SPARE_TIE_CELL=$($(1)_SPARE_TIE_CELL) \
 	ECO_LIST_DIR=$($(1)_WORK) ECO_PATCH_DEF=$($(1)_WORK)/patched.def \
-	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/metal_eco.tcl > $($(1)_WORK)/connect.log 2>&1 \
+	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) $($(1)_CONNECT_TCL) > $($(1)_WORK)/connect.log 2>&1 \
 	    || { tail -20 $($(1)_WORK)/connect.log; exit 1; }
-	@grep "^metal_eco:" $($(1)_WORK)/connect.log
+	@grep "^metal_eco[0-9]*:" $($(1)_WORK)/connect.log
 	@echo "metal eco: routing the changed nets alone"
 	@ECO_LEFS='$($(1)_LEFS)' ECO_PATCH_DEF=$($(1)_WORK)/patched.def ECO_CHANGED_NETS=$($(1)_WORK)/eco_changed_nets.txt \
 	ECO_MIN_LAYER=$($(1)_MIN_LAYER) ECO_MAX_LAYER=$($(1)_MAX_LAYER) ECO_REPORT_DIR=$($(1)_WORK) \
@@ -137,6 +140,21 @@ define report_endpoints
 	    $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/report_endpoints.tcl \
 	        > $($(1)_BUILD)/reports/$(3).$$corner.log 2>&1 || { tail -20 $($(1)_BUILD)/reports/$(3).$$corner.log; exit 1; }; \
 	    grep -h "^report_endpoints:" $($(1)_BUILD)/reports/$(3).$$corner.log; \
+	done
+endef
+
+# report_changed_clocks(prefix, stage, name, spef, grade): slack of every
+# path that the clock pins of prefix_CHANGED_CLOCKS launch or capture, in the
+# main mode at the grade, one session a corner at that corner's RC
+define report_changed_clocks
+	@for corner in slow fast; do \
+	    case $$corner in slow) libs='$(SLOW_LIBS) $($(1)_SYNTH_LIBS)';; fast) libs='$(FAST_LIBS) $($(1)_FAST_LIBS)';; esac; \
+	    $(call grade_env,$(5)) REPORT_DIR=$($(1)_BUILD)/reports REPORT_NAME=$(3) REPORT_CORNER=$$corner \
+	    REPORT_LIBS="$$libs" STAGE_ODB=$($(1)_RESULTS)/$(2).odb REPORT_SDC=$(abspath $($(1)_MODE_SDC)) REPORT_SPEF=$(4) \
+	    RC_CAP_SCALE='$($(1)_RC_CAP_SCALE)' REPORT_CHANGED='$($(1)_CHANGED_CLOCKS)' \
+	    $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/report_changed_clocks.tcl \
+	        > $($(1)_BUILD)/reports/$(3).$$corner.log 2>&1 || { tail -20 $($(1)_BUILD)/reports/$(3).$$corner.log; exit 1; }; \
+	    grep -h "^report_changed_clocks:" $($(1)_BUILD)/reports/$(3).$$corner.log; \
 	done
 endef
 
