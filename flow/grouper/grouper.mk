@@ -238,6 +238,9 @@ GROUPER_ECO_SPARE_TIE_CELL = $(shell sed -n 's/^SPARE_TIE_CELL: //p' $(GB)/keys/
 GROUPER_ECO_SCAN_ENABLE    = $(GROUPER_SCAN_ENABLE)
 GROUPER_ECO_SCAN_END       = $(GROUPER_SCAN_END)
 GROUPER_ECO_SCAN_PARTITION_CHAINS = $(GROUPER_SCAN_PARTITION_CHAINS)
+GROUPER_ECO_CONNECT_TCL    = flow/scripts/metal_eco.tcl
+GROUPER_ECO_SPARE_TABLE    = $(GROUPER_RESULTS)/spares.csv
+GROUPER_ECO_START_SPARES   =
 
 # New wiring stays in Metal1 to Metal4; no changed net may use a layer from
 # Via4 up, which the revision holds as it was
@@ -273,7 +276,7 @@ gds-grouper-eco: $(GB)/eco_gds.done
 
 $(GB)/keys/eco_metal.key: $(GB)/gds.done FORCE
 	@$(STAGE_KEY) $@ --files $(GROUPER_RESULTS)/6_final.odb $(GROUPER_RESULTS)/spares.csv $(GROUPER_RESULTS)/5_route.sdc \
-	    $(GROUPER_VIEWS)/canceller.lef flow/scripts/metal_eco.tcl flow/scripts/metal_eco_route.tcl \
+	    $(GROUPER_VIEWS)/canceller.lef flow/scripts/metal_eco.tcl flow/scripts/metal_eco_common.tcl flow/scripts/metal_eco_route.tcl \
 	    flow/scripts/metal_eco_final.tcl flow/scripts/splice_nets.py \
 	    --text "regions $(GROUPER_ECO_SPARE_REGIONS) tie $(GROUPER_ECO_SPARE_TIE_CELL)" \
 	    --text "layers $(GROUPER_ECO_MIN_LAYER) $(GROUPER_ECO_MAX_LAYER) held $(GROUPER_ECO_HELD_LAYERS)"
@@ -313,6 +316,106 @@ signoff-grouper: $(GB)/gds.done
 .PHONY: signoff-grouper-eco
 signoff-grouper-eco: $(GB)/eco_gds.done eco-sources synth-eco
 	signoff run signoff/grouper_eco.toml --out $(BUILD)/signoff/grouper_eco -j 8 $(SIGNOFF_ARGS)
+
+# Second metal revision of the top, the flow variant eco2 (release 1.4): the
+# ECO stage on release 1.3's routed top, with the floorplan's spare table and
+# release 1.3's used spares, then the final stage and the GDS of the variant
+GROUPER_ECO2_BUILD          = $(GROUPER_BUILD)
+GROUPER_ECO2_CONFIG         = $(GROUPER_CONFIG)
+GROUPER_ECO2_ORFS_ARGS      = $(GROUPER_ORFS_ARGS) FLOW_VARIANT=eco2
+GROUPER_ECO2_START_RESULTS  = $(GROUPER_ECO_RESULTS)
+GROUPER_ECO2_RESULTS        = $(GROUPER_BUILD)/orfs/results/ihp-sg13g2/grouper/eco2
+GROUPER_ECO2_WORK           = $(GROUPER_BUILD)/eco2
+GROUPER_ECO2_TOP            = $(GROUPER_TOP)
+GROUPER_ECO2_LEFS           = $(GROUPER_ECO_LEFS)
+GROUPER_ECO2_SPARE_REGIONS  = $(GROUPER_ECO_SPARE_REGIONS)
+GROUPER_ECO2_SPARE_TIE_CELL = $(GROUPER_ECO_SPARE_TIE_CELL)
+GROUPER_ECO2_SCAN_ENABLE    = $(GROUPER_SCAN_ENABLE)
+GROUPER_ECO2_SCAN_END       = $(GROUPER_SCAN_END)
+GROUPER_ECO2_SCAN_PARTITION_CHAINS = $(GROUPER_SCAN_PARTITION_CHAINS)
+GROUPER_ECO2_CONNECT_TCL    = flow/scripts/metal_eco2.tcl
+GROUPER_ECO2_SPARE_TABLE    = $(GROUPER_RESULTS)/spares.csv
+GROUPER_ECO2_START_SPARES   = $(GROUPER_ECO_RESULTS)/eco_spares.csv
+GROUPER_ECO2_MIN_LAYER      = $(GROUPER_ECO_MIN_LAYER)
+GROUPER_ECO2_MAX_LAYER      = $(GROUPER_ECO_MAX_LAYER)
+GROUPER_ECO2_LAYER_ORDER    = $(GROUPER_ECO_LAYER_ORDER)
+GROUPER_ECO2_HELD_LAYERS    = $(GROUPER_ECO_HELD_LAYERS)
+
+# Reports of the variant and of its start, with the partitions' views as the
+# top's own. The changed clock pins are the first residual memory's read
+# clock, with the read port's inputs that it captures, and the collar
+# register's clock, with its data, scan and reset pins.
+GROUPER_ECO2_CHANGED_CLOCKS = u_mem_resid1.u_macro/A_CLK \
+    {u_mem_resid1.u_macro/A_ADDR* u_mem_resid1.u_macro/A_DIN* u_mem_resid1.u_macro/A_BM* u_mem_resid1.u_macro/A_MEN u_mem_resid1.u_macro/A_WEN u_mem_resid1.u_macro/A_REN} \
+    {u_collar_resid3.read_data[28]$$_DFF_P_/CLK} \
+    {u_collar_resid3.read_data[28]$$_DFF_P_/D u_collar_resid3.read_data[28]$$_DFF_P_/SCD u_collar_resid3.read_data[28]$$_DFF_P_/SCE u_collar_resid3.read_data[28]$$_DFF_P_/RESET_B}
+GROUPER_ECO2_LAYOUT_BUILD       = $(GROUPER_ECO2_WORK)
+GROUPER_ECO2_LAYOUT_RESULTS     = $(GROUPER_ECO2_RESULTS)
+GROUPER_ECO2_LAYOUT_SDC         = $(GROUPER_SDC)
+GROUPER_ECO2_LAYOUT_MODE_SDC    = constraints/grouper/func.sdc
+GROUPER_ECO2_LAYOUT_SYNTH_LIBS  = $(GROUPER_LAYOUT_SYNTH_LIBS)
+GROUPER_ECO2_LAYOUT_FAST_LIBS   = $(GROUPER_LAYOUT_FAST_LIBS)
+GROUPER_ECO2_LAYOUT_TYP_LIBS    = $(GROUPER_LAYOUT_TYP_LIBS)
+GROUPER_ECO2_LAYOUT_RC_TCL      = $(GROUPER_LAYOUT_RC_TCL)
+GROUPER_ECO2_LAYOUT_RC_CAP_SCALE = $(GROUPER_RC_CAP_SCALE)
+GROUPER_ECO2_LAYOUT_LAYER_CAPACITANCE = $(GROUPER_LAYOUT_LAYER_CAPACITANCE)
+GROUPER_ECO2_LAYOUT_CHANGED_CLOCKS = $(GROUPER_ECO2_CHANGED_CLOCKS)
+GROUPER_ECO2_START_BUILD        = $(GROUPER_ECO2_WORK)
+GROUPER_ECO2_START_MODE_SDC     = $(GROUPER_ECO2_LAYOUT_MODE_SDC)
+GROUPER_ECO2_START_SYNTH_LIBS   = $(GROUPER_LAYOUT_SYNTH_LIBS)
+GROUPER_ECO2_START_FAST_LIBS    = $(GROUPER_LAYOUT_FAST_LIBS)
+GROUPER_ECO2_START_RC_CAP_SCALE = $(GROUPER_RC_CAP_SCALE)
+GROUPER_ECO2_START_CHANGED_CLOCKS = $(GROUPER_ECO2_CHANGED_CLOCKS)
+
+.PHONY: eco-grouper-metal2 gds-grouper-eco2
+eco-grouper-metal2: $(GB)/eco2_metal.done
+gds-grouper-eco2: $(GB)/eco2_gds.done
+
+$(GB)/keys/eco2_metal.key: $(GB)/eco_gds.done FORCE
+	@$(STAGE_KEY) $@ --files $(GROUPER_ECO_RESULTS)/6_final.odb $(GROUPER_ECO_RESULTS)/eco_spares.csv \
+	    $(GROUPER_RESULTS)/spares.csv $(GROUPER_ECO_RESULTS)/5_route.sdc $(GROUPER_VIEWS)/canceller.lef \
+	    flow/scripts/metal_eco2.tcl flow/scripts/metal_eco_common.tcl flow/scripts/metal_eco_route.tcl \
+	    flow/scripts/metal_eco_final.tcl flow/scripts/splice_nets.py \
+	    --text "regions $(GROUPER_ECO2_SPARE_REGIONS) tie $(GROUPER_ECO2_SPARE_TIE_CELL)" \
+	    --text "layers $(GROUPER_ECO2_MIN_LAYER) $(GROUPER_ECO2_MAX_LAYER) held $(GROUPER_ECO2_HELD_LAYERS)"
+
+$(GB)/eco2_metal.done: $(GB)/keys/eco2_metal.key
+	@rm -f $@
+	$(call metal_eco,GROUPER_ECO2)
+	@touch $@
+
+# Final stage and GDS of the variant, and the slack of every path at the
+# changed clock pins, before and after, at both grades
+$(GB)/keys/eco2_final.key: $(GB)/eco2_metal.done FORCE
+	$(call orfs_vars,GROUPER_ECO2,$(GROUPER_FINAL_VARS),$(GB)/keys/eco2_final.vars)
+	@$(STAGE_KEY) $@ --files $(GROUPER_ECO2_RESULTS)/6_1_fill.odb $(CANCELLER_RESULTS)/6_final.gds flow/scripts/rc_corners.tcl \
+	    flow/scripts/report_changed_clocks.tcl $(wildcard constraints/grouper/*.sdc) flow/grades.mk \
+	    --vars $(GB)/keys/eco2_final.vars
+
+$(GB)/eco2_gds.done: $(GB)/keys/eco2_final.key
+	@rm -f $@
+	$(call orfs,GROUPER_ECO2,do-6_final.sdc do-6_report,eco2_final)
+	$(call orfs,GROUPER_ECO2,do-gds,eco2_gds)
+	$(call save_stage,GROUPER_ECO2,6_final)
+	$(call report_stage,GROUPER_ECO2_LAYOUT,6_final,spef,1,$(GROUPER_ECO2_RESULTS)/6_final.spef)
+	$(call report_clocks,GROUPER_ECO2_LAYOUT,6_final,spef,$(GROUPER_ECO2_RESULTS)/6_final.spef)
+	$(call write_scan_chains,GROUPER_ECO2,6_final,$(GB)/handoff_eco2/grouper_scan_chains.txt)
+	$(foreach grade,$(GRADES),\
+	    $(call report_changed_clocks,GROUPER_ECO2_START,6_final,changed_start_$(grade),$(GROUPER_ECO_RESULTS)/6_final.spef,$(grade))$(newline)\
+	    $(call report_changed_clocks,GROUPER_ECO2_LAYOUT,6_final,changed_eco2_$(grade),$(GROUPER_ECO2_RESULTS)/6_final.spef,$(grade))$(newline))
+	@$(PYTHON) flow/scripts/changed_paths.py --reports $(GROUPER_ECO2_WORK)/reports --grades $(GRADES) \
+	    --out $(GROUPER_ECO2_RESULTS)/changed_paths.csv
+	@ls -l $(GROUPER_ECO2_RESULTS)/6_final.gds $(GROUPER_ECO2_RESULTS)/6_final.def
+	@touch $@
+
+# Sign-off of the second revision at each grade, against release 1.3's top
+# as its frozen start. Each names its own grade's partition run.
+.PHONY: signoff-grouper-eco2 signoff-grouper-eco2-150
+signoff-grouper-eco2: $(GB)/eco2_gds.done eco2-sources synth-eco2
+	signoff run signoff/grouper_eco2.toml --out $(BUILD)/signoff/grouper_eco2 -j 8 $(SIGNOFF_ARGS)
+
+signoff-grouper-eco2-150: $(GB)/eco2_gds.done eco2-sources synth-eco2
+	signoff run signoff/grouper_eco2_150.toml --out $(BUILD)/signoff/grouper_eco2_150 -j 8 $(SIGNOFF_ARGS)
 
 # Layout picture for the run records, and a half-size copy for the README,
 # cut to 64 colours to stay small
