@@ -1,56 +1,72 @@
-# Release 1.3 sources and synthesis
+# Release 1.3 and 1.4 sources and synthesis
 
-ECO_BUILD := $(BUILD)/eco
-ECO_SRC   := $(ECO_BUILD)/src
+# Release 1.3 patches the frozen files, and release 1.4 patches release
+# 1.3's copies, so each revision names the folder that its patches start from
+ECO_BUILD  := $(BUILD)/eco
+ECO_SRC    := $(ECO_BUILD)/src
+ECO_BASE   :=
+ECO2_BUILD := $(BUILD)/eco2
+ECO2_SRC   := $(ECO2_BUILD)/src
+ECO2_BASE  := $(ECO_SRC)/
 
-# Pair each frozen file with its patch
+# Pair each changed file with its patch
 ECO_PATCH_rtl/reg_file.sv   := eco/reg_file.patch
 ECO_PATCH_tb/grouper_tb.sv  := eco/grouper_tb.patch
+ECO2_PATCH_rtl/reg_file.sv  := eco/reg_file_1_4.patch
+ECO2_PATCH_tb/grouper_tb.sv := eco/grouper_tb_1_4.patch
 ECO_ORIGINALS := rtl/reg_file.sv tb/grouper_tb.sv
 ECO_SOURCES   := $(addprefix $(ECO_SRC)/,$(ECO_ORIGINALS))
+ECO2_SOURCES  := $(addprefix $(ECO2_SRC)/,$(ECO_ORIGINALS))
 
-.PHONY: eco-sources synth-eco
+.PHONY: eco-sources synth-eco eco2-sources synth-eco2
 eco-sources: $(ECO_SOURCES)
+eco2-sources: $(ECO2_SOURCES)
 
-# The patch must name its own file alone and apply exactly as written. GNU
-# patch still exits 0 after moving a hunk to another line, so a hunk that
-# needed an offset or fuzz is failed here.
+# eco_patch(revision, file): the revision's patch of file on a copy of the
+# file as the revision starts from it. The patch must name its own file
+# alone and apply exactly as written. GNU patch still exits 0 after moving a
+# hunk to another line, so a hunk that needed an offset or fuzz is failed here.
 define eco_patch
-$(ECO_SRC)/$(1): $(1) $(ECO_PATCH_$(1)) eco/eco.mk
-	@echo "eco: $(ECO_PATCH_$(1)) on a copy of $(1)"
+$($(1)_SRC)/$(2): $($(1)_BASE)$(2) $($(1)_PATCH_$(2)) eco/eco.mk
+	@echo "eco: $($(1)_PATCH_$(2)) on a copy of $($(1)_BASE)$(2)"
 	@rm -f $$@
-	@mkdir -p $$(dir $$@) $(ECO_BUILD)/logs
-	@if [ "$$$$(grep '^+++ ' $(ECO_PATCH_$(1)) | cut -d ' ' -f 2 | cut -f 1 | sort -u)" != "b/$(1)" ]; then \
-	    echo "eco: $(ECO_PATCH_$(1)) must change $(1) and nothing else"; exit 1; fi
-	@cp $(1) $$@
-	@patch -d $(ECO_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- \
-	    < $(ECO_PATCH_$(1)) > $(ECO_BUILD)/logs/$$(notdir $$@).patch.log 2>&1; status=$$$$?; \
-	    cat $(ECO_BUILD)/logs/$$(notdir $$@).patch.log; \
-	    if [ $$$$status -ne 0 ] || grep -q -i "offset\|fuzz\|reversed\|hunk.*failed" $(ECO_BUILD)/logs/$$(notdir $$@).patch.log; then \
-	        echo "eco: $(ECO_PATCH_$(1)) does not apply cleanly to $(1)"; rm -f $$@; exit 1; fi
-	@if cmp -s $(1) $$@; then echo "eco: $(ECO_PATCH_$(1)) left $(1) unchanged"; rm -f $$@; exit 1; fi
+	@mkdir -p $$(dir $$@) $($(1)_BUILD)/logs
+	@if [ "$$$$(grep '^+++ ' $($(1)_PATCH_$(2)) | cut -d ' ' -f 2 | cut -f 1 | sort -u)" != "b/$(2)" ]; then \
+	    echo "eco: $($(1)_PATCH_$(2)) must change $(2) and nothing else"; exit 1; fi
+	@cp $($(1)_BASE)$(2) $$@
+	@patch -d $($(1)_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	    < $($(1)_PATCH_$(2)) > $($(1)_BUILD)/logs/$$(notdir $$@).patch.log 2>&1; status=$$$$?; \
+	    cat $($(1)_BUILD)/logs/$$(notdir $$@).patch.log; \
+	    if [ $$$$status -ne 0 ] || grep -q -i "offset\|fuzz\|reversed\|hunk.*failed" $($(1)_BUILD)/logs/$$(notdir $$@).patch.log; then \
+	        echo "eco: $($(1)_PATCH_$(2)) does not apply cleanly to $($(1)_BASE)$(2)"; rm -f $$@; exit 1; fi
+	@if cmp -s $($(1)_BASE)$(2) $$@; then echo "eco: $($(1)_PATCH_$(2)) left $($(1)_BASE)$(2) unchanged"; rm -f $$@; exit 1; fi
 endef
-$(foreach original,$(ECO_ORIGINALS),$(eval $(call eco_patch,$(original))))
+$(foreach revision,ECO ECO2,$(foreach original,$(ECO_ORIGINALS),$(eval $(call eco_patch,$(revision),$(original)))))
 
-# Synthesis of the revised top: the top's sources, constraints and settings
-# with the patched register file
-ECO_TOP         := $(GROUPER_TOP)
-ECO_RTL          = $(patsubst rtl/reg_file.sv,$(ECO_SRC)/rtl/reg_file.sv,$(GROUPER_RTL))
-ECO_SDC          = $(GROUPER_SDC)
-ECO_SYNTH_LIBS   = $(GROUPER_SYNTH_LIBS)
-ECO_SYNTH_LEFS   = $(GROUPER_SYNTH_LEFS)
-ECO_KEEP_MODULES = $(GROUPER_KEEP_MODULES)
-ECO_BLACKBOXES   = $(GROUPER_BLACKBOXES)
+# eco_synthesis(revision): synthesis of the revised top, with the top's
+# sources, constraints and settings and the revision's register file, keyed
+# on the content of its inputs
+define eco_synthesis
+$(1)_TOP         := $$(GROUPER_TOP)
+$(1)_RTL          = $$(patsubst rtl/reg_file.sv,$$($(1)_SRC)/rtl/reg_file.sv,$$(GROUPER_RTL))
+$(1)_SDC          = $$(GROUPER_SDC)
+$(1)_SYNTH_LIBS   = $$(GROUPER_SYNTH_LIBS)
+$(1)_SYNTH_LEFS   = $$(GROUPER_SYNTH_LEFS)
+$(1)_KEEP_MODULES = $$(GROUPER_KEEP_MODULES)
+$(1)_BLACKBOXES   = $$(GROUPER_BLACKBOXES)
 
-# Key the synthesis on the content of its inputs
-$(ECO_BUILD)/keys/synth.key: $(ECO_SRC)/rtl/reg_file.sv FORCE
-	@$(STAGE_KEY) $@ --files $(ECO_RTL) $(GROUPER_SDC_FILES) tools/synth.tcl \
-	    --text "libs $(SLOW_LIBS)" --text "dont_use $(SYNTH_DONT_USE)" --text "threads $(SYNTH_THREADS)" \
-	    --text "blackboxes $(ECO_BLACKBOXES)"
+$$($(1)_BUILD)/keys/synth.key: $$($(1)_SRC)/rtl/reg_file.sv FORCE
+	@$$(STAGE_KEY) $$@ --files $$($(1)_RTL) $$(GROUPER_SDC_FILES) tools/synth.tcl \
+	    --text "libs $$(SLOW_LIBS)" --text "dont_use $$(SYNTH_DONT_USE)" --text "threads $$(SYNTH_THREADS)" \
+	    --text "blackboxes $$($(1)_BLACKBOXES)"
 
-$(ECO_BUILD)/synth.done: $(ECO_BUILD)/keys/synth.key
-	@rm -f $@
-	$(call synthesize,ECO)
-	@touch $@
+$$($(1)_BUILD)/synth.done: $$($(1)_BUILD)/keys/synth.key
+	@rm -f $$@
+	$$(call synthesize,$(1))
+	@touch $$@
+endef
+$(eval $(call eco_synthesis,ECO))
+$(eval $(call eco_synthesis,ECO2))
 
 synth-eco: $(ECO_BUILD)/synth.done
+synth-eco2: $(ECO2_BUILD)/synth.done
