@@ -33,7 +33,7 @@ define sim_judge
 	fi
 endef
 
-.PHONY: sim sim-verilator sim-random sim-ii1 sim-eco sim-eco-gate coverage-fsm
+.PHONY: sim sim-verilator sim-random sim-ii1 sim-eco sim-eco-gate sim-eco2 sim-eco2-gate coverage-fsm
 
 # all runs in Poppy, four-state
 $(SIM_DIR)/poppy/files.f: design.json $(SIM_SOURCES)
@@ -177,6 +177,57 @@ sim-eco-gate: eco-sources
 	  $(MAKE) -s -f tools/sim.mk sim-judge LOG=$$log RUN=$$run || fail=1; \
 	done; \
 	echo "  all runs: $$(echo "$$(date +%s.%N) - $$start" | bc) s"; exit $$fail
+
+# eco_bench_runs(folder, runs, periods): each run of the bench in the file
+# list of folder, at each core period, judged from its own log. The periods
+# run side by side, with SIM_ECO_THREADS threads each. A log that does not
+# show the period asked for fails, so a plusarg that the bench ignores
+# cannot pass at the wrong clock.
+SIM_ECO_THREADS ?= 2
+
+define eco_bench_runs
+	@start=$$(date +%s.%N); jobs=""; for period in $(3); do \
+	  mkdir -p $(1)/$$period; \
+	  ( fail=0; for run in $(2); do \
+	      log=$(1)/$$period/$$run.log; \
+	      poppy sim --threads $(SIM_ECO_THREADS) -f $(1)/files.f --top grouper_tb --cache $(1)/$$period/cache \
+	        --seed $(SIM_SEED) +test=$$run +seed=$(SIM_SEED) +period_ns=$$period > $$log 2>&1; \
+	      if ! grep -q "clk $$(printf '%.4f' $$period) ns" $$log; then \
+	        echo "  $$run at $$period ns: FAIL (not run at $$period ns, see $$log)"; fail=1; continue; fi; \
+	      $(MAKE) -s -f tools/sim.mk sim-judge LOG=$$log RUN="$$run at $$period ns" || fail=1; \
+	    done; exit $$fail ) & jobs="$$jobs $$!"; \
+	done; \
+	fail=0; for job in $$jobs; do wait $$job || fail=1; done; \
+	echo "  all runs: $$(echo "$$(date +%s.%N) - $$start" | bc) s"; exit $$fail
+endef
+
+# all runs of release 1.4's bench on release 1.4's sources, at the core
+# period of each grade (137.5 and 150 MHz)
+SIM_ECO2_DIR     := $(SIM_DIR)/eco2
+SIM_ECO2_PERIODS ?= $(SIM_PERIOD_NS) 6.6667
+SIM_ECO2_SOURCES  = $(patsubst rtl/reg_file.sv,$(ECO2_SRC)/rtl/reg_file.sv,$(SIM_RTL)) $(SIM_CELLS) \
+                    $(patsubst tb/grouper_tb.sv,$(ECO2_SRC)/tb/grouper_tb.sv,$(SIM_BENCH))
+
+sim-eco2: eco2-sources
+	@mkdir -p $(SIM_ECO2_DIR)
+	@printf '%s\n' --timescale 1ns/1ps $(SIM_ECO2_SOURCES) > $(SIM_ECO2_DIR)/files.f
+	@echo "Poppy: $(words $(SIM_RUNS)) runs of release 1.4's bench on release 1.4's RTL at $(SIM_ECO2_PERIODS) ns"
+	$(call eco_bench_runs,$(SIM_ECO2_DIR),$(SIM_RUNS),$(SIM_ECO2_PERIODS))
+
+# release 1.4's bench on netlists, as sim-eco-gate runs release 1.3's
+SIM_ECO2_GATE_DIR     := $(SIM_DIR)/eco2_gate
+ECO2_GATE_NETLISTS    ?= $(GROUPER_BUILD)/orfs/results/ihp-sg13g2/grouper/eco2/6_final.v $(CANCELLER_RESULTS)/6_final.v
+SIM_ECO2_GATE_SOURCES  = rtl/grouper_pkg.sv $(CHECKS_CELL_MODELS) $(ECO2_GATE_NETLISTS) \
+                         $(patsubst tb/grouper_tb.sv,$(ECO2_SRC)/tb/grouper_tb.sv,$(SIM_BENCH))
+
+sim-eco2-gate: eco2-sources
+	@for netlist in $(ECO2_GATE_NETLISTS); do \
+	  [ -f $$netlist ] || { echo "sim-eco2-gate: netlist $$netlist not found"; exit 1; }; \
+	done
+	@mkdir -p $(SIM_ECO2_GATE_DIR)
+	@printf '%s\n' --timescale 1ns/1ps -nospecify -DFUNCTIONAL $(SIM_ECO2_GATE_SOURCES) > $(SIM_ECO2_GATE_DIR)/files.f
+	@echo "Poppy: $(words $(SIM_ECO_GATE_RUNS)) runs of release 1.4's bench on $(ECO2_GATE_NETLISTS)"
+	$(call eco_bench_runs,$(SIM_ECO2_GATE_DIR),$(SIM_ECO_GATE_RUNS),$(SIM_PERIOD_NS))
 
 # state-transition coverage from a traced build of the same bench
 $(SIM_DIR)/cov/grouper_tb_trace.sv:
