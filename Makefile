@@ -38,10 +38,10 @@ ci-early: ci-flow place-grouper
 # Floorplan and scan targets of both levels
 ci-floorplan: check-floorplan-canceller check-floorplan-grouper
 
-# The revision's patches applied to copies, and every run of its bench on
-# the patched sources
+# The patches of releases 1.3 and 1.4 applied to copies, and every run of
+# each release's bench on its patched sources, release 1.4's at both grades
 .PHONY: ci-eco
-ci-eco: eco-sources sim-eco
+ci-eco: eco-sources sim-eco eco2-sources sim-eco2
 
 # Everything CI runs
 ci: tools-present ci-function ci-eco ci-flow ci-early ci-floorplan
