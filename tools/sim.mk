@@ -204,7 +204,7 @@ endef
 # all runs of release 1.4's bench on release 1.4's sources, at the core
 # period of each grade (137.5 and 150 MHz)
 SIM_ECO2_DIR     := $(SIM_DIR)/eco2
-SIM_ECO2_PERIODS ?= $(SIM_PERIOD_NS) 6.6667
+SIM_ECO2_PERIODS ?= $(foreach grade,$(GRADES),$(GRADE_PERIOD_NS_$(grade)))
 SIM_ECO2_SOURCES  = $(patsubst rtl/reg_file.sv,$(ECO2_SRC)/rtl/reg_file.sv,$(SIM_RTL)) $(SIM_CELLS) \
                     $(patsubst tb/grouper_tb.sv,$(ECO2_SRC)/tb/grouper_tb.sv,$(SIM_BENCH))
 
