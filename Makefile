@@ -7,8 +7,8 @@ PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: all ci ci-flow signoff signoff-release-1.2 handoff clean FORCE
-all: gds-canceller gds-grouper gds-grouper-eco
+.PHONY: all ci ci-flow signoff signoff-release-1.2 signoff-release-1.3 handoff clean FORCE
+all: gds-canceller gds-grouper gds-grouper-eco gds-grouper-eco2
 
 # Grades, tools, then each level's flow; later includes add their own targets
 include flow/grades.mk
@@ -47,21 +47,35 @@ ci-eco: eco-sources sim-eco eco2-sources sim-eco2
 # Everything CI runs
 ci: tools-present ci-function ci-eco ci-flow ci-early ci-floorplan
 
-# The whole sign-off of the current release, 1.3: the partition and release
-# 1.2's top to GDS, the top's metal revision on that top, then the sign-off
-# command on the partition and on the revised top, in that order, then the
-# project's own checks on the routed partition and on the revised top, with
-# its tap currents. Each step runs to its verdict, and the target fails if
-# any of them failed.
+# The whole sign-off of the current release, 1.4: the partition, release
+# 1.2's top, release 1.3's metal revision of it and release 1.4's second
+# revision to GDS, then the sign-off command on the partition and on the
+# second revision at each grade, partition first, then the project's own
+# checks on the routed partition at both grades and on the second revision,
+# with its tap currents. Each step runs to its verdict, and the target fails
+# if any of them failed.
 signoff:
+	$(MAKE) --no-print-directory gds-canceller gds-grouper gds-grouper-eco gds-grouper-eco2 eco2-sources synth-eco2
+	@failed=""; \
+	for target in signoff-canceller signoff-canceller-150 signoff-grouper-eco2 signoff-grouper-eco2-150 \
+	    "checks CHECKS_LEVELS=canceller" checks-canceller-150 checks-eco2; do \
+	    echo "== $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $${target%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+# The whole sign-off of release 1.3, the first metal revision, at the
+# specification's grade
+signoff-release-1.3:
 	$(MAKE) --no-print-directory gds-canceller gds-grouper gds-grouper-eco eco-sources synth-eco
 	@failed=""; \
 	for target in signoff-canceller signoff-grouper-eco "checks CHECKS_LEVELS=canceller" checks-eco; do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $${target%% *}"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "make signoff-release-1.3: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-release-1.3: every step passed"
 
 # The whole sign-off of release 1.2, whose top is the metal revision's start
 signoff-release-1.2:

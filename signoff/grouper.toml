@@ -61,6 +61,9 @@ name = "canceller"
 lef = "$views/canceller.lef"
 gds = "$block/6_final.gds"
 lib = { slow = "$views/canceller_slow.lib", typical = "$views/canceller_typ.lib", fast = "$views/canceller_fast.lib" }
+# counted with the partition's sign-off run at 137.5 MHz, not the newest
+# run of the same GDS, which may be the 150 MHz one
+report = "build/signoff/canceller/report.json"
 
 # Control port crossings
 [[crossing]]

@@ -193,6 +193,11 @@ $(CB)/gds.done: $(CB)/keys/final.key
 signoff-canceller: $(CB)/gds.done
 	signoff run signoff/canceller.toml --out $(BUILD)/signoff/canceller -j 8 $(SIGNOFF_ARGS)
 
+# The same layout at the 150 MHz grade
+.PHONY: signoff-canceller-150
+signoff-canceller-150: $(CB)/gds.done
+	signoff run signoff/canceller_150.toml --out $(BUILD)/signoff/canceller_150 -j 8 $(SIGNOFF_ARGS)
+
 # Layout picture for the run records, cut to 64 colours to stay small
 picture-canceller: $(CB)/gds.done
 	@mkdir -p $(CB)/reports
