@@ -13,7 +13,12 @@ specification (Grouper-RFI specification and Grouper-RFI interface). The last
 column names the testbench run, sign-off check or project script that covers
 the case, and its state. The checks of R32 to R41 run on the revision's
 build, and every one passed in the sign-off of release 1.3 (runs/release_1_3.rst,
-runs/metal_eco.rst, runs/eco_bench.rst and runs/eco_spare_check.rst).
+runs/metal_eco.rst, runs/eco_bench.rst and runs/eco_spare_check.rst). A
+sixth round, on the plan for release 1.4, a 150 MHz grade from a second
+metal revision of the top, gave R42 to R46. It worked release 1.3's
+sign-off reports and its routed top's clock nets. Their checks run on the
+second revision's build at both grades (runs/release_1_4.rst,
+runs/metal_eco2.rst, runs/grade_150_released.rst and runs/eco2_bench.rst).
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +234,28 @@ runs/metal_eco.rst, runs/eco_bench.rst and runs/eco_spare_check.rst).
      - Most cells of the changed cones lie unfenced in the south strip, not in the control fence, so spares taken from the register file's region come from the wrong clusters.
      - Spares are taken from the cluster nearest each changed pin, in that pin's own region.
      - used spares and their distances in the revised top's spare table
+   * - R42
+     - serious
+     - The top counts each partition at the power of the partition's newest sign-off run on the same GDS. With one partition GDS signed off at 137.5 and at 150 MHz, a top of one grade after a partition run of the other counts the partitions' power and supply current at the wrong clock, against the wrong goal.
+     - Each top configuration names its own grade's partition run in the partition's ``[[macro]]`` (``report``), and the record shows the partition power that each top counted. Release 1.2's and 1.3's configurations name the 137.5 MHz run.
+     - ``levels``, ``power`` and ``ir`` of both top configurations, with the partition power per grade in the release record
+   * - R43
+     - minor
+     - The plan named the top's worst path at 137.5 MHz (+0.554 ns) as a memory read. It is a half-cycle scan hop, and three residual memory reads fall short at 150 MHz (-0.034, -0.015 and -0.002 ns), mostly on the 5% derate over the clock path that the memory and its read register do not share.
+     - The released layouts are timed at 150 MHz before any change, with the failing endpoints by class, and the three reads are fixed at their cause, with the slack of every path that the change touches at both grades before and after.
+     - timing of the released layouts at 150 MHz (runs/grade_150_released.rst); sign-off ``slack`` of the revised top at both grades; the ECO stage's table of changed paths
+   * - R44
+     - minor
+     - A false path into every ``SCD`` pin would override the maximum delays that bound the top's clock-crossing scan hops in ``func``, ``capture`` and ``bist``, so those paths would have no bound.
+     - No false path into ``SCD``. The partition's ``scan_in`` budget is derived again for the faster grade.
+     - sign-off ``constrained`` and ``slack`` of both levels at both grades
+   * - R45
+     - serious
+     - The easy fixes cannot close the reads in metal. A later leaf of the register's gated subtree gains at most 0.027 ns, an ungated leaf removes the register's clock gate and changes its next state, and the data nets of ``host_rdata[5]`` and every net on ``host_rdata[10]``'s pins carry Metal5 or Via4.
+     - Changes on nets routed in Metal4 and below: ``u_mem_resid1``'s ``A_CLK`` moves from its leaf buffer's output to that buffer's input net, and a spare buffer of the nearest south-strip cluster goes into the clock of the collar register of ``read_data[28]``. The stage rejects any changed net with wiring on Via4 or above and any clock net that would exceed 8 loads before it edits.
+     - sign-off ``frozen`` (layers), ``slack`` and ``electrical`` of the revised top at both grades; the changed paths' slack before and after in the ECO stage's table
+   * - R46
+     - serious
+     - One ``scan_in`` budget cannot serve both grades. The 137.5 MHz partition configuration binds it at 2.8 ns, and at 150 MHz the partition closes only with about 2.63 ns or less, so a shared value fails ``sdc`` at one grade or ``slack`` at the other. The budget also sits in a file that the partition's layout flow reads.
+     - The core period and the budget are variables of the constraints that each reader sets: 7.2727 and 2.8 ns for the layout flow and the 137.5 MHz modes, 6.6667 and 2.5 ns for the 150 MHz modes, with a matching port entry in that configuration. The rebuild of release 1.2 is judged by its DEF checksums.
+     - sign-off ``sdc`` and ``slack`` of the partition at both grades; the partition's DEF checksum against release 1.2's

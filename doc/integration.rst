@@ -137,6 +137,20 @@ Clock     Frequency  Slow corner, max RC (ns)  Fast corner, min RC (ns)
 The port budgets in the hand-off constraints count from the mean arrival
 of each clock at the block's registers, which lies within these ranges.
 
+Clock grades
+~~~~~~~~~~~~
+
+From release 1.4 on (``ID`` reads 0x03 or above) the block is signed off
+at two grades of ``clk`` on one layout: 137.5 MHz and 150 MHz. The chip
+chooses a grade by the frequency that it gives ``clk``. Nothing in the block
+is set for it, and ``pclk``, ``tck`` and the tester's shift clock are the
+same at both grades. Take the hand-off constraints of the grade that the
+chip runs, since the core clock's period and the ``scan_in`` budget inside
+the block differ, while the block's port budgets are the same absolute
+times at both. Power and supply current rise with the clock (Supply). A
+chip that cannot tell the mask sets apart by design can read ``ID``: masks
+before release 1.4 hold only at 137.5 MHz.
+
 Resets
 ------
 
@@ -181,14 +195,15 @@ abstract     LEF
 timing       Liberty at the slow, typical and fast corners
 netlists     Verilog for timing, and Verilog with the supplies for LVS
 parasitics   SPEF at maximum and minimum RC
-constraints  one SDC for each mode: func, shift, capture and bist
+constraints  one SDC for each mode (func, shift, capture and bist) and grade
 test         the scan chain definition
 spares       the spare cell table
 ===========  =====================================================================
 
 The timing views and the constraints cover these corners, with 5% on-chip
 variation on cell and wire delays, a setup uncertainty of 3% of each clock's
-period and a hold uncertainty of 50 ps:
+period at 137.5 MHz (0.2182 ns on ``clk`` at both grades) and a hold
+uncertainty of 50 ps:
 
 =======  ==============  ==============  ==========  =================
 Corner   Cells           Memories        Parasitics  Used for
@@ -275,8 +290,36 @@ the base layers are unchanged, a chip whose masks were made from release
 1.2 takes the revision as a new set of the five changed metal and via
 masks. Compare the chip's base layers with the previous tape-out to make
 sure of this before ordering masks. In the spare table of release 1.3 the
-two used spares are marked with the nets that they drive, and a later
-revision must start from release 1.3's DEF.
+two used spares are marked with the nets that they drive.
+
+Release 1.4 is the second metal revision, on the masks of release 1.3.
+It changes the read data of ``ID`` to 0x47524603 and the clocks of two
+sinks of the top's clock tree, which close the 150 MHz grade, and nothing
+else in the function, ports, outline or timing budgets.
+
+============================  ==================================================
+Item                          Release 1.4 against release 1.3
+============================  ==================================================
+masks changed                 Metal1 to Metal4 and Via1 to Via3 of the top
+masks unchanged               every base layer, Via4 and above, and every
+                              layer of the partitions
+cells                         none added, removed, moved or resized; one spare
+                              buffer of cluster ``spare_south_35`` used, in the
+                              clock of ``u_collar_resid3.read_data[28]``
+clock tree                    ``u_mem_resid1``'s read clock ``A_CLK`` moves
+                              ahead of its leaf buffer; the collar register of
+                              bit 28 is clocked through the spare buffer
+nets                          seven rerouted, listed with their layers in the
+                              release record
+partition files               those of release 1.2, byte for byte
+============================  ==================================================
+
+``make handoff-eco2`` writes release 1.4's files to ``build/handoff_eco2/``,
+with the constraints of both grades. As with release 1.3, a chip built on
+release 1.3's masks takes the revision as a new set of the changed metal
+and via masks, and its floorplan and routing stay. The spare table of
+release 1.4 marks the spares of both revisions with the nets that they
+drive, and a later revision must start from release 1.4's DEF.
 
 What was not checked
 --------------------

@@ -22,7 +22,7 @@ Top-level ports
 =====================  =====  ======  ==========================================================
 Port                   Width  Dir     Function
 =====================  =====  ======  ==========================================================
-``clk``                1      in      core clock, 137.5 MHz
+``clk``                1      in      core clock, 137.5 MHz (150 MHz grade from release 1.4)
 ``rst_n``              1      in      core reset
 ``bin_valid``          4      in      bit ``i``: IF ``i`` bin present
 ``bin_first``          4      in      bit ``i``: IF ``i`` bin is bin 0 of a spectrum
@@ -134,12 +134,17 @@ The upper 24 bits of ``ID`` are the same in every release. The low byte is
 the mask revision number, so that software and test can tell the mask sets
 apart:
 
-========  ===================  ==============
-Revision  Masks of             ``ID`` reads
-========  ===================  ==============
-0x01      releases 1.0 to 1.2  0x47524601
-0x02      release 1.3          0x47524602
-========  ===================  ==============
+========  ===================  ==============  =========================
+Revision  Masks of             ``ID`` reads    Core clock grades
+========  ===================  ==============  =========================
+0x01      releases 1.0 to 1.2  0x47524601      137.5 MHz
+0x02      release 1.3          0x47524602      137.5 MHz
+0x03      release 1.4          0x47524603      137.5 MHz and 150 MHz
+========  ===================  ==============  =========================
+
+The grade is not held in a register. A block whose ``ID`` reads 0x03 or
+above may be clocked at up to 150 MHz, and every earlier mask set at up to
+137.5 MHz.
 
 Register rules:
 

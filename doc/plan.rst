@@ -27,6 +27,7 @@ Clock       Port    Frequency    Domain
 ``tck``     tck     20 MHz       TAP controller and its registers
 ==========  ======  ===========  ==================================================================================================================
 
+From release 1.4 on, ``clk`` may also run at 150 MHz (Clock grades).
 The three clocks are mutually asynchronous. Only the crossings listed under
 Clock-domain crossings join them. In the bist mode the constraints equal those
 of func, because the memories' Liberty times their BIST pins against their own
@@ -734,6 +735,87 @@ spares used                                none                 counted by regio
 
 The measured figures of release 1.3 are in its run record.
 
+Release 1.4 is the second metal revision, on the masks of release 1.3
+(``flow/scripts/metal_eco2.tcl``, the top's flow variant ``eco2``, sign-off
+configurations ``signoff/grouper_eco2.toml`` and
+``signoff/grouper_eco2_150.toml``). It turns the revision byte to 0x03 and
+closes the three residual memory reads that fall short at 150 MHz (Clock
+grades). The rules are those above, and the stage also rejects any net
+with wiring on Via4 or above and any clock net that would drive more than
+8 pins, the kit's fanout limit, before it edits. Three changes are made:
+
+- Bit 0 of ``ID``: the NAND4 input that release 1.3 moved goes back to the
+  decode net, which gives the release 1.2 function for bit 0. Bit 1 keeps
+  release 1.3's spares.
+- ``u_mem_resid1``'s read clock ``A_CLK`` moves from its leaf buffer's
+  output to that buffer's input net, so the memory launches its reads one
+  buffer earlier, and the ``host_rdata`` registers of ``u_integrator1``
+  gain that time. The port's inputs lose it, with about 0.9 ns left at
+  150 MHz.
+- The clock pin of ``u_collar_resid3.read_data[28]`` moves behind a spare
+  buffer of the nearest south-strip cluster, on its own leaf net, so the
+  register captures the memory's bit 28 one buffer later. Its scan data
+  hold from ``read_data[27]`` keeps about 0.13 ns.
+
+Seven nets change, all routed in Metal1 to Metal4 before and after. Two of
+them are clock nets of the tree, so the revision's ``[frozen]`` table does
+not keep the clock tree, and the skew across the hierarchy is measured
+again. The stage reads the slack of every path that a changed clock pin
+launches or captures, setup at both grades and hold at the fast corner,
+before and after the edit (``changed_paths.csv`` in the variant's results).
+The measured figures are in the release 1.4 record.
+
+Clock grades
+------------
+
+From release 1.4 on, the block has two grades of the core clock on one
+layout: 137.5 MHz (7.2727 ns), the specification's, and 150 MHz
+(6.6667 ns) in ``func``, ``capture`` and ``bist``. The function, ports and
+outlines are the same at both, and ``pclk``, ``tck`` and scan shift keep
+their clocks. A chip selects a grade by the frequency that it gives ``clk``,
+since nothing in the block changes with it. Masks before release 1.4 are
+signed off at 137.5 MHz alone.
+
+The memories bound the grade. At the slow corner a read's clock to output
+is 5.26 to 5.55 ns, about 5.6 ns with the 5% late derate, and the read
+register's setup and the setup uncertainty of 0.2182 ns bring the path to
+about 6.1 ns before wire and skew. That leaves about 0.5 ns at 150 MHz and
+0.1 ns at 160 MHz, so a faster grade needs a faster memory.
+
+The mode constraints of both levels take the core period from the variable
+``CORE_PERIOD_NS``, and the partition's also take its ``scan_in`` budget from
+``SCAN_IN_BUDGET_NS`` (Sizes and margins). Each sign-off configuration
+sets them for its modes, and the project's own timing scripts take them
+from the make target's environment (``flow/grades.mk``). A constraint file
+read with neither set stops with an error. The layout flow's constraints
+and scan shift set their own values, so ``make`` rebuilds the layouts of
+releases 1.2 and 1.3 unchanged. The setup uncertainty stays 0.2182 ns at
+both grades, 3.3% of the faster period. The top's port budgets are in
+absolute time and stand at both grades, as do the partition's except
+``scan_in``. No false path goes into a scan data pin, because the top
+bounds its clock-crossing scan hops with a maximum delay into those pins.
+
+=================  ==============================  ==============================
+Level              137.5 MHz                       150 MHz
+=================  ==============================  ==============================
+partition          ``signoff/canceller.toml``      ``signoff/canceller_150.toml``
+top, release 1.4   ``signoff/grouper_eco2.toml``   ``signoff/grouper_eco2_150.toml``
+=================  ==============================  ==============================
+
+A top configuration names the partition's sign-off run of its own grade in
+the partition's ``[[macro]]``, because the top otherwise counts the
+partitions at the power and supply current of the newest run of the same
+GDS, whichever grade that was. The 150 MHz configurations run the testbench
+at 6.6667 ns, and their first clock is ``clk``, so that the goal on
+``period_ns`` reads the core clock.
+
+Power and IR drop scale with the clock. At 150 MHz the power goals are
+those at 137.5 MHz times 150/137.5, at most 48.0 mW for a partition and
+231 mW for the top with its partitions, and each level's static drop keeps
+its share (0.6% and 1.0%). Latency, throughput and the BIST length are
+counted in cycles and do not change.
+
+
 Sizes and margins
 -----------------
 
@@ -862,3 +944,22 @@ for hold, so that shift mode's hold is repaired with the same margin. If
 you change the extraction rules, the routing layers or the margins, fit the
 layer capacitance again on a routed layout and the nominal SPEF of its
 extraction, and measure the loss again before you trust the margins.
+
+The partition's ``scan_in`` budget follows the grade, because a scan
+segment enters from the top's lockup latch, which opens on the falling
+edge, so the path has half a period. The top's side is the latch's gate to
+output (0.6 ns), a buffered hop of up to 2.2 mm (1.1 ns) and the skew
+between the levels (0.7 ns), 2.4 ns after the falling edge at both grades.
+The partition keeps about 0.6 ns of its own to the first chain flop:
+
+=========  ===========  ===========  =======================  ===========
+Grade      Half period  Uncertainty  Partition's own part     Budget
+=========  ===========  ===========  =======================  ===========
+137.5 MHz  3.636 ns     0.218 ns     0.618 ns                 2.8 ns
+150 MHz    3.333 ns     0.218 ns     0.615 ns                 2.5 ns
+=========  ===========  ===========  =======================  ===========
+
+Both budgets cover the top's 2.4 ns. A single budget cannot serve both
+grades: 2.8 ns leaves the routed partition 0.168 ns short at 150 MHz, and a
+budget below 2.8 ns fails the 137.5 MHz configuration's port entry. The
+layout flow keeps 2.8 ns, with which release 1.2's partition was built.

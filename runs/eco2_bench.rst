@@ -138,15 +138,23 @@ release 1.4 bench, release 1.4 RTL             0            0            0
 release 1.4 bench, release 1.3 RTL             4 (ID)       32 (ID)      2 (ID)
 release 1.4 bench, release 1.3 netlists        4 (ID)       32 (ID)      2 (ID)
 release 1.3 bench, release 1.3 netlists        0            0            0
-release 1.4 bench, release 1.4 netlists        not yet run  not yet run  not yet run
+release 1.4 bench, release 1.4 netlists        0            0            0
 =============================================  ===========  ===========  ===========
 
-Not yet run
------------
+Revision's netlist
+------------------
 
-The release 1.4 bench has not been run on the revision's own netlist. That
-netlist is the final top netlist of flow variant ``eco2``, which is not yet
-built, and ``make sim-eco2-gate`` fails until it is
-(``sim-eco2-gate: netlist build/grouper/orfs/results/ihp-sg13g2/grouper/eco2/6_final.v not found``).
-The gate runs above are at 7.2727 ns only. The sign-off command's bench and
-gate simulation have not been run on either release 1.4 configuration.
+Once flow variant ``eco2`` was built (runs/metal_eco2.rst), ``make
+sim-eco2-gate`` ran the three runs on the revision's top netlist with
+release 1.2's partition netlist, and each passed with ``ID`` read as
+0x47524603::
+
+   Poppy: 3 runs of release 1.4's bench on build/grouper/orfs/results/ihp-sg13g2/grouper/eco2/6_final.v build/canceller/orfs/results/ihp-sg13g2/canceller/base/6_final.v
+     regs at 7.2727 ns: pass
+     reset_core at 7.2727 ns: pass
+     reset_all at 7.2727 ns: pass
+
+The gate runs of this target are at 7.2727 ns. The sign-off command's gate
+simulation runs every run of the bench on both release 1.4 netlists at each
+grade's period (runs ``early_grouper_eco2`` and ``early_grouper_eco2_150``,
+20 of 20 each).
