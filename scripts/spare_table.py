@@ -61,7 +61,13 @@ def write(args):
     loose = [spare["name"] for spare in spares if spare["status"] != "FIXED"]
     if loose:
         sys.exit(f"spare_table: {len(loose)} spares are not fixed, {loose[0]} first")
-    used = read_used(args.used, spares) if args.used else {}
+    # A later revision's net stands for a spare that an earlier list names
+    used = {}
+    for path in args.used:
+        for name, net in read_used(path, spares).items():
+            if name in used and used[name] != net:
+                print(f"spare_table: {path} has {name} drive {net}, in place of {used[name]}")
+            used[name] = net
     with open(args.out, "w", newline="") as handle:
         handle.write(f"# Spare cells of {args.level}, written by scripts/spare_table.py from the routed layout.\n")
         handle.write("# Places are the lower-left corner of each cell in um, in the level's own frame.\n")
@@ -184,7 +190,8 @@ def main():
     writer.add_argument("--def", dest="def_file", required=True)
     writer.add_argument("--level", required=True)
     writer.add_argument("--out", required=True)
-    writer.add_argument("--used", help="the ECO stage's list of used spares (eco_spares.csv)")
+    writer.add_argument("--used", nargs="+", default=[],
+                        help="the lists of used spares (eco_spares.csv) of every metal revision, the oldest first")
     reader = commands.add_parser("read-back")
     reader.add_argument("--table", required=True)
     reader.add_argument("--gds", required=True)

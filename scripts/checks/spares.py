@@ -65,6 +65,23 @@ def read_used(path):
     return used
 
 
+def read_used_lists(paths):
+    """The used spares of every metal revision, oldest list first, and the
+    spares that each list names. A later revision's row for a spare that an
+    earlier list names stands for that spare, since the later revision may
+    have rewired it."""
+    used = {}
+    by_list = []
+    for path in paths:
+        rows = read_used(path)
+        for name, row in rows.items():
+            if name in used and used[name] != row:
+                print(f"spares: {path} lists {name} again, connected otherwise, and its row stands")
+            used[name] = row
+        by_list.append((path, sorted(rows)))
+    return used, by_list
+
+
 def plan_tie_nets(plan, macros, region, index):
     """The tie net of each input pin of a cluster, in the plan's order."""
     ties = {}
@@ -249,16 +266,20 @@ def run(level, design, macros, settings, sources, used):
     return report.failed()
 
 
-def self_test(level, design, macros, settings, sources, used):
-    """Faulty copies of the list, each of which the check must fail."""
-    if not used:
-        print("spares: self-test has no used spare to drop: FAIL")
+def self_test(level, design, macros, settings, sources, used, by_list):
+    """Faulty copies of the lists, each of which the check must fail: the
+    first spare of each list dropped, and an idle spare listed as used."""
+    if not used or not all(names for path, names in by_list):
+        print("spares: self-test has a list without a used spare to drop: FAIL")
         return False
+    faults = []
+    for path, names in by_list:
+        dropped_name = names[0]
+        dropped = {name: row for name, row in used.items() if name != dropped_name}
+        faults.append((f"{dropped_name} dropped from {path}", dropped))
     first = sorted(used)[0]
-    dropped = {name: row for name, row in used.items() if name != first}
     idle = next((row for row in sources.table or [] if row["name"] not in used and row["master"] == used[first]["master"]),
                 None)
-    faults = [(f"{first} dropped from the list", dropped)]
     if idle is not None:
         listed = dict(used, **{idle["name"]: dict(used[first], name=idle["name"], region=idle["region"],
                                                   cluster=idle["cluster"])})
@@ -285,15 +306,16 @@ def main():
     parser.add_argument("--vars", nargs="+", required=True, help="the flow's floorplan settings")
     parser.add_argument("--chains", required=True, help="scan chain definition of the level")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF views beyond the kit's (the partition's abstract)")
-    parser.add_argument("--used", help="the ECO stage's list of used spares (eco_spares.csv)")
-    parser.add_argument("--self-test", action="store_true", help="also check copies of --used with one spare "
-                        "dropped and with an idle spare added, which must fail")
+    parser.add_argument("--used", nargs="+", default=[], help="the lists of used spares (eco_spares.csv) of "
+                        "every metal revision, the oldest first")
+    parser.add_argument("--self-test", action="store_true", help="also check copies of --used with a spare of "
+                        "each list dropped and with an idle spare added, which must fail")
     args = parser.parse_args()
     if args.self_test and not args.used:
         parser.error("--self-test needs --used")
 
     lefs = check_floorplan_lefs() + args.lef
-    for path in [args.def_file, args.chains] + args.vars + lefs + ([args.used] if args.used else []):
+    for path in [args.def_file, args.chains] + args.vars + lefs + args.used:
         if not os.path.exists(path):
             print(f"spares: {path} is missing")
             print(f"SPARES FAIL: {args.level}, missing input")
@@ -305,14 +327,18 @@ def main():
         print(f"SPARES FAIL: {args.level}, unreadable scan chain definition")
         return 1
     used = None
+    by_list = []
     if args.used:
         try:
-            used = read_used(args.used)
+            used, by_list = read_used_lists(args.used)
         except ValueError as error:
             print(f"spares: {error}")
             print(f"SPARES FAIL: {args.level}, unreadable list of used spares")
             return 1
-        print(f"spares: {len(used)} used spares listed in {args.used}")
+        for path, names in by_list:
+            print(f"spares: {len(names)} used spares listed in {path}")
+        if len(by_list) > 1:
+            print(f"spares: {len(used)} used spares in {len(by_list)} lists")
     macros, _ = check_floorplan.read_lef(lefs)
     settings = check_floorplan.read_settings(args.vars)
     design = check_floorplan.read_def(args.def_file, macros)
@@ -320,7 +346,7 @@ def main():
     sources.chain_names = chain_names
 
     failed = run(args.level, design, macros, settings, sources, used)
-    tested = self_test(args.level, design, macros, settings, sources, used) if args.self_test else True
+    tested = self_test(args.level, design, macros, settings, sources, used, by_list) if args.self_test else True
     if failed or not tested:
         reasons = [key.split("/")[-1] for key in failed] + ([] if tested else ["self-test"])
         print(f"SPARES FAIL: {args.level}, {' '.join(reasons)}")
