@@ -17,10 +17,21 @@ TOLERANCE = 0.01
 
 
 def read_sources(config):
+    """Supply sources of the configuration or of a file that it includes."""
     with open(config, "rb") as handle:
-        power = tomllib.load(handle)["power"]
-    return {net: [(layer, float(x), float(y)) for layer, x, y in points]
-            for net, points in power["sources"].items()}
+        settings = tomllib.load(handle)
+    sources = settings.get("power", {}).get("sources")
+    included = settings.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        sources = sources or read_sources(path)
+    return sources
+
+
+def source_points(config):
+    sources = read_sources(config)
+    if not sources:
+        sys.exit(f"tap_current: FAIL: no supply sources under [power] in {config} or its includes")
+    return {net: [(layer, float(x), float(y)) for layer, x, y in points] for net, points in sources.items()}
 
 
 def read_rail(log_path):
@@ -68,14 +79,14 @@ def main():
 
     failed = False
     lines = ["rail  x_um       y_um      current_mA"]
-    rails = {net: read_rail(f"{args.ir}/{net}.log") for net in read_sources(args.config)}
+    rails = {net: read_rail(f"{args.ir}/{net}.log") for net in source_points(args.config)}
 
     # Take the ground rail's current at the supply's voltage, since its own
     # analysis gives it 0 V
     supply = max(rail["volts"] for rail in rails.values())
     if supply <= 0.0:
         sys.exit("tap_current: FAIL: no rail has a supply voltage")
-    for net, sources in read_sources(args.config).items():
+    for net, sources in source_points(args.config).items():
         print(f"tap_current: reading {net}", flush=True)
         rail = rails[net]
         expected = rail["watts"] / supply

@@ -15,12 +15,24 @@ CHECKS_LEVELS ?= canceller $(if $(wildcard $(GROUPER_RESULTS)/6_final.def),group
 CHECKS_MODES      := func shift capture bist
 CHECKS_CORNERS    := slow fast
 CHECKS_SKEW_LIMIT := 0.7
-CHECKS_CORE_PERIOD := 7.2727
 CHECKS_SEED       ?= 1
 CHECKS_WORKLOADS  := workload bist_clean
 CHECKS_TYP_LIBS   ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 CHECKS_LIBS_slow   = $(SLOW_LIBS)
 CHECKS_LIBS_fast   = $(FAST_LIBS)
+
+# Grade of the core clock for every check that times or simulates at it:
+# the constraints' variables in the timing and power sessions, and the
+# bench's period. The specification's grade keeps the plain names, and
+# another grade's sign-off configurations and hand-off files end in
+# _<grade>. Timing and power results of each grade have folders of their own.
+CHECKS_GRADE ?= $(firstword $(GRADES))
+ifeq ($(filter $(CHECKS_GRADE),$(GRADES)),)
+$(error checks: CHECKS_GRADE $(CHECKS_GRADE) is none of the grades $(GRADES))
+endif
+CHECKS_PERIOD = $(GRADE_PERIOD_NS_$(CHECKS_GRADE))
+CHECKS_GRADE_MODES := func capture bist
+grade_suffix = $(if $(filter $(firstword $(GRADES)),$(1)),,_$(1))
 
 # RC corners as sign-off takes them: one extraction with the kit's rules and
 # via resistances, whose capacitance is then scaled by 1.12 for maximum RC
@@ -69,7 +81,7 @@ CHECKS_canceller_SPARES      ?= $(CANCELLER_RESULTS)/spares.csv
 CHECKS_canceller_SPARES_ARGS  =
 CHECKS_canceller_USED        ?=
 CHECKS_canceller_SDC_DIR     ?= constraints/canceller
-CHECKS_canceller_SIGNOFF     ?= signoff/canceller.toml
+CHECKS_canceller_SIGNOFF     ?= signoff/canceller$(call grade_suffix,$(CHECKS_GRADE)).toml
 
 # Its share of each workload is that of u_if0, with the top's RTL around
 # the partition netlists
@@ -99,8 +111,8 @@ CHECKS_grouper_SPARES      ?= $(GROUPER_RESULTS)/spares.csv
 CHECKS_grouper_SPARES_ARGS  = --lef $(GROUPER_VIEWS)/canceller.lef
 CHECKS_grouper_USED        ?=
 CHECKS_grouper_SDC_DIR     ?= constraints/grouper
-CHECKS_grouper_SIGNOFF     ?= signoff/grouper.toml
-CHECKS_grouper_IR          ?= $(BUILD)/signoff/grouper/ir
+CHECKS_grouper_SIGNOFF     ?= signoff/grouper$(call grade_suffix,$(CHECKS_GRADE)).toml
+CHECKS_grouper_IR          ?= $(BUILD)/signoff/grouper$(call grade_suffix,$(CHECKS_GRADE))/ir
 CHECKS_grouper_POWER_SOURCES = rtl/grouper_pkg.sv $(CHECKS_grouper_NETLISTS)
 CHECKS_grouper_POWER_DUMP    := POWER_SCOPE=bench.dut POWER_PARTITIONS
 CHECKS_grouper_POWER_SCOPE   := power_dump_tb/bench/dut
@@ -131,7 +143,10 @@ define checks_judge
 	    || { echo "checks: no $(2) PASS line in $(1)"; exit 1; }
 endef
 
-# Four-state runs: both levels' RTL, and the netlist of each routed level
+# Four-state runs: both levels' RTL, and the netlist of each routed level.
+# The top's runs also read ID, which each metal revision of the top changes.
+CHECKS_grouper_RTL_ID := 47524601
+CHECKS_grouper_ID     ?= 47524601
 check-xprop: check-xprop-canceller-rtl check-xprop-grouper-rtl $(foreach level,$(CHECKS_LEVELS),check-xprop-$(level)-netlist)
 
 .PHONY: check-xprop-canceller-rtl check-xprop-grouper-rtl check-xprop-canceller-netlist check-xprop-grouper-netlist
@@ -152,14 +167,16 @@ check-xprop-canceller-netlist:
 check-xprop-grouper-rtl:
 	@echo "xprop: top RTL"
 	$(call checks_simulate,$(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS) $(CHECKS_TOP_RTL) \
-	    scripts/checks/xprop_grouper_tb.sv,xprop_grouper_tb,$(CHECKS_BUILD)/xprop/grouper_rtl.log,+seed=$(CHECKS_SEED))
+	    scripts/checks/xprop_grouper_tb.sv,xprop_grouper_tb,$(CHECKS_BUILD)/xprop/grouper_rtl.log, \
+	    +seed=$(CHECKS_SEED) +id=$(CHECKS_grouper_RTL_ID))
 	@cat $(CHECKS_BUILD)/xprop/grouper_rtl.log
 	$(call checks_judge,$(CHECKS_BUILD)/xprop/grouper_rtl.log,XPROP)
 
 check-xprop-grouper-netlist:
 	@echo "xprop: top netlists $(CHECKS_grouper_NETLISTS)"
 	$(call checks_simulate,$(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS) $(CHECKS_grouper_NETLISTS) \
-	    scripts/checks/xprop_grouper_tb.sv,xprop_grouper_tb,$(CHECKS_BUILD)/xprop/grouper_netlist.log,+seed=$(CHECKS_SEED))
+	    scripts/checks/xprop_grouper_tb.sv,xprop_grouper_tb,$(CHECKS_BUILD)/xprop/grouper_netlist.log, \
+	    +seed=$(CHECKS_SEED) +id=$(CHECKS_grouper_ID))
 	@cat $(CHECKS_BUILD)/xprop/grouper_netlist.log
 	$(call checks_judge,$(CHECKS_BUILD)/xprop/grouper_netlist.log,XPROP)
 
@@ -221,82 +238,116 @@ $$(CHECKS_$(1)_EXTRACTED) &: $$(CHECKS_$(1)_SPEF_DIR)/extract.key
 extract-$(1): $$(CHECKS_$(1)_EXTRACTED)
 
 # Flat timing sessions, one for each mode and corner, each on the SPEFs of
-# its corner's RC
+# its corner's RC, in the folder of the grade (see checks_graded)
 .PHONY: check-timing-$(1) check-skew-$(1) check-clock-slew-$(1)
-CHECKS_$(1)_SESSIONS := $$(foreach mode,$(CHECKS_MODES),$$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_BUILD)/timing/$(1)/$$(mode)_$$(corner).figures))
-
-$(CHECKS_BUILD)/timing/$(1)/%.figures: $$(CHECKS_$(1)_NETLISTS) $$(CHECKS_$(1)_EXTRACTED) \
-    $$(CHECKS_$$(CHECKS_$(1)_BLOCK_LEVEL)_EXTRACTED) $$(wildcard $$(CHECKS_$(1)_SDC_DIR)/*.sdc) scripts/checks/flat_timing.tcl
-	@echo "flat timing: $(1), $$*"
-	$$(call checks_session,scripts/checks/flat_timing.tcl,$(CHECKS_BUILD)/timing/$(1)/$$*.log, \
-	    FLAT_TOP=$(1) FLAT_MODE=$$(word 1,$$(subst _, ,$$*)) FLAT_CORNER=$$(word 2,$$(subst _, ,$$*)) \
-	    FLAT_OUT=$(CHECKS_BUILD)/timing/$(1) FLAT_LIBS='$$(CHECKS_LIBS_$$(word 2,$$(subst _, ,$$*)))' \
-	    FLAT_NETLISTS='$$(CHECKS_$(1)_NETLISTS)' \
-	    FLAT_SPEF='$$(call checks_corner_spef,$(1),$$(word 2,$$(subst _, ,$$*)))' \
-	    FLAT_BLOCK_SPEFS='$$(call checks_block_spefs,$(1),$$(word 2,$$(subst _, ,$$*)))' \
-	    FLAT_SDC=$$(CHECKS_$(1)_SDC_DIR)/$$(word 1,$$(subst _, ,$$*)).sdc)
+CHECKS_$(1)_TIMING   = $(CHECKS_BUILD)/timing/$$(CHECKS_GRADE)/$(1)
+CHECKS_$(1)_SESSIONS = $$(foreach mode,$(CHECKS_MODES),$$(foreach corner,$(CHECKS_CORNERS),$$(CHECKS_$(1)_TIMING)/$$(mode)_$$(corner).figures))
 
 check-timing-$(1): $$(CHECKS_$(1)_SESSIONS)
-	@$(PYTHON) scripts/checks/flat_timing.py timing --level $(1) --figures $(CHECKS_BUILD)/timing/$(1) \
+	@$(PYTHON) scripts/checks/flat_timing.py timing --level $(1) --figures $$(CHECKS_$(1)_TIMING) \
 	    --modes "$(CHECKS_MODES)" --corners "$(CHECKS_CORNERS)" --instances "$(1) $$(CHECKS_$(1)_BLOCKS)" \
-	    --scales "$$(foreach corner,$(CHECKS_CORNERS),$$(corner)=$$(CHECKS_RC_SCALE_$$(CHECKS_RC_$$(corner))))"
+	    --scales "$$(foreach corner,$(CHECKS_CORNERS),$$(corner)=$$(CHECKS_RC_SCALE_$$(CHECKS_RC_$$(corner))))" \
+	    --grade $$(CHECKS_GRADE) --period-ns $$(CHECKS_PERIOD) --grade-modes "$(CHECKS_GRADE_MODES)"
 
 check-skew-$(1): $$(CHECKS_$(1)_SESSIONS)
-	@$(PYTHON) scripts/checks/flat_timing.py skew --level $(1) --figures $(CHECKS_BUILD)/timing/$(1) \
+	@$(PYTHON) scripts/checks/flat_timing.py skew --level $(1) --figures $$(CHECKS_$(1)_TIMING) \
 	    --modes "$(CHECKS_MODES)" --corners "$(CHECKS_CORNERS)" --clocks "$$(CHECKS_$(1)_CLOCKS)" \
-	    --skew-limit $(CHECKS_SKEW_LIMIT) --memory-pins $$(CHECKS_$(1)_MEMORY_PINS)
+	    --skew-limit $(CHECKS_SKEW_LIMIT) --memory-pins $$(CHECKS_$(1)_MEMORY_PINS) \
+	    --grade $$(CHECKS_GRADE) --period-ns $$(CHECKS_PERIOD) --grade-modes "$(CHECKS_GRADE_MODES)"
 
 # Clock slew is measured only where the constraints limit it
 check-clock-slew-$(1):
 	@if grep -q "set_max_transition.*-clock_path" $$(CHECKS_$(1)_SDC_DIR)/*.sdc; then \
 	    $$(CHECKS_MAKE) $$(CHECKS_$(1)_SESSIONS) || exit 1; fi
-	@$(PYTHON) scripts/checks/flat_timing.py clock-slew --level $(1) --figures $(CHECKS_BUILD)/timing/$(1) \
-	    --modes "$(CHECKS_MODES)" --corners "$(CHECKS_CORNERS)" --sdc $$(CHECKS_$(1)_SDC_DIR)/*.sdc
+	@$(PYTHON) scripts/checks/flat_timing.py clock-slew --level $(1) --figures $$(CHECKS_$(1)_TIMING) \
+	    --modes "$(CHECKS_MODES)" --corners "$(CHECKS_CORNERS)" --sdc $$(CHECKS_$(1)_SDC_DIR)/*.sdc \
+	    --grade $$(CHECKS_GRADE) --period-ns $$(CHECKS_PERIOD) --grade-modes "$(CHECKS_GRADE_MODES)"
 
-# Power of each workload from a netlist run of the bench
+# Power of each workload from a netlist run of the bench at the grade's
+# period, held to the grade's sign-off configuration
 .PHONY: check-power-$(1)
-$(CHECKS_BUILD)/power/$(1)/%.power.json: $$(CHECKS_$(1)_NETLISTS) $$(CHECKS_$(1)_SPEF) $$(CHECKS_BENCH) \
-    scripts/checks/power.tcl
-	@echo "power: $(1), bench run $$* on the netlist"
-	$$(call checks_simulate,$$(CHECKS_CELL_MODELS) $$(CHECKS_$(1)_POWER_SOURCES) $$(CHECKS_BENCH),power_dump_tb, \
-	    $(CHECKS_BUILD)/power/$(1)/$$*.log,+test=$$* +seed=$(CHECKS_SEED) +period_ns=$(CHECKS_CORE_PERIOD) \
-	    +vcd=$(CHECKS_BUILD)/power/$(1)/$$*.vcd,$$(CHECKS_$(1)_POWER_DUMP))
-	@grep "FIGURE\|BENCH" $(CHECKS_BUILD)/power/$(1)/$$*.log
-	@for figure in $$(CHECKS_WINDOW_$$*); do \
-	    grep "^FIGURE $$$$figure " $(CHECKS_BUILD)/power/$(1)/$$*.log | awk '{print $$$$3}' | tail -1; \
-	done | paste -s -d ' ' > $(CHECKS_BUILD)/power/$(1)/$$*.window
-	@echo "power: window $$$$(cat $(CHECKS_BUILD)/power/$(1)/$$*.window) ns"
-	$$(call checks_session,scripts/checks/power.tcl,$(CHECKS_BUILD)/power/$(1)/$$*.session.log, \
-	    POWER_TOP=$(1) POWER_NAME=$$* POWER_OUT=$(CHECKS_BUILD)/power/$(1) POWER_LIBS='$$(CHECKS_TYP_LIBS)' \
-	    POWER_NETLISTS='$$(CHECKS_$(1)_NETLISTS)' POWER_SPEF='$$(CHECKS_$(1)_SPEF)' \
-	    POWER_BLOCK_SPEFS='$$(CHECKS_$(1)_BLOCK_SPEFS)' POWER_SDC=$$(CHECKS_$(1)_SDC_DIR)/func.sdc \
-	    POWER_VCD=$(CHECKS_BUILD)/power/$(1)/$$*.vcd POWER_SCOPE=$$(CHECKS_$(1)_POWER_SCOPE) \
-	    POWER_FROM_NS=$$$$(cut -d ' ' -f 1 $(CHECKS_BUILD)/power/$(1)/$$*.window) \
-	    POWER_TO_NS=$$$$(cut -d ' ' -f 2 $(CHECKS_BUILD)/power/$(1)/$$*.window))
-	@rm -f $(CHECKS_BUILD)/power/$(1)/$$*.vcd
+CHECKS_$(1)_POWER = $(CHECKS_BUILD)/power/$$(CHECKS_GRADE)/$(1)
 
-check-power-$(1): $$(foreach workload,$(CHECKS_WORKLOADS),$(CHECKS_BUILD)/power/$(1)/$$(workload).power.json)
-	@$(PYTHON) scripts/checks/power_compare.py --level $(1) --folder $(CHECKS_BUILD)/power/$(1) \
-	    --workloads $(CHECKS_WORKLOADS) --signoff $$(CHECKS_$(1)_SIGNOFF)
+check-power-$(1): $$(foreach workload,$(CHECKS_WORKLOADS),$$(CHECKS_$(1)_POWER)/$$(workload).power.json)
+	@$(PYTHON) scripts/checks/power_compare.py --level $(1) --folder $$(CHECKS_$(1)_POWER) \
+	    --workloads $(CHECKS_WORKLOADS) --signoff $$(CHECKS_$(1)_SIGNOFF) --period-ns $$(CHECKS_PERIOD) \
+	    --grade-modes $(CHECKS_GRADE_MODES)
 
 # Clock gates of the netlist, with each gate's enable activity and the
 # change rate of each register bank over the workload window
 .PHONY: clock-gating-$(1)
+CHECKS_$(1)_GATING = $(CHECKS_BUILD)/gating/$$(CHECKS_GRADE)/$(1)
+
 clock-gating-$(1):
 	@echo "clock gating: $(1), bench run workload on $$(firstword $$(CHECKS_$(1)_NETLISTS))"
 	$$(call checks_simulate,$$(CHECKS_CELL_MODELS) $$(CHECKS_$(1)_POWER_SOURCES) $$(CHECKS_BENCH),power_dump_tb, \
-	    $(CHECKS_BUILD)/gating/$(1)/workload.log,+test=workload +seed=$(CHECKS_SEED) +period_ns=$(CHECKS_CORE_PERIOD) \
-	    +vcd=$(CHECKS_BUILD)/gating/$(1)/workload.vcd,$$(CHECKS_$(1)_POWER_DUMP))
-	$$(call checks_judge,$(CHECKS_BUILD)/gating/$(1)/workload.log,BENCH)
+	    $$(CHECKS_$(1)_GATING)/workload.log,+test=workload +seed=$(CHECKS_SEED) +period_ns=$$(CHECKS_PERIOD) \
+	    +vcd=$$(CHECKS_$(1)_GATING)/workload.vcd,$$(CHECKS_$(1)_POWER_DUMP))
+	$$(call checks_judge,$$(CHECKS_$(1)_GATING)/workload.log,BENCH)
+	$$(call checks_period,$$(CHECKS_$(1)_GATING)/workload.log,$$(CHECKS_PERIOD))
 	@$(PYTHON) scripts/clock_gating.py --netlist $$(firstword $$(CHECKS_$(1)_NETLISTS)) --module $(1) \
 	    --liberty $(CHECKS_TYP_LIBS) --clocks $$(CHECKS_$(1)_CLOCKS) --blocks $$(CHECKS_$(1)_BLOCK_LEVEL) \
-	    --vcd $(CHECKS_BUILD)/gating/$(1)/workload.vcd --scope $$(CHECKS_$(1)_POWER_SCOPE) \
-	    --log $(CHECKS_BUILD)/gating/$(1)/workload.log --banks $(CHECKS_BUILD)/gating/$(1)/banks.txt \
-	    --out $(CHECKS_BUILD)/gating/$(1)/gates.txt
-	@rm -f $(CHECKS_BUILD)/gating/$(1)/workload.vcd
+	    --vcd $$(CHECKS_$(1)_GATING)/workload.vcd --scope $$(CHECKS_$(1)_POWER_SCOPE) \
+	    --log $$(CHECKS_$(1)_GATING)/workload.log --banks $$(CHECKS_$(1)_GATING)/banks.txt \
+	    --out $$(CHECKS_$(1)_GATING)/gates.txt
+	@rm -f $$(CHECKS_$(1)_GATING)/workload.vcd
 
 endef
 $(foreach level,canceller grouper,$(eval $(call checks_level,$(level))))
+
+# Per-grade rules of the timing and power sessions. Each grade's results
+# stand in a folder named after it, and the grade's key holds the values
+# that its sessions take, so that a session reruns when its grade changes.
+define checks_graded
+
+$(CHECKS_BUILD)/timing/$(2)/$(1)/%.figures: $$(CHECKS_$(1)_NETLISTS) $$(CHECKS_$(1)_EXTRACTED) \
+    $$(CHECKS_$$(CHECKS_$(1)_BLOCK_LEVEL)_EXTRACTED) $$(wildcard $$(CHECKS_$(1)_SDC_DIR)/*.sdc) scripts/checks/flat_timing.tcl \
+    $(CHECKS_BUILD)/grades/$(2).key
+	@echo "flat timing: $(1), $$*, $(2) MHz"
+	$$(call checks_session,scripts/checks/flat_timing.tcl,$(CHECKS_BUILD)/timing/$(2)/$(1)/$$*.log, \
+	    $(call grade_env,$(2)) \
+	    FLAT_TOP=$(1) FLAT_MODE=$$(word 1,$$(subst _, ,$$*)) FLAT_CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	    FLAT_OUT=$(CHECKS_BUILD)/timing/$(2)/$(1) FLAT_LIBS='$$(CHECKS_LIBS_$$(word 2,$$(subst _, ,$$*)))' \
+	    FLAT_NETLISTS='$$(CHECKS_$(1)_NETLISTS)' \
+	    FLAT_SPEF='$$(call checks_corner_spef,$(1),$$(word 2,$$(subst _, ,$$*)))' \
+	    FLAT_BLOCK_SPEFS='$$(call checks_block_spefs,$(1),$$(word 2,$$(subst _, ,$$*)))' \
+	    FLAT_SDC=$$(CHECKS_$(1)_SDC_DIR)/$$(word 1,$$(subst _, ,$$*)).sdc)
+
+$(CHECKS_BUILD)/power/$(2)/$(1)/%.power.json: $$(CHECKS_$(1)_NETLISTS) $$(CHECKS_$(1)_SPEF) $$(CHECKS_BENCH) \
+    scripts/checks/power.tcl $(CHECKS_BUILD)/grades/$(2).key
+	@echo "power: $(1), bench run $$* on the netlist at $(2) MHz"
+	$$(call checks_simulate,$$(CHECKS_CELL_MODELS) $$(CHECKS_$(1)_POWER_SOURCES) $$(CHECKS_BENCH),power_dump_tb, \
+	    $(CHECKS_BUILD)/power/$(2)/$(1)/$$*.log,+test=$$* +seed=$(CHECKS_SEED) +period_ns=$(GRADE_PERIOD_NS_$(2)) \
+	    +vcd=$(CHECKS_BUILD)/power/$(2)/$(1)/$$*.vcd,$$(CHECKS_$(1)_POWER_DUMP))
+	@grep "FIGURE\|BENCH\|^run " $(CHECKS_BUILD)/power/$(2)/$(1)/$$*.log
+	$$(call checks_period,$(CHECKS_BUILD)/power/$(2)/$(1)/$$*.log,$(GRADE_PERIOD_NS_$(2)))
+	@for figure in $$(CHECKS_WINDOW_$$*); do \
+	    grep "^FIGURE $$$$figure " $(CHECKS_BUILD)/power/$(2)/$(1)/$$*.log | awk '{print $$$$3}' | tail -1; \
+	done | paste -s -d ' ' > $(CHECKS_BUILD)/power/$(2)/$(1)/$$*.window
+	@echo "power: window $$$$(cat $(CHECKS_BUILD)/power/$(2)/$(1)/$$*.window) ns"
+	$$(call checks_session,scripts/checks/power.tcl,$(CHECKS_BUILD)/power/$(2)/$(1)/$$*.session.log, \
+	    $(call grade_env,$(2)) \
+	    POWER_TOP=$(1) POWER_NAME=$$* POWER_OUT=$(CHECKS_BUILD)/power/$(2)/$(1) POWER_LIBS='$$(CHECKS_TYP_LIBS)' \
+	    POWER_NETLISTS='$$(CHECKS_$(1)_NETLISTS)' POWER_SPEF='$$(CHECKS_$(1)_SPEF)' \
+	    POWER_BLOCK_SPEFS='$$(CHECKS_$(1)_BLOCK_SPEFS)' POWER_SDC=$$(CHECKS_$(1)_SDC_DIR)/func.sdc \
+	    POWER_VCD=$(CHECKS_BUILD)/power/$(2)/$(1)/$$*.vcd POWER_SCOPE=$$(CHECKS_$(1)_POWER_SCOPE) \
+	    POWER_FROM_NS=$$$$(cut -d ' ' -f 1 $(CHECKS_BUILD)/power/$(2)/$(1)/$$*.window) \
+	    POWER_TO_NS=$$$$(cut -d ' ' -f 2 $(CHECKS_BUILD)/power/$(2)/$(1)/$$*.window))
+	@rm -f $(CHECKS_BUILD)/power/$(2)/$(1)/$$*.vcd
+
+endef
+$(foreach level,canceller grouper,$(foreach grade,$(GRADES),$(eval $(call checks_graded,$(level),$(grade)))))
+
+# Values of each grade that its sessions take
+$(CHECKS_BUILD)/grades/%.key: FORCE
+	@$(STAGE_KEY) $@ --text "$(call grade_env,$*)"
+
+# checks_period(log, period): the bench must have run at the period asked
+# for, since it keeps its own period where a plusarg does not reach it
+define checks_period
+	@grep -q "^run .* clk $(shell printf '%.4f' $(2)) ns" $(1) \
+	    || { echo "checks: $(1) shows no run at $(2) ns"; exit 1; }
+endef
 
 # One target for each check, over the levels checked
 check-scan: $(foreach level,$(CHECKS_LEVELS),check-scan-$(level))
@@ -321,28 +372,70 @@ check-tap-current:
 	@$(PYTHON) scripts/tap_current.py --config $(CHECKS_grouper_SIGNOFF) --ir $(CHECKS_grouper_IR) \
 	    --out $(CHECKS_BUILD)/supply/grouper_tap_current.txt
 
-# The top's checks on its metal revision (release 1.3), in a build folder
-# of their own, with release 1.2's partition under each instance. The
-# partition is unchanged and make checks covers it. The spares are held to
-# release 1.2's floorplan and spare table, since no cell moves.
+# The top's checks on a metal revision, in a build folder of its own, with
+# release 1.2's partition under each instance. The partition is unchanged
+# and make checks covers it. The spares are held to release 1.2's floorplan
+# and spare table, since no cell moves, and the spares that each revision
+# used to its own list. checks_revision(prefix, revision, grade) gives the
+# settings from the prefix's variables: the results folder, the scan chain
+# definition, the lists of used spares and the value of ID, with the sign-off
+# configuration and IR run of the revision at the grade unless the prefix
+# names others.
+checks_revision = CHECKS_GRADE=$(3) CHECKS_BUILD=$(BUILD)/checks_$(2) CHECKS_LEVELS=grouper \
+    CHECKS_grouper_NETLISTS='$($(1)_RESULTS)/6_final.v $(CANCELLER_RESULTS)/6_final.v' \
+    CHECKS_grouper_DEF=$($(1)_RESULTS)/6_final.def CHECKS_grouper_SPEF=$($(1)_RESULTS)/6_final.spef \
+    CHECKS_grouper_SPEF_DIR=$(GROUPER_BUILD)/spef_$(2) CHECKS_grouper_CHAINS=$($(1)_CHAINS) \
+    CHECKS_grouper_USED='$($(1)_USED)' CHECKS_grouper_ID=$($(1)_ID) \
+    CHECKS_grouper_SIGNOFF=$(or $($(1)_SIGNOFF),signoff/grouper_$(2)$(call grade_suffix,$(3)).toml) \
+    CHECKS_grouper_IR=$(or $($(1)_IR),$(BUILD)/signoff/grouper_$(2)$(call grade_suffix,$(3))/ir) \
+    CHECKS_ANTENNA_GDS=$($(1)_RESULTS)/6_final.gds
+
+# Release 1.3, at the grade given to make (137.5 MHz unless set)
 CHECKS_ECO_RESULTS ?= $(GROUPER_BUILD)/orfs/results/ihp-sg13g2/grouper/eco
 CHECKS_ECO_CHAINS  ?= $(GROUPER_BUILD)/handoff_eco/grouper_scan_chains.txt
-CHECKS_ECO_SIGNOFF ?= signoff/grouper_eco.toml
-CHECKS_ECO_IR      ?= $(BUILD)/signoff/grouper_eco/ir
+CHECKS_ECO_USED    ?= $(CHECKS_ECO_RESULTS)/eco_spares.csv
+CHECKS_ECO_ID      ?= 47524602
+CHECKS_ECO_SIGNOFF ?=
+CHECKS_ECO_IR      ?=
 CHECKS_ECO_TARGETS ?= check-xprop-grouper-netlist check-scan-grouper check-chains-grouper check-spares-grouper \
     check-timing-grouper check-skew-grouper check-utilization check-power-grouper check-clock-slew-grouper \
     check-tap-current
-CHECKS_ECO_SETTINGS = CHECKS_BUILD=$(BUILD)/checks_eco CHECKS_LEVELS=grouper \
-    CHECKS_grouper_NETLISTS='$(CHECKS_ECO_RESULTS)/6_final.v $(CANCELLER_RESULTS)/6_final.v' \
-    CHECKS_grouper_DEF=$(CHECKS_ECO_RESULTS)/6_final.def CHECKS_grouper_SPEF=$(CHECKS_ECO_RESULTS)/6_final.spef \
-    CHECKS_grouper_SPEF_DIR=$(GROUPER_BUILD)/spef_eco CHECKS_grouper_CHAINS=$(CHECKS_ECO_CHAINS) \
-    CHECKS_grouper_USED=$(CHECKS_ECO_RESULTS)/eco_spares.csv CHECKS_grouper_SIGNOFF=$(CHECKS_ECO_SIGNOFF) \
-    CHECKS_grouper_IR=$(CHECKS_ECO_IR) CHECKS_ANTENNA_GDS=$(CHECKS_ECO_RESULTS)/6_final.gds
 
 .PHONY: checks-eco
 checks-eco:
-	@echo "checks-eco: the revised top in $(CHECKS_ECO_RESULTS)"
-	@$(CHECKS_MAKE) checks $(CHECKS_ECO_SETTINGS) CHECKS_TARGETS='$(CHECKS_ECO_TARGETS)'
+	@echo "checks-eco: the revised top in $(CHECKS_ECO_RESULTS) at $(CHECKS_GRADE) MHz"
+	@$(CHECKS_MAKE) checks $(call checks_revision,CHECKS_ECO,eco,$(CHECKS_GRADE)) CHECKS_TARGETS='$(CHECKS_ECO_TARGETS)'
+
+# Release 1.4, the second metal revision on release 1.3's routed top: every
+# check at 150 MHz, with the spares that both revisions used, and flat
+# timing at 137.5 MHz as well
+CHECKS_ECO2_RESULTS ?= $(GROUPER_BUILD)/orfs/results/ihp-sg13g2/grouper/eco2
+CHECKS_ECO2_CHAINS  ?= $(GROUPER_BUILD)/handoff_eco2/grouper_scan_chains.txt
+CHECKS_ECO2_USED    ?= $(CHECKS_ECO_RESULTS)/eco_spares.csv $(CHECKS_ECO2_RESULTS)/eco_spares.csv
+CHECKS_ECO2_ID      ?= 47524603
+CHECKS_ECO2_SIGNOFF ?=
+CHECKS_ECO2_IR      ?=
+CHECKS_ECO2_TARGETS ?= check-xprop-grouper-netlist check-scan-grouper check-chains-grouper check-spares-grouper \
+    check-timing-grouper check-skew-grouper check-utilization check-power-grouper check-clock-slew-grouper \
+    check-tap-current clock-gating-grouper
+CHECKS_ECO2_SPEC_TARGETS ?= check-timing-grouper check-skew-grouper check-clock-slew-grouper
+
+.PHONY: checks-eco2 checks-eco2-137.5
+checks-eco2:
+	@echo "checks-eco2: the revised top in $(CHECKS_ECO2_RESULTS) at 150 MHz"
+	@$(CHECKS_MAKE) checks $(call checks_revision,CHECKS_ECO2,eco2,150) CHECKS_TARGETS='$(CHECKS_ECO2_TARGETS)'
+
+checks-eco2-137.5:
+	@echo "checks-eco2-137.5: the revised top in $(CHECKS_ECO2_RESULTS) at 137.5 MHz"
+	@$(CHECKS_MAKE) checks $(call checks_revision,CHECKS_ECO2,eco2,137.5) CHECKS_TARGETS='$(CHECKS_ECO2_SPEC_TARGETS)'
+
+# The partition's checks at 150 MHz on its unchanged layout
+CHECKS_CANCELLER_150_TARGETS ?= check-timing check-skew check-clock-slew check-power
+
+.PHONY: checks-canceller-150
+checks-canceller-150:
+	@echo "checks-canceller-150: the partition in $(CANCELLER_RESULTS) at 150 MHz"
+	@$(CHECKS_MAKE) checks CHECKS_LEVELS=canceller CHECKS_GRADE=150 CHECKS_TARGETS='$(CHECKS_CANCELLER_150_TARGETS)'
 
 # Antennas in the top's merged GDS, by the kit's deck made strict: a diode
 # or a driver protects a gate on a layer only once that layer joins them.
@@ -372,4 +465,5 @@ check-antennas:
 
 clean: clean-checks
 clean-checks:
-	rm -rf $(CHECKS_BUILD) $(CHECKS_canceller_SPEF_DIR) $(CHECKS_grouper_SPEF_DIR) $(BUILD)/checks_eco $(GROUPER_BUILD)/spef_eco
+	rm -rf $(CHECKS_BUILD) $(CHECKS_canceller_SPEF_DIR) $(CHECKS_grouper_SPEF_DIR) $(BUILD)/checks_eco $(GROUPER_BUILD)/spef_eco \
+	    $(BUILD)/checks_eco2 $(GROUPER_BUILD)/spef_eco2

@@ -7,7 +7,8 @@ import re
 import sys
 
 
-SINGLE_KEYS = {"top", "mode", "corner", "sdc", "setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns"}
+SINGLE_KEYS = {"top", "mode", "corner", "sdc", "core_period_ns", "setup_wns_ns", "setup_tns_ns", "hold_wns_ns",
+               "hold_tns_ns"}
 SLACK_KEYS = ("setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns")
 ANNOTATION_KEYS = ("unannotated_drivers", "partially_unannotated_drivers")
 
@@ -34,6 +35,18 @@ def read_figures(path):
             else:
                 figures["unparsed"].append(f"{path}:{line_number}: {line.strip()}")
     return figures
+
+
+def read_failing(folder, session):
+    """The failing endpoints of a session by check, each as slack, start and
+    end, or None where the session wrote no list."""
+    failing = {}
+    for check in ("setup", "hold"):
+        path = os.path.join(folder, f"{session}.{check}.failing")
+        if os.path.exists(path):
+            with open(path) as handle:
+                failing[check] = [line.split() for line in handle if line.strip()]
+    return failing
 
 
 def number(text):
@@ -63,6 +76,7 @@ def load_sessions(folder, modes, corners, label):
             path = os.path.join(folder, f"{mode}_{corner}.figures")
             if os.path.exists(path):
                 sessions[(mode, corner)] = read_figures(path)
+                sessions[(mode, corner)]["failing"] = read_failing(folder, f"{mode}_{corner}")
             else:
                 missing.append(f"{mode}/{corner}")
     if missing:
@@ -99,6 +113,21 @@ def judge_parasitics(sessions, instances, scales):
     return failures
 
 
+def judge_grade(sessions, period, grade_modes):
+    """Each session of a mode that follows the grade ran at the grade's core
+    period."""
+    failures = 0
+    for (mode, corner), figures in sorted(sessions.items()):
+        if mode not in grade_modes:
+            continue
+        found = number(figures.get("core_period_ns"))
+        if found is None or abs(found - period) > 1e-4:
+            print(f"{mode}/{corner}: core clock period {figures.get('core_period_ns', 'not recorded')} ns, "
+                  f"the grade's is {period:.4f} ns")
+            failures += 1
+    return failures
+
+
 def judge_timing(sessions):
     failures = 0
     print(f"{'mode':<9}{'corner':<8}{'setup WNS':>11}{'setup TNS':>11}{'hold WNS':>11}{'hold TNS':>11}")
@@ -116,6 +145,23 @@ def judge_timing(sessions):
                 failures += 1
                 continue
             print(f"{mode}/{corner} {check} {number(path['slack_ns']):+.3f} ns: {path['from']} -> {path['to']}")
+
+    # Every failing endpoint, where a session has any
+    for (mode, corner), figures in sorted(sessions.items()):
+        for check in ("setup", "hold"):
+            worst = number(figures.get(f"{check}_wns_ns"))
+            listed = figures["failing"].get(check)
+            if worst is None or worst >= 0.0:
+                continue
+            if not listed:
+                print(f"{mode}/{corner} {check}: negative slack, but no list of failing endpoints")
+                failures += 1
+                continue
+            print(f"{mode}/{corner} {check}: {len(listed)} failing endpoints")
+            for words in listed[:20]:
+                print(f"    {number(words[0]):+.3f} ns: {' -> '.join(words[1:])}")
+            if len(listed) > 20:
+                print(f"    and {len(listed) - 20} more")
     return failures
 
 
@@ -198,6 +244,10 @@ def main():
                         help="capacitance unit of the SPEFs at each corner, as corner=scale")
     parser.add_argument("--memory-pins", nargs="*", default=[],
                         help="memory clock pins that each clock must reach, as clock=count")
+    parser.add_argument("--grade", default="", help="the core clock's grade in MHz, for the report")
+    parser.add_argument("--period-ns", type=float, help="the grade's core period, which the sessions of "
+                        "--grade-modes must have run at")
+    parser.add_argument("--grade-modes", default="func capture bist", help="modes whose core clock follows the grade")
     args = parser.parse_args()
 
     name = {"timing": "TIMING", "skew": "SKEW", "clock-slew": "CLOCK_SLEW"}[args.what]
@@ -219,6 +269,10 @@ def main():
     sessions, missing = load_sessions(args.figures, modes, corners, label)
     print(f"{label}: {len(sessions)} sessions from {args.figures}")
     failures = judge_unparsed(sessions)
+    if args.period_ns is not None:
+        grade = f"grade {args.grade} MHz, " if args.grade else ""
+        print(f"{label}: {grade}core period {args.period_ns:.4f} ns in {args.grade_modes}")
+        failures += judge_grade(sessions, args.period_ns, args.grade_modes.split())
     if args.what == "timing":
         scales = {}
         for item in args.scales.split():

@@ -5,7 +5,9 @@ set mode   $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out    $::env(FLAT_OUT)
 file mkdir $out
-set name ${mode}_$corner
+# The constraints are read at global level and set variables of their own
+# (name among them), so the session is named by a variable that they do not set
+set session ${mode}_$corner
 puts "flat_timing: $top, mode $mode, corner $corner"
 
 # Read this corner's libraries alone, as sign-off does
@@ -47,8 +49,8 @@ set_propagated_clock [all_clocks]
 # Count the drivers without parasitics, apart from those whose net has no
 # load, which repair leaves behind and the router never wires. A name that
 # is not found counts as loaded.
-report_parasitic_annotation -report_unannotated > $out/$name.annotation.rpt
-set handle [open $out/$name.annotation.rpt]
+report_parasitic_annotation -report_unannotated > $out/$session.annotation.rpt
+set handle [open $out/$session.annotation.rpt]
 set annotation {}
 set kind ""
 while {[gets $handle line] >= 0} {
@@ -77,15 +79,27 @@ while {[gets $handle line] >= 0} {
 close $handle
 
 # Report slack and the worst paths
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $out/$name.setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $out/$name.hold.rpt
-check_setup -verbose > $out/$name.check_setup.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $out/$session.setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $out/$session.hold.rpt
+check_setup -verbose > $out/$session.check_setup.rpt
 
-set figures [open $out/$name.figures w]
+# List every failing endpoint, with its worst path's start
+foreach {check side} {setup max hold min} {
+    set handle [open $out/$session.$check.failing w]
+    foreach path [find_timing_paths -path_delay $side -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1 \
+                      -sort_by_slack] {
+        puts $handle [format "%.4f %s %s" [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+                          [get_full_name [get_property $path endpoint]]]
+    }
+    close $handle
+}
+
+set figures [open $out/$session.figures w]
 puts $figures "top $top"
 puts $figures "mode $mode"
 puts $figures "corner $corner"
 puts $figures "sdc $::env(FLAT_SDC)"
+puts $figures "core_period_ns [format %.4f [get_property [get_clocks clk] period]]"
 foreach entry $parasitics {
     puts $figures "parasitics [join $entry]"
 }
@@ -168,4 +182,4 @@ foreach clock [all_clocks] {
     puts $figures [format "clock_slew %s pins %d max_ns %.4f at %s" $clock_name $count $worst $worst_pin]
 }
 close $figures
-puts "flat_timing: [exec cat $out/$name.figures]"
+puts "flat_timing: [exec cat $out/$session.figures]"

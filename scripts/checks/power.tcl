@@ -1,10 +1,12 @@
 # Power of one workload on the final netlist
 
 set top  $::env(POWER_TOP)
-set name $::env(POWER_NAME)
+# The constraints are read at global level and set variables of their own
+# (name among them), so the workload is named by a variable that they do not set
+set workload $::env(POWER_NAME)
 set out  $::env(POWER_OUT)
 file mkdir $out
-puts "power: $top, workload $name"
+puts "power: $top, workload $workload"
 
 # Read the typical corner and link the levels
 foreach lib $::env(POWER_LIBS) {
@@ -34,8 +36,8 @@ set end   [expr {round($::env(POWER_TO_NS) * 1000)}]
 puts "power: activity of $::env(POWER_SCOPE) from $::env(POWER_FROM_NS) to $::env(POWER_TO_NS) ns"
 read_vcd -scope $::env(POWER_SCOPE) -nets -begin_time $begin -end_time $end $::env(POWER_VCD)
 
-report_activity_annotation > $out/$name.annotation.rpt
-report_power -digits 5 > $out/$name.power.rpt
-report_power -digits 5 -format json > $out/$name.power.json
-puts "power: [exec cat $out/$name.annotation.rpt]"
-puts "power: [exec cat $out/$name.power.rpt]"
+report_activity_annotation > $out/$workload.annotation.rpt
+report_power -digits 5 > $out/$workload.power.rpt
+report_power -digits 5 -format json > $out/$workload.power.json
+puts "power: [exec cat $out/$workload.annotation.rpt]"
+puts "power: [exec cat $out/$workload.power.rpt]"

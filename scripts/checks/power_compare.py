@@ -5,6 +5,7 @@ sign-off power run to the heavier one."""
 import argparse
 import json
 import os
+import re
 import sys
 import tomllib
 
@@ -38,14 +39,71 @@ def read_annotation(path):
     return counts
 
 
-def signoff_power_run(config):
+def read_config(config):
+    """A sign-off configuration with the files that it includes, each read
+    once. Included files add up and never override one another, so their
+    tables are merged and their lists joined."""
+    def merge(into, settings):
+        for key, value in settings.items():
+            if isinstance(value, dict) and isinstance(into.get(key), dict):
+                merge(into[key], value)
+            elif isinstance(value, list) and isinstance(into.get(key), list):
+                into[key] = into[key] + value
+            else:
+                into.setdefault(key, value)
+
+    merged = {}
+    pending = [config]
+    seen = set()
+    while pending:
+        path = pending.pop(0)
+        if path in seen:
+            continue
+        seen.add(path)
+        with open(path, "rb") as handle:
+            settings = tomllib.load(handle)
+        included = settings.pop("include", [])
+        pending += [included] if isinstance(included, str) else included
+        merge(merged, settings)
+    return merged
+
+
+def signoff_power_run(settings):
     """The bench run that the sign-off configuration takes for power."""
-    with open(config, "rb") as handle:
-        settings = tomllib.load(handle)
     named = settings.get("power", {}).get("workload")
     if named:
         return named, "set under [power]"
     return "test=workload", "the default, the run named after the workload"
+
+
+def grade_problems(config, settings, period, grade_modes, logs):
+    """Where the configuration's modes, its design's core clock or a bench
+    run do not take the grade's core period."""
+    problems = []
+    for mode in settings.get("mode", []):
+        if mode.get("name") not in grade_modes:
+            continue
+        value = mode.get("vars", {}).get("CORE_PERIOD_NS")
+        if value is None or abs(float(value) - period) > 1e-4:
+            problems.append(f"{config}: mode {mode.get('name')} takes CORE_PERIOD_NS {value}, "
+                            f"the grade's is {period:.4f} ns")
+    named = sorted(mode.get("name") for mode in settings.get("mode", []) if mode.get("name") in grade_modes)
+    if named != sorted(grade_modes):
+        problems.append(f"{config}: gives the modes {' '.join(named) or 'none'}, expected {' '.join(sorted(grade_modes))}")
+    design = settings.get("design")
+    if design is None or not os.path.exists(design):
+        problems.append(f"{config}: no design file {design}")
+    else:
+        with open(design) as handle:
+            clocks = {clock.get("port"): clock.get("period_ns") for clock in json.load(handle).get("clocks", [])}
+        if clocks.get("clk") is None or abs(float(clocks["clk"]) - period) > 1e-4:
+            problems.append(f"{design}: clk period {clocks.get('clk')} ns, the grade's is {period:.4f} ns")
+    pattern = re.compile(rf"^run \S+, .*clk {re.escape(f'{period:.4f}')} ns$")
+    for log in logs:
+        with open(log) as handle:
+            if not any(pattern.match(line.strip()) for line in handle):
+                problems.append(f"{log}: the bench did not run at {period:.4f} ns")
+    return problems
 
 
 def main():
@@ -53,8 +111,19 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--folder", required=True, help="folder of the runs' logs and power reports")
     parser.add_argument("--workloads", nargs="+", required=True, help="bench tests, as +test= takes them")
-    parser.add_argument("--signoff", required=True, help="the level's sign-off configuration")
+    parser.add_argument("--signoff", required=True, help="the level's sign-off configuration at the grade")
+    parser.add_argument("--period-ns", type=float, help="the grade's core period, at which the bench runs and the "
+                        "configuration's modes must take")
+    parser.add_argument("--grade-modes", nargs="+", default=["func", "capture", "bist"],
+                        help="modes whose core clock follows the grade")
     args = parser.parse_args()
+
+    try:
+        settings = read_config(args.signoff)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        print(f"power/{args.level}: cannot read the sign-off configuration: {error}")
+        print(f"POWER FAIL: {args.level}")
+        return 1
 
     rows = []
     failures = []
@@ -91,10 +160,17 @@ def main():
         lighter = min(rows, key=lambda row: row[2]["total"])
         print(f"power/{args.level}: {heavier[0]} is the heavier, {1e3 * heavier[2]['total']:.2f} mW against "
               f"{1e3 * lighter[2]['total']:.2f} mW ({heavier[2]['total'] / lighter[2]['total']:.2f} times)")
-        run, source = signoff_power_run(args.signoff)
+        run, source = signoff_power_run(settings)
         print(f"power/{args.level}: sign-off takes its power from '{run}' ({source}) in {args.signoff}")
         if f"test={heavier[0]}" not in run.split():
             failures.append(f"sign-off's power run '{run}' is not the heavier workload, test={heavier[0]}")
+
+    if args.period_ns is not None:
+        logs = [os.path.join(args.folder, workload + ".log") for workload in args.workloads]
+        logs = [log for log in logs if os.path.exists(log)]
+        print(f"power/{args.level}: core period {args.period_ns:.4f} ns, in the bench runs and in "
+              f"{' '.join(args.grade_modes)} of {args.signoff}")
+        failures += grade_problems(args.signoff, settings, args.period_ns, args.grade_modes, logs)
 
     for failure in failures:
         print(f"power/{args.level}: {failure}")

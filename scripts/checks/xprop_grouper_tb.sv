@@ -202,10 +202,14 @@ module xprop_grouper_tb;
   initial begin
     int seed;
     logic [31:0] rdata;
+    logic [31:0] expected_id;
+    logic [31:0] read_id;
+    bit check_id;
     logic [63:0] status;
     logic tdo;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    check_id = $value$plusargs("id=%h", expected_id);
     void'($urandom(seed));
     $display("xprop: top level, seed %0d", seed);
 
@@ -226,7 +230,8 @@ module xprop_grouper_tb;
 
     // Registers, streams and a TAP status read
     read_register(12'h000, rdata);
-    $display("[%0t] xprop: ID reads 0x%08h", $time, rdata);
+    read_id = rdata;
+    $display("[%0t] xprop: ID reads 0x%08h", $time, read_id);
     write_register(12'h001, 32'h0000_000F);
     write_register(12'h003, 32'h0000_3333);
     read_register(12'h003, rdata);
@@ -276,8 +281,12 @@ module xprop_grouper_tb;
     core_cycles(20);
 
     $display("xprop: %0d samples, %0d valid bins, %0d acknowledges, %0d unknown", checked, valid_bins, acks, unknown);
+    if (check_id)
+      $display("xprop: ID 0x%08h expected", expected_id);
     if (valid_bins < 2000 || acks < 10)
       $display("XPROP FAIL: the run did not reach its traffic (%0d bins, %0d acknowledges)", valid_bins, acks);
+    else if (check_id && read_id !== expected_id)
+      $display("XPROP FAIL: ID reads 0x%08h, the revision's is 0x%08h", read_id, expected_id);
     else if (unknown != 0)
       $display("XPROP FAIL: %0d unknown values on the outputs after reset", unknown);
     else
