@@ -40,10 +40,11 @@ define compare_views
 	@grep -h "^compare_views: PASS" $(4)/model_$(2).log
 endef
 
-# write_standalone_sdc(level, mode, file): the mode's constraints with every
-# budget resolved on the routed database
+# write_standalone_sdc(level, mode, file, grade): the mode's constraints at
+# the core clock's grade with every budget resolved on the routed database
 define write_standalone_sdc
 	$(call handoff_session,flow/scripts/write_standalone_sdc.tcl,$(HANDOFF_LOGS)/$(notdir $(3)).log, \
+	    $(call grade_env,$(4)) \
 	    SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_FILE=$(3) SDC_SOURCE=$(abspath constraints/$(1)/$(2).sdc) \
 	    PLATFORM_DIR=$(PLATFORM_DIR) STAGE_ODB=$(HANDOFF_$(1)_RESULTS)/6_final.odb SDC_SPEF=$(HANDOFF_$(1)_SPEF) \
 	    SDC_SLOW_LIBS='$(HANDOFF_LIBS_slow) $(HANDOFF_$(1)_MACRO_LIBS_slow)' \
@@ -51,10 +52,13 @@ define write_standalone_sdc
 	@grep -h "^write_standalone_sdc: [^ ]*\.sdc, " $(HANDOFF_LOGS)/$(notdir $(3)).log
 endef
 
-# compare_sdc(level, mode, standalone file, out): worst slacks under the
-# project's constraints and under the standalone file, both corners loaded
+# compare_sdc(level, mode, standalone file, out, grade): worst slacks under
+# the project's constraints at the grade and under the standalone file, both
+# corners loaded. The standalone side runs without the grade's variables,
+# since its file must stand alone.
 define compare_sdc
 	$(call handoff_session,flow/scripts/compare_sdc.tcl,$(4)/$(1)_$(2)_project.log, \
+	    $(call grade_env,$(5)) \
 	    SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_SIDE=project SDC_DIR=$(4) SDC_SOURCE=$(abspath constraints/$(1)/$(2).sdc) \
 	    PLATFORM_DIR=$(PLATFORM_DIR) STAGE_ODB=$(HANDOFF_$(1)_RESULTS)/6_final.odb SDC_SPEF=$(HANDOFF_$(1)_SPEF) \
 	    SDC_SLOW_LIBS='$(HANDOFF_LIBS_slow) $(HANDOFF_$(1)_MACRO_LIBS_slow)' \
