@@ -85,10 +85,10 @@ tap-current:
 # Hand-off views of both levels for chip integration: for each level its
 # GDS, its netlists for timing and for LVS (the second with supplies, both
 # without fill cells), its SPEF at both extraction corners, standalone
-# constraints of every mode, its scan chain definition, its spare cell
-# table, and its abstract and timing views at each corner; then the
-# interface and integration
-# documents. Every file is written by the flow from the routed databases.
+# constraints of every mode at each grade of the core clock, its scan chain
+# definition, its spare cell table, and its abstract and timing views at
+# each corner; then the interface and integration documents. Every file is
+# written by the flow from the routed databases.
 HANDOFF          = $(BUILD)/handoff
 HANDOFF_LOGS     = $(BUILD)/handoff_logs
 HANDOFF_READBACK = $(BUILD)/handoff_readback
@@ -96,6 +96,14 @@ HANDOFF_THREADS := 4
 HANDOFF_LEVELS  := canceller grouper
 HANDOFF_MODES   := func shift capture bist
 HANDOFF_CORNERS := slow typ fast
+
+# Standalone constraints of each grade: <level>_<mode>.sdc at the
+# specification's grade and <level>_<mode>_<grade>.sdc at the others. Scan
+# shift keeps its own clocks at every grade, and its files are written per
+# grade all the same, so that each grade has a whole set.
+HANDOFF_GRADES  := $(GRADES)
+handoff_sdc = $(HANDOFF)/$(1)/$(1)_$(2)$(call grade_suffix,$(3)).sdc
+handoff_compare_sdc = $(call compare_sdc,$(1),$(2),$(call handoff_sdc,$(1),$(2),$(3)),$(HANDOFF_READBACK)/sdc/$(3),$(3))
 
 # The timing views and their comparison with flat timing take each corner
 # at sign-off's RC: the nominal extraction with its capacitance scaled
@@ -157,21 +165,43 @@ handoff: $(HANDOFF_VIEW_TARGETS)
 	$(call write_netlists,grouper,$(HANDOFF)/grouper/grouper.v,$(HANDOFF)/grouper/grouper_lvs.v)
 	$(call handoff_scan_chains,canceller,$(HANDOFF)/canceller/canceller_scan_chains.txt,)
 	$(call handoff_scan_chains,grouper,$(HANDOFF)/grouper/grouper_scan_chains.txt,$(HANDOFF)/canceller/canceller_scan_chains.txt)
-	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
-	    $(call write_standalone_sdc,$(level),$(mode),$(HANDOFF)/$(level)/$(level)_$(mode).sdc)$(newline)))
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	    $(call write_standalone_sdc,$(level),$(mode),$(call handoff_sdc,$(level),$(mode),$(grade)),$(grade))$(newline))))
 	@cp doc/interface.rst $(wildcard doc/integration.rst) $(HANDOFF)/
 	@find $(HANDOFF) -type f | sort | xargs ls -l
 
-# Hand-off of release 1.3: the revised top's files in place of release 1.2's
-# top, with the partition's files of release 1.2, and their read-back
-.PHONY: handoff-eco
-handoff-eco: gds-grouper-eco
-	@$(MAKE) --no-print-directory handoff-readback HANDOFF=$(BUILD)/handoff_eco HANDOFF_LOGS=$(BUILD)/handoff_eco_logs \
-	    HANDOFF_READBACK=$(BUILD)/handoff_eco_readback HANDOFF_grouper_RESULTS=$(GROUPER_ECO_RESULTS) \
-	    HANDOFF_grouper_SPEF=$(GROUPER_ECO_RESULTS)/6_final.spef HANDOFF_grouper_VIEWS=$(GROUPER_ECO_WORK)/views \
-	    HANDOFF_grouper_SPEF_DIR=$(GROUPER_ECO_SPEF_DIR) HANDOFF_grouper_SPARES_USED=$(GROUPER_ECO_RESULTS)/eco_spares.csv \
-	    HANDOFF_VIEW_TARGETS=views-grouper-eco HANDOFF_EXTRACT_TARGETS="extract-canceller extract-grouper" \
-	    CHECKS_grouper_DEF=$(GROUPER_ECO_RESULTS)/6_final.def CHECKS_grouper_SPEF_DIR=$(GROUPER_ECO_SPEF_DIR)
+# Hand-off of a metal revision of the top: the revised top's files in place
+# of release 1.2's top, with the partition's files of release 1.2, and their
+# read-back. handoff_revision(revision) gives the settings from the
+# revision's results folder, its work folder with the views, its layout and
+# views targets, and the lists of used spares of every revision up to it.
+handoff_revision = HANDOFF=$(BUILD)/handoff_$(1) HANDOFF_LOGS=$(BUILD)/handoff_$(1)_logs \
+    HANDOFF_READBACK=$(BUILD)/handoff_$(1)_readback HANDOFF_grouper_RESULTS=$(HANDOFF_$(1)_RESULTS) \
+    HANDOFF_grouper_SPEF=$(HANDOFF_$(1)_RESULTS)/6_final.spef HANDOFF_grouper_VIEWS=$(HANDOFF_$(1)_WORK)/views \
+    HANDOFF_grouper_SPEF_DIR=$(GROUPER_BUILD)/spef_$(1) HANDOFF_grouper_SPARES_USED='$(HANDOFF_$(1)_USED)' \
+    HANDOFF_VIEW_TARGETS='$(HANDOFF_$(1)_VIEWS)' HANDOFF_EXTRACT_TARGETS="extract-canceller extract-grouper" \
+    CHECKS_grouper_DEF=$(HANDOFF_$(1)_RESULTS)/6_final.def CHECKS_grouper_SPEF_DIR=$(GROUPER_BUILD)/spef_$(1)
+
+# Release 1.3
+HANDOFF_eco_RESULTS ?= $(GROUPER_ECO_RESULTS)
+HANDOFF_eco_WORK    ?= $(GROUPER_ECO_WORK)
+HANDOFF_eco_USED    ?= $(HANDOFF_eco_RESULTS)/eco_spares.csv
+HANDOFF_eco_LAYOUT  ?= gds-grouper-eco
+HANDOFF_eco_VIEWS   ?= views-grouper-eco
+
+# Release 1.4, whose spare table marks the spares of both revisions
+HANDOFF_eco2_RESULTS ?= $(GROUPER_BUILD)/orfs/results/ihp-sg13g2/grouper/eco2
+HANDOFF_eco2_WORK    ?= $(GROUPER_BUILD)/eco2
+HANDOFF_eco2_USED    ?= $(HANDOFF_eco_USED) $(HANDOFF_eco2_RESULTS)/eco_spares.csv
+HANDOFF_eco2_LAYOUT  ?= gds-grouper-eco2
+HANDOFF_eco2_VIEWS   ?= views-grouper-eco2
+
+.PHONY: handoff-eco handoff-eco2
+handoff-eco: $(HANDOFF_eco_LAYOUT)
+	@$(MAKE) --no-print-directory handoff-readback $(call handoff_revision,eco)
+
+handoff-eco2: $(HANDOFF_eco2_LAYOUT)
+	@$(MAKE) --no-print-directory handoff-readback $(call handoff_revision,eco2)
 
 # Read every handed-off file back in the tool that will use it: the
 # abstracts placed as blocks, with their pins' antenna figures as the
@@ -265,13 +295,18 @@ handoff-readback-views:
 	    $(call compare_views,$(level),$(corner),$(HANDOFF)/$(level)/$(level)_$(corner).lib,$(HANDOFF_READBACK)/views/$(level))$(newline)))
 	@cat $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_READBACK)/views/$(level)/compare_$(corner).txt))
 
+# Each grade's standalone files against the project's constraints at that
+# grade
 handoff-readback-sdc:
-	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
-	    $(call compare_sdc,$(level),$(mode),$(HANDOFF)/$(level)/$(level)_$(mode).sdc,$(HANDOFF_READBACK)/sdc)$(newline)))
-	@echo "Worst slacks in ns under the project's constraints and under the standalone files:"
-	@printf '%-10s %-8s  %-21s  %-21s  %-21s  %-21s\n' level mode "setup, slow" "setup, fast" "hold, slow" "hold, fast"
-	@printf '%-19s%s\n' "" "$(foreach block,1 2 3 4,     project standalone)"
-	@cat $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_READBACK)/sdc/$(level)_$(mode).row))
+	$(foreach grade,$(HANDOFF_GRADES),@echo "compare_sdc: $(grade) MHz"$(newline)$(foreach level,$(HANDOFF_LEVELS),\
+	    $(foreach mode,$(HANDOFF_MODES),$(call handoff_compare_sdc,$(level),$(mode),$(grade))$(newline))))
+	@for grade in $(HANDOFF_GRADES); do \
+	    echo "Worst slacks in ns at $$grade MHz under the project's constraints and under the standalone files:"; \
+	    printf '%-10s %-8s  %-21s  %-21s  %-21s  %-21s\n' level mode "setup, slow" "setup, fast" "hold, slow" "hold, fast"; \
+	    printf '%-19s%s\n' "" "$(foreach block,1 2 3 4,     project standalone)"; \
+	    for row in $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode))); do \
+	        cat $(HANDOFF_READBACK)/sdc/$$grade/$$row.row || exit 1; done; \
+	done
 
 # A line break, which puts each call of a foreach on a recipe line of its own
 define newline

@@ -72,7 +72,7 @@ def read_used_lists(paths):
     have rewired it."""
     used = {}
     by_list = []
-    for path in paths:
+    for path in dict.fromkeys(paths):
         rows = read_used(path)
         for name, row in rows.items():
             if name in used and used[name] != row:
