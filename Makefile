@@ -51,14 +51,14 @@ ci: tools-present ci-function ci-eco ci-flow ci-early ci-floorplan
 # 1.2's top, release 1.3's metal revision of it and release 1.4's second
 # revision to GDS, then the sign-off command on the partition and on the
 # second revision at each grade, partition first, then the project's own
-# checks on the routed partition at both grades and on the second revision,
-# with its tap currents. Each step runs to its verdict, and the target fails
+# checks on the routed partition at both grades and on the second revision
+# at 150 MHz, with its tap currents, and its flat timing at 137.5 MHz. Each step runs to its verdict, and the target fails
 # if any of them failed.
 signoff:
 	$(MAKE) --no-print-directory gds-canceller gds-grouper gds-grouper-eco gds-grouper-eco2 eco2-sources synth-eco2
 	@failed=""; \
 	for target in signoff-canceller signoff-canceller-150 signoff-grouper-eco2 signoff-grouper-eco2-150 \
-	    "checks CHECKS_LEVELS=canceller" checks-canceller-150 checks-eco2; do \
+	    "checks CHECKS_LEVELS=canceller" checks-canceller-150 checks-eco2 checks-eco2-137.5; do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $${target%% *}"; \
 	done; \

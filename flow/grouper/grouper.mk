@@ -482,6 +482,18 @@ views-grouper-eco: $(GB)/eco_gds.done
 	$(call write_macro_views,GROUPER_ECO_VIEWS,6_final,slow,$(GROUPER_ECO_RESULTS)/6_final.spef,$(GROUPER_LAYOUT_SYNTH_LIBS))
 	@ls -l $(GROUPER_ECO_WORK)/views/*.lib $(GROUPER_ECO_WORK)/views/*.lef
 
+# Views of the second revision, in its variant's folder
+GROUPER_ECO2_VIEWS_BUILD    = $(GROUPER_ECO2_WORK)
+GROUPER_ECO2_VIEWS_RESULTS  = $(GROUPER_ECO2_RESULTS)
+GROUPER_ECO2_VIEWS_VIEW_SDC = $(GROUPER_VIEW_SDC)
+GROUPER_ECO2_VIEWS_TOP      = $(GROUPER_TOP)
+.PHONY: views-grouper-eco2
+views-grouper-eco2: $(GB)/eco2_gds.done
+	$(call write_macro_views,GROUPER_ECO2_VIEWS,6_final,fast,$(GROUPER_ECO2_RESULTS)/6_final.spef,$(GROUPER_LAYOUT_FAST_LIBS))
+	$(call write_macro_views,GROUPER_ECO2_VIEWS,6_final,typ,$(GROUPER_ECO2_RESULTS)/6_final.spef,$(GROUPER_LAYOUT_TYP_LIBS))
+	$(call write_macro_views,GROUPER_ECO2_VIEWS,6_final,slow,$(GROUPER_ECO2_RESULTS)/6_final.spef,$(GROUPER_LAYOUT_SYNTH_LIBS))
+	@ls -l $(GROUPER_ECO2_WORK)/views/*.lib $(GROUPER_ECO2_WORK)/views/*.lef
+
 clean: clean-grouper
 clean-grouper:
 	rm -rf $(GB)/synth $(GB)/orfs $(GB)/logs $(GB)/keys $(GB)/reports $(GB)/handoff $(GB)/views $(GB)/*.done \
