@@ -52,8 +52,8 @@ ci: tools-present ci-function ci-eco ci-flow ci-early ci-floorplan
 # revision to GDS, then the sign-off command on the partition and on the
 # second revision at each grade, partition first, then the project's own
 # checks on the routed partition at both grades and on the second revision
-# at 150 MHz, with its tap currents, and its flat timing at 137.5 MHz. Each step runs to its verdict, and the target fails
-# if any of them failed.
+# at 150 MHz, with its tap currents, and its flat timing at 137.5 MHz. Each
+# step runs to its verdict, and the target fails if any of them failed.
 signoff:
 	$(MAKE) --no-print-directory gds-canceller gds-grouper gds-grouper-eco gds-grouper-eco2 eco2-sources synth-eco2
 	@failed=""; \
