@@ -124,6 +124,40 @@ ports keep +1.305 ns and not 1.4 ns (``u_integrator3.bin_index[7]`` to
 ``scan_out[29]``), and the partition's ``scan_out`` paths lose 0.303 ns as
 half-cycle paths and become its worst class.
 
+Sign-off timing of the released layouts
+---------------------------------------
+
+The sign-off command timed the same layouts hierarchically, the top with
+the partition's Liberty views, with ``--only timing`` in folders of their
+own (runs ``r13t_canceller``, ``r13t_canceller_150``,
+``r13t_canceller_150_budget28``, ``r13t_grouper_eco2`` and
+``r13t_grouper_eco2_150``; the top's runs used the release 1.4
+configurations with release 1.3's results, views and design file in their
+place). Worst slack in ns over every mode, setup at the slow corner and hold
+at the fast one:
+
+=========  ======  ================  =======  ======================================================
+Level      Grade   ``scan_in``       Setup    Worst setup endpoint
+                   budget
+=========  ======  ================  =======  ======================================================
+partition  137.5   2.8 ns            +0.135   ``scan_in[0]`` to ``u_clean_path.out_im[7]`` ``SCD``
+partition  150     2.8 ns            -0.168   the same; 8 endpoints miss, the first flop of each segment
+partition  150     2.5 ns            +0.080   ``scan_out[6]`` from ``scan_lockup_6_end``; ``scan_in`` +0.132
+top        137.5                     +0.554   a partition's ``scan_out[4]`` into ``u_collar_resid0.read_data[23]`` ``SCD``
+top        150                       -0.034   the three reads above (-0.034, -0.015 and -0.002 ns, 3 endpoints)
+=========  ======  ================  =======  ======================================================
+
+Hold is +0.048 ns in the partition and +0.105 ns at the top at both
+grades. The partition's full-cycle memory reads keep +0.138 ns at 150 MHz
+in this timing (+0.744 ns at 137.5 MHz), as the plan has it, and the top's
+two half-cycle scan hops keep +0.251 and +0.263 ns. The partition's
+``scan_in`` class is -0.168 ns at 150 MHz with 2.8 ns, as the plan has it,
+and +0.132 ns with 2.5 ns. Every other timing check of these runs passed,
+but the top's two runs also failed ``exceptions``: the constraints were
+edited while they ran (commit 24c0aa1 added three lines above the
+exceptions), so the check read the comments of other lines. The release's
+own sign-off runs pass it.
+
 Not checked here
 ----------------
 
