@@ -104,7 +104,7 @@ define metal_eco
 	@rm -rf $($(1)_WORK) && mkdir -p $($(1)_WORK) $($(1)_RESULTS)
 	@echo "metal eco: connections on $($(1)_START_RESULTS)/6_final.odb"
 	@ECO_INPUT_ODB=$($(1)_START_RESULTS)/6_final.odb ECO_SPARES=$($(1)_SPARE_TABLE) \
-	ECO_START_SPARES=$($(1)_START_SPARES) \
+	ECO_START_SPARES=$($(1)_START_SPARES) ECO_HELD_LAYERS='$($(1)_HELD_LAYERS)' \
 	SPARE_REGIONS='$($(1)_SPARE_REGIONS)' SPARE_TIE_CELL=$($(1)_SPARE_TIE_CELL) \
 	ECO_LIST_DIR=$($(1)_WORK) ECO_PATCH_DEF=$($(1)_WORK)/patched.def \
 	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) $($(1)_CONNECT_TCL) > $($(1)_WORK)/connect.log 2>&1 \
