@@ -16,9 +16,12 @@ set register_clock CLK
 set delayed_net eco_read_data_28_clk
 
 # The kit's fanout limit, which binds clock nets too, and the layers that the
-# revision holds as they were
-set max_loads 8
+# revision holds as they were, unless the variant gives them
+set max_loads [expr {[info exists ::env(ECO_MAX_LOADS)] ? $::env(ECO_MAX_LOADS) : 8}]
 set held_layers {Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
+if {[info exists ::env(ECO_HELD_LAYERS)] && $::env(ECO_HELD_LAYERS) != ""} {
+    set held_layers $::env(ECO_HELD_LAYERS)
+}
 
 set out $::env(ECO_LIST_DIR)
 file mkdir $out
