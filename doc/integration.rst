@@ -107,6 +107,20 @@ VSS   north         505.04, 1,525.04, 2,545.04  29.0, 29.3, 28.5
 VSS   south         585.04, 1,710.04, 2,805.04  30.5, 27.7, 24.9
 ====  ============  ==========================  ============================
 
+At the 150 MHz grade (release 1.4) the block draws 222 mW at the same
+workload, 185.0 mA on each rail, and the drop inside it is 0.42% on VDD
+and 0.48% on VSS (run ``release_1_4``). Size the chip grid for the grade
+that the chip runs:
+
+====  ============  ==========================  ============================
+Rail  Edge          Tap centres, x (um)         Current at 150 MHz (mA)
+====  ============  ==========================  ============================
+VDD   north         540.04, 1,560.04, 2,580.04  26.4, 26.3, 22.5
+VDD   south         550.04, 1,675.04, 2,770.04  36.2, 38.1, 35.9
+VSS   north         505.04, 1,525.04, 2,545.04  31.6, 32.0, 31.1
+VSS   south         585.04, 1,710.04, 2,805.04  33.3, 30.2, 27.2
+====  ============  ==========================  ============================
+
 Keep-out
 --------
 

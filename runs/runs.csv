@@ -113,3 +113,20 @@ release_1_3,2026-12-25,7acedc8,canceller,sign-off (make signoff on a clean clone
 release_1_3,2026-12-25,7acedc8,grouper,sign-off of the metal revision (make signoff on a clean clone),0.554,0.000,0.105,,0,20991,344896,
 release_1_3_bars,2026-12-25,92c589d,canceller,sign-off at the release bars (make signoff on a clean clone),0.135,0.000,0.048,1,0,19775,311362,52.4
 release_1_3_bars,2026-12-25,92c589d,grouper,sign-off of the metal revision at the release bars (make signoff on a clean clone),0.554,0.000,0.105,,0,20991,344896,
+r13t_canceller,2026-12-25,3a54d7a,canceller,sign-off timing of release 1.2's partition at 137.5 MHz (--only timing),0.135,0.000,0.048,,,,,
+r13t_canceller_150,2026-12-25,3a54d7a,canceller,"sign-off timing of release 1.2's partition at 150 MHz, scan_in budget 2.5 ns (--only timing)",0.080,0.000,0.048,,,,,
+r13t_canceller_150_budget28,2026-12-25,e67a5be,canceller,"sign-off timing of release 1.2's partition at 150 MHz, scan_in budget 2.8 ns (--only timing)",-0.168,-1.210,0.048,,,,,
+r13t_grouper_eco2,2026-12-25,3a54d7a,grouper,sign-off timing of release 1.3's top at 137.5 MHz (--only timing),0.554,0.000,0.105,,,,,
+r13t_grouper_eco2_150,2026-12-25,3a54d7a,grouper,sign-off timing of release 1.3's top at 150 MHz (--only timing),-0.034,-0.051,0.105,,,,,
+grade150_flat_r13,2026-12-25,b5ebe08,grouper,flat timing of release 1.3's layouts at 150 MHz,-0.062,-0.092,0.051,,,,,
+grade137_flat_r13,2026-12-25,b5ebe08,grouper,flat timing of release 1.3's layouts at 137.5 MHz,0.543,0.000,0.051,,,,,
+metal_eco2_a,2026-12-25,687e408,grouper,"metal ECO stage eco2, paths at the changed clock pins at 150 MHz (flow timing)",0.093,0.000,0.131,,0,,,
+early_grouper_eco2,2026-12-25,028e0ac,grouper,"early sign-off of the second revision at 137.5 MHz (--only logic,function), all PASS",,,,,,,,
+early_grouper_eco2_150,2026-12-25,028e0ac,grouper,"early sign-off of the second revision at 150 MHz (--only logic,function), all PASS",,,,,,,,
+t_grouper_eco2_150,2026-12-25,0f25496,grouper,sign-off timing of the second revision at 150 MHz (--only timing),0.024,0.000,0.105,,,,,
+canceller_release_1_4,2026-12-25,028e0ac,canceller,sign-off at 137.5 MHz in the checkout (29 checks with lock),0.135,0.000,0.048,1,0,19775,311362,52.4
+canceller_150_release_1_4,2026-12-25,535b36d,canceller,sign-off at 150 MHz in the checkout (29 checks with lock),0.080,0.000,0.048,1,0,19775,311362,52.4
+release_1_4,2026-12-25,857a448,canceller,sign-off at 137.5 MHz (make signoff on a clean clone),0.135,0.000,0.048,1,0,19775,311362,52.4
+release_1_4,2026-12-25,857a448,canceller,sign-off at 150 MHz (make signoff on a clean clone),0.080,0.000,0.048,1,0,19775,311362,52.4
+release_1_4,2026-12-25,857a448,grouper,sign-off of the second metal revision at 137.5 MHz (make signoff on a clean clone),0.554,0.000,0.105,,0,20991,344896,
+release_1_4,2026-12-25,857a448,grouper,sign-off of the second metal revision at 150 MHz (make signoff on a clean clone),0.024,0.000,0.105,,0,20991,344896,
