@@ -35,8 +35,9 @@ revision on release 1.3's routed top: `u_mem_resid1`'s read clock moves
 ahead of its leaf buffer, the collar register of `u_mem_resid3`'s bit 28
 is clocked through a spare buffer, and `ID` turns to 0x47524603. Seven nets
 are routed again in Metal1 to Metal4 (runs/metal_eco2.rst). Release 1.4 is
-built from the sources of commit 857a448. It is released as commit 0ac6805, and its figures come from one `make
-signoff SIGNOFF_ARGS=--record` on a clean clone of 857a448 (run
+built from the sources of commit 857a448 and released as commit 0ac6805.
+Its figures come from one `make signoff SIGNOFF_ARGS=--record` on a clean
+clone of 857a448 (run
 `release_1_4`, record in [runs/release_1_4.rst](runs/release_1_4.rst),
 figures in `runs/signoff.csv` under `canceller`, `canceller_150`,
 `grouper_eco2` and `grouper_eco2_150`), unless a row names another run. The
@@ -74,6 +75,7 @@ released as e614544), whose top is release 1.4's start. "Partition" is one
 | Whole design as placed | about 84,000 cells and 20 macros | 100,091 cells, 4,368 of them spares | 100,091 cells | the same | `release_1_4` |
 | Mutants, all modules / control logic; line and branch coverage | at least 85% / 70%; 90% | 30 of 30 and 20 of 20; 100% and 100% | 30 of 30 and 20 of 20; 100% and 100% at both levels | 30 of 30 and 20 of 20; 100% and 100% at both levels | `release_1_4` |
 | Hand-off views read back | every view | the revised top's files with the partition's of release 1.2 | the second revision's files with the partition's of release 1.2, standalone SDC of every mode at each grade, the spare table marking the spares of both revisions | standalone SDC of every mode at each grade | `make handoff-eco2`, `release_1_4` |
+
 ## Status
 
 Release 1.4 is commit 0ac6805, and it is signed off at both grades at both
