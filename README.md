@@ -164,6 +164,8 @@ Open, each with its reason:
   0.183 ns on `clk` at the slow corner) but has no limit to hold it to,
   since no constraint file sets one; the sign-off command's `clocks` check
   holds every clock pin to 150 ps at the typical corner, and passes.
+- The sign-off command's release bars (`--release`) were not run on
+  release 1.4; `make signoff` with `--record` was.
 - The standalone SDCs of the hand-off do not name their grade in a header;
   the file name and the `create_clock` period do.
 - duplicates: the final-stage recipes of the two revisions in
