@@ -91,7 +91,8 @@ currents, and its flat timing at 137.5 MHz (run `release_1_4`, 140
 minutes). `make handoff-eco2` passed its read-back in the same clone. In
 the project's checkout, where the lock is compared, `signoff lock` passes,
 and `signoff/pending` is empty. CI (`.ci/run` on a clean clone with an
-empty HOME) passed on 535b36d in 15.5 minutes and on a5c7a2c in 13.1 minutes. Later commits change
+empty HOME) passed on 535b36d in 15.5 minutes, on a5c7a2c in 13.1 minutes and on
+7ffda0e in 15.6 minutes. Later commits change
 only documents and run records.
 
 Closed in release 1.4: the constraints of both levels take the core
