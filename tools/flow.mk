@@ -29,7 +29,7 @@ STAGE_KEY := $(PYTHON) scripts/stage_key.py
 define synthesize
 	@echo "synthesis: $($(1)_TOP)"
 	@mkdir -p $($(1)_BUILD)/synth
-	@SYNTH_TOP='$($(1)_TOP)' \
+	@$($(1)_SYNTH_ENV) SYNTH_TOP='$($(1)_TOP)' \
 	SYNTH_RTL='$(abspath $($(1)_RTL))' \
 	SYNTH_SDC='$(abspath $($(1)_SDC))' \
 	SYNTH_SDC_DIRS='$(abspath $(dir $($(1)_SDC))) /opt/signoff' \
@@ -129,6 +129,78 @@ define metal_eco
 	@cp $($(1)_START_RESULTS)/5_route.sdc $($(1)_START_RESULTS)/6_1_fill.sdc $($(1)_RESULTS)/
 endef
 
+eco_comma := ,
+eco_empty :=
+eco_space := $(eco_empty) $(eco_empty)
+
+# eco_plan(prefix): the command of the plan of new cells
+eco_plan = $(PYTHON) flow/scripts/eco3_plan.py --def $($(1)_START_RESULTS)/6_final.def --lef $($(1)_LEFS) \
+    --netlist $($(1)_NETLIST) --edit $($(1)_EDIT) --edit-ports $($(1)_EDIT_PORTS) \
+    --register-slack $(foreach mode,$($(1)_SLACK_MODES),$($(1)_WORK)/reports/start_slack_$(mode).slow.csv) \
+        $($(1)_WORK)/reports/start_slack_flow.fast.csv \
+    --area $(subst $(eco_space),$(eco_comma),$(strip $($(1)_AREA))) --scan-chains $($(1)_START_CHAINS) --out $($(1)_WORK)
+
+# functional_eco(prefix): a revision with new cells on a routed top. The
+# start's register slack at the tighter grade, the plan of new cells from the
+# resynthesized netlist, their placement and repair in a session of their
+# own, the changed nets routed alone with every other wire held, and the
+# spliced database.
+define functional_eco
+	@rm -rf $($(1)_WORK) && mkdir -p $($(1)_WORK)/reports $($(1)_RESULTS)
+	@for mode in $($(1)_SLACK_MODES); do \
+	    $(call grade_env,$($(1)_SLACK_GRADE)) REPORT_DIR=$($(1)_WORK)/reports REPORT_NAME=start_slack_$$mode REPORT_CORNER=slow \
+	    REPORT_LIBS='$(SLOW_LIBS) $($(1)_SYNTH_LIBS)' STAGE_ODB=$($(1)_START_RESULTS)/6_final.odb \
+	    REPORT_SDC=$(abspath constraints/grouper/$$mode.sdc) REPORT_SPEF=$($(1)_START_RESULTS)/6_final.spef \
+	    RC_CAP_SCALE='$($(1)_RC_CAP_SCALE)' \
+	    $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/report_register_slack.tcl \
+	        > $($(1)_WORK)/reports/start_slack_$$mode.log 2>&1 || { tail -20 $($(1)_WORK)/reports/start_slack_$$mode.log; exit 1; }; \
+	    grep -h "^report_register_slack:" $($(1)_WORK)/reports/start_slack_$$mode.log; \
+	done
+	@$(call grade_env,$($(1)_SLACK_GRADE)) REPORT_DIR=$($(1)_WORK)/reports REPORT_NAME=start_slack_flow REPORT_CORNER=fast \
+	REPORT_LIBS='$(FAST_LIBS) $($(1)_FAST_LIBS)' STAGE_ODB=$($(1)_START_RESULTS)/6_final.odb \
+	REPORT_SDC=$(abspath $($(1)_SDC)) REPORT_SPEF=$($(1)_START_RESULTS)/6_final.spef \
+	RC_CAP_SCALE='$($(1)_RC_CAP_SCALE)' \
+	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/report_register_slack.tcl \
+	    > $($(1)_WORK)/reports/start_slack_flow_fast.log 2>&1 || { tail -20 $($(1)_WORK)/reports/start_slack_flow_fast.log; exit 1; }
+	@grep -h "^report_register_slack:" $($(1)_WORK)/reports/start_slack_flow_fast.log
+	@$(call eco_plan,$(1)) > $($(1)_WORK)/plan.log 2>&1 || { cat $($(1)_WORK)/plan.log; exit 1; }
+	@cat $($(1)_WORK)/plan.log
+	@echo "functional eco: new cells on $($(1)_START_RESULTS)/6_final.odb"
+	@ECO_SLOW_LIBS='$(SLOW_LIBS) $($(1)_SYNTH_LIBS)' ECO_FAST_LIBS='$(FAST_LIBS) $($(1)_FAST_LIBS)' \
+	ECO_INPUT_ODB=$($(1)_START_RESULTS)/6_final.odb ECO_SDC=$(abspath $($(1)_SDC)) ECO_RC_TCL=$($(1)_RC_TCL) \
+	PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) LAYER_CAPACITANCE='$($(1)_LAYER_CAPACITANCE)' \
+	RC_CAP_SCALE='$($(1)_RC_CAP_SCALE)' ECO_EDITS=$($(1)_WORK)/eco3_edits.tcl \
+	ECO_SETUP_MARGIN=$($(1)_SETUP_MARGIN) ECO_HOLD_MARGIN=$($(1)_HOLD_MARGIN) ECO_FILL_CELLS='$($(1)_FILL_CELLS)' \
+	ECO_SETUP_PERIOD_NS=$(GRADE_PERIOD_NS_$($(1)_SLACK_GRADE)) \
+	ECO_LIST_DIR=$($(1)_WORK) ECO_PATCH_DEF=$($(1)_WORK)/patched.def \
+	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/eco3.tcl > $($(1)_WORK)/place.log 2>&1 \
+	    || { tail -20 $($(1)_WORK)/place.log; exit 1; }
+	@grep "^eco3:" $($(1)_WORK)/place.log
+	@echo "functional eco: routing the changed nets alone"
+	@ECO_LEFS='$($(1)_LEFS)' ECO_PATCH_DEF=$($(1)_WORK)/patched.def ECO_CHANGED_NETS=$($(1)_WORK)/eco_changed_nets.txt \
+	ECO_MIN_LAYER=$($(1)_MIN_LAYER) ECO_MAX_LAYER=$($(1)_MAX_LAYER) ECO_REPORT_DIR=$($(1)_WORK) \
+	ECO_ROUTED_DEF=$($(1)_WORK)/routed.def ECO_ROUTE_OPTIONS=-bridge_antennas \
+	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/metal_eco_route.tcl > $($(1)_WORK)/route.log 2>&1 \
+	    || { tail -20 $($(1)_WORK)/route.log; exit 1; }
+	@grep -h "^metal_eco_route:\|GRT-0018" $($(1)_WORK)/route.log; grep "Number of violations" $($(1)_WORK)/route.log | tail -1
+	@if [ "$$(grep 'Number of violations' $($(1)_WORK)/route.log | tail -1 | awk '{print $$NF}')" != "0." ] || \
+	    ! grep -q "^metal_eco_route: antenna faults 0$$" $($(1)_WORK)/route.log; then \
+	    echo "functional eco: the changed nets did not route clean"; exit 1; fi
+	@$(PYTHON) flow/scripts/splice_nets.py --def $($(1)_WORK)/patched.def --routed $($(1)_WORK)/routed.def \
+	    --nets $($(1)_WORK)/eco_changed_nets.txt --before $($(1)_WORK)/eco_nets_before.csv --tech-lef $(TECH_LEF) \
+	    --out $($(1)_WORK)/spliced.def --list $($(1)_RESULTS)/eco_nets.csv \
+	    --layer-order $($(1)_LAYER_ORDER) --held-layers $($(1)_HELD_LAYERS) > $($(1)_WORK)/splice.log 2>&1 \
+	    || { tail -20 $($(1)_WORK)/splice.log; exit 1; }
+	@head -1 $($(1)_WORK)/splice.log
+	@cp $($(1)_WORK)/eco_spares.csv $($(1)_WORK)/eco_cells_added.csv $($(1)_WORK)/eco_cells_removed.csv \
+	    $($(1)_WORK)/eco3_scan.csv $($(1)_WORK)/eco3_clock.csv $($(1)_RESULTS)/
+	@ECO_LEFS='$($(1)_LEFS)' ECO_SPLICED_DEF=$($(1)_WORK)/spliced.def ECO_OUTPUT_ODB=$($(1)_RESULTS)/6_1_fill.odb \
+	$(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/metal_eco_final.tcl > $($(1)_WORK)/final.log 2>&1 \
+	    || { tail -20 $($(1)_WORK)/final.log; exit 1; }
+	@grep -h "^metal_eco_final:" $($(1)_WORK)/final.log
+	@cp $($(1)_START_RESULTS)/5_route.sdc $($(1)_START_RESULTS)/6_1_fill.sdc $($(1)_RESULTS)/
+endef
+
 # report_endpoints(prefix, stage, name, spef): setup and hold slack at the
 # pins of prefix_ENDPOINTS, one session a corner at that corner's RC
 define report_endpoints
@@ -151,7 +223,7 @@ define report_changed_clocks
 	    case $$corner in slow) libs='$(SLOW_LIBS) $($(1)_SYNTH_LIBS)';; fast) libs='$(FAST_LIBS) $($(1)_FAST_LIBS)';; esac; \
 	    $(call grade_env,$(5)) REPORT_DIR=$($(1)_BUILD)/reports REPORT_NAME=$(3) REPORT_CORNER=$$corner \
 	    REPORT_LIBS="$$libs" STAGE_ODB=$($(1)_RESULTS)/$(2).odb REPORT_SDC=$(abspath $($(1)_MODE_SDC)) REPORT_SPEF=$(4) \
-	    RC_CAP_SCALE='$($(1)_RC_CAP_SCALE)' REPORT_CHANGED='$($(1)_CHANGED_CLOCKS)' \
+	    RC_CAP_SCALE='$($(1)_RC_CAP_SCALE)' REPORT_CHANGED='$($(1)_CHANGED_CLOCKS)' REPORT_CHANGED_FILE='$($(1)_CHANGED_CLOCKS_FILE)' \
 	    $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) flow/scripts/report_changed_clocks.tcl \
 	        > $($(1)_BUILD)/reports/$(3).$$corner.log 2>&1 || { tail -20 $($(1)_BUILD)/reports/$(3).$$corner.log; exit 1; }; \
 	    grep -h "^report_changed_clocks:" $($(1)_BUILD)/reports/$(3).$$corner.log; \

@@ -266,3 +266,34 @@ coverage-fsm: $(SIM_DIR)/cov/grouper_tb_trace
 .PHONY: sim-judge
 sim-judge:
 	$(call sim_judge,$(LOG),$(RUN))
+
+# all runs of release 1.5's bench (with its clip run) on release 1.5's
+# sources, at the core period of each grade
+SIM_ECO3_DIR     := $(SIM_DIR)/eco3
+SIM_ECO3_RUNS    := $(SIM_RUNS) clip
+SIM_ECO3_PERIODS ?= $(foreach grade,$(GRADES),$(GRADE_PERIOD_NS_$(grade)))
+SIM_ECO3_SOURCES  = $(foreach file,$(SIM_RTL),$(if $(filter $(file),$(ECO3_PATCHED_RTL)),$(ECO3_SRC)/$(file),$(file))) \
+                    $(SIM_CELLS) $(patsubst tb/grouper_tb.sv,$(ECO3_SRC)/tb/grouper_tb.sv,$(SIM_BENCH))
+
+.PHONY: sim-eco3 sim-eco3-gate
+sim-eco3: eco3-sources
+	@mkdir -p $(SIM_ECO3_DIR)
+	@printf '%s\n' --timescale 1ns/1ps $(SIM_ECO3_SOURCES) > $(SIM_ECO3_DIR)/files.f
+	@echo "Poppy: $(words $(SIM_ECO3_RUNS)) runs of release 1.5's bench on release 1.5's RTL at $(SIM_ECO3_PERIODS) ns"
+	$(call eco_bench_runs,$(SIM_ECO3_DIR),$(SIM_ECO3_RUNS),$(SIM_ECO3_PERIODS))
+
+# release 1.5's bench on netlists: the revision's routed top passes it, and
+# release 1.4's (ECO3_GATE_NETLISTS pointing at eco2) fails it
+SIM_ECO3_GATE_DIR     := $(SIM_DIR)/eco3_gate
+ECO3_GATE_NETLISTS    ?= $(GROUPER_BUILD)/orfs/results/ihp-sg13g2/grouper/eco3/6_final.v $(CANCELLER_RESULTS)/6_final.v
+SIM_ECO3_GATE_SOURCES  = rtl/grouper_pkg.sv $(CHECKS_CELL_MODELS) $(ECO3_GATE_NETLISTS) \
+                         $(patsubst tb/grouper_tb.sv,$(ECO3_SRC)/tb/grouper_tb.sv,$(SIM_BENCH))
+
+sim-eco3-gate: eco3-sources
+	@for netlist in $(ECO3_GATE_NETLISTS); do \
+	  [ -f $$netlist ] || { echo "sim-eco3-gate: netlist $$netlist not found"; exit 1; }; \
+	done
+	@mkdir -p $(SIM_ECO3_GATE_DIR)
+	@printf '%s\n' --timescale 1ns/1ps -nospecify -DFUNCTIONAL $(SIM_ECO3_GATE_SOURCES) > $(SIM_ECO3_GATE_DIR)/files.f
+	@echo "Poppy: $(words $(SIM_ECO_GATE_RUNS) clip) runs of release 1.5's bench on $(ECO3_GATE_NETLISTS)"
+	$(call eco_bench_runs,$(SIM_ECO3_GATE_DIR),$(SIM_ECO_GATE_RUNS) clip,$(SIM_PERIOD_NS))
