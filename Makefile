@@ -7,8 +7,8 @@ PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: all ci ci-flow signoff signoff-release-1.2 signoff-release-1.3 handoff clean FORCE
-all: gds-canceller gds-grouper gds-grouper-eco gds-grouper-eco2
+.PHONY: all ci ci-flow signoff signoff-release-1.2 signoff-release-1.3 signoff-release-1.4 handoff clean FORCE
+all: gds-canceller gds-grouper gds-grouper-eco gds-grouper-eco2 gds-grouper-eco3
 
 # Grades, tools, then each level's flow; later includes add their own targets
 include flow/grades.mk
@@ -42,19 +42,34 @@ ci-floorplan: check-floorplan-canceller check-floorplan-grouper
 # The patches of releases 1.3 and 1.4 applied to copies, and every run of
 # each release's bench on its patched sources, release 1.4's at both grades
 .PHONY: ci-eco
-ci-eco: eco-sources sim-eco eco2-sources sim-eco2
+ci-eco: eco-sources sim-eco eco2-sources sim-eco2 eco3-sources sim-eco3
 
 # Everything CI runs
 ci: tools-present ci-function ci-eco ci-flow ci-early ci-floorplan
 
-# The whole sign-off of the current release, 1.4: the partition, release
-# 1.2's top, release 1.3's metal revision of it and release 1.4's second
-# revision to GDS, then the sign-off command on the partition and on the
-# second revision at each grade, partition first, then the project's own
-# checks on the routed partition at both grades and on the second revision
-# at 150 MHz, with its tap currents, and its flat timing at 137.5 MHz. Each
-# step runs to its verdict, and the target fails if any of them failed.
+# The whole sign-off of the current release, 1.5: the partition, release
+# 1.2's top and the revisions of releases 1.3, 1.4 and 1.5 to GDS, then the
+# sign-off command on the partition and on the functional revision at each
+# grade, partition first, then the project's own checks on the routed
+# partition at both grades and on the functional revision at 150 MHz, with
+# its tap currents, its flat timing at 137.5 MHz and the table of paths at
+# its changed clock nets. Each step runs to its verdict, and the target
+# fails if any of them failed.
 signoff:
+	$(MAKE) --no-print-directory gds-canceller gds-grouper gds-grouper-eco gds-grouper-eco2 gds-grouper-eco3 \
+	    eco3-sources synth-eco3
+	@failed=""; \
+	for target in signoff-canceller signoff-canceller-150 signoff-grouper-eco3 signoff-grouper-eco3-150 \
+	    "checks CHECKS_LEVELS=canceller" checks-canceller-150 checks-eco3 checks-eco3-137.5 check-eco3-paths; do \
+	    echo "== $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $${target%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+# The whole sign-off of release 1.4, the second metal revision, at both
+# grades
+signoff-release-1.4:
 	$(MAKE) --no-print-directory gds-canceller gds-grouper gds-grouper-eco gds-grouper-eco2 eco2-sources synth-eco2
 	@failed=""; \
 	for target in signoff-canceller signoff-canceller-150 signoff-grouper-eco2 signoff-grouper-eco2-150 \
@@ -62,8 +77,8 @@ signoff:
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $${target%% *}"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "make signoff-release-1.4: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-release-1.4: every step passed"
 
 # The whole sign-off of release 1.3, the first metal revision, at the
 # specification's grade
@@ -210,12 +225,22 @@ HANDOFF_eco2_USED    ?= $(HANDOFF_eco_USED) $(HANDOFF_eco2_RESULTS)/eco_spares.c
 HANDOFF_eco2_LAYOUT  ?= gds-grouper-eco2
 HANDOFF_eco2_VIEWS   ?= views-grouper-eco2
 
-.PHONY: handoff-eco handoff-eco2
+# Release 1.5, the functional revision, which uses no spare of its own
+HANDOFF_eco3_RESULTS ?= $(GROUPER_BUILD)/orfs/results/ihp-sg13g2/grouper/eco3
+HANDOFF_eco3_WORK    ?= $(GROUPER_BUILD)/eco3
+HANDOFF_eco3_USED    ?= $(HANDOFF_eco2_USED)
+HANDOFF_eco3_LAYOUT  ?= gds-grouper-eco3
+HANDOFF_eco3_VIEWS   ?= views-grouper-eco3
+
+.PHONY: handoff-eco handoff-eco2 handoff-eco3
 handoff-eco: $(HANDOFF_eco_LAYOUT)
 	@$(MAKE) --no-print-directory handoff-readback $(call handoff_revision,eco)
 
 handoff-eco2: $(HANDOFF_eco2_LAYOUT)
 	@$(MAKE) --no-print-directory handoff-readback $(call handoff_revision,eco2)
+
+handoff-eco3: $(HANDOFF_eco3_LAYOUT)
+	@$(MAKE) --no-print-directory handoff-readback $(call handoff_revision,eco3)
 
 # Read every handed-off file back in the tool that will use it: the
 # abstracts placed as blocks, with their pins' antenna figures as the

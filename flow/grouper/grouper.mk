@@ -417,6 +417,126 @@ signoff-grouper-eco2: $(GB)/eco2_gds.done eco2-sources synth-eco2
 signoff-grouper-eco2-150: $(GB)/eco2_gds.done eco2-sources synth-eco2
 	signoff run signoff/grouper_eco2_150.toml --out $(BUILD)/signoff/grouper_eco2_150 -j 8 $(SIGNOFF_ARGS)
 
+# Functional revision of the top, the flow variant eco3 (release 1.5): new
+# cells from the resynthesized patched sources on release 1.4's routed top,
+# then the final stage and the GDS of the variant
+GROUPER_ECO3_BUILD          = $(GROUPER_BUILD)
+GROUPER_ECO3_CONFIG         = $(GROUPER_CONFIG)
+GROUPER_ECO3_ORFS_ARGS      = $(GROUPER_ORFS_ARGS) FLOW_VARIANT=eco3
+GROUPER_ECO3_START_RESULTS  = $(GROUPER_ECO2_RESULTS)
+GROUPER_ECO3_START_CHAINS   = $(GB)/handoff_eco2/grouper_scan_chains.txt
+GROUPER_ECO3_RESULTS        = $(GROUPER_BUILD)/orfs/results/ihp-sg13g2/grouper/eco3
+GROUPER_ECO3_WORK           = $(GROUPER_BUILD)/eco3
+GROUPER_ECO3_TOP            = $(GROUPER_TOP)
+GROUPER_ECO3_LEFS           = $(GROUPER_ECO_LEFS)
+GROUPER_ECO3_NETLIST        = $(ECO3_BUILD)/synth/grouper.v
+GROUPER_ECO3_EDIT           = flow/grouper/eco3/reply_edit.v
+GROUPER_ECO3_EDIT_PORTS     = flow/grouper/eco3/reply_edit.ports
+GROUPER_ECO3_SDC            = $(GROUPER_SDC)
+GROUPER_ECO3_SYNTH_LIBS     = $(GROUPER_LAYOUT_SYNTH_LIBS)
+GROUPER_ECO3_FAST_LIBS      = $(GROUPER_LAYOUT_FAST_LIBS)
+GROUPER_ECO3_RC_TCL         = $(GROUPER_LAYOUT_RC_TCL)
+GROUPER_ECO3_RC_CAP_SCALE   = $(GROUPER_RC_CAP_SCALE)
+GROUPER_ECO3_LAYER_CAPACITANCE = $(GROUPER_LAYOUT_LAYER_CAPACITANCE)
+GROUPER_ECO3_MIN_LAYER      = $(GROUPER_ECO_MIN_LAYER)
+GROUPER_ECO3_MAX_LAYER      = $(GROUPER_ECO_MAX_LAYER)
+GROUPER_ECO3_LAYER_ORDER    = $(GROUPER_ECO_LAYER_ORDER)
+GROUPER_ECO3_HELD_LAYERS    = $(GROUPER_ECO_HELD_LAYERS)
+GROUPER_ECO3_SCAN_ENABLE    = $(GROUPER_SCAN_ENABLE)
+GROUPER_ECO3_SCAN_END       = $(GROUPER_SCAN_END)
+GROUPER_ECO3_SCAN_PARTITION_CHAINS = $(GROUPER_SCAN_PARTITION_CHAINS)
+
+# New cells stand only where the spares reach, in the three spare regions
+# outside the fences and macros. A clock net that reaches a residual
+# memory's clock pin or a register under 0.1 ns of setup at 150 MHz, in any
+# mode that runs the core clock, takes no new sink. Repair keeps the layout
+# flow's margins.
+GROUPER_ECO3_AREA           = $(shell sed -n 's/^SPARE_REGIONS: //p' $(GB)/keys/floorplan.vars | tr -s ' ' '\n' | grep -v '^[a-z]' | tr '\n' ' ')
+GROUPER_ECO3_SLACK_MODES    = func capture bist
+GROUPER_ECO3_SLACK_GRADE    = 150
+GROUPER_ECO3_SETUP_MARGIN   = 0.4
+GROUPER_ECO3_HOLD_MARGIN    = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/grouper/config.mk)
+GROUPER_ECO3_FILL_CELLS     = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Reports of the variant and of its start. Every sink of each clock net that
+# gains a pin is timed before and after, and after also every new register.
+GROUPER_ECO3_LAYOUT_BUILD       = $(GROUPER_ECO3_WORK)
+GROUPER_ECO3_LAYOUT_RESULTS     = $(GROUPER_ECO3_RESULTS)
+GROUPER_ECO3_LAYOUT_SDC         = $(GROUPER_SDC)
+GROUPER_ECO3_LAYOUT_MODE_SDC    = constraints/grouper/func.sdc
+GROUPER_ECO3_LAYOUT_SYNTH_LIBS  = $(GROUPER_LAYOUT_SYNTH_LIBS)
+GROUPER_ECO3_LAYOUT_FAST_LIBS   = $(GROUPER_LAYOUT_FAST_LIBS)
+GROUPER_ECO3_LAYOUT_TYP_LIBS    = $(GROUPER_LAYOUT_TYP_LIBS)
+GROUPER_ECO3_LAYOUT_RC_TCL      = $(GROUPER_LAYOUT_RC_TCL)
+GROUPER_ECO3_LAYOUT_RC_CAP_SCALE = $(GROUPER_RC_CAP_SCALE)
+GROUPER_ECO3_LAYOUT_LAYER_CAPACITANCE = $(GROUPER_LAYOUT_LAYER_CAPACITANCE)
+GROUPER_ECO3_LAYOUT_CHANGED_CLOCKS_FILE = $(GROUPER_ECO3_WORK)/eco3_changed_clocks_after.txt
+GROUPER_ECO3_START_BUILD        = $(GROUPER_ECO3_WORK)
+GROUPER_ECO3_START_MODE_SDC     = $(GROUPER_ECO3_LAYOUT_MODE_SDC)
+GROUPER_ECO3_START_SYNTH_LIBS   = $(GROUPER_LAYOUT_SYNTH_LIBS)
+GROUPER_ECO3_START_FAST_LIBS    = $(GROUPER_LAYOUT_FAST_LIBS)
+GROUPER_ECO3_START_RC_CAP_SCALE = $(GROUPER_RC_CAP_SCALE)
+GROUPER_ECO3_START_CHANGED_CLOCKS_FILE = $(GROUPER_ECO3_WORK)/eco3_changed_clocks_start.txt
+
+.PHONY: eco-grouper-eco3 gds-grouper-eco3
+eco-grouper-eco3: $(GB)/eco3_cells.done
+gds-grouper-eco3: $(GB)/eco3_gds.done
+
+$(GB)/keys/eco3_cells.key: $(GB)/eco2_gds.done $(BUILD)/eco3/synth.done FORCE
+	@$(STAGE_KEY) $@ --files $(GROUPER_ECO2_RESULTS)/6_final.odb $(GROUPER_ECO2_RESULTS)/6_final.def \
+	    $(GROUPER_ECO2_RESULTS)/6_final.spef $(GROUPER_ECO3_START_CHAINS) $(GROUPER_ECO3_NETLIST) \
+	    $(GROUPER_ECO3_EDIT) $(GROUPER_ECO3_EDIT_PORTS) $(GROUPER_VIEWS)/canceller.lef $(GROUPER_SDC_FILES) \
+	    flow/scripts/eco3_plan.py flow/scripts/eco_design.py flow/scripts/eco3.tcl flow/scripts/report_register_slack.tcl \
+	    flow/scripts/metal_eco_common.tcl flow/scripts/metal_eco_route.tcl flow/scripts/metal_eco_final.tcl \
+	    flow/scripts/splice_nets.py flow/scripts/rc_corners.tcl flow/grades.mk tools/flow.mk \
+	    --text "area $(GROUPER_ECO3_AREA) modes $(GROUPER_ECO3_SLACK_MODES) grade $(GROUPER_ECO3_SLACK_GRADE)" \
+	    --text "margins $(GROUPER_ECO3_SETUP_MARGIN) $(GROUPER_ECO3_HOLD_MARGIN) fill $(GROUPER_ECO3_FILL_CELLS)" \
+	    --text "layers $(GROUPER_ECO3_MIN_LAYER) $(GROUPER_ECO3_MAX_LAYER) held $(GROUPER_ECO3_HELD_LAYERS)"
+
+$(GB)/eco3_cells.done: $(GB)/keys/eco3_cells.key
+	@rm -f $@ $(GB)/keys/eco3_final.key
+	$(call functional_eco,GROUPER_ECO3)
+	@touch $@
+
+# Final stage and GDS of the variant, the new scan chain definition, and the
+# slack of every path at the changed clock nets' sinks and the new
+# registers, before and after, at both grades
+$(GB)/keys/eco3_final.key: $(GB)/eco3_cells.done FORCE
+	$(call orfs_vars,GROUPER_ECO3,$(GROUPER_FINAL_VARS),$(GB)/keys/eco3_final.vars)
+	@$(STAGE_KEY) $@ --files $(GROUPER_ECO3_RESULTS)/6_1_fill.odb $(CANCELLER_RESULTS)/6_final.gds flow/scripts/rc_corners.tcl \
+	    flow/scripts/report_changed_clocks.tcl flow/scripts/changed_paths.py $(wildcard constraints/grouper/*.sdc) flow/grades.mk \
+	    --vars $(GB)/keys/eco3_final.vars
+
+$(GB)/eco3_gds.done: $(GB)/keys/eco3_final.key
+	@rm -f $@
+	$(call orfs,GROUPER_ECO3,do-6_final.sdc do-6_report,eco3_final)
+	$(call orfs,GROUPER_ECO3,do-gds,eco3_gds)
+	$(call save_stage,GROUPER_ECO3,6_final)
+	$(call report_stage,GROUPER_ECO3_LAYOUT,6_final,spef,1,$(GROUPER_ECO3_RESULTS)/6_final.spef)
+	$(call report_clocks,GROUPER_ECO3_LAYOUT,6_final,spef,$(GROUPER_ECO3_RESULTS)/6_final.spef)
+	$(call write_scan_chains,GROUPER_ECO3,6_final,$(GB)/handoff_eco3/grouper_scan_chains.txt)
+	$(foreach grade,$(GRADES),\
+	    $(call report_changed_clocks,GROUPER_ECO3_START,6_final,changed_start_$(grade),$(GROUPER_ECO2_RESULTS)/6_final.spef,$(grade))$(newline)\
+	    $(call report_changed_clocks,GROUPER_ECO3_LAYOUT,6_final,changed_eco3_$(grade),$(GROUPER_ECO3_RESULTS)/6_final.spef,$(grade))$(newline))
+	@ls -l $(GROUPER_ECO3_RESULTS)/6_final.gds $(GROUPER_ECO3_RESULTS)/6_final.def
+	@touch $@
+
+# The table of those paths, before and after; it fails on a negative slack
+# after the change
+.PHONY: check-eco3-paths
+check-eco3-paths: $(GB)/eco3_gds.done
+	@$(PYTHON) flow/scripts/changed_paths.py --reports $(GROUPER_ECO3_WORK)/reports --grades $(GRADES) \
+	    --after eco3 --out $(GROUPER_ECO3_RESULTS)/changed_paths.csv
+
+# Sign-off of the functional revision at each grade, against release 1.4's
+# top as its frozen start. Each names its own grade's partition run.
+.PHONY: signoff-grouper-eco3 signoff-grouper-eco3-150
+signoff-grouper-eco3: $(GB)/eco3_gds.done eco3-sources synth-eco3
+	signoff run signoff/grouper_eco3.toml --out $(BUILD)/signoff/grouper_eco3 -j 8 $(SIGNOFF_ARGS)
+
+signoff-grouper-eco3-150: $(GB)/eco3_gds.done eco3-sources synth-eco3
+	signoff run signoff/grouper_eco3_150.toml --out $(BUILD)/signoff/grouper_eco3_150 -j 8 $(SIGNOFF_ARGS)
+
 # Layout picture for the run records, and a half-size copy for the README,
 # cut to 64 colours to stay small
 picture-grouper: $(GB)/gds.done
@@ -487,6 +607,18 @@ GROUPER_ECO2_VIEWS_BUILD    = $(GROUPER_ECO2_WORK)
 GROUPER_ECO2_VIEWS_RESULTS  = $(GROUPER_ECO2_RESULTS)
 GROUPER_ECO2_VIEWS_VIEW_SDC = $(GROUPER_VIEW_SDC)
 GROUPER_ECO2_VIEWS_TOP      = $(GROUPER_TOP)
+# Views of the functional revision, in its variant's folder
+GROUPER_ECO3_VIEWS_BUILD    = $(GROUPER_ECO3_WORK)
+GROUPER_ECO3_VIEWS_RESULTS  = $(GROUPER_ECO3_RESULTS)
+GROUPER_ECO3_VIEWS_VIEW_SDC = $(GROUPER_VIEW_SDC)
+GROUPER_ECO3_VIEWS_TOP      = $(GROUPER_TOP)
+.PHONY: views-grouper-eco3
+views-grouper-eco3: $(GB)/eco3_gds.done
+	$(call write_macro_views,GROUPER_ECO3_VIEWS,6_final,fast,$(GROUPER_ECO3_RESULTS)/6_final.spef,$(GROUPER_LAYOUT_FAST_LIBS))
+	$(call write_macro_views,GROUPER_ECO3_VIEWS,6_final,typ,$(GROUPER_ECO3_RESULTS)/6_final.spef,$(GROUPER_LAYOUT_TYP_LIBS))
+	$(call write_macro_views,GROUPER_ECO3_VIEWS,6_final,slow,$(GROUPER_ECO3_RESULTS)/6_final.spef,$(GROUPER_LAYOUT_SYNTH_LIBS))
+	@ls -l $(GROUPER_ECO3_WORK)/views/*.lib $(GROUPER_ECO3_WORK)/views/*.lef
+
 .PHONY: views-grouper-eco2
 views-grouper-eco2: $(GB)/eco2_gds.done
 	$(call write_macro_views,GROUPER_ECO2_VIEWS,6_final,fast,$(GROUPER_ECO2_RESULTS)/6_final.spef,$(GROUPER_LAYOUT_FAST_LIBS))

@@ -22,6 +22,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", type=Path, required=True, help="folder of the report_changed_clocks CSV files")
     parser.add_argument("--grades", nargs="+", required=True)
+    parser.add_argument("--after", default="eco2", help="name of the revision's reports")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
@@ -30,7 +31,7 @@ def main():
     tables = {}
     for grade in args.grades:
         for check, corner, field in (("setup", "slow", "setup_ns"), ("hold", "fast", "hold_ns")):
-            for side in ("start", "eco2"):
+            for side in ("start", args.after):
                 name = f"{check}_{grade}_{'before' if side == 'start' else 'after'}"
                 columns.append(name)
                 tables[name] = (read(args.reports / f"changed_{side}_{grade}.{corner}.csv"), field)

@@ -73,8 +73,14 @@ foreach name [dict keys $changed] {
 # Route the changed nets in Metal1 to Metal4
 set_routing_layers -signal $::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER)
 global_route -verbose
+# A revision with new cells cures antennas with metal alone here, since a
+# diode would need a free site that the held layout no longer has
+set route_options {}
+if {[info exists ::env(ECO_ROUTE_OPTIONS)]} {
+    set route_options $::env(ECO_ROUTE_OPTIONS)
+}
 detailed_route -bottom_routing_layer $::env(ECO_MIN_LAYER) -top_routing_layer $::env(ECO_MAX_LAYER) \
-    -output_drc $::env(ECO_REPORT_DIR)/metal_eco_route.drc.rpt -verbose 1
+    -output_drc $::env(ECO_REPORT_DIR)/metal_eco_route.drc.rpt -verbose 1 {*}$route_options
 
 # Every changed net must be routed, and its antenna rule met without a diode
 foreach name [dict keys $changed] {

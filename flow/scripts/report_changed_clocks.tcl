@@ -37,10 +37,25 @@ proc launched {pin delay} {
     return $slacks
 }
 
+# The pairs of clock pin and capture pins, from the environment or, one
+# pair a line, from a file
+set changed $::env(REPORT_CHANGED)
+if {[info exists ::env(REPORT_CHANGED_FILE)] && $::env(REPORT_CHANGED_FILE) ne ""} {
+    set list [open $::env(REPORT_CHANGED_FILE)]
+    while {[gets $list line] >= 0} {
+        if {[llength $line] > 1} {
+            lappend changed [lindex $line 0] [lrange $line 1 end]
+        }
+    }
+    close $list
+}
+if {[llength $changed] == 0} {
+    error "report_changed_clocks: no changed clock pin"
+}
 set handle [open $out/$name.$corner.csv w]
 puts $handle "kind,clock_pin,pin,setup_ns,hold_ns"
 set count 0
-foreach {clock_pin capture_pins} $::env(REPORT_CHANGED) {
+foreach {clock_pin capture_pins} $changed {
     # Paths that the clock pin launches, by endpoint
     set setup [launched $clock_pin max]
     set hold [launched $clock_pin min]

@@ -176,7 +176,7 @@ check-xprop-grouper-netlist:
 	@echo "xprop: top netlists $(CHECKS_grouper_NETLISTS)"
 	$(call checks_simulate,$(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS) $(CHECKS_grouper_NETLISTS) \
 	    scripts/checks/xprop_grouper_tb.sv,xprop_grouper_tb,$(CHECKS_BUILD)/xprop/grouper_netlist.log, \
-	    +seed=$(CHECKS_SEED) +id=$(CHECKS_grouper_ID))
+	    +seed=$(CHECKS_SEED) +id=$(CHECKS_grouper_ID) $(CHECKS_grouper_XPROP_ARGS))
 	@cat $(CHECKS_BUILD)/xprop/grouper_netlist.log
 	$(call checks_judge,$(CHECKS_BUILD)/xprop/grouper_netlist.log,XPROP)
 
@@ -385,7 +385,7 @@ checks_revision = CHECKS_GRADE=$(3) CHECKS_BUILD=$(BUILD)/checks_$(2) CHECKS_LEV
     CHECKS_grouper_NETLISTS='$($(1)_RESULTS)/6_final.v $(CANCELLER_RESULTS)/6_final.v' \
     CHECKS_grouper_DEF=$($(1)_RESULTS)/6_final.def CHECKS_grouper_SPEF=$($(1)_RESULTS)/6_final.spef \
     CHECKS_grouper_SPEF_DIR=$(GROUPER_BUILD)/spef_$(2) CHECKS_grouper_CHAINS=$($(1)_CHAINS) \
-    CHECKS_grouper_USED='$($(1)_USED)' CHECKS_grouper_ID=$($(1)_ID) \
+    CHECKS_grouper_USED='$($(1)_USED)' CHECKS_grouper_ID=$($(1)_ID) CHECKS_grouper_XPROP_ARGS='$($(1)_XPROP_ARGS)' \
     CHECKS_grouper_SIGNOFF=$(or $($(1)_SIGNOFF),signoff/grouper_$(2)$(call grade_suffix,$(3)).toml) \
     CHECKS_grouper_IR=$(or $($(1)_IR),$(BUILD)/signoff/grouper_$(2)$(call grade_suffix,$(3))/ir) \
     CHECKS_ANTENNA_GDS=$($(1)_RESULTS)/6_final.gds
@@ -428,6 +428,28 @@ checks-eco2:
 checks-eco2-137.5:
 	@echo "checks-eco2-137.5: the revised top in $(CHECKS_ECO2_RESULTS) at 137.5 MHz"
 	@$(CHECKS_MAKE) checks $(call checks_revision,CHECKS_ECO2,eco2,137.5) CHECKS_TARGETS='$(CHECKS_ECO2_SPEC_TARGETS)'
+
+# Release 1.5, the functional revision on release 1.4's routed top: every
+# check at 150 MHz, with the spares that the metal revisions used and the
+# four CLIP registers at 0 after reset, and flat timing at 137.5 MHz
+CHECKS_ECO3_RESULTS ?= $(GROUPER_BUILD)/orfs/results/ihp-sg13g2/grouper/eco3
+CHECKS_ECO3_CHAINS  ?= $(GROUPER_BUILD)/handoff_eco3/grouper_scan_chains.txt
+CHECKS_ECO3_USED    ?= $(CHECKS_ECO2_USED)
+CHECKS_ECO3_ID      ?= 47524604
+CHECKS_ECO3_XPROP_ARGS ?= +clip
+CHECKS_ECO3_SIGNOFF ?=
+CHECKS_ECO3_IR      ?=
+CHECKS_ECO3_TARGETS ?= $(CHECKS_ECO2_TARGETS)
+CHECKS_ECO3_SPEC_TARGETS ?= $(CHECKS_ECO2_SPEC_TARGETS)
+
+.PHONY: checks-eco3 checks-eco3-137.5
+checks-eco3:
+	@echo "checks-eco3: the revised top in $(CHECKS_ECO3_RESULTS) at 150 MHz"
+	@$(CHECKS_MAKE) checks $(call checks_revision,CHECKS_ECO3,eco3,150) CHECKS_TARGETS='$(CHECKS_ECO3_TARGETS)'
+
+checks-eco3-137.5:
+	@echo "checks-eco3-137.5: the revised top in $(CHECKS_ECO3_RESULTS) at 137.5 MHz"
+	@$(CHECKS_MAKE) checks $(call checks_revision,CHECKS_ECO3,eco3,137.5) CHECKS_TARGETS='$(CHECKS_ECO3_SPEC_TARGETS)'
 
 # The partition's checks at 150 MHz on its unchanged layout
 CHECKS_CANCELLER_150_TARGETS ?= check-timing check-skew check-clock-slew check-power

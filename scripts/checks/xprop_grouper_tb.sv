@@ -205,11 +205,15 @@ module xprop_grouper_tb;
     logic [31:0] expected_id;
     logic [31:0] read_id;
     bit check_id;
+    bit check_clip;
+    int clip_faults;
     logic [63:0] status;
     logic tdo;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     check_id = $value$plusargs("id=%h", expected_id);
+    check_clip = $test$plusargs("clip");
+    clip_faults = 0;
     void'($urandom(seed));
     $display("xprop: top level, seed %0d", seed);
 
@@ -232,6 +236,16 @@ module xprop_grouper_tb;
     read_register(12'h000, rdata);
     read_id = rdata;
     $display("[%0t] xprop: ID reads 0x%08h", $time, read_id);
+
+    // Every CLIP register reads 0 after reset, where the revision has them
+    if (check_clip) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        read_register(12'h009 + 12'(lane), rdata);
+        $display("[%0t] xprop: CLIP of IF %0d reads 0x%08h", $time, lane, rdata);
+        if (rdata !== 32'h0)
+          clip_faults++;
+      end
+    end
     write_register(12'h001, 32'h0000_000F);
     write_register(12'h003, 32'h0000_3333);
     read_register(12'h003, rdata);
@@ -285,6 +299,8 @@ module xprop_grouper_tb;
       $display("xprop: ID 0x%08h expected", expected_id);
     if (valid_bins < 2000 || acks < 10)
       $display("XPROP FAIL: the run did not reach its traffic (%0d bins, %0d acknowledges)", valid_bins, acks);
+    else if (clip_faults != 0)
+      $display("XPROP FAIL: %0d CLIP registers do not read 0 after reset", clip_faults);
     else if (check_id && read_id !== expected_id)
       $display("XPROP FAIL: ID reads 0x%08h, the revision's is 0x%08h", read_id, expected_id);
     else if (unknown != 0)
