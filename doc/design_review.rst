@@ -259,3 +259,38 @@ runs/metal_eco2.rst, runs/grade_150_released.rst and runs/eco2_bench.rst).
      - One ``scan_in`` budget cannot serve both grades. The 137.5 MHz partition configuration binds it at 2.8 ns, and at 150 MHz the partition closes only with about 2.63 ns or less, so a shared value fails ``sdc`` at one grade or ``slack`` at the other. The budget also sits in a file that the partition's layout flow reads.
      - The core period and the budget are variables of the constraints that each reader sets: 7.2727 and 2.8 ns for the layout flow and the 137.5 MHz modes, 6.6667 and 2.5 ns for the 150 MHz modes, with a matching port entry in that configuration. The rebuild of release 1.2 is judged by its DEF checksums.
      - sign-off ``sdc`` and ``slack`` of the partition at both grades; the partition's DEF checksum against release 1.2's
+   * - R47
+     - serious
+     - A bin at full scale reaches stage 4 in cycle t+4 while an ``INT_START`` for its IF is decoded. The start flushes stages 1 to 4 but not the write request that ``pipe_write`` loaded, so the word is written at the end of t+5. With the counters cleared by the register file at the start, the word's count strobe arrives about three cycles after the zero, and ``CLIP`` reads 1 while the IF is armed and has written nothing.
+     - The integrator alone decides what is counted. A start or a restart raises a load strobe (with 0, or with the restarting word's own count) through the same registers as the count strobes, and the load wins over a count in the same cycle. The interface states that a word in the write register when a start arrives is written but not counted.
+     - the patched bench's ``clip`` run, which sweeps ``INT_START`` over the cycles around the last writes of a running, a done and an aborted integration against its model (runs/eco3_bench.rst); sign-off ``bench``, ``mutants`` and ``gatesim`` of the revised top
+   * - R48
+     - serious
+     - The leaf nearest integrator 3's new write-stage flops is ``u_mem_resid3``'s own ``A_CLK`` leaf, which has room. About 12 fF more on its ``sg13g2_buf_2`` delays ``A_CLK`` by about 0.03 ns and slows its edge, which takes ``read_data[18]`` (+0.024 ns at 150 MHz) below zero. A record of paths into and out of the new logic alone would not show it.
+     - No new sink joins a clock net that reaches a residual memory's clock pin or a register with under 0.1 ns of setup at 150 MHz in any mode of the core clock, nor a leaf that drives a clock gate whose flops have under 0.2 ns of hold. The stage times every path of every sink on each changed clock net, through gates, at both grades, before and after.
+     - the ECO stage's barred clock nets and its table of paths at the changed clock nets (``make check-eco3-paths``); sign-off ``slack`` of the revised top at 150 MHz
+   * - R49
+     - serious
+     - The registers whose next state changes are ``reply_rdata[15:0]`` and ``reply_err``, whose resynthesized cones are the whole read multiplexer. Copying them brings 64 long nets through the band under ``u_mem_resid3`` and leaves the old multiplexer dead.
+     - Cones are copied for new registers only. The reply registers are edited by hand (flow/grouper/eco3/reply_edit.v): one gate ahead of each D and of the error decode, so no logic cell is freed.
+     - sign-off ``equiv``, ``rtl`` and ``frozen`` (cells removed) of the revised top
+   * - R50
+     - minor
+     - With W = 0 an input of −2048 gives exactly 0x8000 and would be counted, while +2047 gives 0x7FF0 and would not, so a count of 0x7FFF and 0x8000 takes in only the negative input clips.
+     - A part counts at a magnitude of at least 2047.0 (0x7FF0 to 0x7FFF, 0x8000 to 0x8010), which takes in every saturated part and both signs alike.
+     - the patched bench's ``clip`` run at and just below the threshold of both signs
+   * - R51
+     - minor
+     - The strobes were named as the only new long nets, but each full-scale bit runs from the integrator's input at the east strip's output register fence to its write stage beside the memory, and the detection adds a pin to most cleaned bin nets, which are then rerouted.
+     - These nets are listed with the strobes for repair, routing, scan reach and the rerouted-net count. A start net's new loads share a buffer of their own beside the net when they are several or far.
+     - the stage's list of changed nets and their layers; sign-off ``frozen`` (nets rerouted)
+   * - R52
+     - minor
+     - A 16-bit counter meets the clock-gating rule, and one gate would drive 16 flops against the kit's fanout limit of 8.
+     - Two gates per counter, one for each byte, each on a leaf chosen so that the gated flops keep the skew within 0.7 ns.
+     - sign-off ``electrical``; the project's skew and clock-gating checks on the revised top
+   * - R53
+     - minor
+     - The bench list had no ``rst_n`` alone in mid-count and no ``prst_n`` or ``trst_n`` alone, which the requirements ask for at every new state.
+     - The bench covers ``rst_n`` alone in mid-count (counts 0, an access in the first cycle after release) and ``prst_n`` and ``trst_n`` alone (counts kept).
+     - the patched bench's ``clip``, ``reset_core`` and ``reset_all`` runs

@@ -335,6 +335,44 @@ and via masks, and its floorplan and routing stay. The spare table of
 release 1.4 marks the spares of both revisions with the nets that they
 drive, and a later revision must start from release 1.4's DEF.
 
+Release 1.5 is a functional revision of the top, on the masks of release
+1.4. It adds the four read-only ``CLIP`` registers at 0x009 to 0x00C
+(interface, Clip counters) and changes ``ID`` to 0x47524604. Software
+finds them by reading ``ID``: a revision byte of 0x04 or above has them,
+and earlier mask sets answer a ``CLIP`` read with ``ctl_err`` = 1. Nothing
+else in the ports, outline, clocks, modes or timing budgets changes, and
+both grades stay.
+
+============================  ==================================================
+Item                          Release 1.5 against release 1.4
+============================  ==================================================
+masks changed                 the top's base layers where new cells stand,
+                              Metal1 to Metal4 with Via1 to Via3, and Via4,
+                              Metal5, TopVia1 and TopMetal1 where the 125 start
+                              nets that the release record names lost their
+                              wires on those layers
+masks unchanged               TopVia2 and TopMetal2 of the top, and every layer
+                              of the partitions
+cells                         955 added (128 scan flops, 8 clock gates, logic,
+                              buffers, ties, hold and clock buffers) on former
+                              fill sites; 1,587 fill cells removed under them
+                              and 1,297 added in the gaps; no start cell moved,
+                              resized or removed
+clock tree                    72 new sinks on 30 nets of the tree, and six new
+                              leaf buffers
+scan                          the 128 new flops in 32 chains of 353 to 364
+                              flops; the chain definition is written again
+partition files               those of release 1.2, byte for byte
+============================  ==================================================
+
+``make handoff-eco3`` writes release 1.5's files to ``build/handoff_eco3/``,
+with the constraints of both grades and the new scan chain definition. A
+chip built on release 1.4's masks takes the revision as new base layers
+and metal masks of the top; its floorplan, the top's abstract and the
+routing outside the top stay. The spare table still marks the spares that
+releases 1.3 and 1.4 used. Release 1.5 uses none, and a later revision
+must start from release 1.5's DEF.
+
 What was not checked
 --------------------
 

@@ -765,6 +765,79 @@ launches or captures, setup at both grades and hold at the fast corner,
 before and after the edit (``changed_paths.csv`` in the variant's results).
 The measured figures are in the release 1.4 record.
 
+Functional revision
+-------------------
+
+Release 1.5 adds the four ``CLIP`` registers of the interface (Clip
+counters) as an ECO with new cells on release 1.4's routed top, at both
+grades. The partition and every cell of the top stay where they are.
+
+Each integrator decides what is counted. It carries a full-scale flag and a
+first-word flag with every bin through its four stages beside the squarer,
+and raises two registered strobes in the cycle after the memory takes a
+word: a count for a clipped word, and a load at a start (with 0) or at the
+first word of an integration or of a restart (with that word's own count).
+A start in the cycle of a write drops that word's count. Both strobes pass
+one more register at the register file, so a load is never overtaken by a
+word of the integration that it replaces. The register file holds the
+counters and their read decode beside the control core's reply registers.
+Each counter keeps its low byte's carry and its hold at 65,535 in two
+registers of their own, so that no carry ripples through sixteen bits, and
+each byte has its own clock gate (two gates of 8 flops each).
+
+The ECO stage (``flow/scripts/eco3_plan.py`` and ``flow/scripts/eco3.tcl``,
+the top's flow variant ``eco3``) works from the patched sources'
+synthesis, which takes the functional mode's constraints at 150 MHz:
+
+- Every register that the synthesis has and the layout lacks is copied with
+  its fan-in cone, down to registers, ports and macro pins of the layout,
+  under its synthesized name. The control core's ``reply_rdata[15:0]`` and
+  ``reply_err`` change their next state, and are edited by hand
+  (``flow/grouper/eco3/reply_edit.v``): one gate ahead of each D, fed by
+  the ``CLIP`` read multiplexer and the decode of ``ID`` and 0x009 to
+  0x00C, so that no cell is freed.
+- New cells stand only in the three spare regions, outside fences and 15
+  um from macros, so every one lies within the spares' reach. Each is first
+  placed at the mean of its connections, then kept to 70% of each 20 um
+  square with the start's cells counted. Each counter with its gates stands
+  in one block of 80 by 80 um where the start's rows are at most 40% full,
+  and out of the 150 um band below the memories, whose routes are full.
+  Every start cell is locked, and fill cells are taken off only where a new
+  cell stands; the gaps are filled again.
+- A new load joins a start net directly only when it is that net's one new
+  load within 25 um; other loads share a buffer of their own beside the net,
+  so that the start's paths keep their load.
+- New flops are scan flops, stitched into the link of the nearest chain
+  that has room, so that every chain stays within 2% of the mean and every
+  hop within 120 um when planned. A flop with no such link in reach moves
+  toward the nearest one.
+- New flops take a leaf within 100 um whose arrival lies within 0.15 ns of
+  the flops' median; new clock gates take one 0.3 ns earlier, within 250 um,
+  else a new leaf buffer under a net that drives leaves alone. Barred are
+  nets that reach a residual memory's clock pin or a register with under
+  0.1 ns of setup at 150 MHz in any mode of the core clock, with every net
+  above them, and leaves that drive a clock gate whose flops have under
+  0.2 ns of hold.
+- Repair works on the new nets alone, every start cell and net being
+  dont-touch: slew, load and fanout, then setup at 150 MHz with a margin of
+  0.4 ns (the placement's estimates read the new nets of the south-east
+  corner about that much faster than their routes) and hold with the layout
+  flow's margin. Hold repair may also put a delay cell ahead of a new
+  flop's scan input on a start net.
+- The changed and new nets are routed alone with every other wire held
+  (Metal revisions), in Metal2 to Metal4, and antennas are cured with metal
+  bridges alone, since the held layout has no free site for a diode. Start
+  nets whose wires on Metal1 or Metal2 cross a new cell are routed again
+  too. Of these, 125 had wires on Via4 and Metal5 (two also on TopMetal1)
+  and now run in Metal1 to Metal4, so the revision changes those masks as
+  well, on the nets that its list names.
+
+The stage writes the cells added and removed by class, the changed nets
+with their layers before and after, the clock nets that gained sinks, the
+scan insertions, and the slack of every path of every sink on each changed
+clock net and of every new register at both grades before and after. The
+measured figures are in the release 1.5 record.
+
 Clock grades
 ------------
 

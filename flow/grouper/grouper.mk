@@ -478,7 +478,7 @@ GROUPER_ECO3_START_FAST_LIBS    = $(GROUPER_LAYOUT_FAST_LIBS)
 GROUPER_ECO3_START_RC_CAP_SCALE = $(GROUPER_RC_CAP_SCALE)
 GROUPER_ECO3_START_CHANGED_CLOCKS_FILE = $(GROUPER_ECO3_WORK)/eco3_changed_clocks_start.txt
 
-.PHONY: eco-grouper-eco3 gds-grouper-eco3
+.PHONY: eco-grouper-eco3 gds-grouper-eco3 picture-grouper-eco3
 eco-grouper-eco3: $(GB)/eco3_cells.done
 gds-grouper-eco3: $(GB)/eco3_gds.done
 
@@ -548,6 +548,17 @@ picture-grouper: $(GB)/gds.done
 	@convert $(GB)/reports/grouper_layout.png -colors 64 PNG8:runs/grouper_layout.png
 	@convert $(GB)/reports/grouper_layout.png -resize 50% -colors 64 PNG8:runs/grouper_layout_small.png
 	@echo "picture: runs/grouper_layout.png, runs/grouper_layout_small.png"
+
+# Picture of the functional revision's area, its new cells in red
+picture-grouper-eco3: $(GB)/eco3_gds.done
+	@mkdir -p $(GB)/reports
+	@PICTURE_DEF=$(GROUPER_ECO3_RESULTS)/6_final.def PICTURE_PNG=$(GB)/reports/grouper_eco3_area.png \
+	PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(GROUPER_VIEWS)/canceller.lef' QT_QPA_PLATFORM=offscreen \
+	PICTURE_NEW_CELLS=$(GROUPER_ECO3_RESULTS)/eco_cells_added.csv PICTURE_AREA='2300 0 3340 2300' PICTURE_WIDTH=1200 \
+	openroad -exit -no_init flow/scripts/save_picture.tcl > $(GB)/reports/picture_eco3.log 2>&1 \
+	    || { tail -20 $(GB)/reports/picture_eco3.log; exit 1; }
+	@convert $(GB)/reports/grouper_eco3_area.png -colors 64 PNG8:runs/grouper_eco3_area.png
+	@echo "picture: runs/grouper_eco3_area.png"
 
 # Congestion map of the top at global routing and a picture of the placed
 # south-east corner, for the congestion record, cut to 64 colours

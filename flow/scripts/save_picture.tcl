@@ -35,6 +35,22 @@ if {![info exists units($level)]} {
     error "save_picture: no units listed for $level"
 }
 
+# A revision's picture shows its new cells alone, by the list that its stage
+# wrote, beside the memories
+set new_cells [dict create]
+if {[info exists ::env(PICTURE_NEW_CELLS)] && $::env(PICTURE_NEW_CELLS) ne ""} {
+    set handle [open $::env(PICTURE_NEW_CELLS)]
+    gets $handle
+    while {[gets $handle line] >= 0} {
+        lassign [split $line ,] name master class
+        if {$class ne "fill"} {
+            dict set new_cells [string map {[ \\[ ] \\]} $name] 1
+        }
+    }
+    close $handle
+    set units($level) {4 "new cells of the revision" {} 7 "memories" {u_mem_resid*}}
+}
+
 # Name the cells of each unit
 set logic {}
 set unit [dict create]
@@ -44,6 +60,14 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
+    if {[dict size $new_cells] > 0} {
+        if {[dict exists $new_cells $name]} {
+            dict set unit $name 4
+        } elseif {[string match u_mem_resid* $name]} {
+            dict set unit $name 7
+        }
+        continue
+    }
     foreach {group title patterns} $units($level) {
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
@@ -165,15 +189,24 @@ proc draw_picture {} {
     # Leave a margin for the pin markers, and a column of 200 pixels east of
     # the die for the legend
     set margin [expr {0.03 * max($width, $height)}]
+    set x0 0.0
+    set y0 0.0
+    if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+        lassign $::env(PICTURE_AREA) x0 y0 x1 y1
+        set width [expr {$x1 - $x0}]
+        set height [expr {$y1 - $y0}]
+        set margin [expr {0.01 * max($width, $height)}]
+    }
     set scale [expr {($width + 2 * $margin) / ($pixels - 200)}]
-    set area [list [expr {-$margin}] [expr {-$margin}] [expr {$width + $margin + 200 * $scale}] [expr {$height + $margin}]]
+    set area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x0 + $width + $margin + 200 * $scale}] \
+                  [expr {$y0 + $height + $margin}]]
 
     # Write the legend, a coloured square and the unit's name a line
     set lines [expr {[llength $units($level)] / 3}]
     set pitch [expr {($height + 2 * $margin) / ($lines + 1)}]
     set size [expr {min(13, int(0.6 * $pitch / $scale))}]
-    set x [expr {$width + $margin + 15 * $scale}]
-    set y [expr {$height + $margin - $pitch}]
+    set x [expr {$x0 + $width + $margin + 15 * $scale}]
+    set y [expr {$y0 + $height + $margin - $pitch}]
     foreach {group title patterns} $units($level) {
         add_label -position [list $x $y] -anchor "left center" -color [lindex $highlight_colors $group] -size $size "\u25a0"
         add_label -position [list [expr {$x + 25 * $scale}] $y] -anchor "left center" -color white -size $size $title
