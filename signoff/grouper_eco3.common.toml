@@ -27,7 +27,7 @@ gds = "$results/6_final.gds"
 # fill cells stood. The clock tree is not kept, because new flops and clock
 # gates join its leaves, and scan is not, because the new flops are stitched
 # into the chains. Via4, Metal5, TopVia1 and TopMetal1 are not held, because
-# 125 start nets that crossed new cells on Metal1 or Metal2 were routed again
+# 127 start nets that crossed new cells on Metal1 or Metal2 were routed again
 # in Metal1 to Metal4 and left their wires there; the stage's list of changed
 # nets names each with its layers before and after. The figures below hold
 # the removed cells to the fill cells under new cells and the rest to the
@@ -46,19 +46,19 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The ECO stage's lists: 1,587 fill cells removed under new cells; 955 new
-# cells and 1,297 fill cells in the gaps added; 1,498 changed nets
+# The ECO stage's lists: 1,605 fill cells removed under new cells; 969 new
+# cells and 1,319 fill cells in the gaps added; 1,522 changed nets
 [[goal]]
 figure = "cells_removed"
-max = 1587
+max = 1605
 
 [[goal]]
 figure = "cells_added"
-max = 2252
+max = 2288
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1498
+max = 1522
 
 # Power over the workload's window, as the bench prints it. The run's start
 # and its drain carry no traffic, so the whole run gives a fraction of the

@@ -190,6 +190,22 @@ class Plan:
                 else:
                     self.boundary_loads[net].append((new, pin))
 
+    # A new clock gate drives its flops through a buffer of its own, since
+    # the gate alone slews their clock past the limit
+    def buffer_gated_clocks(self):
+        count = 0
+        for gate in sorted(inst for inst, master in self.cells.items() if CLOCK_GATE.match(master)):
+            gated = self.pins[(gate, "GCLK")]
+            count += 1
+            name = f"{PREFIX}gclkbuf_{count}"
+            between = f"{PREFIX}gclk_{count}"
+            self.add_cell(name, self.args.gated_clock_buffer, self.group[gate])
+            self.new_nets.add(between)
+            self.pins[(gate, "GCLK")] = between
+            self.connect(name, "A", between)
+            self.connect(name, "X", gated)
+        say(f"{count} buffers behind the new clock gates")
+
     def group_of(self, name):
         match = re.match(r"u_integrator(\d)\.", name)
         if match:
@@ -654,6 +670,19 @@ class Plan:
         say(f"spread to {self.args.density:.0%} of each {step:.0f} um square: {len(moved)} cells moved, "
             f"up to {max(moved, default=0):.0f} um")
 
+    def behind_gate(self, gate):
+        """The sinks of a clock gate, through the buffers of its gated tree"""
+        sinks = []
+        queue = deque([self.layout.pin_net.get((gate, "GCLK"))])
+        while queue:
+            for other, _ in self.layout.loads(queue.popleft()):
+                master = self.layout.master(other) if other != "PIN" else ""
+                if re.match(r"sg13g2_(buf|inv)_", master):
+                    queue.append(self.layout.pin_net.get((other, "X" if "buf" in master else "Y")))
+                elif other != "PIN":
+                    sinks.append(other)
+        return sinks
+
     # Clock: the nearest leaf with room, away from memories and tight registers
     def clock_leaves(self):
         slack = {}
@@ -715,18 +744,14 @@ class Plan:
                     why = f"reaches {inst}/{pin}"
                 elif slack.get(inst, 1e9) < self.args.tight_ns:
                     why = f"reaches {inst} at {slack[inst]:+.3f} ns"
+                elif CLOCK_GATE.match(master) and not why and any(
+                        slack.get(other, 1e9) < self.args.tight_ns for other in self.behind_gate(inst)):
+                    why = f"reaches a register under {self.args.tight_ns} ns behind {inst}"
                 elif CLOCK_GATE.match(master) and net not in barred:
                     # A gate's flops sit later than their leaf's own flops,
                     # and their scan inputs can have little hold to give, so
                     # such a leaf takes no new sink
-                    gated = []
-                    queue = deque([self.layout.pin_net.get((inst, "GCLK"))])
-                    while queue:
-                        for other, _ in self.layout.loads(queue.popleft()):
-                            if other != "PIN" and re.match(r"sg13g2_(buf|inv)_", self.layout.master(other)):
-                                queue.append(self.layout.pin_net.get((other, "X" if "buf" in self.layout.master(other) else "Y")))
-                            else:
-                                gated.append(other)
+                    gated = self.behind_gate(inst)
                     tight = [other for other in gated if self.hold.get(other, 1e9) < self.args.gated_hold_ns]
                     if tight:
                         barred.add(net)
@@ -1088,6 +1113,7 @@ class Plan:
         self.boundary_loads = defaultdict(list)
         self.scan_changes = []
         self.copy_cones()
+        self.buffer_gated_clocks()
         self.edit_registers()
         self.scan_enable()
         self.place()
@@ -1127,6 +1153,7 @@ def main():
     parser.add_argument("--tight-ns", type=float, default=0.1)
     parser.add_argument("--leaf-reach", type=float, default=100.0)
     parser.add_argument("--arrival-band", type=float, default=0.15)
+    parser.add_argument("--gated-clock-buffer", default="sg13g2_buf_4")
     parser.add_argument("--gate-advance", type=float, default=0.3)
     parser.add_argument("--gate-reach", type=float, default=250.0)
     parser.add_argument("--gated-hold-ns", type=float, default=0.2)
