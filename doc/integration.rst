@@ -348,18 +348,18 @@ Item                          Release 1.5 against release 1.4
 ============================  ==================================================
 masks changed                 the top's base layers where new cells stand,
                               Metal1 to Metal4 with Via1 to Via3, and Via4,
-                              Metal5, TopVia1 and TopMetal1 where the 125 start
+                              Metal5, TopVia1 and TopMetal1 where the 127 start
                               nets that the release record names lost their
                               wires on those layers
 masks unchanged               TopVia2 and TopMetal2 of the top, and every layer
                               of the partitions
-cells                         955 added (128 scan flops, 8 clock gates, logic,
+cells                         969 added (128 scan flops, 8 clock gates, logic,
                               buffers, ties, hold and clock buffers) on former
-                              fill sites; 1,587 fill cells removed under them
-                              and 1,297 added in the gaps; no start cell moved,
+                              fill sites; 1,605 fill cells removed under them
+                              and 1,319 added in the gaps; no start cell moved,
                               resized or removed
-clock tree                    72 new sinks on 30 nets of the tree, and six new
-                              leaf buffers
+clock tree                    72 new sinks on 30 nets of the tree, six new
+                              leaf buffers and a buffer behind each new gate
 scan                          the 128 new flops in 32 chains of 353 to 364
                               flops; the chain definition is written again
 partition files               those of release 1.2, byte for byte

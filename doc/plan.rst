@@ -783,7 +783,9 @@ word of the integration that it replaces. The register file holds the
 counters and their read decode beside the control core's reply registers.
 Each counter keeps its low byte's carry and its hold at 65,535 in two
 registers of their own, so that no carry ripples through sixteen bits, and
-each byte has its own clock gate (two gates of 8 flops each).
+each byte has its own clock gate (two gates of 8 flops each), which drives
+its flops through a buffer of its own to keep their clock slew under the
+limit.
 
 The ECO stage (``flow/scripts/eco3_plan.py`` and ``flow/scripts/eco3.tcl``,
 the top's flow variant ``eco3``) works from the patched sources'
@@ -828,7 +830,7 @@ synthesis, which takes the functional mode's constraints at 150 MHz:
   (Metal revisions), in Metal2 to Metal4, and antennas are cured with metal
   bridges alone, since the held layout has no free site for a diode. Start
   nets whose wires on Metal1 or Metal2 cross a new cell are routed again
-  too. Of these, 125 had wires on Via4 and Metal5 (two also on TopMetal1)
+  too. Of these, 127 had wires on Via4 and Metal5 (two also on TopMetal1)
   and now run in Metal1 to Metal4, so the revision changes those masks as
   well, on the nets that its list names.
 
