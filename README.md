@@ -163,6 +163,11 @@ Open in release 1.5, each with its reason:
   between placement estimates and routes in the south-east corner, a
   figure read on this design, not derived. One cell was moved 1,280 um by
   the density spread and was not traced.
+- duplicates: the final-stage recipe of `eco3` repeats that of `eco2` in
+  `flow/grouper/grouper.mk`; the session set-up of
+  `report_register_slack.tcl` repeats that of the other report scripts;
+  two grid searches in `eco3_plan.py` share 7 lines; `make
+  signoff-release-1.4` keeps the shape of `make signoff`.
 - The bench checks reads during an integration against a window of the
   model's counts, since the interface bounds the count's latency only;
   restarts by `CLEAR` with clipped bins and port or TAP resets during a
