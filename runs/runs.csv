@@ -130,3 +130,6 @@ release_1_4,2026-12-25,857a448,canceller,sign-off at 137.5 MHz (make signoff on 
 release_1_4,2026-12-25,857a448,canceller,sign-off at 150 MHz (make signoff on a clean clone),0.080,0.000,0.048,1,0,19775,311362,52.4
 release_1_4,2026-12-25,857a448,grouper,sign-off of the second metal revision at 137.5 MHz (make signoff on a clean clone),0.554,0.000,0.105,,0,20991,344896,
 release_1_4,2026-12-25,857a448,grouper,sign-off of the second metal revision at 150 MHz (make signoff on a clean clone),0.024,0.000,0.105,,0,20991,344896,
+eco3_a,2026-12-26,9385086,grouper,functional ECO stage (flow variant eco3) and final stage; flow extraction at 137.5 MHz,0.544,0.000,0.068,,0,21960,,
+grouper_eco3,2026-12-26,uncommitted,grouper,sign-off of the functional revision at 137.5 MHz in the checkout on the layout before the gated-clock buffers (DEF e3fd84c0; clocks and record failed),0.554,0.000,0.063,,0,21946,361060,
+eco3_150_slack,2026-12-26,86112cd,grouper,sign-off slack of the functional revision at 150 MHz in the checkout,0.017,0.000,0.057,,,,,

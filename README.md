@@ -43,7 +43,8 @@ held (runs/eco3_stage.rst, and the picture of the change's area in
 moved, was resized or removed; 969 cells stand on former fill sites.
 
 The figures below come from the project's checkout at commit 9385086
-(runs `grouper_eco3` and `eco3_clocks` of the sign-off command, and `make
+(runs `grouper_eco3`, on the layout before the gated clocks were buffered,
+`eco3_clocks` and `eco3_150_slack` of the sign-off command, and `make
 checks-eco3`, `checks-eco3-137.5` and `check-eco3-paths`), on the layout
 with DEF 92d889b2…, which a clean clone of 9385086 rebuilt byte for byte.
 The release run (`make signoff SIGNOFF_ARGS=--record` on that clone) is
@@ -130,7 +131,7 @@ Release 1.5 is in progress and not yet released; release 1.4 (commit
 0ac6805) stays the reference. In the checkout at 9385086 the functional
 revision closes in the flow at both grades, the sign-off command passed
 every check of the 137.5 MHz configuration on the layout before the gated
-clocks were buffered except `clocks` (the gated counters' clock slew,
+clocks were buffered (DEF e3fd84c0…, run `grouper_eco3`) except `clocks` (the gated counters' clock slew,
 since fixed and passing in run `eco3_clocks`) and `record` (no recorded
 row yet), and the 150 MHz configuration passed `slack` (+0.017 ns setup,
 +0.057 ns hold). The project's checks pass on the revision at 150 MHz
