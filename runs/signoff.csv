@@ -119,3 +119,23 @@ grouper_eco2_150,setup_slack_ns,0.024108
 grouper_eco2_150,synth_cells,13594
 grouper_eco2_150,timed_endpoints,27190
 grouper_eco2_150,wire_length_um,1.85007e+06
+grouper_eco3,bench_bist_cycles,5881
+grouper_eco3,bench_bist_from_ns,7000
+grouper_eco3,bench_bist_to_ns,50387
+grouper_eco3,bench_clean_bins_per_cycle,4
+grouper_eco3,bench_latency_cycles,7
+grouper_eco3,bench_workload_from_ns,1258
+grouper_eco3,bench_workload_to_ns,16344
+grouper_eco3,cell_area_um2,361189
+grouper_eco3,core_area_um2,8.53487e+06
+grouper_eco3,die_area_um2,8.58472e+06
+grouper_eco3,excepted_endpoints,4324
+grouper_eco3,exceptions,20
+grouper_eco3,hold_slack_ns,0.056645
+grouper_eco3,max_delays_ns,47.2727
+grouper_eco3,period_ns,7.2727
+grouper_eco3,power_mw,204.592
+grouper_eco3,setup_slack_ns,0.553496
+grouper_eco3,synth_cells,14008
+grouper_eco3,timed_endpoints,28632
+grouper_eco3,wire_length_um,1.96775e+06

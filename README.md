@@ -42,34 +42,40 @@ held (runs/eco3_stage.rst, and the picture of the change's area in
 [runs/grouper_eco3_area.png](runs/grouper_eco3_area.png)). No start cell
 moved, was resized or removed; 969 cells stand on former fill sites.
 
-The figures below come from the project's checkout at commit 9385086
-(runs `grouper_eco3`, on the layout before the gated clocks were buffered,
-`eco3_clocks` and `eco3_150_slack` of the sign-off command, and `make
-checks-eco3`, `checks-eco3-137.5` and `check-eco3-paths`), on the layout
-with DEF 92d889b2…, which a clean clone of 9385086 rebuilt byte for byte.
-The release run (`make signoff SIGNOFF_ARGS=--record` on that clone) is
-under way and is not in these figures.
+The figures below come from `make signoff SIGNOFF_ARGS=--record` on a
+clean clone of commit 9385086 (run `release_1_5`, record in
+[runs/release_1_5.rst](runs/release_1_5.rst), figures in `runs/signoff.csv`
+under `canceller`, `canceller_150` and `grouper_eco3`), which rebuilt the
+five DEFs of releases 1.2 to 1.5 to the project's checksums (release 1.5:
+92d889b2…) and gave SIGNOFF PASS for the partition at both grades and for
+the revised top at 137.5 MHz. The 150 MHz top's whole sign-off in that run
+had not ended when the session closed; its column comes from the checkout
+on the same layout (run `eco3_150_slack` of the sign-off command, and
+`make checks-eco3`, `checks-eco3-137.5` and `check-eco3-paths`).
 
 | Target (specification) | Limit | Release 1.4, 137.5 / 150 MHz | Release 1.5, 137.5 MHz | Release 1.5, 150 MHz | Run |
 |---|---|---|---|---|---|
 | `ID` and `CLIP` through the control port | 0x47524604; `CLIP` as specified | 0x47524603; `CLIP` unmapped | 0x47524604; every bench run passes on the RTL and the routed netlist, and fails on release 1.4's | the same at 6.6667 ns | `make sim-eco3`, `sim-eco3-gate`, sign-off `bench`, `gatesim` |
-| Equivalence with the patched sources' synthesis and RTL | proved | | 2,646 of 2,646 registers, 171 outputs, 1,572 macro inputs | the same layout | sign-off `equiv`, `rtl` (`grouper_eco3`) |
-| Mutants, coverage on the patched sources | 85% / 70%; 90% | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; lines and branches 100% | the same | `grouper_eco3` |
-| Existing top cells moved, resized, removed | none, fill aside | 0 | 0, 0, 0; 1,605 fill cells taken off under new cells | the same layout | sign-off `frozen`, stage lists |
+| Equivalence with the patched sources' synthesis and RTL | proved | | 2,646 of 2,646 registers, 171 outputs, 1,572 macro inputs | the same layout | sign-off `equiv`, `rtl` (`release_1_5`) |
+| Mutants, coverage on the patched sources | 85% / 70%; 90% | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; lines and branches 100% | not yet run | `release_1_5` |
+| Existing top cells moved, resized, removed | none, fill aside | 0 | 0, 0, 0 (sign-off `frozen`); 1,605 fill cells taken off under new cells; 1,505 nets rerouted | the same layout | `release_1_5`, stage lists |
 | Cells added | the stage's list, about 500 | 0 | 969 (128 flops, 8 clock gates, 451 logic, buffers, ties, hold and clock buffers) and 1,319 fill cells | the same layout | stage lists |
 | Masks changed | base layers, Metal1 to Metal4; higher only on named nets | Metal1 to Metal4 | base layers, Metal1 to Metal4 and vias; Via4, Metal5, TopVia1, TopMetal1 on 127 named start nets whose upper wires were removed; TopVia2, TopMetal2 held | the same layout | sign-off `frozen`, `eco_nets.csv` |
-| Setup, every mode, slow corner | at least 0 | top +0.554 / +0.024 ns | top +0.554 ns | top +0.017 ns | `grouper_eco3`, `eco3_150_slack` |
-| Hold, every mode and corner | at least 0 | top +0.105 / +0.105 ns | top +0.063 ns | top +0.057 ns | `grouper_eco3`, `eco3_150_slack` |
+| Setup, every mode, slow corner | at least 0 | partition +0.135 / +0.080 ns, top +0.554 / +0.024 ns | partition +0.135 ns, top +0.553 ns | partition +0.080 ns, top +0.017 ns | `release_1_5`, `eco3_150_slack` |
+| Hold, every mode and corner | at least 0 | partition +0.048 ns, top +0.105 / +0.105 ns | partition +0.048 ns, top +0.057 ns | partition +0.048 ns, top +0.057 ns | `release_1_5`, `eco3_150_slack` |
 | Paths at every sink of a changed clock net and every new register, flow timing | read before and after | | setup +0.713 → +0.729 ns, hold +0.118 → +0.068 ns | setup +0.107 → +0.123 ns, hold +0.118 → +0.068 ns | `check-eco3-paths` |
 | Flat timing across the hierarchy | at least 0 | +0.543 / +0.031 ns, hold +0.051 ns | +0.543 ns, hold +0.051 ns | +0.018 ns, hold +0.051 ns | `checks-eco3-137.5`, `checks-eco3` |
-| Skew of `clk` across the hierarchy | at most 0.7 ns | 0.315 ns | 0.571 ns | the same | `checks-eco3` |
-| Clock slew, typical corner | at most 150 ps | pass | pass (the new gates through a buffer each) | the same | `eco3_clocks` |
+| Skew of `clk` across the hierarchy | at most 0.7 ns | 0.315 ns | 0.571 ns (sign-off, the top's own registers: 0.578 ns) | the same | `checks-eco3`, `release_1_5` |
+| Clock slew, typical corner | at most 150 ps | pass | 89.6 ps (the new gates through a buffer each) | the same layout | `release_1_5` |
 | Scan chains; shift simulation | within 2%, hops within 150 um but at a latch; 32 of 32 | 353 to 355, 0.34% | 353 to 364 flops, 1.73%; every hop within 150 um; 32 of 32 | the same | `checks-eco3` |
 | Four-state after reset | every `CLIP` 0, `ID` 0x47524604 | | pass | pass | `checks-eco3` |
-| Top power with partitions | at most 212 / 231 mW | 203.82 / 222.33 mW | 204.59 mW | not yet run | `grouper_eco3` |
-| Static IR drop | top at most 1.0% | 0.439% / 0.479% | 0.439% | not yet run | `grouper_eco3` |
-| DRC, LVS, antennas, router | clean | clean | 0 DRC markers, LVS matched, 0 antenna nets, 0 router violations; the changed nets routed alone with 0 violations | the same layout | `grouper_eco3` |
-| Partition | byte-equal to release 1.2 | equal | equal (DEF f7989627…), signed off at both grades | the same | `canceller`, `canceller_150` |
+| Partition power | at most 44.0 / 48.0 mW | 42.80 / 46.69 mW | 42.80 mW | 46.69 mW | `release_1_5` |
+| Top power with partitions | at most 212 / 231 mW | 203.82 / 222.33 mW | 204.59 mW | not yet run | `release_1_5` |
+| Static IR drop | top at most 1.0% | 0.439% / 0.479% | 0.386% VDD, 0.439% VSS | not yet run | `release_1_5` |
+| DRC, LVS, antennas, router | clean | clean | 0 DRC markers, LVS matched, 0 antenna nets, 0 router violations; the changed nets routed alone with 0 violations | the same layout | `release_1_5` |
+| Partition whole sign-off | SIGNOFF PASS, byte-equal to release 1.2 | PASS | SIGNOFF PASS, 28 checks; DEF f7989627… | SIGNOFF PASS, 28 checks | `release_1_5` |
+| Top whole sign-off | SIGNOFF PASS | PASS at both grades | SIGNOFF PASS, 30 checks (`frozen`, `levels` with the 137.5 MHz partition run, goals) | not ended in the session | `release_1_5` |
+| Hand-off read back | every view, the new scan chain definition | pass | `make handoff-eco3` read-back PASS (checkout), chains of 360 to 364 flops, standalone SDC of both grades | the same | checkout |
 
 ### Release 1.4
 
@@ -128,23 +134,22 @@ released as e614544), whose top is release 1.4's start. "Partition" is one
 ## Status
 
 Release 1.5 is in progress and not yet released; release 1.4 (commit
-0ac6805) stays the reference. In the checkout at 9385086 the functional
-revision closes in the flow at both grades, the sign-off command passed
-every check of the 137.5 MHz configuration on the layout before the gated
-clocks were buffered (DEF e3fd84c0…, run `grouper_eco3`) except `clocks` (the gated counters' clock slew,
-since fixed and passing in run `eco3_clocks`) and `record` (no recorded
-row yet), and the 150 MHz configuration passed `slack` (+0.017 ns setup,
-+0.057 ns hold). The project's checks pass on the revision at 150 MHz
-(tap currents aside, which need the 150 MHz IR run) and at 137.5 MHz.
-`make signoff SIGNOFF_ARGS=--record` runs on a clean clone of 9385086,
-which rebuilt the five DEFs of releases 1.2 to 1.5 to the checksums above.
+0ac6805) stays the reference. The clean-clone run of 9385086 (run
+`release_1_5`) signed off the partition at both grades and the functional
+revision of the top at 137.5 MHz, with the five DEF checksums of the
+project's build. In the checkout the 150 MHz top passed the sign-off
+command's `slack` (+0.017 / +0.057 ns), the project's checks at 150 MHz
+(tap currents aside, which read the 150 MHz IR run) and at 137.5 MHz, and
+`make handoff-eco3` passed its read-back. `signoff lock` passes and
+`signoff/pending` is empty. Commits after 9385086 add documents and run
+records only.
 
 Open in release 1.5, each with its reason:
 
-- The whole sign-off of both top configurations, the tap currents at 150
-  MHz, the hand-off read-back (`make handoff-eco3`), the release bars
-  (`--release`) and CI on the release commit are not yet run on the final
-  layout; the clean-clone run above is the first of them.
+- The 150 MHz top's whole sign-off (and so its power, IR and tap
+  currents) and the project's checks in the clone had not ended when the
+  session closed; the release bars (`--release`) were not run on release
+  1.5, and no commit is named as release 1.5 yet.
 - Via4, Metal5, TopVia1 and TopMetal1 change on 127 start nets that cross
   new cells on Metal1 or Metal2 and were routed again in Metal1 to Metal4,
   so those masks change beyond the plan's Metal1 to Metal4; the stage's list
