@@ -32,6 +32,7 @@ module bist_controller
 
   logic start_sync;
   logic start_seen;
+  logic start_event;
   logic start;
 
   sync_2ff #(
@@ -43,16 +44,22 @@ module bist_controller
     .q     (start_sync)
   );
 
-  // take every toggle; one that arrives during a run is dropped
+  // The link reset clears the synchronizer and its copy at slightly
+  // different instants, so their difference may be true at one clock edge
+  // while it asserts. Only start_event, which the same reset holds cleared,
+  // sees the difference, and the state machine takes the start from it.
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      start_seen <= 1'b0;
+      start_seen  <= 1'b0;
+      start_event <= 1'b0;
     end else begin
-      start_seen <= start_sync;
+      start_seen  <= start_sync;
+      start_event <= start_sync != start_seen;
     end
   end
 
-  assign start = state == IDLE && start_sync != start_seen;
+  // take every toggle; one that arrives during a run is dropped
+  assign start = state == IDLE && start_event;
 
   logic [19:0] run_mask;
   logic        clk_mask;
@@ -170,19 +177,22 @@ module bist_controller
             bist_cmd <= {BIST_OP_CLEAR, 10'd0};
           end
         end
+        // Unlock the partitions that the mask leaves out at the end of the
+        // March. Each takes its clear two edges later, and its last running
+        // bins must leave the east registers before running falls.
         MARCH: begin
           bist_cmd <= {op, march_port_b, data, address};
           if (march_end) begin
-            state <= DRAIN;
-          end
-        end
-        DRAIN: begin
-          if (wait_count == 4'd0) begin
-            state     <= DISABLE;
+            state     <= DRAIN;
             unlock[0] <= run_mask[3:0] == 4'd0;
             unlock[1] <= run_mask[7:4] == 4'd0;
             unlock[2] <= run_mask[11:8] == 4'd0;
             unlock[3] <= run_mask[15:12] == 4'd0;
+          end
+        end
+        DRAIN: begin
+          if (wait_count == 4'd0) begin
+            state <= DISABLE;
           end
         end
         DISABLE: begin

@@ -30,6 +30,7 @@ module ctl_core (
 
   logic req_sync;
   logic req_seen;
+  logic req_event;
   logic reply_armed;
   logic request;
   logic finish;
@@ -43,19 +44,31 @@ module ctl_core (
     .q     (req_sync)
   );
 
-  assign request = state == IDLE && req_sync != req_seen;
+  assign request = state == IDLE && req_event;
   assign access  = state == START;
   assign finish  = (state == START || state == WAIT) && access_done;
+
+  // The link reset clears the synchronizer and its copy at slightly
+  // different instants, so their difference may be true at one clock edge
+  // while it asserts. Only req_event, which the same reset holds cleared,
+  // sees the difference, and it holds a toggle until the core is idle.
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      req_seen  <= 1'b0;
+      req_event <= 1'b0;
+    end else begin
+      req_seen  <= req_sync;
+      req_event <= (req_event && !request) || req_sync != req_seen;
+    end
+  end
 
   // The crossing's own flops are reset by either domain's reset. A reset of
   // the port alone drops the reply of an access that the core completes.
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      req_seen    <= 1'b0;
       reply_armed <= 1'b0;
       done_toggle <= 1'b0;
     end else if (request) begin
-      req_seen    <= req_sync;
       reply_armed <= 1'b1;
     end else if (finish) begin
       reply_armed <= 1'b0;

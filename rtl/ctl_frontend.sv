@@ -34,6 +34,7 @@ module ctl_frontend (
   logic done_sync;
   logic done_seen;
   logic done_event;
+  logic [2:0] req_history;
   logic req_low_seen;
   logic send;
   logic take;
@@ -68,7 +69,6 @@ module ctl_frontend (
     .q     (done_sync)
   );
 
-  assign done_event = done_sync != done_seen;
   assign take       = state == IDLE && ctl_req;
   assign send       = state == SEND && link_up;
   assign complete   = state == WAIT_DONE && link_up && done_event;
@@ -83,25 +83,31 @@ module ctl_frontend (
     end
   end
 
-  // Sample the request level while the port is held in reset, and forget it
-  // once the port runs. A request raised as prst_n rises is then served, and
-  // a level held high through the whole reset is not.
+  // Keep the request level of the last three edges. At the port's first
+  // edge out of reset they are the last edge of prst_n and the two edges of
+  // its release, so a request raised at or after the release is seen low
+  // there and served, while a level held high through the reset is not. The
+  // history holds no state of its own across a reset, so power-up and scan
+  // leave nothing in it that the decision reads.
   always_ff @(posedge pclk) begin
-    if (!port_alive) begin
-      req_low_seen <= req_low_seen || !ctl_req;
-    end else begin
-      req_low_seen <= 1'b0;
-    end
+    req_history <= {req_history[1:0], ctl_req};
   end
 
-  // crossing flops, reset by either domain's reset
+  assign req_low_seen = !port_alive && req_history != 3'b111;
+
+  // The link reset clears the synchronizer and its copy at slightly
+  // different instants, so their difference may be true at one clock edge
+  // while it asserts. Only done_event, which the same reset holds cleared,
+  // sees the difference, and the state machine takes the completion from it.
   always_ff @(posedge pclk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       req_toggle <= 1'b0;
       done_seen  <= 1'b0;
+      done_event <= 1'b0;
     end else begin
       req_toggle <= req_toggle ^ send;
       done_seen  <= done_sync;
+      done_event <= done_sync != done_seen;
     end
   end
 
