@@ -137,16 +137,23 @@ checks:
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "CHECKS PASS"
 
-# checks_judge(log, name): the last verdict line of a run must pass
+# checks_judge(logs, name): the last verdict line of every run must pass
 define checks_judge
-	@grep -E "^$(2) (PASS|FAIL)" $(1) | tail -1 | grep -q "^$(2) PASS" \
-	    || { echo "checks: no $(2) PASS line in $(1)"; exit 1; }
+	@status=0; for log in $(1); do \
+	    grep -E "^$(2) (PASS|FAIL)" $$log | tail -1 | grep -q "^$(2) PASS" \
+	        || { echo "checks: no $(2) PASS line in $$log"; status=1; }; \
+	done; exit $$status
 endef
 
 # Four-state runs: both levels' RTL, and the netlist of each routed level.
 # The top's runs also read ID, which each metal revision of the top changes.
-CHECKS_grouper_RTL_ID := 47524601
-CHECKS_grouper_ID     ?= 47524601
+# Each top run is followed by two runs of a write of CTRL held on the control
+# port from power-up through reset, which must never be acknowledged: one
+# with the registers from X, and one with every register from 1, since the
+# RTL from X takes an unknown condition as false and can hide what a
+# power-up state does.
+CHECKS_grouper_RTL_ID := 47524605
+CHECKS_grouper_ID     ?= 47524605
 check-xprop: check-xprop-canceller-rtl check-xprop-grouper-rtl $(foreach level,$(CHECKS_LEVELS),check-xprop-$(level)-netlist)
 
 .PHONY: check-xprop-canceller-rtl check-xprop-grouper-rtl check-xprop-canceller-netlist check-xprop-grouper-netlist
@@ -170,7 +177,17 @@ check-xprop-grouper-rtl:
 	    scripts/checks/xprop_grouper_tb.sv,xprop_grouper_tb,$(CHECKS_BUILD)/xprop/grouper_rtl.log, \
 	    +seed=$(CHECKS_SEED) +id=$(CHECKS_grouper_RTL_ID))
 	@cat $(CHECKS_BUILD)/xprop/grouper_rtl.log
-	$(call checks_judge,$(CHECKS_BUILD)/xprop/grouper_rtl.log,XPROP)
+	@echo "xprop: top RTL, request held through reset"
+	$(call checks_simulate,$(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS) $(CHECKS_TOP_RTL) \
+	    scripts/checks/xprop_grouper_tb.sv,xprop_grouper_tb,$(CHECKS_BUILD)/xprop/grouper_rtl_held.log, \
+	    +seed=$(CHECKS_SEED) +held_request)
+	@cat $(CHECKS_BUILD)/xprop/grouper_rtl_held.log
+	@echo "xprop: top RTL, request held through reset, registers from 1"
+	$(call checks_simulate,$(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS) $(CHECKS_TOP_RTL) \
+	    scripts/checks/xprop_grouper_tb.sv,xprop_grouper_tb,$(CHECKS_BUILD)/xprop/grouper_rtl_held_ones.log, \
+	    +seed=$(CHECKS_SEED) +held_request,,rtl_ones)
+	@cat $(CHECKS_BUILD)/xprop/grouper_rtl_held_ones.log
+	$(call checks_judge,$(addprefix $(CHECKS_BUILD)/xprop/grouper_rtl,.log _held.log _held_ones.log),XPROP)
 
 check-xprop-grouper-netlist:
 	@echo "xprop: top netlists $(CHECKS_grouper_NETLISTS)"
@@ -178,7 +195,17 @@ check-xprop-grouper-netlist:
 	    scripts/checks/xprop_grouper_tb.sv,xprop_grouper_tb,$(CHECKS_BUILD)/xprop/grouper_netlist.log, \
 	    +seed=$(CHECKS_SEED) +id=$(CHECKS_grouper_ID) $(CHECKS_grouper_XPROP_ARGS))
 	@cat $(CHECKS_BUILD)/xprop/grouper_netlist.log
-	$(call checks_judge,$(CHECKS_BUILD)/xprop/grouper_netlist.log,XPROP)
+	@echo "xprop: top netlists, request held through reset"
+	$(call checks_simulate,$(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS) $(CHECKS_grouper_NETLISTS) \
+	    scripts/checks/xprop_grouper_tb.sv,xprop_grouper_tb,$(CHECKS_BUILD)/xprop/grouper_netlist_held.log, \
+	    +seed=$(CHECKS_SEED) +held_request)
+	@cat $(CHECKS_BUILD)/xprop/grouper_netlist_held.log
+	@echo "xprop: top netlists, request held through reset, registers from 1"
+	$(call checks_simulate,$(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS) $(CHECKS_grouper_NETLISTS) \
+	    scripts/checks/xprop_grouper_tb.sv,xprop_grouper_tb,$(CHECKS_BUILD)/xprop/grouper_netlist_held_ones.log, \
+	    +seed=$(CHECKS_SEED) +held_request,,netlist_ones)
+	@cat $(CHECKS_BUILD)/xprop/grouper_netlist_held_ones.log
+	$(call checks_judge,$(addprefix $(CHECKS_BUILD)/xprop/grouper_netlist,.log _held.log _held_ones.log),XPROP)
 
 # Per-level rules of the layout checks
 define checks_level
@@ -372,84 +399,11 @@ check-tap-current:
 	@$(PYTHON) scripts/tap_current.py --config $(CHECKS_grouper_SIGNOFF) --ir $(CHECKS_grouper_IR) \
 	    --out $(CHECKS_BUILD)/supply/grouper_tap_current.txt
 
-# The top's checks on a metal revision, in a build folder of its own, with
-# release 1.2's partition under each instance. The partition is unchanged
-# and make checks covers it. The spares are held to release 1.2's floorplan
-# and spare table, since no cell moves, and the spares that each revision
-# used to its own list. checks_revision(prefix, revision, grade) gives the
-# settings from the prefix's variables: the results folder, the scan chain
-# definition, the lists of used spares and the value of ID, with the sign-off
-# configuration and IR run of the revision at the grade unless the prefix
-# names others.
-checks_revision = CHECKS_GRADE=$(3) CHECKS_BUILD=$(BUILD)/checks_$(2) CHECKS_LEVELS=grouper \
-    CHECKS_grouper_NETLISTS='$($(1)_RESULTS)/6_final.v $(CANCELLER_RESULTS)/6_final.v' \
-    CHECKS_grouper_DEF=$($(1)_RESULTS)/6_final.def CHECKS_grouper_SPEF=$($(1)_RESULTS)/6_final.spef \
-    CHECKS_grouper_SPEF_DIR=$(GROUPER_BUILD)/spef_$(2) CHECKS_grouper_CHAINS=$($(1)_CHAINS) \
-    CHECKS_grouper_USED='$($(1)_USED)' CHECKS_grouper_ID=$($(1)_ID) CHECKS_grouper_XPROP_ARGS='$($(1)_XPROP_ARGS)' \
-    CHECKS_grouper_SIGNOFF=$(or $($(1)_SIGNOFF),signoff/grouper_$(2)$(call grade_suffix,$(3)).toml) \
-    CHECKS_grouper_IR=$(or $($(1)_IR),$(BUILD)/signoff/grouper_$(2)$(call grade_suffix,$(3))/ir) \
-    CHECKS_ANTENNA_GDS=$($(1)_RESULTS)/6_final.gds
-
-# Release 1.3, at the grade given to make (137.5 MHz unless set)
-CHECKS_ECO_RESULTS ?= $(GROUPER_BUILD)/orfs/results/ihp-sg13g2/grouper/eco
-CHECKS_ECO_CHAINS  ?= $(GROUPER_BUILD)/handoff_eco/grouper_scan_chains.txt
-CHECKS_ECO_USED    ?= $(CHECKS_ECO_RESULTS)/eco_spares.csv
-CHECKS_ECO_ID      ?= 47524602
-CHECKS_ECO_SIGNOFF ?=
-CHECKS_ECO_IR      ?=
-CHECKS_ECO_TARGETS ?= check-xprop-grouper-netlist check-scan-grouper check-chains-grouper check-spares-grouper \
-    check-timing-grouper check-skew-grouper check-utilization check-power-grouper check-clock-slew-grouper \
-    check-tap-current
-
-.PHONY: checks-eco
-checks-eco:
-	@echo "checks-eco: the revised top in $(CHECKS_ECO_RESULTS) at $(CHECKS_GRADE) MHz"
-	@$(CHECKS_MAKE) checks $(call checks_revision,CHECKS_ECO,eco,$(CHECKS_GRADE)) CHECKS_TARGETS='$(CHECKS_ECO_TARGETS)'
-
-# Release 1.4, the second metal revision on release 1.3's routed top: every
-# check at 150 MHz, with the spares that both revisions used, and flat
-# timing at 137.5 MHz as well
-CHECKS_ECO2_RESULTS ?= $(GROUPER_BUILD)/orfs/results/ihp-sg13g2/grouper/eco2
-CHECKS_ECO2_CHAINS  ?= $(GROUPER_BUILD)/handoff_eco2/grouper_scan_chains.txt
-CHECKS_ECO2_USED    ?= $(CHECKS_ECO_RESULTS)/eco_spares.csv $(CHECKS_ECO2_RESULTS)/eco_spares.csv
-CHECKS_ECO2_ID      ?= 47524603
-CHECKS_ECO2_SIGNOFF ?=
-CHECKS_ECO2_IR      ?=
-CHECKS_ECO2_TARGETS ?= check-xprop-grouper-netlist check-scan-grouper check-chains-grouper check-spares-grouper \
-    check-timing-grouper check-skew-grouper check-utilization check-power-grouper check-clock-slew-grouper \
-    check-tap-current clock-gating-grouper
-CHECKS_ECO2_SPEC_TARGETS ?= check-timing-grouper check-skew-grouper check-clock-slew-grouper
-
-.PHONY: checks-eco2 checks-eco2-137.5
-checks-eco2:
-	@echo "checks-eco2: the revised top in $(CHECKS_ECO2_RESULTS) at 150 MHz"
-	@$(CHECKS_MAKE) checks $(call checks_revision,CHECKS_ECO2,eco2,150) CHECKS_TARGETS='$(CHECKS_ECO2_TARGETS)'
-
-checks-eco2-137.5:
-	@echo "checks-eco2-137.5: the revised top in $(CHECKS_ECO2_RESULTS) at 137.5 MHz"
-	@$(CHECKS_MAKE) checks $(call checks_revision,CHECKS_ECO2,eco2,137.5) CHECKS_TARGETS='$(CHECKS_ECO2_SPEC_TARGETS)'
-
-# Release 1.5, the functional revision on release 1.4's routed top: every
-# check at 150 MHz, with the spares that the metal revisions used and the
-# four CLIP registers at 0 after reset, and flat timing at 137.5 MHz
-CHECKS_ECO3_RESULTS ?= $(GROUPER_BUILD)/orfs/results/ihp-sg13g2/grouper/eco3
-CHECKS_ECO3_CHAINS  ?= $(GROUPER_BUILD)/handoff_eco3/grouper_scan_chains.txt
-CHECKS_ECO3_USED    ?= $(CHECKS_ECO2_USED)
-CHECKS_ECO3_ID      ?= 47524604
-CHECKS_ECO3_XPROP_ARGS ?= +clip
-CHECKS_ECO3_SIGNOFF ?=
-CHECKS_ECO3_IR      ?=
-CHECKS_ECO3_TARGETS ?= $(CHECKS_ECO2_TARGETS)
-CHECKS_ECO3_SPEC_TARGETS ?= $(CHECKS_ECO2_SPEC_TARGETS)
-
-.PHONY: checks-eco3 checks-eco3-137.5
-checks-eco3:
-	@echo "checks-eco3: the revised top in $(CHECKS_ECO3_RESULTS) at 150 MHz"
-	@$(CHECKS_MAKE) checks $(call checks_revision,CHECKS_ECO3,eco3,150) CHECKS_TARGETS='$(CHECKS_ECO3_TARGETS)'
-
-checks-eco3-137.5:
-	@echo "checks-eco3-137.5: the revised top in $(CHECKS_ECO3_RESULTS) at 137.5 MHz"
-	@$(CHECKS_MAKE) checks $(call checks_revision,CHECKS_ECO3,eco3,137.5) CHECKS_TARGETS='$(CHECKS_ECO3_SPEC_TARGETS)'
+# Every check of both levels at the 150 MHz grade, on the same layouts
+.PHONY: checks-150
+checks-150:
+	@echo "checks-150: both levels at 150 MHz"
+	@$(CHECKS_MAKE) checks CHECKS_GRADE=150
 
 # The partition's checks at 150 MHz on its unchanged layout
 CHECKS_CANCELLER_150_TARGETS ?= check-timing check-skew check-clock-slew check-power
@@ -487,5 +441,4 @@ check-antennas:
 
 clean: clean-checks
 clean-checks:
-	rm -rf $(CHECKS_BUILD) $(CHECKS_canceller_SPEF_DIR) $(CHECKS_grouper_SPEF_DIR) $(BUILD)/checks_eco $(GROUPER_BUILD)/spef_eco \
-	    $(BUILD)/checks_eco2 $(GROUPER_BUILD)/spef_eco2
+	rm -rf $(CHECKS_BUILD) $(CHECKS_canceller_SPEF_DIR) $(CHECKS_grouper_SPEF_DIR)

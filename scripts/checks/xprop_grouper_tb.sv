@@ -57,9 +57,12 @@ module xprop_grouper_tb;
   int unsigned unknown = 0;
   int unsigned valid_bins = 0;
   int unsigned acks = 0;
+  logic last_err;
   bit core_watch = 1'b0;
   bit port_watch = 1'b0;
   bit tap_watch = 1'b0;
+  bit holding = 1'b0;
+  int unsigned held_acks = 0;
 
   task automatic report_unknown(input string name, input logic [63:0] value);
     unknown++;
@@ -148,6 +151,7 @@ module xprop_grouper_tb;
     else
       acks++;
     rdata = ctl_rdata;
+    last_err = ctl_err;
     ctl_req = 1'b0;
     waited = 0;
     while (ctl_ack !== 1'b0 && waited < 200) begin
@@ -199,6 +203,82 @@ module xprop_grouper_tb;
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
+  // A write of CTRL held on the port from power-up through all three resets.
+  // The port must never acknowledge it, and CTRL keeps its reset value.
+  task automatic held_request_run();
+    logic [31:0] rdata;
+    int faults;
+    ctl_write = 1'b1;
+    ctl_addr = 12'h001;
+    ctl_wdata = 32'h0000_0005;
+    ctl_req = 1'b1;
+    holding = 1'b1;
+
+    // Assert the resets just after power-up, before the first clock edge.
+    // A register that starts from a drawn value rather than X takes its
+    // asynchronous reset only at this falling edge.
+    rst_n = 1'b1;
+    prst_n = 1'b1;
+    trst_n = 1'b1;
+    #0.1;
+    rst_n = 1'b0;
+    prst_n = 1'b0;
+    trst_n = 1'b0;
+
+    // Core and TAP resets released first, the port's 40 ns or more later
+    #(200.0 + $urandom_range(20));
+    fork
+      begin
+        #($urandom_range(30));
+        trst_n = 1'b1;
+        tap_watch = 1'b1;
+      end
+      begin
+        #($urandom_range(30));
+        rst_n = 1'b1;
+        core_watch = 1'b1;
+      end
+    join
+    #(40.0 + $urandom_range(60));
+    prst_n = 1'b1;
+    port_watch = 1'b1;
+    $display("[%0t] xprop: prst_n released with ctl_req held high", $time);
+
+    // Hold the level for 100 pclk cycles, then drop it and read CTRL
+    repeat (100) @(posedge pclk);
+    @(negedge pclk);
+    ctl_req = 1'b0;
+    holding = 1'b0;
+    $display("[%0t] xprop: ctl_req low after 100 pclk cycles, %0d acknowledges while held", $time, held_acks);
+
+    // Wait for ctl_ack low first, as a host does after an acknowledge
+    for (int waited = 0; ctl_ack !== 1'b0 && waited < 200; waited++)
+      @(negedge pclk);
+    read_register(12'h001, rdata);
+    $display("[%0t] xprop: CTRL reads 0x%08h, ctl_err %b", $time, rdata, last_err);
+    repeat (20) @(posedge pclk);
+
+    $display("xprop: %0d samples, %0d acknowledges, %0d unknown", checked, acks, unknown);
+    faults = 0;
+    if (unknown != 0) begin
+      $display("XPROP FAIL: %0d unknown values on the outputs after reset", unknown);
+      faults++;
+    end
+    if (held_acks != 0) begin
+      $display("XPROP FAIL: ctl_ack left 0 %0d times while ctl_req was held from power-up", held_acks);
+      faults++;
+    end
+    if (acks != 1) begin
+      $display("XPROP FAIL: the read of CTRL after the held request was not acknowledged");
+      faults++;
+    end else if (rdata !== 32'h0000_000F || last_err !== 1'b0) begin
+      $display("XPROP FAIL: CTRL reads 0x%08h with ctl_err %b, its reset value is 0x0000000F", rdata, last_err);
+      faults++;
+    end
+    if (faults == 0)
+      $display("XPROP PASS");
+  endtask
+
   initial begin
     int seed;
     logic [31:0] rdata;
@@ -215,6 +295,13 @@ module xprop_grouper_tb;
     check_clip = $test$plusargs("clip");
     clip_faults = 0;
     void'($urandom(seed));
+
+    // Held request alone, as its own run from power-up
+    if ($test$plusargs("held_request")) begin
+      $display("xprop: top level, request held through reset, seed %0d", seed);
+      held_request_run();
+      $finish;
+    end
     $display("xprop: top level, seed %0d", seed);
 
     // All three resets from an unknown start, released apart
@@ -308,6 +395,17 @@ module xprop_grouper_tb;
     else
       $display("XPROP PASS");
     $finish;
+  end
+
+  // Acknowledges while a request level is held from power-up. This process
+  // stays below the others, since processes draw their random seeds in order
+  // of declaration and the streams of the main run must not change.
+  always @(ctl_ack) begin
+    if (holding && port_watch && ctl_ack !== 1'b0) begin
+      held_acks++;
+      if (held_acks <= 20)
+        $display("[%0t] xprop: ctl_ack goes to %b while ctl_req is held", $time, ctl_ack);
+    end
   end
 
 endmodule
