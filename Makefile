@@ -7,8 +7,8 @@ PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: all ci ci-flow signoff signoff-release-1.2 signoff-release-1.3 signoff-release-1.4 handoff clean FORCE
-all: gds-canceller gds-grouper gds-grouper-eco gds-grouper-eco2 gds-grouper-eco3
+.PHONY: all ci ci-flow signoff handoff clean FORCE
+all: gds-canceller gds-grouper
 
 # Grades, tools, then each level's flow; later includes add their own targets
 include flow/grades.mk
@@ -18,7 +18,6 @@ include flow/canceller/canceller.mk
 -include tools/sim.mk
 include scripts/checks/checks.mk
 include tools/handoff.mk
-include eco/eco.mk
 
 # What CI runs of the layout: the partition through global placement, the
 # gate on it, and the equivalence of its netlist with the sources
@@ -39,77 +38,29 @@ ci-early: ci-flow place-grouper
 # Floorplan and scan targets of both levels
 ci-floorplan: check-floorplan-canceller check-floorplan-grouper
 
-# The patches of releases 1.3 and 1.4 applied to copies, and every run of
-# each release's bench on its patched sources, release 1.4's at both grades
-.PHONY: ci-eco
-ci-eco: eco-sources sim-eco eco2-sources sim-eco2 eco3-sources sim-eco3
-
 # Everything CI runs
-ci: tools-present ci-function ci-eco ci-flow ci-early ci-floorplan
+ci: tools-present ci-function ci-reset-skew ci-flow ci-early ci-floorplan
 
-# The whole sign-off of the current release, 1.5: the partition, release
-# 1.2's top and the revisions of releases 1.3, 1.4 and 1.5 to GDS, then the
-# sign-off command on the partition and on the functional revision at each
-# grade, partition first, then the project's own checks on the routed
-# partition at both grades and on the functional revision at 150 MHz, with
-# its tap currents, its flat timing at 137.5 MHz and the table of paths at
-# its changed clock nets. Each step runs to its verdict, and the target
-# fails if any of them failed.
+# The directed simulations of resets that clear a toggle crossing's two
+# flops apart
+.PHONY: ci-reset-skew
+ci-reset-skew: sim-reset-skew
+
+# The whole sign-off: both levels to GDS, then the sign-off command on the
+# partition and on the top at each grade, partition first, then the
+# project's own checks on both levels at each grade, with the top's tap
+# currents from its IR run at 150 MHz. Each step runs to its verdict, and the
+# target fails if any of them failed.
 signoff:
-	$(MAKE) --no-print-directory gds-canceller gds-grouper gds-grouper-eco gds-grouper-eco2 gds-grouper-eco3 \
-	    eco3-sources synth-eco3
+	$(MAKE) --no-print-directory gds-canceller gds-grouper
 	@failed=""; \
-	for target in signoff-canceller signoff-canceller-150 signoff-grouper-eco3 signoff-grouper-eco3-150 \
-	    "checks CHECKS_LEVELS=canceller" checks-canceller-150 checks-eco3 checks-eco3-137.5 check-eco3-paths; do \
+	for target in signoff-canceller signoff-canceller-150 signoff-grouper signoff-grouper-150 \
+	    checks checks-150; do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $${target%% *}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
-
-# The whole sign-off of release 1.4, the second metal revision, at both
-# grades
-signoff-release-1.4:
-	$(MAKE) --no-print-directory gds-canceller gds-grouper gds-grouper-eco gds-grouper-eco2 eco2-sources synth-eco2
-	@failed=""; \
-	for target in signoff-canceller signoff-canceller-150 signoff-grouper-eco2 signoff-grouper-eco2-150 \
-	    "checks CHECKS_LEVELS=canceller" checks-canceller-150 checks-eco2 checks-eco2-137.5; do \
-	    echo "== $$target"; \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $${target%% *}"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff-release-1.4: failed:$$failed"; exit 1; fi; \
-	echo "make signoff-release-1.4: every step passed"
-
-# The whole sign-off of release 1.3, the first metal revision, at the
-# specification's grade
-signoff-release-1.3:
-	$(MAKE) --no-print-directory gds-canceller gds-grouper gds-grouper-eco eco-sources synth-eco
-	@failed=""; \
-	for target in signoff-canceller signoff-grouper-eco "checks CHECKS_LEVELS=canceller" checks-eco; do \
-	    echo "== $$target"; \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $${target%% *}"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff-release-1.3: failed:$$failed"; exit 1; fi; \
-	echo "make signoff-release-1.3: every step passed"
-
-# The whole sign-off of release 1.2, whose top is the metal revision's start
-signoff-release-1.2:
-	$(MAKE) --no-print-directory gds-canceller gds-grouper
-	@failed=""; \
-	for target in signoff-canceller signoff-grouper tap-current checks; do \
-	    echo "== $$target"; \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff-release-1.2: failed:$$failed"; exit 1; fi; \
-	echo "make signoff-release-1.2: every step passed"
-
-# Current of each supply tap of the top, from the segment currents of the
-# top's sign-off IR analysis at the workload
-.PHONY: tap-current
-tap-current:
-	@mkdir -p $(BUILD)/supply
-	$(PYTHON) scripts/tap_current.py --config signoff/grouper.toml --ir $(BUILD)/signoff/grouper/ir \
-	    --out $(BUILD)/supply/grouper_tap_current.txt
 
 # Hand-off views of both levels for chip integration: for each level its
 # GDS, its netlists for timing and for LVS (the second with supplies, both
@@ -144,8 +95,7 @@ HANDOFF_VIEW_OPTIMISM  := 0.005
 HANDOFF_VIEW_PESSIMISM := 0.050
 
 # Targets that write the views and the extraction that the hand-off takes,
-# and each level's files. A revision of a level gives its own on make's
-# command line (see handoff-eco).
+# and each level's files.
 HANDOFF_VIEW_TARGETS    = views-canceller views-grouper
 HANDOFF_EXTRACT_TARGETS = extract-canceller extract-grouper
 HANDOFF_canceller_VIEWS       = $(BUILD)/canceller/views
@@ -198,49 +148,6 @@ handoff: $(HANDOFF_VIEW_TARGETS)
 	    $(call write_standalone_sdc,$(level),$(mode),$(call handoff_sdc,$(level),$(mode),$(grade)),$(grade))$(newline))))
 	@cp doc/interface.rst $(wildcard doc/integration.rst) $(HANDOFF)/
 	@find $(HANDOFF) -type f | sort | xargs ls -l
-
-# Hand-off of a metal revision of the top: the revised top's files in place
-# of release 1.2's top, with the partition's files of release 1.2, and their
-# read-back. handoff_revision(revision) gives the settings from the
-# revision's results folder, its work folder with the views, its layout and
-# views targets, and the lists of used spares of every revision up to it.
-handoff_revision = HANDOFF=$(BUILD)/handoff_$(1) HANDOFF_LOGS=$(BUILD)/handoff_$(1)_logs \
-    HANDOFF_READBACK=$(BUILD)/handoff_$(1)_readback HANDOFF_grouper_RESULTS=$(HANDOFF_$(1)_RESULTS) \
-    HANDOFF_grouper_SPEF=$(HANDOFF_$(1)_RESULTS)/6_final.spef HANDOFF_grouper_VIEWS=$(HANDOFF_$(1)_WORK)/views \
-    HANDOFF_grouper_SPEF_DIR=$(GROUPER_BUILD)/spef_$(1) HANDOFF_grouper_SPARES_USED='$(HANDOFF_$(1)_USED)' \
-    HANDOFF_VIEW_TARGETS='$(HANDOFF_$(1)_VIEWS)' HANDOFF_EXTRACT_TARGETS="extract-canceller extract-grouper" \
-    CHECKS_grouper_DEF=$(HANDOFF_$(1)_RESULTS)/6_final.def CHECKS_grouper_SPEF_DIR=$(GROUPER_BUILD)/spef_$(1)
-
-# Release 1.3
-HANDOFF_eco_RESULTS ?= $(GROUPER_ECO_RESULTS)
-HANDOFF_eco_WORK    ?= $(GROUPER_ECO_WORK)
-HANDOFF_eco_USED    ?= $(HANDOFF_eco_RESULTS)/eco_spares.csv
-HANDOFF_eco_LAYOUT  ?= gds-grouper-eco
-HANDOFF_eco_VIEWS   ?= views-grouper-eco
-
-# Release 1.4, whose spare table marks the spares of both revisions
-HANDOFF_eco2_RESULTS ?= $(GROUPER_BUILD)/orfs/results/ihp-sg13g2/grouper/eco2
-HANDOFF_eco2_WORK    ?= $(GROUPER_BUILD)/eco2
-HANDOFF_eco2_USED    ?= $(HANDOFF_eco_USED) $(HANDOFF_eco2_RESULTS)/eco_spares.csv
-HANDOFF_eco2_LAYOUT  ?= gds-grouper-eco2
-HANDOFF_eco2_VIEWS   ?= views-grouper-eco2
-
-# Release 1.5, the functional revision, which uses no spare of its own
-HANDOFF_eco3_RESULTS ?= $(GROUPER_BUILD)/orfs/results/ihp-sg13g2/grouper/eco3
-HANDOFF_eco3_WORK    ?= $(GROUPER_BUILD)/eco3
-HANDOFF_eco3_USED    ?= $(HANDOFF_eco2_USED)
-HANDOFF_eco3_LAYOUT  ?= gds-grouper-eco3
-HANDOFF_eco3_VIEWS   ?= views-grouper-eco3
-
-.PHONY: handoff-eco handoff-eco2 handoff-eco3
-handoff-eco: $(HANDOFF_eco_LAYOUT)
-	@$(MAKE) --no-print-directory handoff-readback $(call handoff_revision,eco)
-
-handoff-eco2: $(HANDOFF_eco2_LAYOUT)
-	@$(MAKE) --no-print-directory handoff-readback $(call handoff_revision,eco2)
-
-handoff-eco3: $(HANDOFF_eco3_LAYOUT)
-	@$(MAKE) --no-print-directory handoff-readback $(call handoff_revision,eco3)
 
 # Read every handed-off file back in the tool that will use it: the
 # abstracts placed as blocks, with their pins' antenna figures as the

@@ -1,6 +1,8 @@
 # Top level, for the layout flow, with the test pins left free
 set constraint_mode flow
-set core_period 7.2727
+
+# One layout serves both grades, so it is timed at the faster one
+set core_period 6.6667
 set control_period 20.0
 set tap_period 50.0
 set core_setup_uncertainty 0.2182

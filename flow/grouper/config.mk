@@ -149,9 +149,28 @@ export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2
 # Repair behind the tree, after the constraints are read again with the
 # tree in place, so that port budgets count from its mean arrival
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/cts_post.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export CTS_REPAIR_TCL         = $(PROJECT_DIR)/flow/scripts/cts_post.tcl
 export REPAIR_SDC             = $(GROUPER_SDC)
 export CTS_REMOVE_UNLOADED    = 1
+
+# Read clocks of the residual memories, ahead of the tree's balance. At
+# 150 MHz a read leaves about 0.1 ns for the derates on the two unshared
+# clock branches, which cost about 0.24 ns at 2.4 ns of insertion, so each
+# macro's clock pins come 0.3 ns before the earliest register that its read
+# data reaches (plan, Sizes and margins), through a buffer of their own,
+# since BIST reads port B too. The ports' own inputs have about 1 ns of setup
+# to spare at that grade. The buffer's input may join a weak branch of the
+# tree: its slew is held to 0.4 ns at the slow corner, well inside the
+# cells' limits, and the buffer drives the pins sharply.
+export READ_CLOCK_MACROS   = u_mem_resid*.u_macro
+export READ_CLOCK_CELL     = sg13g2_buf_8
+export READ_CLOCK_NAME     = clk
+export READ_CLOCK_LEAD     = 0.3
+export READ_CLOCK_REACH    = 250
+export READ_CLOCK_FANOUT   = 8
+export READ_CLOCK_TRIALS   = 20
+export READ_CLOCK_MAX_SLEW = 0.4
 
 # Routing up to TopMetal1, none over the partitions, whose abstracts block
 # Metal1 to TopMetal1 but for their supply pins. The abstracts carry their
