@@ -49,7 +49,8 @@
       "+test=reset_core",
       "+test=reset_port",
       "+test=reset_tap",
-      "+test=reset_all"
+      "+test=reset_all",
+      "+test=bist_partial"
     ]
   },
   "spec": "doc/plan.rst",
