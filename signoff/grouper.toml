@@ -1,37 +1,9 @@
-# Top-level sign-off
-include = "signoff/grouper.limits.toml"
+# Top-level sign-off at the specification's grade, 137.5 MHz
+include = ["signoff/grouper.limits.toml", "signoff/grouper.common.toml"]
 design = "design.json"
 
-# The top's DRC runs on the whole die with the partitions merged in, well
-# past the stock time-outs
-patience = 4
-
-[vars]
-build = "build/grouper"
-results = "build/grouper/orfs/results/ihp-sg13g2/grouper/base"
-block = "build/canceller/orfs/results/ihp-sg13g2/canceller/base"
-views = "build/canceller/views"
-
-[files]
-synth = "$build/synth/grouper.v"
-def = "$results/6_final.def"
-gds = "$results/6_final.gds"
-
-# Power over the workload's window, as the bench prints it. The run's start
-# and its drain carry no traffic, so the whole run gives a fraction of the
-# full-rate power. The supply taps of the chip grid are three per rail on
-# the north bus and three on the south bus, outside the keep-out, each at the
-# end of a 20 um finger at the die's edge. The two source lists are copied
-# from the file that flow/grouper/straps.tcl writes at the floorplan
-# (power_sources.toml in the top's build folder); check-floorplan-grouper
-# fails if they differ from it.
-[power]
-from_ns = "workload_from_ns"
-to_ns = "workload_to_ns"
-sources.VDD = [["TopMetal2", 540.04, 2552.62], ["TopMetal2", 1560.04, 2552.62], ["TopMetal2", 2580.04, 2552.62], ["TopMetal2", 550.04, 17.78], ["TopMetal2", 1675.04, 17.78], ["TopMetal2", 2770.04, 17.78]]
-sources.VSS = [["TopMetal2", 505.04, 2552.62], ["TopMetal2", 1525.04, 2552.62], ["TopMetal2", 2545.04, 2552.62], ["TopMetal2", 585.04, 17.78], ["TopMetal2", 1710.04, 17.78], ["TopMetal2", 2805.04, 17.78]]
-
-# Modes. The core clock's modes take the specification's grade, 137.5 MHz.
+# Modes. The core clock's modes take the grade's period; shift keeps its own
+# clocks.
 [[mode]]
 name = "func"
 sdc = ["constraints/grouper/func.sdc"]
@@ -51,113 +23,17 @@ name = "bist"
 sdc = ["constraints/grouper/bist.sdc"]
 vars = { CORE_PERIOD_NS = "7.2727" }
 
-# Memories and the hardened partitions
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/grouper_tb_pkg.sv", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
-
+# The hardened partitions, counted with the partition's own sign-off run at
+# this grade. Without the report the top would take the newest run of the
+# same GDS, whichever grade it was, and count its power and supply current.
 [[macro]]
 name = "canceller"
 lef = "$views/canceller.lef"
 gds = "$block/6_final.gds"
 lib = { slow = "$views/canceller_slow.lib", typical = "$views/canceller_typ.lib", fast = "$views/canceller_fast.lib" }
-# counted with the partition's sign-off run at 137.5 MHz, not the newest
-# run of the same GDS, which may be the 150 MHz one
 report = "build/signoff/canceller/report.json"
 
-# Control port crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ctl_frontend.req_toggle"]
-reason = "the request toggle, taken by the core through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ctl_frontend.hold_write", "u_ctl_frontend.hold_addr", "u_ctl_frontend.hold_wdata"]
-reason = "direction, address and data are held from the toggle until the core's synchronized request takes them"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ctl_core.done_toggle"]
-reason = "the completion toggle, taken by the front end through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ctl_core.reply_rdata", "u_ctl_core.reply_err"]
-reason = "read data and error are held from the completion toggle until the front end's synchronized completion takes them"
-
-# TAP crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tap.start_toggle"]
-reason = "the BIST start toggle from Update-DR, taken by the controller through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_tap.mask"]
-reason = "the macro mask is held from the start toggle until the controller's synchronized start takes it"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_bist.finished"]
-reason = "the finished flag, taken by the TAP through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_bist.status"]
-reason = "done and fail bits settle at least four cycles before the finished flag rises, and Capture-DR takes them only while its synchronized copy is high"
-
-# Scan hops into the partitions
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-to = ["u_if*"]
-reason = "a lockup latch of the other scan clock feeds a partition's scan input, which reaches only the scan data pin of the partition's first chain flop; scan data moves only in shift mode, where the tester drives all three clocks as one"
-
-# Resets
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "prst_n", "trst_n"]
-modes = ["shift", "capture"]
-reason = "in test_mode each reset pin bypasses its synchronizers, and the tester holds it steady around every clock pulse"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_if*"]
-modes = ["func", "bist"]
-reason = "each partition releases rst_n through a two-flop synchronizer of its own, which the partition's sign-off checks as a reset crossing; here the partition is a macro, whose inside is not searched"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "prst_n", "trst_n"]
-modes = ["func", "bist"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in every domain that it reaches"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0, "u_if*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout flow swaps in scan flops, stitches the top's segments to the scan ports and the partitions, and adds lockup latches"
-
-[[allow]]
-what = "latch"
-names = ["*lockup*"]
-reason = "lockup latches end every scan segment that leaves the top, and stand at each change of clock domain and each long hop"
-
-# Coverage
-[[coverage.exclude]]
-module = "bist_controller"
-text = ["default: begin"]
-reason = "the state register holds only the seven codes of its type from reset on; the eighth code is reached only by scan shift"
-
-[[coverage.exclude]]
-module = "ctl_core"
-text = ["default: begin"]
-reason = "the state register holds only the three codes of its type from reset on; the fourth code is reached only by scan shift"
-
-[[coverage.exclude]]
-module = "ctl_frontend"
-text = ["default: begin"]
-reason = "the state register holds only the five codes of its type from reset on; the other three codes are reached only by scan shift"
+# Power of the top with its partitions at this grade (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 212.0

@@ -119,7 +119,7 @@ reason = "the finished flag, taken by the TAP through a two-flop synchronizer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist.status"]
-reason = "done and fail bits settle at least four cycles before the finished flag rises, and Capture-DR takes them only while its synchronized copy is high"
+reason = "the controller loads the done and fail bits at the clk edge that raises the finished flag; Capture-DR takes them only while the TAP's two-flop copy of the flag is high, at least one tck period after the flag was caught, and the path is bounded to one core period"
 
 # Scan hops into the partitions
 [[crossing]]

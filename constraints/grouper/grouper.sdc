@@ -174,10 +174,13 @@ if {$constraint_mode ne "shift" && [llength [get_pins -quiet */SCD]]} {
 # TAP crossings
 # The BIST start toggle and the finished flag pass two-flop synchronizers. The
 # mask is held from the toggle on, and the controller reads it only at the
-# synchronized start. The status bits settle four core cycles before the
-# finished flag rises. Bound and cut them as at the control port. The TAP
-# stays out of the scan chains, so no scan hop starts or ends in tck and the
-# bounds may end on the whole far clock.
+# synchronized start. The controller loads the status bits at the edge that
+# raises the finished flag, and the TAP captures them only while its two-flop
+# copy of the flag is high, at least one tck period after the flag was
+# caught, so a bound of one core period leaves them settled. Bound and cut
+# them as at the control port. The TAP stays out of the scan chains, so no
+# scan hop starts or ends in tck and the bounds may end on the whole far
+# clock.
 set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_tap.start_toggle* u_tap.mask*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_tap.start_toggle* u_tap.mask*}] -to [get_clocks clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_bist.finished* u_bist.status*}] -to [get_clocks tck]

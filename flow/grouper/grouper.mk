@@ -269,7 +269,7 @@ check-floorplan-grouper: $(GB)/detail_place.done
 	$(PYTHON) scripts/check_floorplan.py --level grouper --def $(GROUPER_RESULTS)/3_place.def \
 	    --lef $(GROUPER_VIEWS)/canceller.lef --vars $(GB)/keys/floorplan.vars \
 	    --partition-def $(CANCELLER_RESULTS)/3_place.def --partition-vars $(BUILD)/canceller/keys/floorplan.vars \
-	    --signoff-config signoff/grouper.toml --self-test
+	    --signoff-config signoff/grouper.common.toml --self-test
 
 # The same check on the partition, as far as CI places it
 check-floorplan-canceller: $(BUILD)/canceller/global_place.done
