@@ -19,6 +19,15 @@ metal revision of the top, gave R42 to R46. It worked release 1.3's
 sign-off reports and its routed top's clock nets. Their checks run on the
 second revision's build at both grades (runs/release_1_4.rst,
 runs/metal_eco2.rst, runs/grade_150_released.rst and runs/eco2_bench.rst).
+A seventh round, on the plan for release 1.5, a functional revision of the
+top, gave R47 to R53. Release 1.5 was not released, and their checks ran on
+its build at commit 9385086 (runs/release_1_5.rst, runs/eco3_stage.rst and
+runs/eco3_bench.rst). R54 to R57 are faults of the top's RTL and constraints
+found against the interface and the plan after release 1.5. Release 1.6
+mends them in the sources and lays out a new top, and each has a test that
+fails on the sources before the mend (runs/release_1_6.rst). R58 was found
+while those tests were written and stands open. R59 was found while the new
+top was laid out.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +303,33 @@ runs/metal_eco2.rst, runs/grade_150_released.rst and runs/eco2_bench.rst).
      - The bench list had no ``rst_n`` alone in mid-count and no ``prst_n`` or ``trst_n`` alone, which the requirements ask for at every new state.
      - The bench covers ``rst_n`` alone in mid-count (counts 0, an access in the first cycle after release) and ``prst_n`` and ``trst_n`` alone (counts kept).
      - the patched bench's ``clip``, ``reset_core`` and ``reset_all`` runs
+   * - R54
+     - serious
+     - After a BIST run whose mask leaves a partition out (0x0000F, 0x000F0 or 0x80000, with every IF streaming and running), the controller sent the unselected partitions their unlock as it left DRAIN. Each took its clear two edges later and its bins at the two edges before as running bins, which left the east output registers 6 and 7 edges after the unlock, while the run's hold ended after 5. Each such IF sent two stray cleaned bins with ``clean_first`` low.
+     - The unlock of the unselected partitions is sent at the end of the March, 8 cycles earlier, so their last running bins leave while the hold stands.
+     - the bench's ``bist_partial`` run (fails on the sources before the mend); sign-off ``bench`` and ``gatesim``
+   * - R55
+     - serious
+     - ``req_low_seen`` in the control-port front end had no reset and only kept or set its value while the port was in reset. After power-up or a scan test it could start as 1, and a request held high from power-up through the first ``prst_n`` was then taken and acknowledged. In four-state simulation of the netlist ``ctl_ack`` was unknown after reset.
+     - At its first edge out of reset, ``WAIT_IDLE`` takes a request only when ``ctl_req`` was low at the reset's last edge or at one of the two edges of its release, read from a three-edge history that holds no state across the reset. A request raised while ``prst_n`` is asserted is not allowed (interface, Control port).
+     - the four-state check's held-request runs from X and from 1 (``make check-xprop``; they fail on the sources and netlist before the mend)
+   * - R56
+     - serious
+     - Each toggle crossing's synchronizer output and its copy are both cleared by the link reset, which either domain's reset asserts, and their inequality drove a state machine that the reset leaves running. Cleared 50 ps either side of a receiving clock edge, ``prst_n`` alone made the core carry out a held ``CLEAR`` again, ``rst_n`` alone raised ``ctl_ack`` for a request that was never carried out, and ``trst_n`` alone started the BIST controller, which aborted every integration, cleared the last status and with a late mask clear started a run.
+     - In every toggle crossing the compare feeds one flop on the same link reset (``req_event``, ``done_event``, ``start_event``), from which the state machine takes the event. The sign-off reason of the reset crossing states the assertion side.
+     - ``make sim-reset-skew``, three directed cases with one flop cleared 100 ps after the other around a clock edge, both orders (they fail on the sources before the mend)
+   * - R57
+     - minor
+     - The constraints and the sign-off crossing entry said that the BIST status settles four core cycles before the finished flag rises. The controller loads the status at the edge that raises the flag.
+     - The written reason is that the TAP captures the status only while its two-flop copy of the flag is high, at least one ``tck`` period after the flag was caught, and the path is bounded to one core period. The exception is unchanged.
+     - sign-off ``constrained``, ``exceptions`` and ``crossings`` of the top at both grades
+   * - R58
+     - serious, open
+     - After ``ACK`` the front end waits in ``WAIT_IDLE`` for ``ctl_req`` low. A host that raises its next request at the first ``pclk`` edge after it sees ``ctl_ack`` low, which the interface allows, is then never acknowledged. The project's benches wait one more cycle between transfers, which hides it.
+     - None in release 1.6, whose work was limited to R54 to R57. The repair is for ``ACK`` to return to ``IDLE``, since ``ctl_req`` was seen low there.
+     - none yet; listed in the README's open items
+   * - R59
+     - serious
+     - In the new top the tree clocked ``u_mem_resid0``'s clock pins about 0.05 ns after its read-data registers, with 5% derates on about 2.4 ns of unshared branches. At 150 MHz its reads closed at +0.008 ns in the layout flow, and the other memories were within 0.1 ns of zero.
+     - Behind the tree, each residual memory's clock pins move to a buffer of their own, fed from the free-running tree net within 250 um that brings them nearest 0.3 ns before the earliest register that their read data reaches (plan, Sizes and margins). The layout is timed at 150 MHz.
+     - the layout flow's clock step report (``cts.log``); sign-off ``slack`` and ``clocks`` of the top at both grades

@@ -95,7 +95,7 @@ all four stable until it sees ``ctl_ack`` high. The block then has ``ctl_rdata``
 and ``ctl_err`` valid while ``ctl_ack`` is high. The host lowers ``ctl_req``,
 and the block lowers ``ctl_ack`` in response. The host must not raise
 ``ctl_req`` again before it sees ``ctl_ack`` low. The number of cycles from
-request to acknowledge is not fixed (at least 4 ``pclk`` cycles, typically 6 to 8).
+request to acknowledge is not fixed (at least 4 ``pclk`` cycles, typically 7 to 9).
 For a write, ``ctl_rdata`` is 0.
 
 Each request is carried out exactly once:
@@ -108,6 +108,9 @@ Each request is carried out exactly once:
   level still high from before the reset is never taken as a new request, and a
   request that was pending when ``prst_n`` was asserted is dropped; it may or may
   not have been carried out.
+- A request must not be raised while ``prst_n`` is asserted. The port may take
+  its level as one held from before the reset and then waits for ``ctl_req`` to
+  fall.
 
 Register map
 ------------
@@ -128,13 +131,7 @@ Address    Name            Access  Reset         Fields
 0x006      ``INT_SHIFT``   RW      0x00000000    [4:0] right shift of the squared bin, 0 to 31
 0x007      ``INT_START``   W       (reads 0)     [3:0] writing 1 starts an integration of IF ``i``
 0x008      ``INT_STATUS``  R       0x00000000    [3:0] ``busy``, [7:4] ``done``, [11:8] ``aborted``, bit ``i`` for IF ``i``
-0x009 + i  ``CLIP``        R       0x00000000    [15:0] clipped bins written by IF ``i``'s current or last integration, holding at 65535
 =========  ==============  ======  ============  ==========================================================================
-
-The ``CLIP`` registers (0x009 to 0x00C, one for each IF) exist from mask
-revision 0x04 on. Software must read ``ID`` first and read ``CLIP`` only when
-the revision is 0x04 or above, because earlier mask sets return ``ctl_err``
-= 1 there.
 
 The upper 24 bits of ``ID`` are the same in every release. The low byte is
 the mask revision number, so that software and test can tell the mask sets
@@ -146,8 +143,12 @@ Revision  Masks of             ``ID`` reads    Core clock grades
 0x01      releases 1.0 to 1.2  0x47524601      137.5 MHz
 0x02      release 1.3          0x47524602      137.5 MHz
 0x03      release 1.4          0x47524603      137.5 MHz and 150 MHz
-0x04      release 1.5          0x47524604      137.5 MHz and 150 MHz
+0x05      release 1.6          0x47524605      137.5 MHz and 150 MHz
 ========  ===================  ==============  =========================
+
+Revision 0x04 was given to release 1.5, a revision of release 1.4's masks
+with four ``CLIP`` registers, which was not released. No mask set of a
+release carries registers above 0x008.
 
 The grade is not held in a register. A block whose ``ID`` reads 0x03 or
 above may be clocked at up to 150 MHz, and every earlier mask set at up to
@@ -177,51 +178,11 @@ Register rules:
   left the clean ports at edge ``h`` − 6 or earlier, and of no later bin. If its
   last bin left at ``h`` − 7 or earlier, it ends done. If it left at ``h`` − 6,
   it ends aborted with that word written. If it left later, it ends aborted.
-- A write to a read-only register (``ID``, ``FRAME_ERR``, ``INT_STATUS``,
-  ``CLIP``) changes nothing and returns ``ctl_err`` = 1. Reads of ``CLEAR`` and
+- A write to a read-only register (``ID``, ``FRAME_ERR``, ``INT_STATUS``)
+  changes nothing and returns ``ctl_err`` = 1. Reads of ``CLEAR`` and
   ``INT_START`` return 0 with ``ctl_err`` = 0.
-- An address from 0x00D to 0x3FF or from 0x800 to 0xFFF returns ``ctl_err`` = 1
-  and ``ctl_rdata`` = 0, and a write there changes nothing. Before mask
-  revision 0x04 the same holds from 0x009 on.
-
-Clip counters
--------------
-
-A cleaned bin at full scale carries no usable residual, so each IF counts the
-integrated bins whose cleaned real or imaginary part lay at or beyond the
-input's full scale. A part is at full scale when its magnitude is at least
-2047.0, that is from 0x7FF0 to 0x7FFF or from 0x8000 to 0x8010 in S11.4. Both
-signs count alike, and a part of 2046.9375 (0x7FEF) or −2046.9375 (0x8011)
-does not count. A bin counts once when either part or both are at full scale.
-
-``CLIP`` of IF ``i`` counts the words that IF ``i``'s current or last
-integration has written into its residual memory:
-
-- A bin is counted in the cycle that its word is written. A bin that an
-  integration takes but never writes (because a start, a restart or a BIST
-  stop dropped it in flight) is not counted. The count reads back at most 3
-  ``clk`` cycles after the word is written.
-- An ``INT_START`` that arms IF ``i`` sets the count to 0, whether the IF was
-  idle, running, done or aborted.
-- A restart of the integration on an incomplete spectrum (a ``first`` before
-  bin 255 while running) sets the count to that of the restarting bin alone
-  (0 or 1), because that bin's word is the first of the new integration.
-- The integrator's write register can hold a word when the start arrives.
-  That word is written one cycle later but is not counted.
-- The count stops when the integration ends, done or aborted, and holds
-  until IF ``i``'s next ``INT_START``. A read of ``CLIP`` after ``INT_STATUS``
-  has shown ``done`` or ``aborted`` for that IF returns the final count.
-- The count holds at 65535 once it gets there.
-- ``rst_n`` sets every count to 0. ``prst_n`` or ``trst_n`` alone leaves the
-  counts unchanged, as it leaves the other core registers.
-- A write to ``CLIP`` returns ``ctl_err`` = 1 and changes nothing.
-
-A ``CLIP`` read that is requested after the ``ctl_ack`` of an ``INT_START``
-write returns the new integration's count, never the dropped one's, for each
-IF that the write started. The count is 0 at the start and can already have
-risen if the integration has written clipped words before the read is
-carried out, since the start reaches the counters within 4 ``clk`` cycles of
-the write and the next request takes longer than that to cross the port.
+- An address from 0x009 to 0x3FF or from 0x800 to 0xFFF returns ``ctl_err`` = 1
+  and ``ctl_rdata`` = 0, and a write there changes nothing.
 
 Residual memories
 -----------------

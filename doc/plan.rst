@@ -230,8 +230,12 @@ clearing bin 255 and the first update of spectrum 1 may enter one cycle apart,
 and both are written.
 
 The end of a BIST run unlocks every partition, whether or not its macros were
-selected: the top sends a one-cycle ``cfg_clear`` to each partition when the run
-lowers ``bist_en``. ``FRAME_ERR`` is a sticky copy in the top of the partitions'
+selected. A selected partition unlocks itself when the run lowers its
+``bist_en``. To each partition that the mask leaves out, the top sends a
+one-cycle ``cfg_clear`` at the end of the March, which the partition takes two
+edges later. Its last running bins, taken at those two edges, leave the east
+output registers at least 5 edges before the run's hold ends, so no cleaned
+bin leaves between the hold and the clearing spectrum. ``FRAME_ERR`` is a sticky copy in the top of the partitions'
 bits, cleared only by a ``CLEAR`` write, so the end of a run leaves it
 unchanged.
 
@@ -288,9 +292,13 @@ error, and toggles ``done_toggle``, which the front end takes through its own
 synchronizer before it raises ``ctl_ack``.
 
 Both ends of each toggle crossing are reset, asynchronously, whenever either
-domain's reset is asserted, and each end is released in its own clock. No reset
-of one side alone can therefore create an edge that the other side takes as a
-request or a completion. The front end's pending flag is reset by ``prst_n``
+domain's reset is asserted, and each end is released in its own clock. The
+assertion clears the receiving side's synchronizer output and its copy at
+slightly different instants, so their difference can be true at one clock edge
+while the reset asserts. Only a flop that the same reset holds cleared compares
+them, and the state machine takes the event from that flop, one cycle later.
+No reset of one side alone can therefore create an edge that the other side
+takes as a request or a completion. The front end's pending flag is reset by ``prst_n``
 only: it survives ``rst_n`` and sends its request again once the core has left
 reset. The TAP's BIST start crosses in the same way, as a toggle reset by
 ``rst_n`` or ``trst_n``.
@@ -300,7 +308,7 @@ Front-end states (``pclk``):
 ==============  =========================================================================
 State           Leaves for
 ==============  =========================================================================
-``WAIT_IDLE``   ``IDLE`` when ``ctl_req`` is low (reset state)
+``WAIT_IDLE``   ``IDLE`` when ``ctl_req`` is low (reset state), or at its first edge out of reset when ``ctl_req`` was low at the reset's last edge or at one of the two edges of its release
 ``IDLE``        ``SEND`` when ``ctl_req`` is high
 ``SEND``        ``WAIT_DONE`` once the core side is out of reset and the toggle is sent
 ``WAIT_DONE``   ``ACK`` when the completion toggle arrives; ``SEND`` if the core is reset
@@ -336,9 +344,9 @@ State           Action
 ``IDLE``        waits for a start; keeps the status of the last run
 ``HOLD``        ends the integrations and stops the stream's memory accesses
 ``ENABLE``      raises ``bist_en`` of the selected macros, clears their fail bits, waits 4 cycles
-``MARCH``       runs the six March elements on port A, then on port B
+``MARCH``       runs the six March elements on port A, then on port B; at its end unlocks the partitions that the mask leaves out
 ``DRAIN``       waits 8 cycles, so the last compare is at least 4 cycles old
-``DISABLE``     lowers ``bist_en``, waits 4 cycles for the access gap and the unlock
+``DISABLE``     lowers ``bist_en``, waits 4 cycles for the access gap
 ``FINISH``      captures the fail bits, sets ``done`` and the finished flag, returns to ``IDLE``
 ==============  =================================================================================
 
@@ -642,26 +650,24 @@ Metal revisions
 ---------------
 
 A metal revision changes the top in Metal1 to Metal4 and Via1 to Via3
-alone, and keeps every other mask of the release that it revises. Release
-1.3 is the first, on the masks of release 1.2. The partition is not
-revised: its sources, database, abstract and timing views are those of
-release 1.2, and it keeps release 1.2's sign-off.
+alone, and keeps every other mask of the release that it revises. The
+partition is not revised: its sources, database, abstract and timing views
+are those of release 1.2, and it keeps release 1.2's sign-off.
 
-The low byte of ``ID`` is the mask revision number, and every metal
-revision raises it by one, so software and test can tell the masks apart.
+The low byte of ``ID`` is the mask revision number, which every new mask set
+of the top raises by one, so software and test can tell the masks apart.
 The upper 24 bits do not change. The values are given in Grouper-RFI
 interface, Register map.
 
-The RTL, constraints and flow scripts of release 1.2 stay as they are, so
-``make`` still rebuilds release 1.2's routed top and partition. A
-revision's change to the RTL and the testbench is a patch in ``eco/``,
-which ``make`` applies to copies under ``build/eco/src``. The RTL patch
-must not touch a file that the partition reads. ``grouper_pkg``, which
-holds ``ID_VALUE``, is one of them, so release 1.3 patches ``reg_file.sv``
-alone. The locked testbench files stay byte-equal as well. The revision's
-testbench is a patched copy that checks the ``ID`` word against a literal
-of its own, and it must fail on the netlist of the release before and pass
-on the revision's.
+The RTL, constraints and flow scripts of the revised release stay as they
+are, so ``make`` still rebuilds its routed top and partition. A revision's
+change to the RTL and the testbench is a patch in ``eco/``, which ``make``
+applies to copies under ``build/eco/src``. The RTL patch must not touch a
+file that the partition reads. ``grouper_pkg``, which holds ``ID_VALUE``, is
+one of them, so the revision byte is a local parameter of ``reg_file.sv``.
+The revision's testbench is a patched copy that checks the ``ID`` word
+against a literal of its own, and it must fail on the netlist of the
+release before and pass on the revision's.
 
 The metal ECO stage (``flow/scripts/metal_eco.tcl``, the top's flow
 variant ``eco``) edits the routed top database of the release that it
@@ -693,152 +699,27 @@ The stage writes the list of changed nets and the list of used spares, each
 spare with the net that it now drives, and reads the slack of the changed
 registers' paths before and after the edit.
 
-In release 1.3 the changed registers are ``reply_rdata[0]`` and ``[1]`` of
-the control core. In release 1.2's netlist the read data of bit 0 comes from
-a NAND4 whose fourth input is the ``ID`` address decode, a net that is low
-for address 0x000. That input moves from the decode to another input of the
-same gate, which needs no cell. Bit 1 comes from a NAND3 of the other
-registers' terms, whose input C is replaced by C AND the decode, built from
-a spare NAND2 and a spare inverter of cluster ``spare_south_36``, the
-nearest cluster of the unfenced south strip, about 51 um from the NAND3.
-Seven nets change: three nets of the design, two new nets and two spare
-tie nets. No gate is freed.
+Releases 1.3 and 1.4 were metal revisions of release 1.2's routed top by
+these rules (flow variants ``eco`` and ``eco2``, ``flow/scripts/metal_eco.tcl``
+and ``flow/scripts/metal_eco2.tcl``). Release 1.3 turned the revision byte
+to 0x02 with two spares of the south strip, and release 1.4 turned it to
+0x03 and closed three residual memory reads at 150 MHz by moving two clock
+sinks. Each had a sign-off configuration of its own with a ``[frozen]``
+table on the release before (``signoff/grouper_eco.toml``,
+``signoff/grouper_eco2.toml`` and ``signoff/grouper_eco2_150.toml``), and
+their run records give the changed nets and the figures. Release 1.5 added
+four ``CLIP`` registers as an ECO with new cells on release 1.4's routed top
+(flow variant ``eco3``, ``flow/scripts/eco3_plan.py`` and
+``flow/scripts/eco3.tcl``) and was not released.
 
-The revision has a sign-off configuration of its own
-(``signoff/grouper_eco.toml``). It includes the top's locked limits, names
-the patched RTL and testbench, and takes the patched sources' synthesis as
-its functional netlist. Its ``[frozen]`` table starts from release 1.2's
-routed top, keeps the ports, clock tree, placement, base layers, pins, pin
-order and outline, and holds the wires and vias on Via4, Metal5, TopVia1,
-TopMetal1, TopVia2 and TopMetal2. Its goals allow no cell added, removed,
-moved or resized, and no more nets rerouted than the ECO stage lists. The
-project's checks run on the revised top (``make checks-eco``): flat timing
-and skew across the hierarchy, chains, scan shift, four-state, IR and tap
-currents, and the spare check, which reads the stage's list of used spares
-and holds every other spare to the rules in Spare cells. Every check of
-release 1.2 must still pass at both levels, with the locked testbench and
-cases byte-equal and ``signoff lock`` passing.
-
-The revision's targets stand beside release 1.2's figures:
-
-=========================================  ===================  =====================================================
-Figure                                     Release 1.2          Release 1.3
-=========================================  ===================  =====================================================
-cells added, removed, moved or resized                          none
-masks changed                                                   Metal1 to Metal4 and Via1 to Via3 only, as few as the change needs
-nets rerouted                                                   only the changed nets, as the ECO stage lists them
-partition sources and database                                  byte-equal to release 1.2
-``ID``                                     0x47524601           0x47524602
-top setup and hold slack                   +0.554 / +0.105 ns   at least 0 at every corner and mode
-spares used                                none                 counted by region in the spare table, the rest held to the spare rules
-=========================================  ===================  =====================================================
-
-The measured figures of release 1.3 are in its run record.
-
-Release 1.4 is the second metal revision, on the masks of release 1.3
-(``flow/scripts/metal_eco2.tcl``, the top's flow variant ``eco2``, sign-off
-configurations ``signoff/grouper_eco2.toml`` and
-``signoff/grouper_eco2_150.toml``). It turns the revision byte to 0x03 and
-closes the three residual memory reads that fall short at 150 MHz (Clock
-grades). The rules are those above, and the stage also rejects any net
-with wiring on Via4 or above and any clock net that would drive more than
-8 pins, the kit's fanout limit, before it edits. Three changes are made:
-
-- Bit 0 of ``ID``: the NAND4 input that release 1.3 moved goes back to the
-  decode net, which gives the release 1.2 function for bit 0. Bit 1 keeps
-  release 1.3's spares.
-- ``u_mem_resid1``'s read clock ``A_CLK`` moves from its leaf buffer's
-  output to that buffer's input net, so the memory launches its reads one
-  buffer earlier, and the ``host_rdata`` registers of ``u_integrator1``
-  gain that time. The port's inputs lose it, with about 0.9 ns left at
-  150 MHz.
-- The clock pin of ``u_collar_resid3.read_data[28]`` moves behind a spare
-  buffer of the nearest south-strip cluster, on its own leaf net, so the
-  register captures the memory's bit 28 one buffer later. Its scan data
-  hold from ``read_data[27]`` keeps about 0.13 ns.
-
-Seven nets change, all routed in Metal1 to Metal4 before and after. Two of
-them are clock nets of the tree, so the revision's ``[frozen]`` table does
-not keep the clock tree, and the skew across the hierarchy is measured
-again. The stage reads the slack of every path that a changed clock pin
-launches or captures, setup at both grades and hold at the fast corner,
-before and after the edit (``changed_paths.csv`` in the variant's results).
-The measured figures are in the release 1.4 record.
-
-Functional revision
--------------------
-
-Release 1.5 adds the four ``CLIP`` registers of the interface (Clip
-counters) as an ECO with new cells on release 1.4's routed top, at both
-grades. The partition and every cell of the top stay where they are.
-
-Each integrator decides what is counted. It carries a full-scale flag and a
-first-word flag with every bin through its four stages beside the squarer,
-and raises two registered strobes in the cycle after the memory takes a
-word: a count for a clipped word, and a load at a start (with 0) or at the
-first word of an integration or of a restart (with that word's own count).
-A start in the cycle of a write drops that word's count. Both strobes pass
-one more register at the register file, so a load is never overtaken by a
-word of the integration that it replaces. The register file holds the
-counters and their read decode beside the control core's reply registers.
-Each counter keeps its low byte's carry and its hold at 65,535 in two
-registers of their own, so that no carry ripples through sixteen bits, and
-each byte has its own clock gate (two gates of 8 flops each), which drives
-its flops through a buffer of its own to keep their clock slew under the
-limit.
-
-The ECO stage (``flow/scripts/eco3_plan.py`` and ``flow/scripts/eco3.tcl``,
-the top's flow variant ``eco3``) works from the patched sources'
-synthesis, which takes the functional mode's constraints at 150 MHz:
-
-- Every register that the synthesis has and the layout lacks is copied with
-  its fan-in cone, down to registers, ports and macro pins of the layout,
-  under its synthesized name. The control core's ``reply_rdata[15:0]`` and
-  ``reply_err`` change their next state, and are edited by hand
-  (``flow/grouper/eco3/reply_edit.v``): one gate ahead of each D, fed by
-  the ``CLIP`` read multiplexer and the decode of ``ID`` and 0x009 to
-  0x00C, so that no cell is freed.
-- New cells stand only in the three spare regions, outside fences and 15
-  um from macros, so every one lies within the spares' reach. Each is first
-  placed at the mean of its connections, then kept to 70% of each 20 um
-  square with the start's cells counted. Each counter with its gates stands
-  in one block of 80 by 80 um where the start's rows are at most 40% full,
-  and out of the 150 um band below the memories, whose routes are full.
-  Every start cell is locked, and fill cells are taken off only where a new
-  cell stands; the gaps are filled again.
-- A new load joins a start net directly only when it is that net's one new
-  load within 25 um; other loads share a buffer of their own beside the net,
-  so that the start's paths keep their load.
-- New flops are scan flops, stitched into the link of the nearest chain
-  that has room, so that every chain stays within 2% of the mean and every
-  hop within 120 um when planned. A flop with no such link in reach moves
-  toward the nearest one.
-- New flops take a leaf within 100 um whose arrival lies within 0.15 ns of
-  the flops' median; new clock gates take one 0.3 ns earlier, within 250 um,
-  else a new leaf buffer under a net that drives leaves alone. Barred are
-  nets that reach a residual memory's clock pin or a register with under
-  0.1 ns of setup at 150 MHz in any mode of the core clock, with every net
-  above them, and leaves that drive a clock gate whose flops have under
-  0.2 ns of hold.
-- Repair works on the new nets alone, every start cell and net being
-  dont-touch: slew, load and fanout, then setup at 150 MHz with a margin of
-  0.4 ns (the placement's estimates read the new nets of the south-east
-  corner about that much faster than their routes) and hold with the layout
-  flow's margin. Hold repair may also put a delay cell ahead of a new
-  flop's scan input on a start net.
-- The changed and new nets are routed alone with every other wire held
-  (Metal revisions), in Metal2 to Metal4, and antennas are cured with metal
-  bridges alone, since the held layout has no free site for a diode. Start
-  nets whose wires on Metal1 or Metal2 cross a new cell are routed again
-  too. Of these, 127 had wires on Via4 and Metal5 (two also on TopMetal1)
-  and now run in Metal1 to Metal4, so the revision changes those masks as
-  well, on the nets that its list names.
-
-The stage writes the cells added and removed by class, the changed nets
-with their layers before and after, the clock nets that gained sinks, the
-scan insertions, and the slack of every path of every sink on each changed
-clock net and of every new register at both grades before and after. The
-measured figures are in the release 1.5 record.
+Release 1.6 changes the top's sources, so its top is laid out anew and no
+revision of release 1.2's masks builds from this tree. The revisions'
+patches stay in ``eco/`` and their make rules in
+``flow/grouper/revisions.mk``, ``scripts/checks/revisions.mk`` and
+``tools/sim_revisions.mk``, which no makefile includes. Each release is
+built at the commit that the README names for it. A metal revision of
+release 1.6's top follows the rules above, with a flow variant and a patch
+of its own on release 1.6's sources.
 
 Clock grades
 ------------
@@ -849,7 +730,10 @@ layout: 137.5 MHz (7.2727 ns), the specification's, and 150 MHz
 outlines are the same at both, and ``pclk``, ``tck`` and scan shift keep
 their clocks. A chip selects a grade by the frequency that it gives ``clk``,
 since nothing in the block changes with it. Masks before release 1.4 are
-signed off at 137.5 MHz alone.
+signed off at 137.5 MHz alone. From release 1.6 on, the top's layout is
+timed at 150 MHz, so that it closes both grades by construction, and the
+partition keeps release 1.2's layout, built at 137.5 MHz and signed off at
+both.
 
 The memories bound the grade. At the slow corner a read's clock to output
 is 5.26 to 5.55 ns, about 5.6 ns with the 5% late derate, and the read
@@ -863,8 +747,9 @@ The mode constraints of both levels take the core period from the variable
 sets them for its modes, and the project's own timing scripts take them
 from the make target's environment (``flow/grades.mk``). A constraint file
 read with neither set stops with an error. The layout flow's constraints
-and scan shift set their own values, so ``make`` rebuilds the layouts of
-releases 1.2 and 1.3 unchanged. The setup uncertainty stays 0.2182 ns at
+and scan shift set their own values: 7.2727 ns for the partition, so that
+``make`` rebuilds release 1.2's partition unchanged, and 6.6667 ns for the
+top. The setup uncertainty stays 0.2182 ns at
 both grades, 3.3% of the faster period. The top's port budgets are in
 absolute time and stand at both grades, as do the partition's except
 ``scan_in``. No false path goes into a scan data pin, because the top
@@ -874,7 +759,7 @@ bounds its clock-crossing scan hops with a maximum delay into those pins.
 Level              137.5 MHz                       150 MHz
 =================  ==============================  ==============================
 partition          ``signoff/canceller.toml``      ``signoff/canceller_150.toml``
-top, release 1.4   ``signoff/grouper_eco2.toml``   ``signoff/grouper_eco2_150.toml``
+top                ``signoff/grouper.toml``        ``signoff/grouper_150.toml``
 =================  ==============================  ==============================
 
 A top configuration names the partition's sign-off run of its own grade in
@@ -1038,3 +923,24 @@ Both budgets cover the top's 2.4 ns. A single budget cannot serve both
 grades: 2.8 ns leaves the routed partition 0.168 ns short at 150 MHz, and a
 budget below 2.8 ns fails the 137.5 MHz configuration's port entry. The
 layout flow keeps 2.8 ns, with which release 1.2's partition was built.
+
+The residual memories' reads bound the top at 150 MHz. A read's clock to
+output at the slow corner with the late derate is about 5.6 ns, and with
+0.3 ns of wire and buffer to the read-data register, its setup of about
+0.4 ns and the uncertainty of 0.218 ns the path takes 6.55 ns of the
+6.667 ns period, so about 0.1 ns is left for the clocks. The tree balances a
+memory's clock pins against its registers, but the two branches part near
+the root, and the 5% derates on their roughly 2.4 ns of insertion cost
+about 0.24 ns. The new layout's tree also clocked ``u_mem_resid0`` 0.05 ns
+after its registers. Behind the tree, each memory's ``A_CLK`` and ``B_CLK``
+therefore move to an ``sg13g2_buf_8`` of their own beside them, whose input
+joins the free-running tree net within 250 um (no gated or inverted net, and
+no net that already drives 8 pins) that brings the pins nearest 0.3 ns
+before the earliest register that the memory's read data reaches on either
+port, since BIST reads port B too. The lead of 0.3 ns covers the derates
+with about 0.15 ns to spare. The memories' own inputs lose it, and keep
+about 1 ns of setup at 150 MHz. The buffer's input may sit on a weak branch
+of the tree, so its slew is held to 0.4 ns at the slow corner rather than
+the clock pins' 0.15 ns, and the buffer drives the pins sharply. The leads
+that the tree allows, and the slack that they give, are in the release 1.6
+record.
