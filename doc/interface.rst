@@ -166,7 +166,8 @@ Register rules:
   so a later write acts from the next integration on.
 - A ``CLEAR`` write unlocks the IF (see the plan, Unlocked and clearing states)
   and clears its ``FRAME_ERR`` bit. A framing error can't be set in the cycle of
-  the clear, because no framing is checked while the IF is unlocked.
+  the clear, because no framing is checked while the IF is unlocked. A framing
+  error detected before the clear reaches the partition is cleared with it.
 - An ``INT_START`` write arms the integrator of each IF whose bit is 1: ``busy``
   rises and ``done`` and ``aborted`` fall, even when it was running, in which
   case the running integration is dropped and starts again. Start wins over a
@@ -193,8 +194,9 @@ Word ``k`` of IF ``i`` holds the integrated residual power of bin ``k`` as a
 - While IF ``i``'s integrator is busy (armed or running), an access to its
   words is refused: ``ctl_err`` = 1, ``ctl_rdata`` = 0, and nothing is written.
   Accesses to the words of other IFs are served.
-- While BIST runs, every residual-memory access is refused in the same way.
-  Register accesses are served during BIST.
+- While a BIST run with a non-empty mask runs, every residual-memory access is
+  refused in the same way. An empty-mask start refuses none. Register accesses
+  are served during BIST.
 - The memories are not reset. Their contents after power-up, or after a BIST
   run that selects them, are undefined until an integration or a write has
   stored them. A run that leaves a residual memory out keeps its words.
@@ -240,7 +242,7 @@ BIST protocol:
    ``BIST_CTRL`` stores the mask and starts one BIST run of the macros whose bit
    is 1. The run begins in the core a few ``clk`` cycles later, and the stream
    is held (``clean_valid`` low) from at most 20 ``clk`` cycles after the
-   Update-DR.
+   falling ``tck`` edge in Update-DR.
 2. Load ``BIST_STATUS`` (IR 0x9) and shift 40 bits, repeating until the ``done``
    bits of the selected macros read 1. Until the run has finished, Capture-DR
    loads 0 into all 40 bits. After it, ``done[m]`` is 1 for each macro that ran,
@@ -248,7 +250,8 @@ BIST protocol:
 3. A start while a run is in progress is ignored. A start with an empty mask
    clears the status and runs nothing. Its run lasts 32 ``clk`` cycles and ends
    with every ``done`` bit 0, so a start in those cycles is ignored. Like any
-   start, it ends every integration, but it does not stop the stream. The
+   start, it ends every integration, but it does not stop the stream or unlock
+   the partitions. The
    status changes at least 32 ``clk`` cycles after a start, so the TAP's
    synchronized finished flag has fallen first.
 4. The mask is emptied by ``trst_n`` only, not when Test-Logic-Reset is reached
@@ -316,6 +319,7 @@ Reset       Minimum length   Effect of this reset alone
                              IF is unlocked, BIST stops, the register file takes its reset values. The
                              control port holds a pending request until the core is out of reset, then
                              carries it out. The TAP keeps its state, and a BIST start not yet taken is lost.
+                             ``BIST_STATUS`` reads 0 until the next run has finished.
 ``prst_n``  40 ns            The control-port front end returns to idle and waits for ``ctl_req`` low. The
                              core is unaffected; an access already taken by the core completes in the core.
 ``trst_n``  100 ns           The TAP goes to Test-Logic-Reset with BYPASS and an empty mask. A run in

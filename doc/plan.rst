@@ -182,7 +182,8 @@ second cycle. In even spectra a bin enters the update path one cycle after its
 read, which keeps entries two cycles apart across the end of an odd spectrum
 (bin 255 and the next bin 0 are then two cycles apart), and its writes are
 issued one edge later than the latencies above, at 6 and 14 edges after its
-read. If a malformed stream still brings two entries one cycle apart, the later
+read. Only a bin that adapts (``bin_update``) enters the update path. If a
+malformed stream still brings two entries one cycle apart, the later
 entry is not updated. At ``UPDATE_II`` = 1 every bin enters at its read and the
 latencies above hold in every spectrum.
 
@@ -193,7 +194,7 @@ partition takes, in the clearing spectrum too, since every bin is cleaned. At
 are used and a read costs 26.0 pJ at the typical corner. The clearing spectrum
 then reads neither. At ``UPDATE_II`` = 1 these ports read every bin that the
 partition takes, as the weight memory's does. A port-B write whose address
-equals the address of a bin taken in the same cycle is dropped, on each memory
+equals the address that port A reads in the same cycle (a bin's E1) is dropped, on each memory
 separately, whether or not its port A reads. In a well-formed stream that never
 happens, since a bin is read again only 256 or more cycles after its previous
 read. With a ``first`` early by exactly the write latency it can, and the
@@ -229,8 +230,8 @@ and 14 edges after its read. Clearing writes do not use the update hardware, so
 clearing bin 255 and the first update of spectrum 1 may enter one cycle apart,
 and both are written.
 
-The end of a BIST run unlocks every partition, whether or not its macros were
-selected. A selected partition unlocks itself when the run lowers its
+The end of a BIST run with a non-empty mask unlocks every partition, whether
+or not its macros were selected. A selected partition unlocks itself when the run lowers its
 ``bist_en``. To each partition that the mask leaves out, the top sends a
 one-cycle ``cfg_clear`` at the end of the March, which the partition takes two
 edges later. Its last running bins, taken at those two edges, leave the east
@@ -260,7 +261,7 @@ in a dedicated squarer (``re² + im²`` fits in 32 bits) and stores into word
 State        Behaviour
 ===========  ============================================================================================
 idle         nothing is written; the control port may read and write the memory
-armed        after ``INT_START``; waits for a cleaned bin with ``clean_first`` high
+armed        after ``INT_START``; waits for a spectrum boundary
 running      spectra 1 to ``INT_COUNT``; spectrum 1 in write mode, the rest in add mode
 done         as idle, with ``done`` set once the last word is written
 ===========  ============================================================================================
