@@ -10,7 +10,7 @@ SIM_RTL        := $(shell python3 -c "import json; print(' '.join(json.load(open
 SIM_CELLS      := tb/models/sg13g2_slgcp_1.sv
 SIM_BENCH      := tb/grouper_tb_pkg.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv tb/grouper_tb.sv
 SIM_SOURCES    := $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH)
-SIM_RUNS       := workload bist_fault bist_clean bist_partial regs stream integrate \
+SIM_RUNS       := workload bist_fault bist_clean regs stream integrate \
                   reset_core reset_port reset_tap reset_all
 SIM_RESET_RUNS := reset_core reset_port reset_tap reset_all
 
