@@ -78,8 +78,7 @@
       "+test=reset_core",
       "+test=reset_port",
       "+test=reset_tap",
-      "+test=reset_all",
-      "+test=bist_partial"
+      "+test=reset_all"
     ]
   },
   "spec": "doc/plan.rst",

@@ -665,7 +665,8 @@ are, so ``make`` still rebuilds its routed top and partition. A revision's
 change to the RTL and the testbench is a patch in ``eco/``, which ``make``
 applies to copies under ``build/eco/src``. The RTL patch must not touch a
 file that the partition reads. ``grouper_pkg``, which holds ``ID_VALUE``, is
-one of them, so the revision byte is a local parameter of ``reg_file.sv``.
+one of them, so a metal revision sets the revision byte in ``reg_file.sv``.
+A new layout of the top takes its revision byte in ``ID_VALUE``.
 The revision's testbench is a patched copy that checks the ``ID`` word
 against a literal of its own, and it must fail on the netlist of the
 release before and pass on the revision's.

@@ -32,9 +32,6 @@ module reg_file
   input  logic [127:0] host_rdata
 );
 
-  // mask revision, read as the low byte of ID
-  localparam logic [7:0] MASK_REVISION = 8'h05;
-
   logic [7:0] ctrl;
   logic [3:0] frame_err;
 
@@ -64,7 +61,7 @@ module reg_file
     register_value = 32'd0;
     case (access_addr)
       REG_ID: begin
-        register_value = {ID_VALUE[31:8], MASK_REVISION};
+        register_value = ID_VALUE;
         read_only      = 1'b1;
       end
       REG_CTRL: begin
