@@ -174,6 +174,30 @@ coverage-fsm: $(SIM_DIR)/cov/grouper_tb_trace
 sim-judge:
 	$(call sim_judge,$(LOG),$(RUN))
 
+# every run of the BIST partial-mask bench in Verilator, as sign-off builds
+# its extra bench, at each grade's core period
+SIM_PARTIAL_DIR     := $(SIM_DIR)/bist_partial
+SIM_PARTIAL_RUNS    := +mask=0000F +mask=000F0 +mask=80000 +test=id
+SIM_PARTIAL_SOURCES := $(SIM_RTL) $(SIM_CELLS) tb/grouper_tb_pkg.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
+                       tb/bist_partial_tb.sv
+
+$(SIM_PARTIAL_DIR)/bist_partial_tb: design.json $(SIM_PARTIAL_SOURCES)
+	@echo "Verilator: building the BIST partial-mask bench"
+	@mkdir -p $(SIM_PARTIAL_DIR)
+	@verilator $(VERILATOR_FLAGS) --top-module bist_partial_tb -Mdir $(SIM_PARTIAL_DIR) -o bist_partial_tb \
+	  $(SIM_PARTIAL_SOURCES) > $(SIM_PARTIAL_DIR)/build.log 2>&1 || (tail -20 $(SIM_PARTIAL_DIR)/build.log; exit 1)
+
+.PHONY: sim-bist-partial
+sim-bist-partial: $(SIM_PARTIAL_DIR)/bist_partial_tb
+	@echo "Verilator: the BIST partial-mask bench at each grade"
+	@fail=0; for period in $(foreach grade,$(GRADES),$(GRADE_PERIOD_NS_$(grade))); do \
+	  for run in $(SIM_PARTIAL_RUNS) "+mask=80000 +starts=16"; do \
+	    log=$(SIM_PARTIAL_DIR)/$$(echo "$$run" | tr -d '+' | tr '= ' '__')_$$period.log; \
+	    $(SIM_PARTIAL_DIR)/bist_partial_tb $$run +period_ns=$$period > $$log 2>&1; \
+	    $(MAKE) -s -f tools/sim.mk sim-judge LOG=$$log RUN="$$run at $$period ns" || fail=1; \
+	  done; \
+	done; exit $$fail
+
 # directed runs of the reset skew bench, one case each, in Poppy, which
 # applies the bench's forces and releases at their 50 ps steps
 SIM_SKEW_DIR     := $(SIM_DIR)/reset_skew
