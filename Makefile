@@ -39,12 +39,12 @@ ci-early: ci-flow place-grouper
 ci-floorplan: check-floorplan-canceller check-floorplan-grouper
 
 # Everything CI runs
-ci: tools-present ci-function ci-reset-skew ci-flow ci-early ci-floorplan
+ci: tools-present ci-function ci-directed ci-flow ci-early ci-floorplan
 
-# The directed simulations of resets that clear a toggle crossing's two
-# flops apart
-.PHONY: ci-reset-skew
-ci-reset-skew: sim-reset-skew
+# The directed benches: resets that clear a toggle crossing's two flops
+# apart, and BIST with masks that leave partitions out
+.PHONY: ci-directed
+ci-directed: sim-reset-skew sim-bist-partial
 
 # The whole sign-off: both levels to GDS, then the sign-off command on the
 # partition and on the top at each grade, partition first, then the

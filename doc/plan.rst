@@ -234,9 +234,13 @@ The end of a BIST run with a non-empty mask unlocks every partition, whether
 or not its macros were selected. A selected partition unlocks itself when the run lowers its
 ``bist_en``. To each partition that the mask leaves out, the top sends a
 one-cycle ``cfg_clear`` at the end of the March, which the partition takes two
-edges later. Its last running bins, taken at those two edges, leave the east
-output registers at least 5 edges before the run's hold ends, so no cleaned
-bin leaves between the hold and the clearing spectrum. ``FRAME_ERR`` is a sticky copy in the top of the partitions'
+edges later. The top holds each IF's east output registers for its own
+partition: a selected one until the run ends, and one that the mask leaves
+out until its last running bin, taken the edge before its clear, has reached
+them 6 edges later. Its first clearing bin can reach them one edge after
+that at the earliest, so its clearing spectrum leaves whole, bin 0 first,
+whenever its next ``first`` comes, and no cleaned bin leaves between the hold
+and the clearing spectrum. ``FRAME_ERR`` is a sticky copy in the top of the partitions'
 bits, cleared only by a ``CLEAR`` write, so the end of a run leaves it
 unchanged.
 
@@ -346,7 +350,7 @@ State           Action
 ``HOLD``        ends the integrations and stops the stream's memory accesses
 ``ENABLE``      raises ``bist_en`` of the selected macros, clears their fail bits, waits 4 cycles
 ``MARCH``       runs the six March elements on port A, then on port B; at its end unlocks the partitions that the mask leaves out
-``DRAIN``       waits 8 cycles, so the last compare is at least 4 cycles old
+``DRAIN``       waits 8 cycles, so the last compare is at least 4 cycles old; 7 cycles in, ends the output hold of the IFs that the mask leaves out
 ``DISABLE``     lowers ``bist_en``, waits 4 cycles for the access gap
 ``FINISH``      captures the fail bits, sets ``done`` and the finished flag, returns to ``IDLE``
 ==============  =================================================================================

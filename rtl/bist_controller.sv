@@ -12,6 +12,7 @@ module bist_controller
   output logic [19:0] bist_en,
   output logic [11:0] bist_cmd,
   output logic        running,
+  output logic [3:0]  stream_hold,
   output logic        cancel,
   output logic [3:0]  unlock,
   output logic        finished,
@@ -150,10 +151,11 @@ module bist_controller
     if (!rst_n) begin
       state    <= IDLE;
       bist_cmd <= {BIST_OP_IDLE, 10'd0};
-      running  <= 1'b0;
-      cancel   <= 1'b0;
-      unlock   <= 4'd0;
-      finished <= 1'b0;
+      running     <= 1'b0;
+      stream_hold <= 4'd0;
+      cancel      <= 1'b0;
+      unlock      <= 4'd0;
+      finished    <= 1'b0;
     end else begin
       cancel   <= start;
       unlock   <= 4'd0;
@@ -161,9 +163,10 @@ module bist_controller
       case (state)
         IDLE: begin
           if (start) begin
-            state    <= empty ? FINISH : HOLD;
-            running  <= !empty;
-            finished <= 1'b0;
+            state       <= empty ? FINISH : HOLD;
+            running     <= !empty;
+            stream_hold <= {4{!empty}};
+            finished    <= 1'b0;
           end
         end
         HOLD: begin
@@ -178,8 +181,7 @@ module bist_controller
           end
         end
         // Unlock the partitions that the mask leaves out at the end of the
-        // March. Each takes its clear two edges later, and its last running
-        // bins must leave the east registers before running falls.
+        // March. Each takes its clear two edges later.
         MARCH: begin
           bist_cmd <= {op, march_port_b, data, address};
           if (march_end) begin
@@ -190,7 +192,17 @@ module bist_controller
             unlock[3] <= run_mask[15:12] == 4'd0;
           end
         end
+        // Release the east output registers of the partitions left out
+        // once their last running bin has reached them, 5 edges after the
+        // clear, so that their clearing spectrum leaves whole, bin 0 first,
+        // whenever their next first comes.
         DRAIN: begin
+          if (wait_count == 4'd1) begin
+            stream_hold[0] <= run_mask[3:0] != 4'd0;
+            stream_hold[1] <= run_mask[7:4] != 4'd0;
+            stream_hold[2] <= run_mask[11:8] != 4'd0;
+            stream_hold[3] <= run_mask[15:12] != 4'd0;
+          end
           if (wait_count == 4'd0) begin
             state <= DISABLE;
           end
@@ -202,9 +214,10 @@ module bist_controller
         end
         FINISH: begin
           if (settled) begin
-            state    <= IDLE;
-            running  <= 1'b0;
-            finished <= 1'b1;
+            state       <= IDLE;
+            running     <= 1'b0;
+            stream_hold <= 4'd0;
+            finished    <= 1'b1;
           end
         end
         default: begin

@@ -274,7 +274,8 @@ module grouper
     .scan_out       (scan_out[31:24])
   );
 
-  logic bist_running;
+  logic       bist_running;
+  logic [3:0] bist_stream_hold;
 
   // output registers at the east edge, silent while BIST runs
   for (genvar lane = 0; lane < 4; lane++) begin : g_output
@@ -286,8 +287,8 @@ module grouper
         valid_q <= 1'b0;
         first_q <= 1'b0;
       end else begin
-        valid_q <= bist_running ? 1'b0 : out_valid[lane];
-        first_q <= bist_running ? 1'b0 : out_first[lane] & out_valid[lane];
+        valid_q <= bist_stream_hold[lane] ? 1'b0 : out_valid[lane];
+        first_q <= bist_stream_hold[lane] ? 1'b0 : out_first[lane] & out_valid[lane];
       end
     end
 
@@ -447,6 +448,7 @@ module grouper
     .bist_en      (bist_en),
     .bist_cmd     (bist_cmd),
     .running      (bist_running),
+    .stream_hold  (bist_stream_hold),
     .cancel       (bist_stop),
     .unlock       (bist_unlock),
     .finished     (bist_finished),

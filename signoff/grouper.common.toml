@@ -105,6 +105,14 @@ from = ["rst_n", "prst_n", "trst_n"]
 modes = ["func", "bist"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in every domain that it reaches; an assertion clears a toggle crossing's synchronizer and its copy at slightly different instants, and only a flop that the same link reset holds cleared compares them, so no order of the clears makes a request, a completion or a BIST start"
 
+# The locked bench takes ID from the package, and has no run with BIST
+# masks that leave partitions out while the streams go on. This directed
+# bench adds both, with a sweep of 16 starts across the spectrum.
+[[extra_bench]]
+top = "bist_partial_tb"
+files = ["tb/grouper_tb_pkg.sv", "tb/bist_partial_tb.sv"]
+plusargs = ["+mask=0000F", "+mask=000F0", "+mask=80000", "+test=id", "+mask=80000 +starts=16"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, "u_if*/scan_in*" = 0 }
