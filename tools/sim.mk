@@ -198,6 +198,21 @@ sim-bist-partial: $(SIM_PARTIAL_DIR)/bist_partial_tb
 	  done; \
 	done; exit $$fail
 
+# the control port's turnaround: each request raised as soon as the host
+# sees ctl_ack low. It fails on the current design (review row R58) and
+# stays out of make ci until that is repaired.
+SIM_TURN_DIR     := $(SIM_DIR)/ack_turnaround
+SIM_TURN_SOURCES := $(SIM_RTL) $(SIM_CELLS) tb/grouper_tb_pkg.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
+                    tb/ack_turnaround_tb.sv
+
+.PHONY: sim-ack-turnaround
+sim-ack-turnaround:
+	@mkdir -p $(SIM_TURN_DIR)
+	@printf '%s\n' --timescale 1ns/1ps $(SIM_TURN_SOURCES) > $(SIM_TURN_DIR)/files.f
+	@poppy sim --threads $(SIM_THREADS) -f $(SIM_TURN_DIR)/files.f --top ack_turnaround_tb --cache $(SIM_TURN_DIR)/cache \
+	    --seed $(SIM_SEED) > $(SIM_TURN_DIR)/run.log 2>&1; \
+	$(MAKE) -s -f tools/sim.mk sim-judge LOG=$(SIM_TURN_DIR)/run.log RUN="control-port turnaround"
+
 # directed runs of the reset skew bench, one case each, in Poppy, which
 # applies the bench's forces and releases at their 50 ps steps
 SIM_SKEW_DIR     := $(SIM_DIR)/reset_skew
