@@ -327,7 +327,7 @@ top was laid out.
      - serious, open
      - After ``ACK`` the front end waits in ``WAIT_IDLE`` for ``ctl_req`` low. A host that raises its next request at the first ``pclk`` edge after it sees ``ctl_ack`` low, which the interface allows, is then never acknowledged. The project's benches wait one more cycle between transfers, which hides it.
      - None in release 1.6, whose work was limited to R54 to R57. The repair is for ``ACK`` to return to ``IDLE``, since ``ctl_req`` was seen low there.
-     - none yet; listed in the README's open items
+     - ``make sim-ack-turnaround`` (``tb/ack_turnaround_tb.sv``), which fails on the design as it stands and is listed in ``signoff/pending``
    * - R59
      - serious
      - In the new top the tree clocked ``u_mem_resid0``'s clock pins about 0.05 ns after its read-data registers, with 5% derates on about 2.4 ns of unshared branches. At 150 MHz its reads closed at +0.008 ns in the layout flow, and the other memories were within 0.1 ns of zero.

@@ -122,7 +122,7 @@ CHECKS_WINDOW_workload   := workload_from_ns workload_to_ns
 CHECKS_WINDOW_bist_clean := bist_from_ns bist_to_ns
 
 CHECKS_TARGETS := check-xprop check-scan check-chains check-spares check-timing check-skew check-utilization \
-    check-power check-clock-slew
+    check-power check-clock-slew $(if $(filter grouper,$(CHECKS_LEVELS)),check-tap-current)
 
 .PHONY: checks $(CHECKS_TARGETS) clean-checks clock-gating
 
