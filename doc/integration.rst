@@ -9,8 +9,10 @@ partitions (``canceller``) and 20 memories are inside it. The ports and
 registers are given in Grouper-RFI interface, and the design in Grouper-RFI
 specification.
 
-Figures that depend on the layout come from release 1.2, run
-``release_1_2`` (see the record of release 1.2 in runs/).
+Figures that depend on the layout come from release 1.6, whose top is a new
+layout of the repaired sources with release 1.2's partition (runs
+``grouper_release_1_6`` and ``grouper_150_release_1_6``, record
+runs/release_1_6.rst).
 
 Placement and pins
 ------------------
@@ -18,7 +20,7 @@ Placement and pins
 .. figure:: ../runs/grouper_layout.png
    :width: 100%
 
-   The routed top of release 1.2, without its supply grid and wires. Cells
+   The routed top of release 1.6, without its supply grid and wires. Cells
    are shaded by unit and the pin markers show the pin sides.
 
 ==========  ==============  ===================================================
@@ -47,23 +49,25 @@ on the die edge.
 =====  =========  ==============================================  ======================
 Edge   Layer      Pins                                            Place (um)
 =====  =========  ==============================================  ======================
-west   Metal3     ``bin_*`` of IF ``i``, level with the           y 500.22 + 510.30·i to
-                  ``in_`` pins of ``u_if<i>``                     662.34 + 510.30·i
+west   Metal3     ``bin_*`` of IF ``i``, level with the           y 517.02 + 510.30·i to
+                  ``in_`` pins of ``u_if<i>``                     685.02 + 510.30·i
 west   Metal3     ``clk``                                         y 1,285.20
-east   Metal3     ``clean_*`` of IF ``i``, level with the         y 472.50 + 510.30·i to
+east   Metal3     ``clean_*`` of IF ``i``, level with the         y 467.46 + 510.30·i to
                   ``out_`` pins of ``u_if<i>``                    607.74 + 510.30·i
-south  Metal2     ``scan_in[i]``, with ``scan_out[i]``            x 200.16 + 88.71·i
-                  10 um east of it
-south  Metal2     ``scan_en``                                     x 2,630.88
-south  Metal2     ``test_mode``                                   x 2,868.00
-south  Metal2     ``rst_n``, control port, ``prst_n``, ``pclk``,  x 3,102.24 to 3,295.20
+south  Metal2     ``scan_in[i]``, with ``scan_out[i]``            x 200.16 to 2,950.08, 88.71
+                  about 10 um east of it                          apart on average
+south  Metal2     ``scan_en``                                     x 2,633.76
+south  Metal2     ``test_mode``                                   x 2,751.84
+south  Metal2     ``rst_n``, control port, ``prst_n``, ``pclk``,  x 3,100.32 to 3,289.44
                   ``trst_n``, ``tck``, TAP
 north  TopMetal2  supply taps only (see Supply)
 =====  =========  ==============================================  ======================
 
 The bin pins follow the partitions, which stand 510.30 um apart, so each
-IF's pins form a band 162 um high on the west edge and 135 um high on the
-east edge. The places along the south edge are the pin placer's, and the
+IF's pins form a band 168 um high on the west edge and 140 um high on the
+east edge. Release 1.6's new top moved the pins of releases 1.2 to 1.5 by
+up to 116 um along their edges, so a chip floorplan made for those releases
+must take the new abstract. The places along the south edge are the pin placer's, and the
 scan pitch follows the chain count.
 
 Supply
@@ -91,34 +95,34 @@ VSS   south, outer  585.04, 1,710.04, 2,805.04  17.78
 At the full-rate workload, which is heavier than all-macro BIST, the block
 draws 204 mW at the typical corner, 170.0 mA on each rail, partitions
 included. The table gives each tap's share, summed from the segment
-currents of the top's sign-off IR analysis (``make tap-current``, run
-``release_1_2``). The south taps carry more, since the residual memories
+currents of the top's sign-off IR analysis (``make checks``, run
+``release_1_6``). The south taps carry more, since the residual memories
 and the control corner lie in the south strip. Size the chip grid for 1.25
 times these figures, the margin that the IR limit is stated at. The drop
-inside the block was 0.39% on VDD and 0.44% on VSS at the workload,
+inside the block was 0.39% on VDD and 0.45% on VSS at the workload,
 against the block's share of 1.0%.
 
 ====  ============  ==========================  ============================
 Rail  Edge          Tap centres, x (um)         Current at the workload (mA)
 ====  ============  ==========================  ============================
-VDD   north         540.04, 1,560.04, 2,580.04  24.2, 24.1, 20.6
-VDD   south         550.04, 1,675.04, 2,770.04  33.2, 34.9, 32.9
+VDD   north         540.04, 1,560.04, 2,580.04  24.2, 24.1, 20.7
+VDD   south         550.04, 1,675.04, 2,770.04  33.2, 34.8, 33.2
 VSS   north         505.04, 1,525.04, 2,545.04  29.0, 29.3, 28.5
-VSS   south         585.04, 1,710.04, 2,805.04  30.5, 27.7, 24.9
+VSS   south         585.04, 1,710.04, 2,805.04  30.5, 27.6, 25.3
 ====  ============  ==========================  ============================
 
-At the 150 MHz grade (release 1.4) the block draws 222 mW at the same
-workload, 185.0 mA on each rail, and the drop inside it is 0.42% on VDD
-and 0.48% on VSS (run ``release_1_4``). Size the chip grid for the grade
+At the 150 MHz grade the block draws 223 mW at the same workload, 185.8 mA
+on each rail, and the drop inside it is 0.42% on VDD and 0.49% on VSS (run
+``release_1_6``). Size the chip grid for the grade
 that the chip runs:
 
 ====  ============  ==========================  ============================
 Rail  Edge          Tap centres, x (um)         Current at 150 MHz (mA)
 ====  ============  ==========================  ============================
-VDD   north         540.04, 1,560.04, 2,580.04  26.4, 26.3, 22.5
-VDD   south         550.04, 1,675.04, 2,770.04  36.2, 38.1, 35.9
+VDD   north         540.04, 1,560.04, 2,580.04  26.4, 26.3, 22.6
+VDD   south         550.04, 1,675.04, 2,770.04  36.2, 38.0, 36.2
 VSS   north         505.04, 1,525.04, 2,545.04  31.6, 32.0, 31.1
-VSS   south         585.04, 1,710.04, 2,805.04  33.3, 30.2, 27.2
+VSS   south         585.04, 1,710.04, 2,805.04  33.3, 30.1, 27.6
 ====  ============  ==========================  ============================
 
 Keep-out
@@ -138,18 +142,21 @@ The three clocks are mutually asynchronous, and each enters on its own pin.
 No clock is generated inside. The table gives the insertion delay from each
 clock pin to the clock pins of every register and memory, with the
 partitions flat, for balancing against the rest of the chip. It comes from
-the project's skew check (``make check-skew``) on the layouts of release 1.2.
+the project's skew check (``make check-skew``) on the layouts of release 1.6.
 
 ========  =========  ========================  ========================
 Clock     Frequency  Slow corner, max RC (ns)  Fast corner, min RC (ns)
 ========  =========  ========================  ========================
-``clk``   137.5 MHz  2.151 to 2.466            0.896 to 1.063
-``pclk``  50 MHz     0.605 to 0.621            0.253 to 0.267
-``tck``   20 MHz     0.527 to 0.556            0.229 to 0.237
+``clk``   137.5 MHz  1.657 to 2.279            0.738 to 1.001
+``pclk``  50 MHz     0.698 to 0.723            0.301 to 0.317
+``tck``   20 MHz     0.589 to 0.608            0.256 to 0.267
 ========  =========  ========================  ========================
 
 The port budgets in the hand-off constraints count from the mean arrival
-of each clock at the block's registers, which lies within these ranges.
+of each clock at the block's registers, which lies within these ranges. The
+residual memories' clock pins come 0.15 to 0.41 ns ahead of their read
+registers on purpose (Grouper-RFI specification, Sizes and margins), and
+are among the earliest sinks.
 
 Clock grades
 ~~~~~~~~~~~~
@@ -274,104 +281,35 @@ To use spares in the chip's ECO:
    other layer with the released layout. The release record in ``runs/``
    gives each level's DEF checksum, from which the change must start.
 
-Mask revisions
---------------
+Mask sets
+---------
 
-The low byte of ``ID`` gives the mask revision of the block (Grouper-RFI
-interface, Register map). Release 1.3 is the first metal revision, on the
-masks of release 1.2. It changes the read data of ``ID`` to 0x47524602 and
-nothing else in the function, ports, outline or timing budgets.
-
-============================  ==================================================
-Item                          Release 1.3 against release 1.2
-============================  ==================================================
-masks changed                 Metal1, Via1, Metal2, Via2 and Metal3 of the top
-masks unchanged               every base layer, Via3 and Metal4 up, and every
-                              layer of the partitions
-cells                         none added, removed, moved or resized; two spares
-                              of cluster ``spare_south_36`` used
-nets                          seven rerouted, listed with their layers in the
-                              release record
-partition files               those of release 1.2, byte for byte
-============================  ==================================================
-
-To take the revision into the chip, replace the top's GDS, its timing and
-LVS netlists, its SPEF, its Liberty views and its SDCs with release 1.3's
-(``make handoff-eco`` writes them to ``build/handoff_eco/``). The partition's
-files do not change. The top's abstract keeps release 1.2's pins,
-obstructions and outline, so the chip's floorplan and routing stay. Because
-the base layers are unchanged, a chip whose masks were made from release
-1.2 takes the revision as a new set of the five changed metal and via
-masks. Compare the chip's base layers with the previous tape-out to make
-sure of this before ordering masks. In the spare table of release 1.3 the
-two used spares are marked with the nets that they drive.
-
-Release 1.4 is the second metal revision, on the masks of release 1.3.
-It changes the read data of ``ID`` to 0x47524603 and the clocks of two
-sinks of the top's clock tree, which close the 150 MHz grade, and nothing
-else in the function, ports, outline or timing budgets.
+The low byte of ``ID`` gives the mask set of the block (Grouper-RFI
+interface, Register map). Releases 1.3 and 1.4 were metal revisions of
+release 1.2's top (``ID`` 0x47524602 and 0x47524603). Release 1.6 is a new
+layout of the top from repaired sources, and ``ID`` reads 0x47524605.
 
 ============================  ==================================================
-Item                          Release 1.4 against release 1.3
+Item                          Release 1.6 against release 1.4
 ============================  ==================================================
-masks changed                 Metal1 to Metal4 and Via1 to Via3 of the top
-masks unchanged               every base layer, Via4 and above, and every
-                              layer of the partitions
-cells                         none added, removed, moved or resized; one spare
-                              buffer of cluster ``spare_south_35`` used, in the
-                              clock of ``u_collar_resid3.read_data[28]``
-clock tree                    ``u_mem_resid1``'s read clock ``A_CLK`` moves
-                              ahead of its leaf buffer; the collar register of
-                              bit 28 is clocked through the spare buffer
-nets                          seven rerouted, listed with their layers in the
-                              release record
-partition files               those of release 1.2, byte for byte
-============================  ==================================================
-
-``make handoff-eco2`` writes release 1.4's files to ``build/handoff_eco2/``,
-with the constraints of both grades. As with release 1.3, a chip built on
-release 1.3's masks takes the revision as a new set of the changed metal
-and via masks, and its floorplan and routing stay. The spare table of
-release 1.4 marks the spares of both revisions with the nets that they
-drive, and a later revision must start from release 1.4's DEF.
-
-Release 1.5 is a functional revision of the top, on the masks of release
-1.4. It adds the four read-only ``CLIP`` registers at 0x009 to 0x00C
-(interface, Clip counters) and changes ``ID`` to 0x47524604. Software
-finds them by reading ``ID``: a revision byte of 0x04 or above has them,
-and earlier mask sets answer a ``CLIP`` read with ``ctl_err`` = 1. Nothing
-else in the ports, outline, clocks, modes or timing budgets changes, and
-both grades stay.
-
-============================  ==================================================
-Item                          Release 1.5 against release 1.4
-============================  ==================================================
-masks changed                 the top's base layers where new cells stand,
-                              Metal1 to Metal4 with Via1 to Via3, and Via4,
-                              Metal5, TopVia1 and TopMetal1 where the 127 start
-                              nets that the release record names lost their
-                              wires on those layers
-masks unchanged               TopVia2 and TopMetal2 of the top, and every layer
-                              of the partitions
-cells                         969 added (128 scan flops, 8 clock gates, logic,
-                              buffers, ties, hold and clock buffers) on former
-                              fill sites; 1,605 fill cells removed under them
-                              and 1,319 added in the gaps; no start cell moved,
-                              resized or removed
-clock tree                    72 new sinks on 30 nets of the tree, six new
-                              leaf buffers and a buffer behind each new gate
-scan                          the 128 new flops in 32 chains of 353 to 364
-                              flops; the chain definition is written again
-partition files               those of release 1.2, byte for byte
+function                      the four repairs of review rows R54 to R57: no
+                              stray cleaned bins after a BIST run whose mask
+                              leaves a partition out, no held request taken at
+                              the first ``prst_n``, no event from one reset's
+                              skewed clears, and the BIST status crossing's
+                              written reason
+masks changed                 every layer of the top
+masks unchanged               every layer of the partitions, whose GDS, LEF,
+                              Liberty views and netlists are release 1.2's
+pins and outline              outline and pin layers as before; pins moved by
+                              the pin placer (Placement and pins)
+spares                        105 clusters of 16 cells at the top, none used
 ============================  ==================================================
 
-``make handoff-eco3`` writes release 1.5's files to ``build/handoff_eco3/``,
-with the constraints of both grades and the new scan chain definition. A
-chip built on release 1.4's masks takes the revision as new base layers
-and metal masks of the top; its floorplan, the top's abstract and the
-routing outside the top stay. The spare table still marks the spares that
-releases 1.3 and 1.4 used. Release 1.5 uses none, and a later revision
-must start from release 1.5's DEF.
+A chip takes release 1.6 as a new block: replace every file of the top and
+read its new abstract, while the partition's files stay. No spare of
+releases 1.3 and 1.4 is used, and a metal revision of release 1.6 must
+start from its DEF, whose checksum is in the release record.
 
 What was not checked
 --------------------

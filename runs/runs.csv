@@ -133,3 +133,19 @@ release_1_4,2026-12-25,857a448,grouper,sign-off of the second metal revision at 
 eco3_a,2026-12-26,9385086,grouper,functional ECO stage (flow variant eco3) and final stage; flow extraction at 137.5 MHz,0.544,0.000,0.068,,0,21960,,
 grouper_eco3,2026-12-26,uncommitted,grouper,sign-off of the functional revision at 137.5 MHz in the checkout on the layout before the gated-clock buffers (DEF e3fd84c0; clocks and record failed),0.554,0.000,0.063,,0,21946,361060,
 eco3_150_slack,2026-12-26,86112cd,grouper,sign-off slack of the functional revision at 150 MHz in the checkout,0.017,0.000,0.057,,,,,
+top_a,2026-12-26,b704823,grouper,route and ECO of the repaired sources with the flow at 137.5 MHz (ECO stopped: max_cap 1),0.361,0.000,0.086,,0,,,
+top_b,2026-12-26,uncommitted,grouper,final stage with the flow at 150 MHz and A_CLK moved to an earlier tree net,0.035,0.000,0.072,,0,,,
+top_c,2026-12-26,uncommitted,grouper,final stage with both clock pins tried on 8 nets (u_mem_resid0.A_CLK on a gated net),0.008,0.000,0.062,,0,,,
+top_d,2026-12-26,uncommitted,grouper,route and ECO with gated and inverted nets barred (ECO stopped: setup worse),-0.010,-0.020,0.081,,0,,,
+top_e,2026-12-26,uncommitted,grouper,final stage with a read clock buffer per memory (input slew at most 0.15 ns),0.116,0.000,0.070,,0,,,
+top_f,2026-12-26,ae28486,grouper,final stage with the buffer input slew at most 0.4 ns,0.219,0.000,0.070,,0,20617,342245,
+top_f_slack_150,2026-12-26,ae28486,grouper,sign-off slack at 150 MHz in the checkout,0.231,,0.072,,,,,
+top_f_slack_137,2026-12-26,ae28486,grouper,sign-off slack at 137.5 MHz in the checkout,0.837,,0.072,,,,,
+top_g,2026-12-26,2ddf61e,grouper,final stage with the per-IF output hold (release layout; DEF 29edd563),0.300,0.000,0.050,1,0,20327,,
+top_g_slack_150,2026-12-26,2ddf61e,grouper,sign-off slack at 150 MHz in the checkout,0.312,,0.030,,,,,
+top_g_slack_137,2026-12-26,2ddf61e,grouper,sign-off slack at 137.5 MHz in the checkout,0.918,,0.030,,,,,
+grouper_first_1_6,2026-12-26,2ddf61e,grouper,whole sign-off at 137.5 MHz in the checkout (FAIL: levels; the partition's run predated the last RTL change),0.918,0.000,0.030,,0,,346310,
+canceller_release_1_6,2026-12-26,2ddf61e,canceller,whole sign-off at 137.5 MHz (make signoff in the checkout; SIGNOFF PASS),0.135,0.000,0.048,,0,,311362,52.36
+canceller_150_release_1_6,2026-12-26,2ddf61e,canceller,whole sign-off at 150 MHz (make signoff in the checkout; SIGNOFF PASS),0.080,0.000,0.048,,0,,311362,52.36
+grouper_release_1_6,2026-12-26,2ddf61e,grouper,whole sign-off of the new top at 137.5 MHz (make signoff in the checkout; SIGNOFF PASS),0.918,0.000,0.030,1,0,20327,346310,
+grouper_150_release_1_6,2026-12-26,2ddf61e,grouper,whole sign-off of the new top at 150 MHz (make signoff in the checkout; SIGNOFF PASS),0.312,0.000,0.030,1,0,20327,346310,

@@ -1,11 +1,11 @@
 name,figure,value
 canceller,bench_bist_cycles,5881
 canceller,bench_bist_from_ns,7000
-canceller,bench_bist_to_ns,50387
+canceller,bench_bist_to_ns,50487
 canceller,bench_clean_bins_per_cycle,4
 canceller,bench_latency_cycles,7
-canceller,bench_workload_from_ns,1258
-canceller,bench_workload_to_ns,16344
+canceller,bench_workload_from_ns,1317
+canceller,bench_workload_to_ns,16402
 canceller,cell_area_um2,311362
 canceller,core_area_um2,929989
 canceller,die_area_um2,1.35626e+06
@@ -14,18 +14,18 @@ canceller,exceptions,4
 canceller,hold_slack_ns,0.047652
 canceller,max_delays_ns,3.6
 canceller,period_ns,7.2727
-canceller,power_mw,42.803
+canceller,power_mw,42.8018
 canceller,setup_slack_ns,0.134945
 canceller,synth_cells,16351
 canceller,timed_endpoints,21654
 canceller,wire_length_um,1.03588e+06
 canceller_150,bench_bist_cycles,5742
 canceller_150,bench_bist_from_ns,8176
-canceller_150,bench_bist_to_ns,46487
+canceller_150,bench_bist_to_ns,46587
 canceller_150,bench_clean_bins_per_cycle,4
 canceller_150,bench_latency_cycles,7
-canceller_150,bench_workload_from_ns,1247
-canceller_150,bench_workload_to_ns,15076
+canceller_150,bench_workload_from_ns,1307
+canceller_150,bench_workload_to_ns,15136
 canceller_150,cell_area_um2,311362
 canceller_150,core_area_um2,929989
 canceller_150,die_area_um2,1.35626e+06
@@ -41,24 +41,44 @@ canceller_150,timed_endpoints,21654
 canceller_150,wire_length_um,1.03588e+06
 grouper,bench_bist_cycles,5881
 grouper,bench_bist_from_ns,7000
-grouper,bench_bist_to_ns,50387
+grouper,bench_bist_to_ns,50487
 grouper,bench_clean_bins_per_cycle,4
 grouper,bench_latency_cycles,7
-grouper,bench_workload_from_ns,1258
-grouper,bench_workload_to_ns,16344
-grouper,cell_area_um2,344896
+grouper,bench_workload_from_ns,1317
+grouper,bench_workload_to_ns,16402
+grouper,cell_area_um2,346305
 grouper,core_area_um2,8.53487e+06
 grouper,die_area_um2,8.58472e+06
-grouper,excepted_endpoints,3936
+grouper,excepted_endpoints,3996
 grouper,exceptions,20
-grouper,hold_slack_ns,0.104814
+grouper,hold_slack_ns,0.030167
 grouper,max_delays_ns,47.2727
 grouper,period_ns,7.2727
-grouper,power_mw,203.819
-grouper,setup_slack_ns,0.553673
-grouper,synth_cells,13556
-grouper,timed_endpoints,27190
-grouper,wire_length_um,1.84984e+06
+grouper,power_mw,204.288
+grouper,setup_slack_ns,0.917835
+grouper,synth_cells,13541
+grouper,timed_endpoints,27282
+grouper,wire_length_um,1.84729e+06
+grouper_150,bench_bist_cycles,5742
+grouper_150,bench_bist_from_ns,8176
+grouper_150,bench_bist_to_ns,46587
+grouper_150,bench_clean_bins_per_cycle,4
+grouper_150,bench_latency_cycles,7
+grouper_150,bench_workload_from_ns,1307
+grouper_150,bench_workload_to_ns,15136
+grouper_150,cell_area_um2,346305
+grouper_150,core_area_um2,8.53487e+06
+grouper_150,die_area_um2,8.58472e+06
+grouper_150,excepted_endpoints,3996
+grouper_150,exceptions,20
+grouper_150,hold_slack_ns,0.030167
+grouper_150,max_delays_ns,46.6667
+grouper_150,period_ns,6.6667
+grouper_150,power_mw,222.837
+grouper_150,setup_slack_ns,0.311834
+grouper_150,synth_cells,13541
+grouper_150,timed_endpoints,27282
+grouper_150,wire_length_um,1.84729e+06
 grouper_eco,bench_bist_cycles,5881
 grouper_eco,bench_bist_from_ns,7000
 grouper_eco,bench_bist_to_ns,50387
