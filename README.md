@@ -214,7 +214,7 @@ beside the project the lock is not compared.
 | 1.0 | 5d1c82b | | first sign-off at `UPDATE_II` = 2 |
 | 1.1 | 2bcca3f | ead9086 | power and area recovery |
 | 1.2 | 1fbb727 | ef47d26 | spare cells, the partition's repair at sign-off's RC corners; the partition's layout, kept since |
-| 1.3 | e614544 | 7acedc8 | first metal revision of the top, `ID` 0x47524602 (`make signoff-release-1.3` at 7acedc8) |
+| 1.3 | e614544 | 7acedc8 | first metal revision of the top, `ID` 0x47524602 |
 | 1.4 | 0ac6805 | 857a448 | second metal revision, the 150 MHz grade, `ID` 0x47524603 |
 | 1.5 | not released | 9385086 | `CLIP` registers as a functional ECO of release 1.4's top, `ID` 0x47524604; signed off at 137.5 MHz in a clean clone, the 150 MHz top and the release bars not finished (records at 3bee473, runs/release_1_5.rst) |
 
