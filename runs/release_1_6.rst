@@ -195,6 +195,16 @@ The skew rose from 0.315 to 0.622 ns, within the limit of 0.7 ns; the
 residual memories' clock pins, which the read clock step puts up to
 0.41 ns ahead of their registers, are among the earliest sinks.
 
+Hand-off
+--------
+
+``make handoff-readback`` in the checkout, after the sign-off, on the same
+layouts, ended ``HANDOFF READBACK PASS``: both levels' abstracts placed as
+blocks, the GDS, the timing and LVS netlists with their SPEF, the timing
+views against flat timing at each corner, the standalone SDC of every mode
+at each grade against the project's (the same slacks at all 6,967 top and
+5,516 partition endpoints), and the spare tables (no spare used).
+
 Databases
 ---------
 

@@ -70,6 +70,7 @@ row names another run.
 | Partition layout | release 1.2's | DEF f7989627… | DEF f7989627… (byte-equal), utilization 52.36% | the same | `release_1_6` |
 | Partition whole sign-off | SIGNOFF PASS | PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | `release_1_6` |
 | Top whole sign-off | SIGNOFF PASS | PASS | SIGNOFF PASS, 30 checks (`levels` with the 137.5 MHz partition run) | SIGNOFF PASS, 30 checks (`levels` with the 150 MHz partition run) | `release_1_6` |
+| Hand-off views read back | every view | pass | `make handoff-readback` PASS: abstracts, GDS, netlists with SPEF, timing views against flat timing, standalone SDC of every mode at each grade, spare table | the same files | checkout, 2ddf61e's layouts |
 
 ## Status
 
@@ -80,7 +81,7 @@ each, `levels` with its own grade's partition run), and every project check
 passed at both grades, tap currents included. `signoff lock` passes.
 `signoff/pending` holds one row of the project's own, the control-port
 turnaround run of R58. CI (`.ci/run` on a clean clone with an empty HOME)
-passed on 2ddf61e in 10.4 minutes{CI}. Commits after 2ddf61e add the
+passed on 2ddf61e in 10.4 minutes and on 5a58a1f in 12.1 minutes. Commits after 2ddf61e add the
 turnaround bench, documents and run records, and change no source that the
 layouts or the sign-off read. No commit is named as the release yet: a
 `make signoff` on a clean clone and the release bars (`--release`) were not
