@@ -306,8 +306,8 @@ top was laid out.
    * - R54
      - serious
      - After a BIST run whose mask leaves a partition out (0x0000F, 0x000F0 or 0x80000, with every IF streaming and running), the controller sent the unselected partitions their unlock as it left DRAIN. Each took its clear two edges later and its bins at the two edges before as running bins, which left the east output registers 6 and 7 edges after the unlock, while the run's hold ended after 5. Each such IF sent two stray cleaned bins with ``clean_first`` low.
-     - The unlock of the unselected partitions is sent at the end of the March, 8 cycles earlier. That alone left a window of 6 start phases (about 2% of runs per left-out IF) in which the IF took its ``first`` after its clear but while the run's hold still stood, so the clearing spectrum's bin 0 was held and its other bins left with ``clean_first`` low. The top therefore holds each IF's output registers for its own partition: a left-out one exactly until its last running bin has passed them, 6 edges after the bin before its clear.
-     - ``tb/bist_partial_tb.sv`` (``make sim-bist-partial``, and an extra bench of the top's sign-off): each mask, and 16 starts 4 edges apart; it fails on the sources before the mend and the sweep failed on the March-end unlock alone
+     - The unlock of the unselected partitions is sent at the end of the March, 8 cycles earlier, and the top holds each IF's output registers for its own partition: a left-out one exactly until its last running bin has passed them, so a ``first`` taken after its clear but before the run ends still starts a whole clearing spectrum.
+     - ``tb/bist_partial_tb.sv`` (``make sim-bist-partial``, and an extra bench of the top's sign-off): each mask, and 16 starts 4 edges apart; it fails on the sources before the mend
    * - R55
      - serious
      - ``req_low_seen`` in the control-port front end had no reset and only kept or set its value while the port was in reset. After power-up or a scan test it could start as 1, and a request held high from power-up through the first ``prst_n`` was then taken and acknowledged. In four-state simulation of the netlist ``ctl_ack`` was unknown after reset.
