@@ -215,11 +215,30 @@ partition  f7989627c12abfa160283b03bf3208cd3e19f3bbf12864f07584d98544977c48  equ
 top        29edd563ef184ab6659f942606b43edd528dd19bcc97c0a29721c8e76412caf0  new layout
 =========  ================================================================  ========================
 
+Clean clone
+-----------
+
+Run ``release_1_6_clone``: ``make signoff SIGNOFF_ARGS=--record`` on a clean
+clone of commit 32aaac5 (the design content of 2ddf61e), in an empty build
+folder, in 94 minutes with the build. It rebuilt both DEFs to the
+checksums above and wrote ``runs/signoff.csv`` equal to the committed one::
+
+   SIGNOFF PASS canceller: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS canceller_150: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS grouper: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   SIGNOFF PASS grouper_150: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   CHECKS PASS
+   CHECKS PASS
+   make signoff: every step passed
+
+In a clone beside the project there is no lock to compare, so ``lock`` is
+not applicable there; it passes in the checkout.
+
 Not run
 -------
 
-- ``make signoff`` on a clean clone of the release commit, and the sign-off
-  command's release bars (``--release``), were not run for release 1.6.
+- The sign-off command's release bars (``--release``) were not run for
+  release 1.6.
 - The margins and layer capacitance fits of the top were not measured
   again on the new layout.
 - The strict antenna deck (``make check-antennas``) was not run on the new

@@ -149,3 +149,4 @@ canceller_release_1_6,2026-12-26,2ddf61e,canceller,whole sign-off at 137.5 MHz (
 canceller_150_release_1_6,2026-12-26,2ddf61e,canceller,whole sign-off at 150 MHz (make signoff in the checkout; SIGNOFF PASS),0.080,0.000,0.048,,0,,311362,52.36
 grouper_release_1_6,2026-12-26,2ddf61e,grouper,whole sign-off of the new top at 137.5 MHz (make signoff in the checkout; SIGNOFF PASS),0.918,0.000,0.030,1,0,20327,346310,
 grouper_150_release_1_6,2026-12-26,2ddf61e,grouper,whole sign-off of the new top at 150 MHz (make signoff in the checkout; SIGNOFF PASS),0.312,0.000,0.030,1,0,20327,346310,
+release_1_6_clone,2026-12-26,32aaac5,grouper,make signoff on a clean clone: both levels at both grades SIGNOFF PASS and every project check (top at 150 MHz shown),0.312,0.000,0.030,1,0,20327,346310,

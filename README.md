@@ -83,9 +83,14 @@ passed at both grades, tap currents included. `signoff lock` passes.
 turnaround run of R58. CI (`.ci/run` on a clean clone with an empty HOME)
 passed on 2ddf61e in 10.4 minutes and on 5a58a1f in 12.1 minutes. Commits after 2ddf61e add the
 turnaround bench, documents and run records, and change no source that the
-layouts or the sign-off read. No commit is named as the release yet: a
-`make signoff` on a clean clone and the release bars (`--release`) were not
-run for release 1.6.
+layouts or the sign-off read. `make signoff SIGNOFF_ARGS=--record` on a
+clean clone of commit 32aaac5 (run `release_1_6_clone`, 94 minutes, build
+included) rebuilt both DEFs to the checkout's checksums (f7989627…,
+29edd563…), gave SIGNOFF PASS for both levels at both grades (28 and 29
+checks, `lock` not applicable in a clone) and passed every project check at
+both grades, and wrote `runs/signoff.csv` equal to the committed one.
+Release 1.6 is built from the sources of 32aaac5; the release bars
+(`--release`) were not run on it.
 
 Closed in release 1.6:
 
@@ -150,9 +155,9 @@ Open, each with its reason:
   done, and would pass a design that skipped one.
 - Release 1.5's `CLIP` registers are not in release 1.6, whose work was
   limited to the repairs; the interface gives revision 0x04 as unreleased.
-- A clean-clone `make signoff` and the sign-off command's release bars were
-  not run on release 1.6, and the strict antenna deck (`make
-  check-antennas`) was not run on its merged GDS.
+- The sign-off command's release bars were not run on release 1.6, and the
+  strict antenna deck (`make check-antennas`) was not run on its merged
+  GDS.
 - Flat hold across the hierarchy is +0.017 ns at the fast corner, on the
   same `bin_` input port; the skew of `clk` rose to 0.622 ns against the
   limit of 0.7 ns, with the residual memories' early clock pins among the
