@@ -42,9 +42,10 @@ ci-floorplan: check-floorplan-canceller check-floorplan-grouper
 ci: tools-present ci-function ci-directed ci-flow ci-early ci-floorplan
 
 # The directed benches: resets that clear a toggle crossing's two flops
-# apart, and BIST with masks that leave partitions out
+# apart, BIST with masks that leave partitions out, and control-port
+# requests raised as soon as ctl_ack is seen low
 .PHONY: ci-directed
-ci-directed: sim-reset-skew sim-bist-partial
+ci-directed: sim-reset-skew sim-bist-partial sim-ack-turnaround
 
 # The whole sign-off: both levels to GDS, then the sign-off command on the
 # partition and on the top at each grade, partition first, then the

@@ -141,9 +141,11 @@ module ctl_frontend (
             ctl_ack <= 1'b1;
           end
         end
+        // The host may raise its next request as soon as it sees ctl_ack
+        // low, before the next edge, so IDLE takes it at that edge.
         ACK: begin
           if (!ctl_req) begin
-            state   <= WAIT_IDLE;
+            state   <= IDLE;
             ctl_ack <= 1'b0;
           end
         end

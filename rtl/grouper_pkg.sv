@@ -54,8 +54,8 @@ package grouper_pkg;
   localparam logic [11:0] REG_INT_STATUS = 12'h008;
   localparam logic [11:0] RESID_BASE     = 12'h400;
 
-  // block identifier and mask revision (0x05, release 1.6's masks)
-  localparam logic [31:0] ID_VALUE = 32'h4752_4605;
+  // block identifier and mask revision (0x06, release 1.7's masks)
+  localparam logic [31:0] ID_VALUE = 32'h4752_4606;
 
   // register reset values
   localparam logic [3:0]  RESET_SHIFT     = 4'd4;

@@ -58,7 +58,7 @@ MACHINES = {
             ("IDLE", "IDLE"), ("IDLE", "SEND"),
             ("SEND", "SEND"), ("SEND", "WAIT_DONE"),
             ("WAIT_DONE", "WAIT_DONE"), ("WAIT_DONE", "ACK"), ("WAIT_DONE", "SEND"),
-            ("ACK", "ACK"), ("ACK", "WAIT_IDLE"),
+            ("ACK", "ACK"), ("ACK", "IDLE"),
         ],
     },
 }

@@ -113,6 +113,22 @@ top = "bist_partial_tb"
 files = ["tb/grouper_tb_pkg.sv", "tb/bist_partial_tb.sv"]
 plusargs = ["+mask=0000F", "+mask=000F0", "+mask=80000", "+test=id", "+mask=80000 +starts=16"]
 
+# The locked bench's host waits a cycle after ctl_ack falls. This directed
+# bench raises each request as soon as it sees ctl_ack low, before the next
+# pclk edge, as the interface allows, and expects every request acknowledged.
+[[extra_bench]]
+top = "ack_turnaround_tb"
+files = ["tb/grouper_tb_pkg.sv", "tb/ack_turnaround_tb.sv"]
+timescale = "1ns/1ps"
+
+# The turnaround bench fails on a front end that returns from ACK to
+# WAIT_IDLE, and waits there for ctl_req low
+[[fault]]
+name = "ack_wait_idle"
+patch = "tests/faults/ack_wait_idle.patch"
+command = "make sim-ack-turnaround"
+says = "no acknowledge"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, "u_if*/scan_in*" = 0 }

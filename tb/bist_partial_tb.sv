@@ -18,7 +18,7 @@ module bist_partial_tb;
   localparam real WATCHDOG_NS = 100000.0;
   localparam real RUN_NS = 60000.0;
   localparam logic [11:0] ADDR_ID = 12'h000;
-  localparam logic [31:0] ID_EXPECTED = 32'h4752_4605;
+  localparam logic [31:0] ID_EXPECTED = 32'h4752_4606;
   localparam logic [3:0] IR_BIST_CTRL = 4'h8;
   localparam logic [3:0] IR_BIST_STATUS = 4'h9;
   localparam logic [3:0] IR_CAPTURE = 4'b0001;

@@ -152,8 +152,8 @@ endef
 # with the registers from X, and one with every register from 1, since the
 # RTL from X takes an unknown condition as false and can hide what a
 # power-up state does.
-CHECKS_grouper_RTL_ID := 47524605
-CHECKS_grouper_ID     ?= 47524605
+CHECKS_grouper_RTL_ID := 47524606
+CHECKS_grouper_ID     ?= 47524606
 check-xprop: check-xprop-canceller-rtl check-xprop-grouper-rtl $(foreach level,$(CHECKS_LEVELS),check-xprop-$(level)-netlist)
 
 .PHONY: check-xprop-canceller-rtl check-xprop-grouper-rtl check-xprop-canceller-netlist check-xprop-grouper-netlist
