@@ -199,8 +199,7 @@ sim-bist-partial: $(SIM_PARTIAL_DIR)/bist_partial_tb
 	done; exit $$fail
 
 # the control port's turnaround: each request raised as soon as the host
-# sees ctl_ack low. It fails on the current design (review row R58) and
-# stays out of make ci until that is repaired.
+# sees ctl_ack low, before the next pclk edge (review row R58)
 SIM_TURN_DIR     := $(SIM_DIR)/ack_turnaround
 SIM_TURN_SOURCES := $(SIM_RTL) $(SIM_CELLS) tb/grouper_tb_pkg.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
                     tb/ack_turnaround_tb.sv
