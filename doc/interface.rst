@@ -75,7 +75,8 @@ defines. Gaps at the input give gaps at the output in the same cycles.
 
 ``clean_valid[i]`` stays low for every bin taken while IF ``i`` is unlocked
 (after reset, after a clear and after BIST, until the next ``bin_first``), and
-while BIST runs.
+while BIST runs, which for an IF whose partition the mask leaves out ends with
+its unlock at the end of the March.
 
 A stream is well formed when every spectrum holds exactly 256 valid bins and
 each starts with ``first``. Two framing faults are detected and set the IF's
@@ -261,8 +262,10 @@ BIST protocol:
 
 A run takes 5,120 March cycles and about 40 more for its entry and exit (see the
 plan, BIST). The whole sequence above, with the TAP at 20 MHz, takes well under
-50,000 ``clk`` cycles. During a run every partition stops its stream, holds
-``clean_valid`` low and is unlocked afterwards, and every integration ends.
+50,000 ``clk`` cycles. During a run every partition whose macros the mask selects stops its
+stream. A partition that the mask leaves out takes its stream and checks its
+framing until it is unlocked at the end of the March. Every IF holds
+``clean_valid`` low until it is unlocked, and every integration ends.
 
 BIST procedure
 ~~~~~~~~~~~~~~

@@ -250,7 +250,8 @@ Top-level path
 The top registers each IF's inputs at the west edge (one cycle) and the
 partition's outputs at the east edge (one cycle), so a bin leaves the block 7
 cycles after it enters, against the limit of 8. The output register holds
-``clean_valid`` low while BIST runs.
+``clean_valid`` low during a BIST run, for each IF as Unlocked and clearing
+states gives.
 
 Integrators
 -----------
