@@ -26,8 +26,9 @@ runs/eco3_bench.rst). R54 to R57 are faults of the top's RTL and constraints
 found against the interface and the plan after release 1.5. Release 1.6
 mends them in the sources and lays out a new top, and each has a test that
 fails on the sources before the mend (runs/release_1_6.rst). R58 was found
-while those tests were written and stands open. R59 was found while the new
-top was laid out.
+while those tests were written, and release 1.7 mends it in the sources and
+lays the top out again (runs/release_1_7.rst). R59 was found while release
+1.6's top was laid out.
 
 .. list-table::
    :header-rows: 1
@@ -324,12 +325,12 @@ top was laid out.
      - The written reason is that the TAP captures the status only while its two-flop copy of the flag is high, at least one ``tck`` period after the flag was caught, and the path is bounded to one core period. The exception is unchanged.
      - sign-off ``constrained``, ``exceptions`` and ``crossings`` of the top at both grades
    * - R58
-     - serious, open
-     - After ``ACK`` the front end waits in ``WAIT_IDLE`` for ``ctl_req`` low. A host that raises its next request at the first ``pclk`` edge after it sees ``ctl_ack`` low, which the interface allows, is then never acknowledged. The project's benches wait one more cycle between transfers, which hides it.
-     - None in release 1.6, whose work was limited to R54 to R57. The repair is for ``ACK`` to return to ``IDLE``, since ``ctl_req`` was seen low there.
-     - ``make sim-ack-turnaround`` (``tb/ack_turnaround_tb.sv``), which fails on the design as it stands and is listed in ``signoff/pending``
+     - serious
+     - After ``ACK`` the front end waited in ``WAIT_IDLE`` for ``ctl_req`` low. A host that raises its next request at the first ``pclk`` edge after it sees ``ctl_ack`` low, which the interface allows, was then never acknowledged. The locked bench waits one more cycle between transfers, which hides it.
+     - ``ACK`` returns to ``IDLE``, since ``ctl_req`` was seen low there, and ``IDLE`` takes the next request at the following edge. ``WAIT_IDLE`` is entered from reset alone.
+     - ``tb/ack_turnaround_tb.sv`` (``make sim-ack-turnaround`` in ``make ci``, and an extra bench of the top's sign-off), which fails on the sources before the mend; the top's sign-off fault ``ack_wait_idle`` plants the old transition and sees the bench fail
    * - R59
      - serious
-     - In the new top the tree clocked ``u_mem_resid0``'s clock pins about 0.05 ns after its read-data registers, with 5% derates on about 2.4 ns of unshared branches. At 150 MHz its reads closed at +0.008 ns in the layout flow, and the other memories were within 0.1 ns of zero.
+     - In release 1.6's first top layout the tree clocked ``u_mem_resid0``'s clock pins about 0.05 ns after its read-data registers, with 5% derates on about 2.4 ns of unshared branches. At 150 MHz its reads closed at +0.008 ns in the layout flow, and the other memories were within 0.1 ns of zero.
      - Behind the tree, each residual memory's clock pins move to a buffer of their own, fed from the free-running tree net within 250 um that brings them nearest 0.3 ns before the earliest register that their read data reaches (plan, Sizes and margins). The layout is timed at 150 MHz.
      - the layout flow's clock step report (``cts.log``); sign-off ``slack`` and ``clocks`` of the top at both grades

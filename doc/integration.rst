@@ -9,10 +9,10 @@ partitions (``canceller``) and 20 memories are inside it. The ports and
 registers are given in Grouper-RFI interface, and the design in Grouper-RFI
 specification.
 
-Figures that depend on the layout come from release 1.6, whose top is a new
-layout of the repaired sources with release 1.2's partition (runs
-``grouper_release_1_6`` and ``grouper_150_release_1_6``, record
-runs/release_1_6.rst).
+Figures that depend on the layout come from release 1.7, whose top is a new
+layout of the mended sources with release 1.2's partition (runs
+``grouper_release_1_7`` and ``grouper_150_release_1_7``, record
+runs/release_1_7.rst).
 
 Placement and pins
 ------------------
@@ -20,7 +20,7 @@ Placement and pins
 .. figure:: ../runs/grouper_layout.png
    :width: 100%
 
-   The routed top of release 1.6, without its supply grid and wires. Cells
+   The routed top of release 1.7, without its supply grid and wires. Cells
    are shaded by unit and the pin markers show the pin sides.
 
 ==========  ==============  ===================================================
@@ -57,8 +57,8 @@ east   Metal3     ``clean_*`` of IF ``i``, level with the         y 467.46 + 510
 south  Metal2     ``scan_in[i]``, with ``scan_out[i]``            x 200.16 to 2,950.08, 88.71
                   about 10 um east of it                          apart on average
 south  Metal2     ``scan_en``                                     x 2,633.76
-south  Metal2     ``test_mode``                                   x 2,751.84
-south  Metal2     ``rst_n``, control port, ``prst_n``, ``pclk``,  x 3,100.32 to 3,289.44
+south  Metal2     ``test_mode``                                   x 2,384.16
+south  Metal2     ``rst_n``, control port, ``prst_n``, ``pclk``,  x 3,102.24 to 3,282.72
                   ``trst_n``, ``tck``, TAP
 north  TopMetal2  supply taps only (see Supply)
 =====  =========  ==============================================  ======================
@@ -66,8 +66,11 @@ north  TopMetal2  supply taps only (see Supply)
 The bin pins follow the partitions, which stand 510.30 um apart, so each
 IF's pins form a band 168 um high on the west edge and 140 um high on the
 east edge. Release 1.6's new top moved the pins of releases 1.2 to 1.5 by
-up to 116 um along their edges, so a chip floorplan made for those releases
-must take the new abstract. The places along the south edge are the pin placer's, and the
+up to 116 um along their edges, and release 1.7's moved 86 pins of the
+south edge against release 1.6: ``test_mode`` by 367.68 um, and the control,
+reset, ``pclk``, ``tck`` and TAP pins by up to 124.80 um within their group.
+The bin, ``clk`` and scan pins stay where release 1.6 had them. A chip
+floorplan made for an earlier release must take the new abstract. The places along the south edge are the pin placer's, and the
 scan pitch follows the chain count.
 
 Supply
@@ -96,33 +99,33 @@ At the full-rate workload, which is heavier than all-macro BIST, the block
 draws 204 mW at the typical corner, 170.0 mA on each rail, partitions
 included. The table gives each tap's share, summed from the segment
 currents of the top's sign-off IR analysis (``make checks``, run
-``release_1_6``). The south taps carry more, since the residual memories
+``release_1_7``). The south taps carry more, since the residual memories
 and the control corner lie in the south strip. Size the chip grid for 1.25
 times these figures, the margin that the IR limit is stated at. The drop
-inside the block was 0.39% on VDD and 0.45% on VSS at the workload,
+inside the block was 0.38% on VDD and 0.44% on VSS at the workload,
 against the block's share of 1.0%.
 
 ====  ============  ==========================  ============================
 Rail  Edge          Tap centres, x (um)         Current at the workload (mA)
 ====  ============  ==========================  ============================
 VDD   north         540.04, 1,560.04, 2,580.04  24.2, 24.1, 20.7
-VDD   south         550.04, 1,675.04, 2,770.04  33.2, 34.8, 33.2
+VDD   south         550.04, 1,675.04, 2,770.04  33.2, 34.8, 33.1
 VSS   north         505.04, 1,525.04, 2,545.04  29.0, 29.3, 28.5
-VSS   south         585.04, 1,710.04, 2,805.04  30.5, 27.6, 25.3
+VSS   south         585.04, 1,710.04, 2,805.04  30.5, 27.6, 25.2
 ====  ============  ==========================  ============================
 
 At the 150 MHz grade the block draws 223 mW at the same workload, 185.8 mA
-on each rail, and the drop inside it is 0.42% on VDD and 0.49% on VSS (run
-``release_1_6``). Size the chip grid for the grade
+on each rail, and the drop inside it is 0.41% on VDD and 0.48% on VSS (run
+``release_1_7``). Size the chip grid for the grade
 that the chip runs:
 
 ====  ============  ==========================  ============================
 Rail  Edge          Tap centres, x (um)         Current at 150 MHz (mA)
 ====  ============  ==========================  ============================
-VDD   north         540.04, 1,560.04, 2,580.04  26.4, 26.3, 22.6
-VDD   south         550.04, 1,675.04, 2,770.04  36.2, 38.0, 36.2
+VDD   north         540.04, 1,560.04, 2,580.04  26.4, 26.3, 22.5
+VDD   south         550.04, 1,675.04, 2,770.04  36.3, 38.0, 36.1
 VSS   north         505.04, 1,525.04, 2,545.04  31.6, 32.0, 31.1
-VSS   south         585.04, 1,710.04, 2,805.04  33.3, 30.1, 27.6
+VSS   south         585.04, 1,710.04, 2,805.04  33.3, 30.1, 27.4
 ====  ============  ==========================  ============================
 
 Keep-out
@@ -142,19 +145,19 @@ The three clocks are mutually asynchronous, and each enters on its own pin.
 No clock is generated inside. The table gives the insertion delay from each
 clock pin to the clock pins of every register and memory, with the
 partitions flat, for balancing against the rest of the chip. It comes from
-the project's skew check (``make check-skew``) on the layouts of release 1.6.
+the project's skew check (``make check-skew``) on the layouts of release 1.7.
 
 ========  =========  ========================  ========================
 Clock     Frequency  Slow corner, max RC (ns)  Fast corner, min RC (ns)
 ========  =========  ========================  ========================
-``clk``   137.5 MHz  1.657 to 2.279            0.738 to 1.001
-``pclk``  50 MHz     0.698 to 0.723            0.301 to 0.317
-``tck``   20 MHz     0.589 to 0.608            0.256 to 0.267
+``clk``   137.5 MHz  1.897 to 2.474            0.795 to 1.086
+``pclk``  50 MHz     0.582 to 0.607            0.244 to 0.261
+``tck``   20 MHz     0.535 to 0.557            0.238 to 0.249
 ========  =========  ========================  ========================
 
 The port budgets in the hand-off constraints count from the mean arrival
 of each clock at the block's registers, which lies within these ranges. The
-residual memories' clock pins come 0.15 to 0.41 ns ahead of their read
+residual memories' clock pins come 0.12 to 0.50 ns ahead of their read
 registers on purpose (Grouper-RFI specification, Sizes and margins), and
 are among the earliest sinks.
 
@@ -286,29 +289,27 @@ Mask sets
 
 The low byte of ``ID`` gives the mask set of the block (Grouper-RFI
 interface, Register map). Releases 1.3 and 1.4 were metal revisions of
-release 1.2's top (``ID`` 0x47524602 and 0x47524603). Release 1.6 is a new
-layout of the top from repaired sources, and ``ID`` reads 0x47524605.
+release 1.2's top (``ID`` 0x47524602 and 0x47524603). Releases 1.6 and 1.7
+are new layouts of the top from mended sources (``ID`` 0x47524605 and
+0x47524606).
 
 ============================  ==================================================
-Item                          Release 1.6 against release 1.4
+Item                          Release 1.7 against release 1.6
 ============================  ==================================================
-function                      the four repairs of review rows R54 to R57: no
-                              stray cleaned bins after a BIST run whose mask
-                              leaves a partition out, no held request taken at
-                              the first ``prst_n``, no event from one reset's
-                              skewed clears, and the BIST status crossing's
-                              written reason
+function                      the control port acknowledges a request raised
+                              as soon as ``ctl_ack`` is seen low (review row
+                              R58); nothing else changes
 masks changed                 every layer of the top
 masks unchanged               every layer of the partitions, whose GDS, LEF,
                               Liberty views and netlists are release 1.2's
-pins and outline              outline and pin layers as before; pins moved by
-                              the pin placer (Placement and pins)
+pins and outline              outline and pin layers as before; 86 south-edge
+                              pins moved by the pin placer (Placement and pins)
 spares                        105 clusters of 16 cells at the top, none used
 ============================  ==================================================
 
-A chip takes release 1.6 as a new block: replace every file of the top and
+A chip takes release 1.7 as a new block: replace every file of the top and
 read its new abstract, while the partition's files stay. No spare of
-releases 1.3 and 1.4 is used, and a metal revision of release 1.6 must
+releases 1.3 and 1.4 is used, and a metal revision of release 1.7 must
 start from its DEF, whose checksum is in the release record.
 
 What was not checked

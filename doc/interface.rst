@@ -145,6 +145,7 @@ Revision  Masks of             ``ID`` reads    Core clock grades
 0x02      release 1.3          0x47524602      137.5 MHz
 0x03      release 1.4          0x47524603      137.5 MHz and 150 MHz
 0x05      release 1.6          0x47524605      137.5 MHz and 150 MHz
+0x06      release 1.7          0x47524606      137.5 MHz and 150 MHz
 ========  ===================  ==============  =========================
 
 Revision 0x04 was given to release 1.5, a revision of release 1.4's masks

@@ -314,11 +314,11 @@ Front-end states (``pclk``):
 ==============  =========================================================================
 State           Leaves for
 ==============  =========================================================================
-``WAIT_IDLE``   ``IDLE`` when ``ctl_req`` is low (reset state), or at its first edge out of reset when ``ctl_req`` was low at the reset's last edge or at one of the two edges of its release
+``WAIT_IDLE``   ``IDLE`` when ``ctl_req`` is low, or at its first edge out of reset when ``ctl_req`` was low at the reset's last edge or at one of the two edges of its release (reset state, entered from reset alone)
 ``IDLE``        ``SEND`` when ``ctl_req`` is high
 ``SEND``        ``WAIT_DONE`` once the core side is out of reset and the toggle is sent
 ``WAIT_DONE``   ``ACK`` when the completion toggle arrives; ``SEND`` if the core is reset
-``ACK``         ``WAIT_IDLE`` (``ctl_ack`` low) when ``ctl_req`` falls
+``ACK``         ``IDLE`` (``ctl_ack`` low) when ``ctl_req`` falls, so a request raised as soon as the host sees ``ctl_ack`` low is taken at the next edge
 ==============  =========================================================================
 
 BIST
@@ -719,14 +719,14 @@ four ``CLIP`` registers as an ECO with new cells on release 1.4's routed top
 (flow variant ``eco3``, ``flow/scripts/eco3_plan.py`` and
 ``flow/scripts/eco3.tcl``) and was not released.
 
-Release 1.6 changes the top's sources, so its top is laid out anew and no
-revision of release 1.2's masks builds from this tree. The revisions'
-patches stay in ``eco/`` and their make rules in
+Releases 1.6 and 1.7 change the top's sources and lay the top out anew,
+so no revision of release 1.2's masks builds from this tree.
+The revisions' patches stay in ``eco/`` and their make rules in
 ``flow/grouper/revisions.mk``, ``scripts/checks/revisions.mk`` and
 ``tools/sim_revisions.mk``, which no makefile includes. Each release is
 built at the commit that the README names for it. A metal revision of
-release 1.6's top follows the rules above, with a flow variant and a patch
-of its own on release 1.6's sources.
+release 1.7's top follows the rules above, with a flow variant and a patch
+of its own on release 1.7's sources.
 
 Clock grades
 ------------
@@ -938,7 +938,7 @@ output at the slow corner with the late derate is about 5.6 ns, and with
 6.667 ns period, so about 0.1 ns is left for the clocks. The tree balances a
 memory's clock pins against its registers, but the two branches part near
 the root, and the 5% derates on their roughly 2.4 ns of insertion cost
-about 0.24 ns. The new layout's tree also clocked ``u_mem_resid0`` 0.05 ns
+about 0.24 ns. Release 1.6's first top layout also clocked ``u_mem_resid0`` 0.05 ns
 after its registers. Behind the tree, each memory's ``A_CLK`` and ``B_CLK``
 therefore move to an ``sg13g2_buf_8`` of their own beside them, whose input
 joins the free-running tree net within 250 um (no gated or inverted net, and
@@ -949,5 +949,5 @@ with about 0.15 ns to spare. The memories' own inputs lose it, and keep
 about 1 ns of setup at 150 MHz. The buffer's input may sit on a weak branch
 of the tree, so its slew is held to 0.4 ns at the slow corner rather than
 the clock pins' 0.15 ns, and the buffer drives the pins sharply. The leads
-that the tree allows, and the slack that they give, are in the release 1.6
+that the tree allows, and the slack that they give, are in each release's
 record.
