@@ -150,3 +150,9 @@ canceller_150_release_1_6,2026-12-26,2ddf61e,canceller,whole sign-off at 150 MHz
 grouper_release_1_6,2026-12-26,2ddf61e,grouper,whole sign-off of the new top at 137.5 MHz (make signoff in the checkout; SIGNOFF PASS),0.918,0.000,0.030,1,0,20327,346310,
 grouper_150_release_1_6,2026-12-26,2ddf61e,grouper,whole sign-off of the new top at 150 MHz (make signoff in the checkout; SIGNOFF PASS),0.312,0.000,0.030,1,0,20327,346310,
 release_1_6_clone,2026-12-26,32aaac5,grouper,make signoff on a clean clone: both levels at both grades SIGNOFF PASS and every project check (top at 150 MHz shown),0.312,0.000,0.030,1,0,20327,346310,
+top_r17,2026-12-26,uncommitted,grouper,final stage of the mended sources with release 1.6's flow before ID turned to 0x06 (superseded by the release layout),0.361,0.000,0.077,1,0,,,
+canceller_release_1_7,2026-12-26,fb0b0dd,canceller,whole sign-off at 137.5 MHz (make signoff in the checkout; SIGNOFF PASS),0.135,0.000,0.048,,0,19775,311362,52.36
+canceller_150_release_1_7,2026-12-26,fb0b0dd,canceller,whole sign-off at 150 MHz (make signoff in the checkout; SIGNOFF PASS),0.080,0.000,0.048,,0,19775,311362,52.36
+grouper_layout_1_7,2026-12-26,fb0b0dd,grouper,final stage of the release layout at 150 MHz (DEF 8931108c),0.358,0.000,0.093,1,0,20795,,
+grouper_release_1_7,2026-12-26,fb0b0dd,grouper,whole sign-off of the new top at 137.5 MHz (make signoff in the checkout; SIGNOFF PASS),0.861,0.000,0.095,1,0,20795,345794,
+grouper_150_release_1_7,2026-12-26,fb0b0dd,grouper,whole sign-off of the new top at 150 MHz (make signoff in the checkout; SIGNOFF PASS),0.373,0.000,0.095,1,0,20795,345794,

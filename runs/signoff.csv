@@ -46,19 +46,19 @@ grouper,bench_clean_bins_per_cycle,4
 grouper,bench_latency_cycles,7
 grouper,bench_workload_from_ns,1317
 grouper,bench_workload_to_ns,16402
-grouper,cell_area_um2,346305
+grouper,cell_area_um2,345794
 grouper,core_area_um2,8.53487e+06
 grouper,die_area_um2,8.58472e+06
 grouper,excepted_endpoints,3996
 grouper,exceptions,20
-grouper,hold_slack_ns,0.030167
+grouper,hold_slack_ns,0.094604
 grouper,max_delays_ns,47.2727
 grouper,period_ns,7.2727
-grouper,power_mw,204.288
-grouper,setup_slack_ns,0.917835
-grouper,synth_cells,13541
-grouper,timed_endpoints,27282
-grouper,wire_length_um,1.84729e+06
+grouper,power_mw,204.073
+grouper,setup_slack_ns,0.86064
+grouper,synth_cells,13543
+grouper,timed_endpoints,27270
+grouper,wire_length_um,1.85524e+06
 grouper_150,bench_bist_cycles,5742
 grouper_150,bench_bist_from_ns,8176
 grouper_150,bench_bist_to_ns,46587
@@ -66,19 +66,19 @@ grouper_150,bench_clean_bins_per_cycle,4
 grouper_150,bench_latency_cycles,7
 grouper_150,bench_workload_from_ns,1307
 grouper_150,bench_workload_to_ns,15136
-grouper_150,cell_area_um2,346305
+grouper_150,cell_area_um2,345794
 grouper_150,core_area_um2,8.53487e+06
 grouper_150,die_area_um2,8.58472e+06
 grouper_150,excepted_endpoints,3996
 grouper_150,exceptions,20
-grouper_150,hold_slack_ns,0.030167
+grouper_150,hold_slack_ns,0.094604
 grouper_150,max_delays_ns,46.6667
 grouper_150,period_ns,6.6667
-grouper_150,power_mw,222.837
-grouper_150,setup_slack_ns,0.311834
-grouper_150,synth_cells,13541
-grouper_150,timed_endpoints,27282
-grouper_150,wire_length_um,1.84729e+06
+grouper_150,power_mw,222.609
+grouper_150,setup_slack_ns,0.372721
+grouper_150,synth_cells,13543
+grouper_150,timed_endpoints,27270
+grouper_150,wire_length_um,1.85524e+06
 grouper_eco,bench_bist_cycles,5881
 grouper_eco,bench_bist_from_ns,7000
 grouper_eco,bench_bist_to_ns,50387
