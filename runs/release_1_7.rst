@@ -162,6 +162,14 @@ views against flat timing at each corner, the standalone SDC of every mode
 at each grade against the project's (the same slacks at all 6,969 top and
 5,516 partition endpoints), and the spare tables (no spare used).
 
+The strict antenna deck (``make check-antennas``, the kit's antenna deck,
+strict about the layer that joins a diode) ran on the new top's merged GDS
+in the checkout after the sign-off, in 14 minutes::
+
+   antenna_report: 31 rules in build/checks/antennas/grouper.lyrdb
+   antenna_report: 0 faults
+   ANTENNAS PASS
+
 Databases
 ---------
 
@@ -177,7 +185,5 @@ Not run
 
 - The sign-off command's release bars (``--release``) were not run for
   release 1.7.
-- The strict antenna deck (``make check-antennas``) was not run on the new
-  top's merged GDS; the sign-off command's antenna check passed.
 - The margins and layer capacitance fits of the top were not measured
   again on the new layout.

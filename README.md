@@ -62,7 +62,7 @@ those of run `release_1_6` ([runs/release_1_6.rst](runs/release_1_6.rst)).
 | Top power with partitions | at most 212 / 231 mW | 204.29 / 222.84 mW | 204.07 mW | 222.61 mW | `release_1_7` |
 | Static IR drop at the heavier workload | partition 0.6%, top 1.0% | top 0.451% / 0.492% | partition 0.042%, top 0.375% VDD, 0.444% VSS | partition 0.046%, top 0.409% VDD, 0.484% VSS | `release_1_7` |
 | Supply tap currents | each rail's six taps | 170.24 / 185.68 mA per rail | 170.06 mA per rail, 20.65 to 34.79 mA a tap | 185.5 mA per rail, 22.53 to 37.95 mA a tap | `make checks`, `make checks-150` |
-| DRC, LVS, antennas, router | clean | clean | 0 DRC markers, LVS matched, 0 antenna nets, 0 router violations at both levels | the same layouts | `release_1_7` |
+| DRC, LVS, antennas, router | clean | clean | 0 DRC markers, LVS matched, 0 antenna nets, 0 router violations at both levels; the strict antenna deck on the merged top GDS: 0 faults | the same layouts | `release_1_7`, `make check-antennas` |
 | Bin latency, throughput, BIST length | at most 8, at least 4.0, under 50,000 cycles | 7, 4.0, 5,881 / 5,742 | 7, 4.0, 5,881 | 7, 4.0, 5,742 | sign-off `goals` |
 | Mutants, all modules / control logic; line and branch coverage | at least 85% / 70%; 90% | top 30 of 30, 19 of 20; 100% | top 30 of 30 and 20 of 20, partition 30 of 30 and 20 of 20; 100% and 100% | the same | `release_1_7` |
 | Top cells of its own, spares aside | at most 19,400 | 18,647 | 19,115 (20,795 with 1,680 spare cells) | the same layout | sign-off `placement` |
@@ -132,9 +132,9 @@ Open, each with its reason:
   against the clock edge.
 - Release 1.5's `CLIP` registers are not in release 1.7, whose work was
   limited to R58; the interface gives revision 0x04 as unreleased.
-- The sign-off command's release bars were not run on release 1.7, and the
-  strict antenna deck (`make check-antennas`) was not run on its merged
-  GDS.
+- The sign-off command's release bars were not run on release 1.7. (The
+  strict antenna deck, `make check-antennas`, ran on its merged GDS and
+  found no fault in its 31 rules.)
 - The grades' numbers stand twice: in `flow/grades.mk` for the project's
   scripts and in the sign-off configurations, which cannot read make.
 - The project's clock slew check measures the clock-tree slew but has no
