@@ -180,6 +180,26 @@ partition  f7989627c12abfa160283b03bf3208cd3e19f3bbf12864f07584d98544977c48  equ
 top        8931108c601f5bc9fa8ef52def465813a0c5077f5e5922398025caac58145b4b  new layout
 =========  ================================================================  ========================
 
+Clean clone
+-----------
+
+Run ``release_1_7_clone``: ``make signoff SIGNOFF_ARGS=--record`` on a clean
+clone of commit 3769c75 (the design content of fb0b0dd), in an empty build
+folder, in 97 minutes with the build. It rebuilt both DEFs to the
+checksums above and wrote ``runs/signoff.csv`` equal to the committed one;
+the top's fault ``ack_wait_idle`` was caught at both grades::
+
+   SIGNOFF PASS canceller: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS canceller_150: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS grouper: 30 passed; not applicable: lock, frozen, rebuilt, record
+   SIGNOFF PASS grouper_150: 30 passed; not applicable: lock, frozen, rebuilt, record
+   CHECKS PASS
+   CHECKS PASS
+   make signoff: every step passed
+
+In a clone beside the project there is no lock to compare, so ``lock`` is
+not applicable there; it passes in the checkout.
+
 Not run
 -------
 

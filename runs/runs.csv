@@ -156,3 +156,4 @@ canceller_150_release_1_7,2026-12-26,fb0b0dd,canceller,whole sign-off at 150 MHz
 grouper_layout_1_7,2026-12-26,fb0b0dd,grouper,final stage of the release layout at 150 MHz (DEF 8931108c),0.358,0.000,0.093,1,0,20795,,
 grouper_release_1_7,2026-12-26,fb0b0dd,grouper,whole sign-off of the new top at 137.5 MHz (make signoff in the checkout; SIGNOFF PASS),0.861,0.000,0.095,1,0,20795,345794,
 grouper_150_release_1_7,2026-12-26,fb0b0dd,grouper,whole sign-off of the new top at 150 MHz (make signoff in the checkout; SIGNOFF PASS),0.373,0.000,0.095,1,0,20795,345794,
+release_1_7_clone,2026-12-26,3769c75,grouper,make signoff on a clean clone: both levels at both grades SIGNOFF PASS and every project check (top at 150 MHz shown),0.373,0.000,0.095,1,0,20795,345794,

@@ -81,7 +81,12 @@ turnaround fault), and every project check passed at both grades, tap
 currents included. `signoff lock` passes, and `signoff/pending` is empty.
 CI (`.ci/run` on a clean clone with an empty HOME) passed on 3769c75 in
 13.0 minutes. Commits after fb0b0dd change documents and run records alone.
-No clean-clone sign-off of release 1.7 has finished yet. Release 1.7 is
+`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 3769c75
+(run `release_1_7_clone`, 97 minutes, build included) rebuilt both DEFs to
+the checkout's checksums (f7989627…, 8931108c…), gave SIGNOFF PASS for both
+levels at both grades (28 and 30 checks, `lock` not applicable in a clone,
+the top's `faults` caught) and passed every project check at both grades,
+and wrote `runs/signoff.csv` equal to the committed one. Release 1.7 is
 built from the sources of fb0b0dd; the release bars (`--release`) were not
 run on it.
 
